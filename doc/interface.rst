@@ -1,0 +1,399 @@
+Bielefeld-SRU interface
+=======================
+
+This is what you see at the ports and registers of ``sru``. It is written so
+that a testbench can be built from it alone.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 900.9 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low; asserts asynchronously, released inside after
+       two ``clk`` edges
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - ingress beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - ingress ready, from a register, and low at once while ``rst_n`` is low
+   * - ``in_data``
+     - in
+     - 512
+     - clk
+     - sixteen FP32 elements, lane ``l`` in bits ``32l + 31`` to ``32l``
+   * - ``in_tag``
+     - in
+     - 16
+     - clk
+     - operation, last-slice flag, buffer, format, tile id and beat index
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - egress beat valid, low at once while ``rst_n`` is low
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - egress ready
+   * - ``out_data``
+     - out
+     - 512
+     - clk
+     - sixteen FP32 or thirty-two BF16 elements of one row
+   * - ``out_addr``
+     - out
+     - 16
+     - clk
+     - tile id, buffer, row, column segment, format and tile boundary flags
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.0 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, active low; asserts asynchronously, released by the fabric
+       in step with ``hclk``
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite subordinate inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite subordinate outputs
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan test; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 1 while chains shift; opens every clock gate
+   * - ``scan_in[16:0]``
+     - in
+     - 17
+     -
+     - chain inputs; chains 0 to 15 are on ``clk``, chain 16 on ``hclk``
+   * - ``scan_out[16:0]``
+     - out
+     - 17
+     -
+     - chain outputs; tied low in the RTL and connected when chains are
+       stitched
+
+Ingress beat
+------------
+
+A beat is taken at a rising edge of ``clk`` with ``in_valid`` and
+``in_ready`` both high. ``in_data`` and ``in_tag`` must be stable while
+``in_valid`` is high and the beat is not taken. ``in_ready`` may be low for
+any number of cycles, and the block never takes a beat while ``rst_n`` or its
+internal core reset is asserted, or while ``CTRL.INGRESS_EN`` is 0.
+
+.. list-table:: ``in_tag``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``beat``
+     - beat index ``k`` in the slice, 0 to 255
+   * - 11:8
+     - ``tile``
+     - tile id
+   * - 12
+     - ``format``
+     - drain format, 0 FP32 and 1 BF16; taken from the beat that opens the
+       tile and ignored in the tile's other beats
+   * - 13
+     - ``buffer``
+     - tile buffer, 0 for A and 1 for B
+   * - 14
+     - ``last``
+     - the beat belongs to the tile's last slice
+   * - 15
+     - ``op``
+     - 0 spill (overwrite), 1 reduce (add in place)
+
+Beat ``k`` carries column ``c = k mod 64`` of rows ``16(k div 64)`` to
+``16(k div 64) + 15``. Lane ``l`` holds row ``16(k div 64) + (l XOR ((c div 2)
+mod 16))``.
+
+A slice is 256 beats with one ``op`` and one ``last``; its beats may come in
+any order. A tile is opened by a spill beat into a buffer whose previous tile
+has closed, and is closed when the last beat of its last slice is taken. A tile
+that is drained has therefore received every element of its last slice, and
+every element exactly once in each slice.
+
+.. list-table:: outcome of an ingress beat for buffer ``b`` and row group ``g = beat div 64``
+   :header-rows: 1
+
+   * - condition
+     - outcome
+   * - ``b`` holds a closed tile whose row group ``g`` has not yet been drained
+     - the beat waits in the queue; it is checked as below once the row group
+       is drained
+   * - no open tile in ``b``, ``op`` = spill
+     - opens a tile (id and format from this beat) and is applied
+   * - no open tile in ``b``, ``op`` = reduce
+     - dropped; ``ERROR.EMPTY`` is set
+   * - open tile in ``b`` with another tile id
+     - dropped; ``ERROR.TILE`` is set
+   * - ``beat`` already taken in the open slice
+     - dropped; ``ERROR.REPEAT`` is set
+   * - ``op`` or ``last`` differs from the first beat of the open slice
+     - dropped; ``ERROR.SLICE`` is set
+   * - otherwise
+     - applied
+
+The checks are made in the order of the table, and a dropped beat changes no
+element, no map and no count but ``DROPPED``. Each drop also records the beat's
+tag in ``ERROR_TAG`` if that register holds none.
+
+A beat that never arrives leaves its tile open. The tile is then never drained;
+software sees it in ``STATUS`` and discards it with ``ABORT``.
+
+Egress beat
+-----------
+
+A beat is sent at a rising edge of ``clk`` with ``out_valid`` and
+``out_ready`` both high. While ``out_valid`` is high and ``out_ready`` low,
+``out_data`` and ``out_addr`` hold.
+
+.. list-table:: ``out_addr``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``segment``
+     - first column of the beat is ``16 x segment``; in BF16 it is 0 or 2
+   * - 7:2
+     - ``row``
+     - row, 0 to 63
+   * - 11:8
+     - ``tile``
+     - tile id
+   * - 12
+     - ``format``
+     - 0 FP32, 1 BF16
+   * - 13
+     - ``buffer``
+     - 0 A, 1 B
+   * - 14
+     - ``last``
+     - last beat of the tile
+   * - 15
+     - ``first``
+     - first beat of the tile
+
+In FP32 lane ``i`` (bits ``32i + 31`` to ``32i``) of ``out_data`` holds
+element ``(row, 16 x segment + i)``, sixteen lanes. In BF16 element ``i``
+(bits ``16i + 15`` to ``16i``) holds element ``(row, 16 x segment + i)``,
+thirty-two elements. A tile is sent row by row, and within a row in segment
+order: 256 beats in FP32, 128 in BF16.
+
+Element values
+~~~~~~~~~~~~~~
+
+A spill stores the element unchanged. A reduce stores the IEEE 754 binary32 sum
+of the stored element and the beat's element, rounded to nearest even, with
+subnormal operands taken as zeros of their sign and a result below the smallest
+normal magnitude given as a zero of the exact sum's sign. A NaN operand, or
+infinities of opposite sign, give ``0x7FC00000``. Opposite zeros give +0.
+
+The FP32 drain sends stored words unchanged. The BF16 drain sends each element
+rounded to nearest even at bit 16; a subnormal element becomes a zero of its
+sign, an infinity stays, a NaN keeps its top 16 bits with bit 6 set, and a
+finite element that rounds past the largest BF16 value gives an infinity.
+
+Order of tiles
+~~~~~~~~~~~~~~
+
+A tile becomes ready to drain when its last slice has been written: a row
+group at a time if the last slice is a spill, all at once if it is a reduce.
+Tiles in one buffer are drained in the order in which they were opened. Between
+the two buffers the drain finishes a closed tile before it starts on the
+other buffer's open tile. If the tile that it is draining is open and has no
+ready row group, and the other buffer holds a closed tile, the drain turns to
+that tile and comes back afterwards. Beats of two tiles in different buffers
+may therefore interleave on egress at row-group boundaries; ``out_addr``
+names the tile and buffer of each beat.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two operations on one element (same buffer and beat), any gap
+     - applied in the order taken, each exactly once; a reduce within three
+       cycles of the previous operation on its element is delayed by up to
+       three cycles
+   * - beats for A and B in any interleaving
+     - independent; each buffer keeps its own tile, slice and map
+   * - a beat for a buffer whose tile is draining
+     - waits until the drain has read its row group, then opens the next tile
+   * - a tile's last beat and the next tile's first beat in the same buffer,
+       back to back
+     - the new beat waits only for its own row group of the old tile
+   * - error bit set by the core in the cycle an ``ERROR`` write clears it
+     - the bit stays set
+   * - ``ABORT`` of a buffer with operations in flight
+     - the abort takes effect once they have written; beats for that buffer
+       wait meanwhile
+   * - ``ABORT`` of a buffer being drained
+     - no further beat of that tile is sent; beats already read are sent, and
+       the last of them does not carry ``last``
+   * - two AHB writes
+     - applied to the core in the order written
+
+Registers
+---------
+
+AHB-Lite subordinate, word registers at byte offsets in ``ahb_haddr[11:0]``.
+Transfers are zero wait state unless stated. A transfer with ``ahb_hsize`` other
+than word, or to an offset of 0x020 or above, gets the two-cycle ``ERROR``
+response and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53525510
+     - [31:8] 0x535255, [7:0] ``LANES``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000003
+     - [0] ``INGRESS_EN``, [1] ``EGRESS_EN``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000021
+     - [0] ``CORE_RESET``: core in reset, [1] ``A_FILL``, [2] ``A_DRAIN``,
+       [3] ``B_FILL``, [4] ``B_DRAIN``, [5] ``QUEUE_EMPTY``, [6] ``SYNC_BUSY``:
+       a configuration transfer to the core is pending
+   * - 0x00C
+     - ``ERROR``
+     - RW1C
+     - 0
+     - [0] ``REPEAT``, [1] ``EMPTY``, [2] ``TILE``, [3] ``SLICE``; sticky,
+       write 1 to clear
+   * - 0x010
+     - ``ERROR_TAG``
+     - RO
+     - 0
+     - [15:0] tag of the first dropped beat since ``ERROR`` was last all zero,
+       [16] valid
+   * - 0x014
+     - ``ABORT``
+     - WO
+     - 0
+     - [0] discard buffer A's tiles, [1] discard buffer B's tiles; reads 0
+   * - 0x018
+     - ``DRAINED``
+     - RO
+     - 0
+     - [15:0] tiles fully sent, modulo 2^16
+   * - 0x01C
+     - ``DROPPED``
+     - RO
+     - 0
+     - [15:0] beats dropped, modulo 2^16
+
+``A_FILL`` is 1 while buffer A has an open tile and ``A_DRAIN`` while it has a
+tile ready or being drained; ``B_FILL`` and ``B_DRAIN`` likewise.
+
+The core's status reaches the fabric side by a handshake, so ``STATUS``,
+``ERROR``, ``ERROR_TAG``, ``DRAINED`` and ``DROPPED`` are up to about 20
+``hclk`` cycles old when read. Writes to ``CTRL``, ``ERROR`` and ``ABORT`` reach
+the core in the same way, in order. A write is held with ``ahb_hreadyout`` low
+while the previous one has not been taken by the handshake. ``CTRL`` takes its
+new value at once on the fabric side.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - core domain
+     - fabric domain
+   * - ``rst_n`` alone
+     - ``in_ready`` and ``out_valid`` fall at once; the queue, every operation
+       in flight, both buffers' contexts, the drain, the egress queue, the
+       error flags, ``ERROR_TAG`` and both counters are cleared; element values
+       in the macros are kept but belong to no tile; a beat being offered is
+       not taken
+     - keeps running; registers keep their values; ``STATUS.CORE_RESET`` reads
+       1; writes to ``ERROR`` and ``ABORT`` are completed and discarded, since
+       reset has done their work; ``CTRL`` is sent to the core once it leaves
+       reset, before any beat is taken
+   * - ``hresetn`` alone
+     - keeps running: tiles, traffic, error flags and counters continue; the
+       configuration returns to the reset value of ``CTRL`` once the fabric
+       side sends it after its reset
+     - ``CTRL`` returns to its reset value and is sent to the core; a transfer
+       in its data phase is lost; no transfer is accepted while ``hresetn`` is
+       low
+   * - both
+     - as ``rst_n`` alone
+     - as ``hresetn`` alone
+
+An ingress beat offered in the first cycle after ``rst_n`` rises is taken as
+soon as ``in_ready`` is high; ``in_ready`` rises once the core has left reset
+and has the configuration. An AHB transfer whose address phase ends at the first
+``hclk`` edge after ``hresetn`` rises is completed normally, with wait states
+until the fabric side has left reset.
+
+Scan
+----
+
+In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) each chain shifts one
+bit a clock edge from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 are
+clocked by ``clk`` and chain 16 by ``hclk``. ASAP7's scan flip-flop has only an
+inverted output, so a chain may invert; the chain lengths and inversions are
+listed in the build's scan report.

@@ -1,0 +1,528 @@
+Bielefeld-SRU block specification
+=================================
+
+The spill-and-reduce unit (SRU) takes FP32 accumulator fragments from the
+tensor lanes of one compute unit and stores them as row-major 64 x 64 tiles in
+two tile buffers. In spill mode a fragment overwrites its part of the tile. In
+reduce mode each element is added in place to the partial sum that earlier K
+slices left there. A drain path reads a completed tile and sends it out as FP32
+or BF16. The block is named ``sru`` and is implemented flat in ASAP7, closed at
+1.11 GHz (900.9 ps) at the SS corner (0.63 V, 100 C).
+
+The ports, registers and every outcome that you can see at them are given in
+the interface description (doc/interface.rst). This document describes how the
+block is built, and why.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - contents
+   * - fragment ingress
+     - ``sru_ingress``, ``sru_ingress_queue``, ``sru_transpose``, ``sru_hazard``
+     - input registers, a 16-beat fragment queue, tag decode, buffer
+       ownership and error checks, issue control with its own history of the
+       operations in flight, bank, word and half generation
+   * - crossbars
+     - ``sru_xbar_l2b``, ``sru_xbar_b2l``
+     - lane-to-bank (16 ingress lanes to 16 banks, with element, word, half and
+       operand tag) and bank-to-lane (16 bank read words rotated onto the
+       egress lanes)
+   * - banks
+     - ``sru_bank`` x 16
+     - two ``fakeregfile_128x64`` macros, one for each tile buffer, with their
+       port registers and the read port shared by the adder lane and the drain
+   * - FP32 adder lanes
+     - ``sru_add_lane`` x 16, ``sru_fp32_add``
+     - read-add-write pipeline with its operand select (forwarding)
+   * - drain
+     - ``sru_drain``, ``sru_pack``
+     - drain sequencer, FP32 or BF16 packing, egress queue
+   * - control
+     - ``sru_ahb_regs``, ``sru_cdc``
+     - AHB-Lite subordinate, control and status registers, crossings between
+       ``hclk`` and ``clk``
+   * - wrappers
+     - ``sru_ram_64x64``, ``sru_ram_128x64``, ``sru_clock_gate``,
+       ``sru_sync``, ``sru_reset_sync``
+     - the two macros, the ``ICGx1_ASAP7_75t_R`` clock gate, a 2-flop
+       synchronizer and the reset synchronizer
+
+The sizing parameter ``LANES`` is the number of FP32 adder lanes. The block is
+built with ``LANES = 16``, one adder lane beside each bank.
+
+Tile layout and bank map
+------------------------
+
+A tile is 64 rows by 64 columns of FP32 elements, 16 KiB. An ingress beat
+carries sixteen elements. Beat ``k`` (0 to 255) carries column
+``c = k mod 64`` of the sixteen rows of row group ``g = k div 64`` (rows
+``16g`` to ``16g + 15``). The lanes of a beat are swizzled: lane ``l`` holds
+row ``16g + (l XOR s)``, where ``s = (c div 2) mod 16``. A row group is
+therefore the 64 consecutive beats ``64g`` to ``64g + 63``.
+
+Element ``(r, c)`` is stored in bank ``(c div 2 + r) mod 16``, at word
+``2r + (c div 32)``, in half ``c mod 2`` (half 0 is bits 31 to 0). For one
+beat the bank of lane ``l`` works out as ``(s + (l XOR s)) mod 16``, which is a
+permutation of the lanes, so the sixteen elements of a beat go to sixteen
+different banks, one half-word each under the write mask. Bank ``b`` takes
+lane ``((b - s) mod 16) XOR s`` of the beat.
+
+A drain beat in FP32 is sixteen columns ``16j`` to ``16j + 15`` of one row
+``r`` (``j`` is the column segment). Columns ``2p`` and ``2p + 1`` share a word
+in bank ``(8j + p + r) mod 16``, so the beat reads eight consecutive banks
+(modulo 16) with whole words at word ``2r + (j div 2)``. A BF16 drain beat is
+the half row of columns ``32h`` to ``32h + 31`` and reads all sixteen banks at
+word ``2r + h``. In both formats the bank-to-lane crossbar is a rotation of the
+sixteen read words by ``(8j + r) mod 16`` (FP32) or ``r mod 16`` (BF16).
+Transposition is thus done by address generation and the two crossbars, in one
+pass and without a bank conflict.
+
+Each ``fakeregfile_128x64`` holds one bank's share of one tile buffer: 64 rows
+of two words, 128 words of 64 bits.
+
+Pipeline
+--------
+
+Every operation, spill or reduce, takes the same path through its bank slice
+and writes in the same cycle. The cycles are counted from the read issue, the
+clock edge at which the macro samples the read address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register that holds the operation in that cycle
+   * - -3
+     - queue head; the issue decision is made here from the head's tag and the
+       issue history
+   * - -2
+     - lane-to-bank crossbar output, registered at the array entry
+   * - -1
+     - operand, word, half and operand tag, registered in the bank slice; this
+       register drives the macro's read address
+   * - 0
+     - the macro has sampled the read address (a spill reads nothing); read
+       data appears about 218 ps after the edge (typical view)
+   * - 1
+     - read data register in the slice; the operand select picks read data or
+       a forwarded sum here
+   * - 2, 3, 4
+     - adder stages: align, add, normalize and round; a spill passes the
+       adder by a select, so every bit pattern is kept
+   * - 5
+     - write register: word, data and half mask drive the macro, which writes
+       at the edge that ends cycle 5
+   * - 6, 7
+     - history registers holding the two previous written values
+
+Read issue to write of the sum is five cycles, within the limit of eight. The
+pipeline from the issue to the write never stalls. No signal travels back from
+a slice to the issue point, so the issue point knows, for every operation in
+flight, the cycle in which its value sits in each of the slice's registers.
+
+Operand tag
+~~~~~~~~~~~
+
+An operand tag travels beside each operand from the lane-to-bank crossbar to
+the write register, in every lane: valid, operation, buffer, tile id, last-slice
+flag, beat, word, half and forward select. The write stage of lane 0 counts the
+landed beats of each buffer and row group from its tags, because every lane of
+one beat writes in the same cycle.
+
+Hazards and forwarding
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hazard key is the buffer and the beat index. A beat index fixes the bank,
+word and half of each of its elements, so two operations with one key touch
+exactly the same sixteen elements in the same lanes, and two operations with
+different keys share no element. This compares the same elements as a per-lane
+key of buffer, word and half, at a sixteenth of the cost.
+
+An operation is in flight from its issue until the cycle after its write. A
+read that meets a write of the same word at one edge returns the old word, in
+the macro and in its model, so a reduce issued ``d`` cycles after an earlier
+operation on the same element reads the earlier result from the macro only if
+``d >= 7``. For smaller gaps the issue point acts as the table below says,
+choosing from the youngest earlier operation with the same key. A spill reads
+nothing and never waits: it writes after the earlier operation, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap ``d`` to the youngest earlier operation on the key
+     - a reduce
+     - forward select
+   * - 1 to 3
+     - waits at the issue point until ``d = 4``
+     - none
+   * - 4
+     - issues
+     - write register
+   * - 5
+     - issues
+     - first history register
+   * - 6
+     - issues
+     - second history register
+   * - 7 or more, or none
+     - issues
+     - macro read data
+
+The earlier operation's value (its sum, or the spilled element) sits in the
+write register in its cycle 5, in the first history register in cycle 6 and in
+the second in cycle 7. A later reduce reaches its operand select in its cycle 1,
+which is the earlier operation's cycle ``d + 1``. The only logic in the
+forwarding loop is thus the 4:1 operand select in front of the first adder
+stage. Waiting three cycles at gaps 1 to 3 keeps the adder's combinational
+output out of the loop. Same-key operations are rare in a workload, since they
+come only from two slices of one tile within seven beats of each other.
+
+Later operations on one element therefore follow in issue order, and each is
+applied exactly once.
+
+Fragment queue and issue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beats are taken into an input register at the west edge and pass through a
+16-beat fragment queue to the registered queue head. The queue holds beats
+while the issue point waits: for a hazard, for a row group that the drain has
+not yet released, or behind egress back-pressure that has reached the drain.
+``in_ready`` is a register output, so the queue lowers it while it still has
+room for the beats that can arrive before the port sees the change.
+
+Four ``fakeregfile_64x64`` macros move only 256 bits a cycle each way and a beat
+with its tag is 528 bits, so the macros hold data lanes 8 to 15 (two lanes a
+macro, words 0 to 15) and a clock-gated register file beside them holds lanes
+0 to 7 and the tag. The queue is bypassed when it is empty and the path is
+free, and it reads and writes one whole beat a cycle. The head is a register,
+so a pop never drives a macro read address in the same cycle.
+
+The issue point decides, for the beat at the head, one of three outcomes:
+issue, wait, or drop with an error. The rules are those of the tile buffers
+below. An issued beat enters the crossbar in the next cycle.
+
+Tile buffers and ownership
+--------------------------
+
+There are two tile buffers, A and B. Each bank has one macro for each buffer.
+The ingress side and the drain each keep a context for every buffer.
+
+The fill context of a buffer holds the open tile id, its drain format, the
+operation and last-slice flag of the open slice and a map of the slice's beats
+that have issued. A slice is 256 beats with one operation and one last-slice
+flag, and its beats may come in any order. The slice ends when its 256th beat
+issues. The tile closes when the last slice ends. The fill context is then free
+at once, and a beat for a new tile may open it.
+
+The drain context of a buffer is opened by the first beat of a tile's last
+slice. It holds the tile id, the format, whether the tile has closed, the
+number of last-slice writes that have landed in each row group and the number
+of row groups that the drain has read. A row group is ready to drain when its
+64 last-slice writes have landed and either the last slice is a spill or the
+tile has closed with every write landed. A row group of a spilled tile may
+therefore drain while later row groups are still being written, while a reduced
+tile drains only after its last slice, because the reduce and the drain would
+share the macro's read port. Once the drain has read a row group, that row
+group is released to the next tile in the same buffer, which starts with a
+spill and so uses only the write port. The drain context closes when the drain
+has read all four row groups.
+
+A beat for row group ``g`` of buffer ``b`` waits at the queue head while
+``b`` has a closed tile whose row group ``g`` the drain has not read. Only then
+are its tile id and beat index checked. A beat that is not waiting is checked
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill context of the buffer
+     - beat
+     - outcome
+   * - free
+     - spill
+     - opens a tile with the beat's tile id and format; issues
+   * - free
+     - reduce
+     - dropped, error *reduce into an empty buffer*
+   * - open
+     - other tile id
+     - dropped, error *wrong tile id*
+   * - open, same tile
+     - beat already in the slice's map
+     - dropped, error *repeated beat*
+   * - open, same tile
+     - operation or last-slice flag differs from the open slice's
+     - dropped, error *slice mismatch*
+   * - open, same tile
+     - otherwise
+     - issues; the slice ends at its 256th beat
+
+The first beat of every slice sets the slice's operation and last-slice flag.
+A last-slice flag sent in two consecutive slices therefore closes the tile at
+the end of the first of them, and the second opens a new tile only if its beats
+are spills; its reduces are dropped as reduces into an empty buffer.
+
+Drain order
+~~~~~~~~~~~
+
+The drain reads one row group at a time, in row order, and within a row in
+column segment order. At each row-group boundary it chooses, in this order: the
+buffer it is draining, if its tile has closed and its next row group is ready;
+the other buffer, if its tile has closed and its next row group is ready; the
+buffer it is draining, if its next row group is ready; the other buffer, if its
+next row group is ready. It therefore finishes a closed tile before it overlaps
+another, and when the tile it overlaps has no ready row group left it turns to
+a closed tile in the other buffer and comes back afterwards. Without that turn
+a queue head that waits for the closed buffer would stop the beats that the
+overlapped tile still needs.
+
+An FP32 row group is 64 drain beats, a BF16 row group 32. Each drain read is
+three cycles from the request at the bank's port to registered data, and the
+egress queue grants reads only when it has room for every beat in flight, so
+back-pressure never loses a beat and the drain's stall is registered.
+
+Arithmetic
+----------
+
+The adder is IEEE 754 binary32 addition with round to nearest, ties to even,
+and with subnormals flushed: a subnormal operand is taken as a zero of its sign,
+and a result below the smallest normal magnitude becomes a zero of the exact
+result's sign. A NaN operand, or the sum of two infinities of opposite sign,
+gives the quiet NaN ``0x7FC00000``. Two zeros of opposite sign add to +0, and
+two negative zeros to -0. An overflow gives an infinity.
+
+A spill stores its element unchanged, so every bit pattern survives, and the
+FP32 drain sends stored words unchanged. The BF16 drain rounds each FP32 element
+to nearest even on bit 16, flushes a subnormal element to a zero of its sign,
+sends an infinity unchanged, and sends a NaN as its top 16 bits with the quiet
+bit (bit 6 of the BF16 value) set. A finite element that rounds above the
+largest BF16 value gives an infinity.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 900.9 ps (1.11 GHz)
+     - compute unit clock spine, at the southwest corner
+   * - ``hclk``
+     - 2.0 ns (500 MHz), asynchronous to ``clk``
+     - fabric
+   * - both, in ``shift`` mode
+     - 10 ns
+     - tester
+
+Each reset passes through ``sru_reset_sync`` in its own domain and through a
+second one in the other domain. A reset synchronizer asserts asynchronously and
+releases after two edges of its clock. Both of its stages are
+``DFFASRHQNx1_ASAP7_75t_R`` cells, kept off the scan chains and bypassed by
+``test_mode``. In its own domain the synchronized reset drives the synchronous
+resets of the domain's control flip-flops, since the ASAP7 scan flip-flops have
+no reset pin. Datapath flip-flops have no reset.
+
+A reset synchronized into the other domain asserts at any point of that
+domain's period, and that domain keeps running. It therefore passes through two
+more flip-flops of the receiving domain before it reaches the handshake half
+that it clears, so that the half is cleared at one edge. Data that crosses is
+held in registers without reset, and no handshake starts until both halves have
+left reset.
+
+``in_ready`` and ``out_valid`` are gated by the asynchronously asserted core
+reset, so they fall as soon as ``rst_n`` does. Clock-gate enables are forced on
+while the domain's reset is asserted, so that gated flip-flops see their reset.
+
+The AHB-Lite address phase is captured in registers cleared by ``hresetn``
+itself, whose release the fabric times to ``hclk``, and not by the synchronized
+fabric reset. A transfer whose address phase ends in the two cycles after
+``hresetn`` rises is therefore kept, and its data phase is held with
+``ahb_hreadyout`` low until the synchronized reset has ended. While ``hresetn``
+is asserted the subordinate accepts no transfer.
+
+Every crossing between ``hclk`` and ``clk`` is a 2-flop synchronizer behind
+``sru_sync``, or a bus held in a register and qualified by a synchronized
+request and acknowledge. There are two such buses: configuration and commands
+from the fabric to the core, and status from the core to the fabric.
+
+Scan replaces every flip-flop but the synchronizers' first stages and the
+reset synchronizers with ``SDFH`` cells after the floorplan, and stitches
+chains by location after global placement, one clock domain a chain: chains 0
+to 15 on ``clk`` and chain 16 on ``hclk``. In ``shift`` mode ``test_mode`` and
+``scan_en`` are 1, both clocks run at 10 ns, clock gates are held open and the
+reset synchronizers are bypassed. In ``func`` mode both are 0.
+
+The block is flat: it has no hardened partition and so no hierarchy to time
+across. Flat timing is the only timing.
+
+Unit interfaces
+---------------
+
+Signals between units are in the ``clk`` domain unless stated. The top
+``sru`` connects them.
+
+Ingress to drain (one set for each buffer ``b``, registered in
+``sru_ingress``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``drain_open[b]``
+     - 1
+     - the buffer has a drain context
+   * - ``drain_closed[b]``
+     - 1
+     - its tile has closed
+   * - ``drain_tile[b]``
+     - 4
+     - tile id
+   * - ``drain_format[b]``
+     - 1
+     - 0 FP32, 1 BF16
+   * - ``drain_ready[b]``
+     - 4
+     - row group ``g`` is ready to drain (bit ``g``)
+   * - ``drain_abort[b]``
+     - 1
+     - pulse: the context is discarded by an abort command
+
+Drain to ingress, registered in ``sru_drain``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``drain_groups_read[b]``
+     - 3
+     - row groups of the context read so far (0 to 4); groups below it are
+       released
+   * - ``drain_done[b]``
+     - 1
+     - pulse: the fourth row group is read; the ingress side closes the
+       context, and the drain sets ``drain_groups_read[b]`` back to 0
+
+Drain to each bank ``n``, registered in ``sru_drain``: ``bank_read[n]`` (1),
+``bank_read_buffer`` (1, common) and ``bank_read_word[n]`` (7). Each bank
+returns ``bank_read_data[n]`` (64), registered in the slice, three cycles after
+the request. A bank reads a macro for the drain only in a cycle in which its
+adder lane does not read that macro; the ownership rules guarantee this and an
+assertion in ``sru_bank`` checks it.
+
+Control to the core, from ``sru_cdc`` in the ``clk`` domain:
+``cfg_ingress_enable``, ``cfg_egress_enable`` (levels), ``cmd_abort[1:0]`` and
+``cmd_error_clear[3:0]`` (one-cycle pulses). Core to control, sampled by
+``sru_cdc``: the status word of the interface description (buffer states,
+queue empty, error flags, error tag and the two counters).
+
+Sizes and budgets
+-----------------
+
+The budget below was set before the first synthesis and is checked against
+each synthesis and placement in runs/. Instances are standard cells without
+fill, decap and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - instances
+     - cell area (um2)
+   * - FP32 adder lanes (16)
+     - 5,000
+     - 29,000
+     - 5,400
+   * - banks (16 slices, port registers and hold buffers)
+     - 3,000
+     - 12,000
+     - 2,000
+   * - lane-to-bank crossbar and transpose
+     - 900
+     - 4,000
+     - 800
+   * - bank-to-lane crossbar
+     - 1,100
+     - 5,500
+     - 1,100
+   * - fragment ingress and queue
+     - 5,900
+     - 13,000
+     - 2,900
+   * - drain and packing
+     - 4,400
+     - 10,000
+     - 2,200
+   * - control and crossings
+     - 300
+     - 1,500
+     - 300
+   * - clock tree
+     -
+     - 1,000
+     - 300
+   * - total
+     - 20,600
+     - 76,000
+     - 15,000
+
+With the 36 macros (9,925 um2) the core holds about 25,000 um2 of cells and
+macros. At 63% that is a core of about 39,700 um2, which at 1.2:1 is about
+218 x 182 um. The outline is fixed at RTL freeze from the scan-inserted
+netlist's cell area, the taps and the macros.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west band
+     - ingress pins in lane order, lane 0 at the south; input registers along
+       the edge; the four queue macros a little inside, pins facing east, with
+       the queue register file and the lane-to-bank crossbar between them and
+       the bank array
+   * - center and east
+     - 16 bank slices in a 4 x 4 array; each slice is two bank macros facing
+       each other across a logic column with the port registers and the adder
+       lane; the slices' backs abut with a small halo
+   * - east band
+     - bank-to-lane crossbar, drain sequencer, packing, egress queue and the
+       egress pins in lane order
+   * - south band
+     - AHB-Lite pins, ``hclk``, ``hresetn``, control registers and crossings;
+       ``clk`` and ``rst_n`` at the southwest corner
+   * - north edge
+     - ``test_mode``, ``scan_en``, scan inputs and outputs
+
+The macros block M1 to M4, so over them only M5 to M7 carry signals. Signals
+route on M2 to M7. M8 and M9 carry power only, as a mesh over the whole block,
+with M5 straps over the macros to reach their M4 power pins.
+
+The core clock tree starts at the southwest corner with a trunk on M7 to the
+middle of the bank array and is balanced from there. Its insertion is budgeted
+at SS as 70 ps for the trunk, 250 ps for the tree and 50 ps for the leaf level
+and clock gates, within the 380 ps that the compute unit balances its blocks
+to. Skew is at most 60 ps. Clock cells are LVT and RVT buffers and inverters.
+The ``hclk`` tree is small and lies in the south.
+
+What the models leave out
+-------------------------
+
+The two Murphi models check tile-buffer ownership and the read-add-write
+pipeline at the smallest size at which requests collide. Their scope and what
+writing them decided are given in formal/README.rst.
