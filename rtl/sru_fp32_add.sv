@@ -1,0 +1,249 @@
+// FP32 adder, three stages
+
+module sru_fp32_add (
+  input  logic        clk,
+  input  logic [31:0] a,
+  input  logic [31:0] b,
+  input  logic        pass,
+  output logic [31:0] sum
+);
+
+  localparam logic [1:0] SPECIAL_NONE = 2'd0;
+  localparam logic [1:0] SPECIAL_ZERO = 2'd1;
+  localparam logic [1:0] SPECIAL_INF  = 2'd2;
+  localparam logic [1:0] SPECIAL_NAN  = 2'd3;
+
+  // register the inputs
+  logic [31:0] s1_a;
+  logic [31:0] s1_b;
+  logic        s1_pass;
+
+  always_ff @(posedge clk) begin
+    s1_a    <= a;
+    s1_b    <= b;
+    s1_pass <= pass;
+  end
+
+  // classify the operands
+  logic       sign_a;
+  logic       sign_b;
+  logic [7:0] exponent_a;
+  logic [7:0] exponent_b;
+  logic       zero_a;
+  logic       zero_b;
+  logic       inf_a;
+  logic       inf_b;
+  logic       nan_a;
+  logic       nan_b;
+
+  assign sign_a     = s1_a[31];
+  assign sign_b     = s1_b[31];
+  assign exponent_a = s1_a[30:23];
+  assign exponent_b = s1_b[30:23];
+  assign zero_a     = (exponent_a == 8'h00);
+  assign zero_b     = (exponent_b == 8'h00);
+  assign inf_a      = (exponent_a == 8'hFF) && (s1_a[22:0] == 23'd0);
+  assign inf_b      = (exponent_b == 8'hFF) && (s1_b[22:0] == 23'd0);
+  assign nan_a      = (exponent_a == 8'hFF) && (s1_a[22:0] != 23'd0);
+  assign nan_b      = (exponent_b == 8'hFF) && (s1_b[22:0] != 23'd0);
+
+  // pick the special result, if any
+  logic [1:0] special;
+  logic       special_sign;
+
+  always_comb begin
+    special      = SPECIAL_NONE;
+    special_sign = 1'b0;
+    if (nan_a || nan_b || (inf_a && inf_b && (sign_a != sign_b))) begin
+      special = SPECIAL_NAN;
+    end else if (inf_a) begin
+      special      = SPECIAL_INF;
+      special_sign = sign_a;
+    end else if (inf_b) begin
+      special      = SPECIAL_INF;
+      special_sign = sign_b;
+    end else if (zero_a && zero_b) begin
+      special      = SPECIAL_ZERO;
+      special_sign = sign_a && sign_b;
+    end
+  end
+
+  // order the operands by magnitude
+  // Raw bits order correctly here because a flushed operand only loses to a
+  // normal one, and two flushed operands take the special path.
+  logic        a_larger;
+  logic [7:0]  difference_ab;
+  logic [7:0]  difference_ba;
+  logic [23:0] mantissa_a;
+  logic [23:0] mantissa_b;
+
+  assign a_larger      = (s1_a[30:0] > s1_b[30:0]);
+  assign difference_ab = exponent_a - exponent_b;
+  assign difference_ba = exponent_b - exponent_a;
+  assign mantissa_a    = zero_a ? 24'd0 : {1'b1, s1_a[22:0]};
+  assign mantissa_b    = zero_b ? 24'd0 : {1'b1, s1_b[22:0]};
+
+  logic        large_sign;
+  logic [7:0]  large_exponent;
+  logic [22:0] large_fraction;
+  logic [23:0] small_mantissa;
+  logic [7:0]  shift;
+
+  assign large_sign     = a_larger ? sign_a : sign_b;
+  assign large_exponent = a_larger ? exponent_a : exponent_b;
+  assign large_fraction = a_larger ? s1_a[22:0] : s1_b[22:0];
+  assign small_mantissa = a_larger ? mantissa_b : mantissa_a;
+  assign shift          = a_larger ? difference_ab : difference_ba;
+
+  // align the smaller mantissa with guard, round and sticky bits
+  logic [26:0] aligned;
+  logic        sticky;
+
+  always_comb begin
+    aligned = {small_mantissa, 3'b000};
+    sticky  = 1'b0;
+    if (shift[7:5] != 3'd0) begin
+      sticky  = (small_mantissa != 24'd0);
+      aligned = 27'd0;
+    end else begin
+      if (shift[4]) begin
+        sticky  = sticky || (aligned[15:0] != 16'd0);
+        aligned = aligned >> 16;
+      end
+      if (shift[3]) begin
+        sticky  = sticky || (aligned[7:0] != 8'd0);
+        aligned = aligned >> 8;
+      end
+      if (shift[2]) begin
+        sticky  = sticky || (aligned[3:0] != 4'd0);
+        aligned = aligned >> 4;
+      end
+      if (shift[1]) begin
+        sticky  = sticky || (aligned[1:0] != 2'd0);
+        aligned = aligned >> 2;
+      end
+      if (shift[0]) begin
+        sticky  = sticky || aligned[0];
+        aligned = aligned >> 1;
+      end
+    end
+  end
+
+  // register the aligned operands
+  // A pass operand rides in the large-operand fields with a zero addend, so
+  // the add stage returns its fraction unchanged.
+  logic        s2_pass;
+  logic [1:0]  s2_special;
+  logic        s2_sign;
+  logic [7:0]  s2_exponent;
+  logic [22:0] s2_fraction;
+  logic [26:0] s2_small;
+  logic        s2_subtract;
+
+  always_ff @(posedge clk) begin
+    s2_pass <= s1_pass;
+    if (s1_pass) begin
+      s2_special  <= SPECIAL_NONE;
+      s2_sign     <= sign_b;
+      s2_exponent <= exponent_b;
+      s2_fraction <= s1_b[22:0];
+      s2_small    <= 27'd0;
+      s2_subtract <= 1'b0;
+    end else begin
+      s2_special  <= special;
+      s2_sign     <= (special == SPECIAL_NONE) ? large_sign : special_sign;
+      s2_exponent <= large_exponent;
+      s2_fraction <= large_fraction;
+      s2_small    <= {aligned[26:1], aligned[0] | sticky};
+      s2_subtract <= sign_a ^ sign_b;
+    end
+  end
+
+  // add or subtract the magnitudes
+  logic [27:0] large_operand;
+  logic [27:0] small_operand;
+  logic [27:0] magnitude;
+
+  assign large_operand = {2'b01, s2_fraction, 3'b000};
+  assign small_operand = {1'b0, s2_small};
+  assign magnitude     = s2_subtract ? (large_operand - small_operand) : (large_operand + small_operand);
+
+  // count the leading zeros
+  logic [4:0] leading_zeros;
+  logic       magnitude_zero;
+
+  always_comb begin
+    leading_zeros = 5'd0;
+    for (int i = 0; i < 28; i++) begin
+      if (magnitude[i]) begin
+        leading_zeros = 5'(27 - i);
+      end
+    end
+  end
+
+  assign magnitude_zero = (magnitude == 28'd0);
+
+  // register the raw sum
+  logic        s3_pass;
+  logic [1:0]  s3_special;
+  logic        s3_sign;
+  logic [7:0]  s3_exponent;
+  logic [27:0] s3_magnitude;
+  logic [4:0]  s3_leading_zeros;
+  logic        s3_magnitude_zero;
+
+  always_ff @(posedge clk) begin
+    s3_pass           <= s2_pass;
+    s3_special        <= s2_special;
+    s3_sign           <= s2_sign;
+    s3_exponent       <= s2_exponent;
+    s3_magnitude      <= magnitude;
+    s3_leading_zeros  <= leading_zeros;
+    s3_magnitude_zero <= magnitude_zero;
+  end
+
+  // normalize
+  // Drop the leading one, which is implied in the result.
+  logic [26:0] normalized;
+  logic signed [9:0] exponent_result;
+
+  assign normalized      = 27'(s3_magnitude << s3_leading_zeros);
+  assign exponent_result = $signed({2'b00, s3_exponent}) + 10'sd1 - $signed({5'd0, s3_leading_zeros});
+
+  // round to nearest even
+  // The increment carries from the fraction into the exponent field, which
+  // also turns a rounding overflow at exponent 254 into infinity.
+  logic        guard_bit;
+  logic        sticky_bits;
+  logic        round_up;
+  logic [30:0] rounded;
+
+  assign guard_bit   = normalized[3];
+  assign sticky_bits = (normalized[2:0] != 3'd0);
+  assign round_up    = guard_bit && (sticky_bits || normalized[4]);
+  assign rounded     = {exponent_result[7:0], normalized[26:4]} + {30'd0, round_up};
+
+  // select the result
+  // Results below the smallest normal come only from exact cancellation, so
+  // flushing before rounding gives the same zero as flushing after it.
+  always_comb begin
+    if (s3_pass) begin
+      sum = {s3_sign, s3_exponent, s3_magnitude[25:3]};
+    end else if (s3_special == SPECIAL_NAN) begin
+      sum = 32'h7FC0_0000;
+    end else if (s3_special == SPECIAL_INF) begin
+      sum = {s3_sign, 8'hFF, 23'd0};
+    end else if (s3_special == SPECIAL_ZERO) begin
+      sum = {s3_sign, 31'd0};
+    end else if (s3_magnitude_zero) begin
+      sum = 32'd0;
+    end else if (exponent_result <= 10'sd0) begin
+      sum = {s3_sign, 31'd0};
+    end else if (exponent_result >= 10'sd255) begin
+      sum = {s3_sign, 8'hFF, 23'd0};
+    end else begin
+      sum = {s3_sign, rounded};
+    end
+  end
+
+endmodule
