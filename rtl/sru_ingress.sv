@@ -1,0 +1,419 @@
+// Fragment ingress and issue point
+
+module sru_ingress (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  // ingress port
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [511:0]        in_data,
+  input  logic [15:0]         in_tag,
+  // control and status
+  input  logic                cfg_ingress_enable,
+  input  logic [1:0]          cmd_abort,
+  input  logic [3:0]          cmd_error_clear,
+  output logic [3:0]          error_flags,
+  output logic [15:0]         error_tag,
+  output logic                error_tag_valid,
+  output logic [15:0]         dropped_count,
+  output logic [1:0]          status_fill,
+  output logic [1:0]          status_drain,
+  output logic                status_queue_empty,
+  // issue to the lane-to-bank crossbar
+  output logic                issue_valid,
+  output logic [511:0]        issue_data,
+  output logic                issue_op,
+  output logic                issue_buffer,
+  output logic                issue_last,
+  output logic [7:0]          issue_beat,
+  output logic [1:0]          issue_forward,
+  // landed writes, from the write stage of lane 0
+  input  logic                landed_valid,
+  input  logic                landed_buffer,
+  input  logic                landed_last,
+  input  logic [1:0]          landed_group,
+  // drain
+  output logic [1:0]          drain_open,
+  output logic [1:0]          drain_closed,
+  output logic [1:0][3:0]     drain_tile,
+  output logic [1:0]          drain_format,
+  output logic [1:0][3:0]     drain_ready,
+  output logic [1:0]          drain_abort,
+  input  logic [1:0][2:0]     drain_groups_read,
+  input  logic [1:0]          drain_done
+);
+
+  // input register
+  logic         input_valid;
+  logic [511:0] input_data;
+  logic [15:0]  input_tag;
+  logic         input_clk;
+  logic         take;
+
+  assign take = in_valid && in_ready;
+
+  sru_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= take;
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
+    input_data <= in_data;
+    input_tag  <= in_tag;
+  end
+
+  // fragment queue with its registered head
+  logic         pop;
+  logic         head_valid;
+  logic [511:0] head_data;
+  logic [15:0]  head_tag;
+  logic [4:0]   level_next;
+  logic         queue_empty;
+
+  sru_ingress_queue u_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push_valid (input_valid),
+    .push_data  (input_data),
+    .push_tag   (input_tag),
+    .pop        (pop),
+    .head_valid (head_valid),
+    .head_data  (head_data),
+    .head_tag   (head_tag),
+    .level_next (level_next),
+    .empty      (queue_empty)
+  );
+
+  // keep room for the beat in the input register and one more
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= cfg_ingress_enable && ({1'b0, level_next} + 6'(take)) <= 6'd15;
+    end
+  end
+
+  // head tag fields
+  logic [7:0] head_beat;
+  logic [3:0] head_tile;
+  logic       head_format;
+  logic       head_buffer;
+  logic       head_last;
+  logic       head_op;
+  logic [1:0] head_group;
+
+  assign head_beat   = head_tag[7:0];
+  assign head_tile   = head_tag[11:8];
+  assign head_format = head_tag[12];
+  assign head_buffer = head_tag[13];
+  assign head_last   = head_tag[14];
+  assign head_op     = head_tag[15];
+  assign head_group  = head_beat[7:6];
+
+  // fill context of each buffer
+  logic [1:0]   fill_open;
+  logic [3:0]   fill_tile [2];
+  logic [1:0]   fill_format;
+  logic [1:0]   slice_op;
+  logic [1:0]   slice_last;
+  logic [7:0]   slice_count [2];
+  logic [255:0] slice_map [2];
+
+  // drain context of each buffer
+  logic [1:0]   drain_spill;
+  logic [1:0]   drain_current;
+  logic [1:0]   drain_complete;
+  logic [6:0]   landed [2][4];
+  logic [1:0]   read_stale;
+  logic [2:0]   groups_read_last [2];
+  logic [3:0]   in_flight [2];
+  logic [1:0]   abort_pending;
+
+  // row groups released by the drain
+  // The drain's count is ignored from its done pulse until it shows 0 again.
+  logic [2:0] groups_read [2];
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      groups_read[buffer] = read_stale[buffer] ? 3'd0 : drain_groups_read[buffer];
+    end
+  end
+
+  // decide the head beat
+  logic       wait_drain;
+  logic       wait_abort;
+  logic       wait_close;
+  logic       hazard_wait;
+  logic [1:0] forward;
+  logic       error_empty;
+  logic       error_tile;
+  logic       error_repeat;
+  logic       error_slice;
+  logic       apply;
+  logic       issue;
+  logic       drop;
+
+  assign wait_drain   = drain_open[head_buffer] && drain_closed[head_buffer]
+                        && {1'b0, head_group} >= groups_read[head_buffer];
+  assign wait_abort   = abort_pending[head_buffer];
+  assign error_empty  = !fill_open[head_buffer] && head_op;
+  assign error_tile   = fill_open[head_buffer] && head_tile != fill_tile[head_buffer];
+  assign error_repeat = fill_open[head_buffer] && !error_tile && slice_map[head_buffer][head_beat];
+  assign error_slice  = fill_open[head_buffer] && !error_tile && !slice_map[head_buffer][head_beat]
+                        && slice_count[head_buffer] != 8'd0
+                        && (head_op != slice_op[head_buffer] || head_last != slice_last[head_buffer]);
+  assign apply        = !(error_empty || error_tile || error_repeat || error_slice);
+
+  // The beat that closes a tile waits until the buffer's drain context holds
+  // that tile, because the context of the tile before it is still being read.
+  assign wait_close   = fill_open[head_buffer] && slice_count[head_buffer] == 8'd255 && slice_last[head_buffer]
+                        && !(drain_open[head_buffer] && drain_current[head_buffer]);
+
+  assign issue = head_valid && !wait_drain && !wait_abort && apply && !hazard_wait && !wait_close;
+  assign drop  = head_valid && !wait_drain && !wait_abort && !apply;
+  assign pop   = issue || drop;
+
+  sru_hazard u_hazard (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .head_reduce (head_valid && head_op),
+    .head_buffer (head_buffer),
+    .head_beat   (head_beat),
+    .issue       (issue),
+    .hazard_wait (hazard_wait),
+    .forward     (forward)
+  );
+
+  assign issue_valid   = issue;
+  assign issue_data    = head_data;
+  assign issue_op      = head_op;
+  assign issue_buffer  = head_buffer;
+  assign issue_last    = head_last;
+  assign issue_beat    = head_beat;
+  assign issue_forward = forward;
+
+  // events of each buffer
+  logic [1:0]      issue_here;
+  logic [1:0]      slice_end;
+  logic [1:0]      tile_close;
+  logic [1:0]      abort_fire;
+  logic [1:0]      context_open;
+  logic [1:0]      landed_here;
+  logic [1:0][3:0] release_group;
+  logic [1:0][3:0] ready_now;
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      issue_here[buffer]   = issue && head_buffer == 1'(buffer);
+      slice_end[buffer]    = issue_here[buffer] && slice_count[buffer] == 8'd255;
+      tile_close[buffer]   = slice_end[buffer] && slice_last[buffer];
+      abort_fire[buffer]   = abort_pending[buffer] && in_flight[buffer] == 4'd0;
+      context_open[buffer] = !drain_open[buffer] && fill_open[buffer] && slice_last[buffer]
+                             && slice_count[buffer] != 8'd0;
+      landed_here[buffer]  = landed_valid && landed_buffer == 1'(buffer);
+      for (int group = 0; group < 4; group++) begin
+        release_group[buffer][group] = drain_open[buffer] && groups_read_last[buffer] <= 3'(group)
+                                       && (groups_read[buffer] > 3'(group) || drain_done[buffer]);
+        ready_now[buffer][group]     = drain_open[buffer] && landed[buffer][group] == 7'd64
+                                       && (drain_spill[buffer] || drain_complete[buffer])
+                                       && groups_read[buffer] <= 3'(group);
+      end
+    end
+  end
+
+  // update the fill contexts
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (!rst_n || abort_fire[buffer]) begin
+        fill_open[buffer]   <= 1'b0;
+        slice_count[buffer] <= '0;
+      end else if (issue_here[buffer]) begin
+        if (!fill_open[buffer]) begin
+          fill_open[buffer] <= 1'b1;
+        end else if (tile_close[buffer]) begin
+          fill_open[buffer] <= 1'b0;
+        end
+        slice_count[buffer] <= slice_count[buffer] + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (issue_here[buffer] && !fill_open[buffer]) begin
+        fill_tile[buffer]   <= head_tile;
+        fill_format[buffer] <= head_format;
+      end
+      if (issue_here[buffer] && slice_count[buffer] == 8'd0) begin
+        slice_op[buffer]   <= head_op;
+        slice_last[buffer] <= head_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (!rst_n || abort_fire[buffer] || slice_end[buffer]) begin
+        slice_map[buffer] <= '0;
+      end else if (issue_here[buffer]) begin
+        slice_map[buffer][head_beat] <= 1'b1;
+      end
+    end
+  end
+
+  // update the drain contexts
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (!rst_n || abort_fire[buffer] || (drain_open[buffer] && drain_done[buffer])) begin
+        drain_open[buffer]     <= 1'b0;
+        drain_closed[buffer]   <= 1'b0;
+        drain_current[buffer]  <= 1'b0;
+        drain_complete[buffer] <= 1'b0;
+      end else if (context_open[buffer]) begin
+        drain_open[buffer]    <= 1'b1;
+        drain_current[buffer] <= 1'b1;
+      end else begin
+        if (tile_close[buffer]) begin
+          drain_closed[buffer]  <= 1'b1;
+          drain_current[buffer] <= 1'b0;
+        end
+        if (drain_closed[buffer] && landed[buffer][0] == 7'd64 && landed[buffer][1] == 7'd64
+            && landed[buffer][2] == 7'd64 && landed[buffer][3] == 7'd64) begin
+          drain_complete[buffer] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (context_open[buffer]) begin
+        drain_tile[buffer]   <= fill_tile[buffer];
+        drain_format[buffer] <= fill_format[buffer];
+        drain_spill[buffer]  <= !slice_op[buffer];
+      end
+    end
+  end
+
+  // count landed last-slice writes per row group
+  // A row group's count restarts when the drain releases it, since the next
+  // tile's writes to that group land only after the release.
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int group = 0; group < 4; group++) begin
+        if (!rst_n || abort_fire[buffer] || release_group[buffer][group]) begin
+          landed[buffer][group] <= '0;
+        end else if (landed_here[buffer] && landed_last && landed_group == 2'(group)) begin
+          landed[buffer][group] <= landed[buffer][group] + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (!rst_n) begin
+        read_stale[buffer]       <= 1'b0;
+        groups_read_last[buffer] <= '0;
+      end else begin
+        if (drain_done[buffer] || abort_fire[buffer]) begin
+          read_stale[buffer] <= 1'b1;
+        end else if (drain_groups_read[buffer] == 3'd0) begin
+          read_stale[buffer] <= 1'b0;
+        end
+        groups_read_last[buffer] <= groups_read[buffer];
+      end
+    end
+  end
+
+  // track operations in flight for the abort
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (!rst_n) begin
+        in_flight[buffer]     <= '0;
+        abort_pending[buffer] <= 1'b0;
+      end else begin
+        in_flight[buffer] <= in_flight[buffer] + 4'(issue_here[buffer]) - 4'(landed_here[buffer]);
+        if (cmd_abort[buffer]) begin
+          abort_pending[buffer] <= 1'b1;
+        end else if (abort_fire[buffer]) begin
+          abort_pending[buffer] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // registered outputs to the drain and status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_ready        <= '0;
+      drain_abort        <= '0;
+      status_drain       <= '0;
+      status_queue_empty <= 1'b1;
+    end else begin
+      drain_ready        <= ready_now;
+      drain_abort        <= abort_fire;
+      status_queue_empty <= queue_empty && !input_valid;
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        status_drain[buffer] <= drain_open[buffer] && (|ready_now[buffer] || groups_read[buffer] != 3'd0);
+      end
+    end
+  end
+
+  assign status_fill = fill_open;
+
+  // sticky errors, a new error wins over a clear
+  logic [3:0] error_set;
+  logic [3:0] error_kept;
+  logic       tag_kept;
+
+  assign error_set  = {4{drop}} & {error_slice, error_tile, error_empty, error_repeat};
+  assign error_kept = error_flags & ~cmd_error_clear;
+  assign tag_kept   = error_tag_valid && error_kept != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_flags     <= '0;
+      error_tag_valid <= 1'b0;
+      dropped_count   <= '0;
+    end else begin
+      error_flags     <= error_kept | error_set;
+      error_tag_valid <= tag_kept || drop;
+      dropped_count   <= dropped_count + 16'(drop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop && !tag_kept) begin
+      error_tag <= head_tag;
+    end
+  end
+
+  // checks on the pipeline bookkeeping
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        assert (!(landed_here[buffer] && in_flight[buffer] == 4'd0 && !issue_here[buffer]))
+          else $error("write landed with no operation in flight");
+        for (int group = 0; group < 4; group++) begin
+          assert (!(release_group[buffer][group] && landed_here[buffer] && landed_last
+                    && landed_group == 2'(group)))
+            else $error("write landed in a row group being released");
+        end
+      end
+    end
+  end
+
+endmodule
