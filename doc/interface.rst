@@ -353,6 +353,15 @@ the core in the same way, in order. A write is held with ``ahb_hreadyout`` low
 while the previous one has not been taken by the handshake. ``CTRL`` takes its
 new value at once on the fabric side.
 
+``SYNC_BUSY`` is set by a write to ``CTRL``, ``ERROR`` or ``ABORT`` and at the
+end of either reset, and it is cleared when the core has taken the command. It
+reads 0 while the core is in reset, since no command is sent then. A read of
+``ERROR`` soon after a write that clears bits can still return them, until the
+next status word arrives.
+
+Address bits 1:0 are ignored. A write to a read-only register gets the
+``OKAY`` response and changes nothing.
+
 Resets
 ------
 
@@ -382,6 +391,12 @@ Resets
    * - both
      - as ``rst_n`` alone
      - as ``hresetn`` alone
+
+While the core is in reset, and after either reset until the core's first
+status word has arrived, ``ERROR``, ``ERROR_TAG``, ``DRAINED`` and ``DROPPED``
+read their reset values, and so does ``STATUS`` apart from ``SYNC_BUSY``. A write to ``ERROR`` or ``ABORT`` that has
+completed but has not yet reached the core when either reset asserts may be
+lost. ``ahb_hreadyout`` is high from the moment ``hresetn`` falls.
 
 An ingress beat offered in the first cycle after ``rst_n`` rises is taken as
 soon as ``in_ready`` is high; ``in_ready`` rises once the core has left reset

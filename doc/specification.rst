@@ -326,9 +326,13 @@ Each reset passes through ``sru_reset_sync`` in its own domain and through a
 second one in the other domain. A reset synchronizer asserts asynchronously and
 releases after two edges of its clock. Both of its stages are
 ``DFFASRHQNx1_ASAP7_75t_R`` cells, kept off the scan chains and bypassed by
-``test_mode``. In its own domain the synchronized reset drives the synchronous
+``test_mode``. The first stage is cleared and the second set, so that the
+second stage's inverted output is the synchronized reset with no gate between
+the stages. In its own domain the synchronized reset drives the synchronous
 resets of the domain's control flip-flops, since the ASAP7 scan flip-flops have
-no reset pin. Datapath flip-flops have no reset.
+no reset pin. Datapath flip-flops have no reset. The four reset synchronizers,
+and the two-flop copies of each reset in the other domain, are in
+``sru_resets``, which the top instantiates.
 
 A reset synchronized into the other domain asserts at any point of that
 domain's period, and that domain keeps running. It therefore passes through two
@@ -346,15 +350,28 @@ itself, whose release the fabric times to ``hclk``, and not by the synchronized
 fabric reset. A transfer whose address phase ends in the two cycles after
 ``hresetn`` rises is therefore kept, and its data phase is held with
 ``ahb_hreadyout`` low until the synchronized reset has ended. While ``hresetn``
-is asserted the subordinate accepts no transfer.
+is asserted the subordinate accepts no transfer. ``ahb_hreadyout`` is forced
+high by ``hresetn`` itself, through a gate from the port, because the data phase
+registers clear only at the next edge.
 
 Every crossing between ``hclk`` and ``clk`` is a 2-flop synchronizer behind
 ``sru_sync``, or a bus held in a register and qualified by a synchronized
 request and acknowledge. There are two such buses: configuration and commands
 from the fabric to the core, and status from the core to the fabric.
 
-Scan replaces every flip-flop but the synchronizers' first stages and the
-reset synchronizers with ``SDFH`` cells after the floorplan, and stitches
+In each handshake the receiving half acknowledges every toggle of the request,
+also while it is in reset, and takes the held word only when it is out of
+reset. A request that reaches a half in reset is therefore dropped, and the
+sending half does not wait for it. Either reset returns the request toggles to
+0, and the receiving half can see that as a toggle before its own copy of the
+reset arrives. A command therefore carries the value of the toggle that
+announced it, and the core applies a command only if the two agree, so that a
+toggle moved by a reset applies nothing. After a reset of either domain the
+core half leaves reset before the first command of the fabric half reaches it,
+as long as the ``hclk`` period is more than 1.4 times the ``clk`` period.
+
+Scan replaces every flip-flop but the synchronizers' first stages (the
+register ``first_stage`` of each ``sru_sync``) and the reset synchronizers with ``SDFH`` cells after the floorplan, and stitches
 chains by location after global placement, one clock domain a chain: chains 0
 to 15 on ``clk`` and chain 16 on ``hclk``. In ``shift`` mode ``test_mode`` and
 ``scan_en`` are 1, both clocks run at 10 ns, clock gates are held open and the
