@@ -1,0 +1,16 @@
+# Tool commands
+#
+# Every command that names a tool of the flow is set here, so that the rest of the
+# project can move to other tools by changing this file and the scripts beside it.
+
+# Synthesis runs a script, with its settings passed in the environment
+RUN_SYNTH = gatesyn tools/synth.tcl
+
+# Floorplan, placement and clock tree run OpenROAD scripts in the router
+RUN_LAYOUT = laypnr -exit
+
+# Hooks that hold the router's own commands, sourced by the stage scripts
+FLOW_HOOKS = tools/hooks
+
+# Versions go into every stage's input stamp, so a new tool reruns the flow
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | tail -1; laypnr -version 2>&1 | tail -1)
