@@ -286,6 +286,40 @@ three cycles from the request at the bank's port to registered data, and the
 egress queue grants reads only when it has room for every beat in flight, so
 back-pressure never loses a beat and the drain's stall is registered.
 
+A read is granted in one cycle and registered at the banks' ports at the end
+of it. ``bank_read_word`` carries the word for bank ``n`` in bits ``7n + 6``
+to ``7n``, and every bank gets the same word. The data comes back three
+cycles after the request, is rotated into the crossbar register, packed, and
+written into the egress queue, so a beat reaches the output register six
+cycles after its grant. A beat that is sent frees its credit at that edge, and
+the credit can be granted again in the next cycle. Seven credits therefore
+keep one beat a cycle going, and the queue holds seven beats: the output
+register and six slots behind it. ``out_ready`` only selects the next state of
+the queue and of the credit count, and the grant sees the count a cycle later.
+
+The next row group is chosen in the cycle in which the last read of the
+current one is granted, so row groups follow each other without a gap, within
+one buffer or across both. A row group counts as read in
+``drain_groups_read`` from the edge at which its last read request is
+registered. At the fourth row group the drain pulses ``drain_done`` and sets
+``drain_groups_read`` back to 0 at the same edge.
+
+After ``drain_done`` or ``drain_abort`` for a buffer, the drain ignores that
+buffer until it has seen its ``drain_open`` low, so a context that the ingress
+side has not closed yet is never taken for a new one. The ingress side must
+hold ``drain_open`` low for at least one cycle between two contexts of one
+buffer. An abort takes effect in the cycle in which the drain sees it: no read
+of that buffer is granted in that cycle or later, its row group count returns
+to 0, and a row group in progress is left unfinished. Reads granted before it
+are sent, and none of them carries ``last``. An abort that comes after the
+tile's last read was granted finds no context in the drain and changes
+nothing, so that tile is sent whole.
+
+While ``cfg_egress_enable`` is 0 the drain grants no read and starts no row
+group. Beats already granted are sent, and a row group in progress resumes
+where it stopped. ``drained_count`` takes a tile one cycle after its last beat
+is sent.
+
 Arithmetic
 ----------
 
@@ -295,6 +329,22 @@ and a result below the smallest normal magnitude becomes a zero of the exact
 result's sign. A NaN operand, or the sum of two infinities of opposite sign,
 gives the quiet NaN ``0x7FC00000``. Two zeros of opposite sign add to +0, and
 two negative zeros to -0. An overflow gives an infinity.
+
+Both operands are normal whenever a sum is formed, so a result below the
+smallest normal magnitude comes only from an exact cancellation and carries no
+rounding error. It makes no difference whether such a result is flushed before
+or after rounding.
+
+The adder (``sru_fp32_add``) registers its operands as they enter and has
+three stages behind them. The first flushes subnormal operands, orders the two
+by magnitude and shifts the smaller right, keeping guard, round and sticky
+bits. The second adds or subtracts the magnitudes and counts the leading zeros
+of the result. The third normalizes, rounds, and selects a special result, and
+its output is combinational. The sum of operands presented in cycle ``t`` is
+therefore valid in cycle ``t + 3`` and is taken by the write register at the
+end of that cycle. A spill's element travels through the same stages in the
+fields of the larger operand with a zero addend and leaves them unchanged, so
+every bit pattern, NaN payloads included, reaches the write register.
 
 A spill stores its element unchanged, so every bit pattern survives, and the
 FP32 drain sends stored words unchanged. The BF16 drain rounds each FP32 element
