@@ -28,6 +28,11 @@ foreach folder [split [string trim $env(SYNTH_INCLUDES)]] {
 read_rtl -top $env(DESIGN_TOP) {*}$includes {*}$env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Synthesis times an unclocked port under a delay bound as if it came late in the
+# cycle, finds the clock out of reach and then builds every path of it for area.
+# Leave the asynchronous resets to layout, which times their bound from the port.
+set_false_path -from [get_ports $env(SYNTH_ASYNC_INPUTS)]
+
 synthesize -stages [file join $out_dir stages]
 
 report_results > [file join $out_dir results.rpt]
