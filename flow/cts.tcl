@@ -1,0 +1,42 @@
+# Clock tree stage
+
+source [file join [file dirname [info script]] common.tcl]
+set stage 4_cts
+open_stage 3_place
+set report_dir [file join $flow_dir $stage]
+
+# Upper levels of the tree run on M6 and M7 at twice the width and spacing
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_cts_config -buf_list $clock_cells -apply_ndr half
+
+# Build the core and fabric trees, bounding skew so that it is not spent on timing
+set skew_limit 50
+clock_tree_synthesis -buf_list $clock_cells -max_skew $skew_limit -apply_ndr half
+flow_hook cts
+set_propagated_clock [all_clocks]
+
+# Count port budgets from the built tree from here on
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# Repair to the clock tree stage's margin, then hold at the fast corner
+set setup_margin [expr {0.05 * 900.9}]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > [file join $report_dir setup.rpt]
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > [file join $report_dir hold.rpt]
+report_worst_slack -max -digits 1 > [file join $report_dir slack.rpt]
+report_tns -digits 1 >> [file join $report_dir slack.rpt]
+report_worst_slack -min -digits 1 >> [file join $report_dir slack.rpt]
+report_clock_skew -digits 1 > [file join $report_dir skew.rpt]
+report_clock_latency -digits 1 >> [file join $report_dir skew.rpt]
+report_cell_usage > [file join $report_dir cell_usage.rpt]
+puts "flow: setup slack [format %.1f [sta::worst_slack -max]] ps, hold slack [format %.1f [sta::worst_slack -min]] ps"
+write_supply_report [file join $report_dir supply.rpt]
+save_stage $stage

@@ -1,0 +1,123 @@
+# Flow stages
+#
+# Each stage restarts from the checkpoint of the one before it. A stage reruns when
+# the content of its inputs changes: its stamp holds their hashes and is rewritten
+# only when they differ, so a rebuilt file with the same bytes reruns nothing.
+
+DESIGN_TOP ?= sru
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 8
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+STAMP_DIR = $(FLOW_DIR)/stamps
+SETUP_DIR = $(FLOW_DIR)/0_setup
+SYNTH_DIR = $(FLOW_DIR)/1_synth
+FLOORPLAN_DIR = $(FLOW_DIR)/2_floorplan
+PLACE_DIR = $(FLOW_DIR)/3_place
+CTS_DIR = $(FLOW_DIR)/4_cts
+EARLY_DIR = $(FLOW_DIR)/early
+SIGNOFF_CONFIG = signoff/sru.toml
+
+# Sources of the design, as the design description lists them
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"] or []))' 2>/dev/null)
+
+# Asynchronous reset ports, bounded by the constraints rather than by a clock
+ASYNC_INPUTS = rst_n hresetn
+
+SDC_FILES = $(wildcard constraints/*.sdc)
+COMMON_SCRIPTS = flow/common.tcl flow/units.tcl
+SETUP_OUTPUTS = $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/tracks.tcl
+
+export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
+export FLOW_SETUP_DIR = $(SETUP_DIR)
+export FLOW_SDC = constraints/flow.sdc
+
+.PHONY: setup synth floorplan place cts ci-flow flow-clean FORCE
+
+# Write a stage's stamp from its inputs, replacing it only when the content changed
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(1) || echo missing; echo '$(TOOL_VERSIONS)'; echo '$(2)'; } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Technology set-up
+$(STAMP_DIR)/0_setup.sha: FORCE
+	$(call stamp,flow/setup.py,$(KIT_DIR))
+
+$(SETUP_DIR)/setup.tcl: $(STAMP_DIR)/0_setup.sha
+	rm -rf $(SETUP_DIR)
+	python3 flow/setup.py --kit $(KIT_DIR) --out $(SETUP_DIR)
+
+setup: $(SETUP_DIR)/setup.tcl
+
+# Synthesis
+$(STAMP_DIR)/1_synth.sha: FORCE | $(SETUP_DIR)/setup.tcl
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files; $(DESIGN_JSON) lists none"; exit 1; }
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SETUP_OUTPUTS),$(RTL_FILES) $(RTL_INCLUDES) $(ASYNC_INPUTS))
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/1_synth.sha
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=constraints/func.sdc SYNTH_ASYNC_INPUTS="$(ASYNC_INPUTS)" \
+		$(RUN_SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@tail -4 $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# Floorplan, pins, power grid and scan flops
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+
+$(STAMP_DIR)/2_floorplan.sha: FORCE | $(SYNTH_DIR)/$(DESIGN_TOP).v
+	$(call stamp,$(SYNTH_DIR)/$(DESIGN_TOP).v $(FLOORPLAN_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
+
+$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/2_floorplan.sha
+	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
+	SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v $(RUN_LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+		|| { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	@grep '^flow:' $(FLOORPLAN_DIR)/floorplan.log
+
+floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
+
+# Placement, scan chains and timing repair
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
+
+$(STAMP_DIR)/3_place.sha: FORCE | $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
+	$(call stamp,$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb $(PLACE_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
+
+$(PLACE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/3_place.sha
+	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
+	$(RUN_LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	@grep '^flow:' $(PLACE_DIR)/place.log
+
+place: $(PLACE_DIR)/$(DESIGN_TOP).odb
+
+# Trial clock tree and its measurement at every corner
+CTS_SCRIPTS = flow/cts.tcl scripts/clock_tree.tcl
+
+$(STAMP_DIR)/4_cts.sha: FORCE | $(PLACE_DIR)/$(DESIGN_TOP).odb
+	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP).odb $(CTS_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
+
+$(CTS_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/4_cts.sha
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	$(RUN_LAYOUT) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep '^flow:' $(CTS_DIR)/cts.log
+	FLOW_CORNERS="ss tt ff" CLOCK_STAGE=4_cts $(RUN_LAYOUT) scripts/clock_tree.tcl > $(CTS_DIR)/clock_tree.log 2>&1 \
+		|| { tail -20 $(CTS_DIR)/clock_tree.log; exit 1; }
+	@cat $(CTS_DIR)/clock_tree.rpt
+
+cts: $(CTS_DIR)/$(DESIGN_TOP).odb
+
+# Flow at full size with its own checks, as continuous integration runs it
+CORE_PERIOD_PS = 900.9
+
+ci-flow: cts
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_TOP).def --out $(EARLY_DIR) -j $(FLOW_THREADS)
+	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --stage 3_place --limits signoff/sru.limits.toml
+	python3 scripts/check_slvt.py $(CTS_DIR)/$(DESIGN_TOP).def
+	python3 scripts/check_margin.py --stage place --period $(CORE_PERIOD_PS) $(PLACE_DIR)/slack.rpt
+	python3 scripts/check_margin.py --stage cts --period $(CORE_PERIOD_PS) $(CTS_DIR)/slack.rpt
+	python3 scripts/clock_tree.py $(CTS_DIR)/clock_tree.rpt
+
+flow-clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,44 @@
+# Placement stage
+
+source [file join [file dirname [info script]] common.tcl]
+set stage 3_place
+open_stage 2_floorplan
+source [file join $flow_scripts scan_stitch.tcl]
+
+# Keep fan-out low enough that the scan enable and other wide nets get buffer trees
+set_max_fanout 24 [current_design]
+set place_density 0.62
+set setup_margin [expr {0.10 * 900.9}]
+
+# Place roughly, then thread the scan chains by location
+global_placement -density $place_density
+stitch_scan_chains [file join $flow_dir $stage scan.rpt]
+
+# Place again with timing, then repair wires and timing
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+flow_hook place_repair
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+detailed_placement
+check_placement -verbose
+
+# Report the placed timing at the slow corner
+estimate_parasitics -placement
+set report_dir [file join $flow_dir $stage]
+report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > [file join $report_dir setup.rpt]
+report_checks -path_delay min -corner ff -group_path_count 20 > [file join $report_dir hold.rpt]
+report_worst_slack -max -digits 1 > [file join $report_dir slack.rpt]
+report_tns -digits 1 >> [file join $report_dir slack.rpt]
+report_worst_slack -min -digits 1 >> [file join $report_dir slack.rpt]
+check_setup -verbose > [file join $report_dir check_setup.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir electrical.rpt]
+report_cell_usage > [file join $report_dir cell_usage.rpt]
+puts "flow: setup slack [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps"
+
+source [file join $flow_scripts units.tcl]
+write_unit_report [file join $report_dir units.rpt]
+write_supply_report [file join $report_dir supply.rpt]
+save_stage $stage
