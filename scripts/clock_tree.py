@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Clock tree insertion delay and skew against their targets"""
+
+import argparse
+from pathlib import Path
+
+from pending import exit_with
+
+INSERTION_PS = 380.0
+SKEW_PS = 60.0
+CORNERS = ["ss", "tt", "ff"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("report", type=Path)
+    args = parser.parse_args()
+
+    rows = {}
+    lines = args.report.read_text().splitlines()
+    if not lines or not lines[0].startswith("clock"):
+        raise SystemExit(f"clock: {args.report} has no header line")
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) < 9:
+            raise SystemExit(f"clock: cannot read the line '{line}'")
+        rows[(fields[0], fields[1])] = {"sinks": int(fields[2]), "max": float(fields[5]), "skew": float(fields[7])}
+
+    failures = []
+    checked = []
+    for corner in CORNERS:
+        row = rows.get((args.clock, corner))
+        if row is None:
+            failures.append(f"no measurement of {args.clock} at {corner}")
+            continue
+        checked.append(f"{args.clock} at {corner}: {row['sinks']} sinks, insertion {row['max']:.1f} ps, skew {row['skew']:.1f} ps")
+        if row["max"] > INSERTION_PS:
+            failures.append(f"{args.clock} at {corner}: insertion {row['max']:.1f} ps over {INSERTION_PS:.0f} ps")
+        if row["skew"] > SKEW_PS:
+            failures.append(f"{args.clock} at {corner}: skew {row['skew']:.1f} ps over {SKEW_PS:.0f} ps")
+    exit_with("clock_tree", failures, checked)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,42 @@
+"""Verdicts of the project's own checks against signoff/pending"""
+
+import sys
+from pathlib import Path
+
+
+def pending_rows(path="signoff/pending"):
+    rows = {}
+    file = Path(path)
+    if not file.exists():
+        return rows
+    for line in file.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        rows[key] = reason.strip()
+    return rows
+
+
+def verdict(key, failures, checked):
+    """Print the outcome of one check and return its exit status."""
+    rows = pending_rows()
+    for item in checked:
+        print(f"{key}: checked {item}")
+    for failure in failures:
+        print(f"{key}: FAIL {failure}")
+    if failures and key in rows:
+        print(f"{key}: pending, {rows[key]}")
+        return 0
+    if failures:
+        print(f"{key}: {len(failures)} failed")
+        return 1
+    if key in rows:
+        print(f"{key}: passes but signoff/pending still lists it; remove the row")
+        return 1
+    print(f"{key}: passed")
+    return 0
+
+
+def exit_with(key, failures, checked):
+    sys.exit(verdict(key, failures, checked))
