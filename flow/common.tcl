@@ -68,7 +68,7 @@ proc write_supply_report {path} {
     foreach inst [[ord::get_db_block] getInsts] {
         incr count
         foreach iterm [$inst getITerms] {
-            if {![$iterm isSupply]} {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
                 continue
             }
             set net [$iterm getNet]

@@ -1,20 +1,19 @@
 # Cells by unit
 
-# The unit is the first level of an instance's flat name, with generate indexes dropped.
-# Synthesis names gates afresh, so a gate joins the unit of the first named cell that it drives.
+# The unit is the first level of an instance's flat name, and the next one where that is an instance of a
+# module, with generate indexes dropped.
+# Synthesis and repair name gates afresh, so a gate joins the unit of the first cell with a unit that it drives.
 proc unit_of {inst} {
     global unit_memo
     if {[info exists unit_memo($inst)]} {
         return $unit_memo($inst)
     }
     set unit_memo($inst) top
-    if {[regexp {^([^.]+)\.} [$inst getName] -> head]} {
+    if {[regexp {^([^.]+)\.(?:(u_[A-Za-z0-9_]+)\.)?} [$inst getName] -> head part]} {
         regsub {\\?\[\d+\\?\]$} $head {} head
-        set unit_memo($inst) $head
-        return $head
-    }
-    if {[string index [$inst getName] 0] ne "_"} {
-        return top
+        set unit [expr {$part eq "" ? $head : "$head.$part"}]
+        set unit_memo($inst) $unit
+        return $unit
     }
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
@@ -55,14 +54,14 @@ proc write_unit_report {path} {
         dict set units $unit [list [incr count] [expr {$flops + $flop}] [expr {$sum + $area}]]
     }
     set handle [open $path w]
-    puts $handle [format "%-28s %10s %8s %12s" unit instances flops area_um2]
+    puts $handle [format "%-32s %10s %10s %12s" unit instances sequential area_um2]
     set totals {0 0 0.0}
     foreach unit [lsort [dict keys $units]] {
         lassign [dict get $units $unit] count flops sum
-        puts $handle [format "%-28s %10d %8d %12.1f" $unit $count $flops $sum]
+        puts $handle [format "%-32s %10d %10d %12.1f" $unit $count $flops $sum]
         lassign $totals all_count all_flops all_sum
         set totals [list [expr {$all_count + $count}] [expr {$all_flops + $flops}] [expr {$all_sum + $sum}]]
     }
-    puts $handle [format "%-28s %10d %8d %12.1f" total {*}$totals]
+    puts $handle [format "%-32s %10d %10d %12.1f" total {*}$totals]
     close $handle
 }
