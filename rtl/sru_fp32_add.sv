@@ -168,39 +168,37 @@ module sru_fp32_add (
   assign small_operand = {1'b0, s2_small};
   assign magnitude     = s2_subtract ? (large_operand - small_operand) : (large_operand + small_operand);
 
-  // count the leading zeros
-  logic [4:0] leading_zeros;
-  logic       magnitude_zero;
-
-  always_comb begin
-    leading_zeros = 5'd0;
-    for (int i = 0; i < 28; i++) begin
-      if (magnitude[i]) begin
-        leading_zeros = 5'(27 - i);
-      end
-    end
-  end
-
-  assign magnitude_zero = (magnitude == 28'd0);
-
   // register the raw sum
   logic        s3_pass;
   logic [1:0]  s3_special;
   logic        s3_sign;
   logic [7:0]  s3_exponent;
   logic [27:0] s3_magnitude;
-  logic [4:0]  s3_leading_zeros;
-  logic        s3_magnitude_zero;
 
   always_ff @(posedge clk) begin
-    s3_pass           <= s2_pass;
-    s3_special        <= s2_special;
-    s3_sign           <= s2_sign;
-    s3_exponent       <= s2_exponent;
-    s3_magnitude      <= magnitude;
-    s3_leading_zeros  <= leading_zeros;
-    s3_magnitude_zero <= magnitude_zero;
+    s3_pass      <= s2_pass;
+    s3_special   <= s2_special;
+    s3_sign      <= s2_sign;
+    s3_exponent  <= s2_exponent;
+    s3_magnitude <= magnitude;
   end
+
+  // count the leading zeros
+  // The count sits in the normalize stage, since the carry chain of the add
+  // leaves no room for it in the cycle before.
+  logic [4:0] s3_leading_zeros;
+  logic       s3_magnitude_zero;
+
+  always_comb begin
+    s3_leading_zeros = 5'd0;
+    for (int i = 0; i < 28; i++) begin
+      if (s3_magnitude[i]) begin
+        s3_leading_zeros = 5'(27 - i);
+      end
+    end
+  end
+
+  assign s3_magnitude_zero = (s3_magnitude == 28'd0);
 
   // normalize
   // Drop the leading one, which is implied in the result.
