@@ -1,0 +1,74 @@
+Integrating Bielefeld-SRU
+=========================
+
+The block is delivered flat, as one hard macro ``sru`` with its GDS, LEF,
+Liberty at each corner, netlist, SPEF and SDC. This page tells you what the
+compute unit must provide at its boundary. The ports and registers are given in
+the interface description.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - where it enters
+     - note
+   * - ``clk``
+     - 900.9 ps
+     - southwest corner
+     - balanced by the compute unit to the block's insertion delay, at most
+       380 ps at every corner
+   * - ``hclk``
+     - 2.0 ns
+     - south edge
+     - asynchronous to ``clk``
+   * - both, scan shift
+     - 10 ns
+     -
+     - ``test_mode`` and ``scan_en`` high
+
+Port budgets
+------------
+
+Budgets are counted from the mean clock arrival at the block's registers, so
+the block's own insertion delay is not part of them. Every port is timed with a
+``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the block
+     - inside the block
+   * - ``in_valid``, ``in_data``, ``in_tag``, ``out_ready``
+     - input delay 45% of 900.9 ps (405.4 ps)
+     - 495.5 ps less setup and uncertainty
+   * - ``in_ready``, ``out_valid``, ``out_data``, ``out_addr``
+     - output delay 50% of 900.9 ps (450.5 ps)
+     - 450.5 ps from the clock
+   * - ``ahb_*``
+     - 40% of 2.0 ns both ways (800 ps)
+     - 1.2 ns
+
+Minimum delays are 0 at every port, so a port needs no hold margin from the
+compute unit.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` may be asserted at any time and independently. Each
+is synchronized inside, in both clock domains. ``hresetn`` must be released in
+step with ``hclk``, as AHB-Lite requires, because the block's address-phase
+registers use it directly. ``rst_n`` may be released at any time. The
+interface description says what each reset alone does.
+
+Scan
+----
+
+Seventeen chains, 16 on ``clk`` and one on ``hclk``, run from
+``scan_in[n]`` to ``scan_out[n]``. Hold ``test_mode`` high for the whole test
+and ``scan_en`` high while shifting. The reset synchronizers are bypassed in
+test mode, so the tester drives ``rst_n`` and ``hresetn`` directly.
