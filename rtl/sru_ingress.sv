@@ -226,7 +226,8 @@ module sru_ingress (
       for (int group = 0; group < 4; group++) begin
         release_group[buffer][group] = drain_open[buffer] && groups_read_last[buffer] <= 3'(group)
                                        && (groups_read[buffer] > 3'(group) || drain_done[buffer]);
-        ready_now[buffer][group]     = drain_open[buffer] && landed[buffer][group] == 7'd64
+        ready_now[buffer][group]     = drain_open[buffer] && !drain_done[buffer] && !abort_fire[buffer]
+                                       && landed[buffer][group] == 7'd64
                                        && (drain_spill[buffer] || drain_complete[buffer])
                                        && groups_read[buffer] <= 3'(group);
       end
@@ -355,7 +356,9 @@ module sru_ingress (
     end
   end
 
-  // registered outputs to the drain and status
+  // register the outputs to the drain and the status
+  // Ready bits are cleared with the context, so the drain never sees a ready
+  // row group of a buffer whose context is closed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_ready        <= '0;
