@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is one run of the flow at full size (``LANES = 16``, 36 macros),
+8 threads. Slack is the flow's own timing at SS (setup) and FF (hold), with
+scan flops, clock gates, 5% OCV and 27 ps setup uncertainty; hold before the
+tree is with ideal clocks. Area is standard-cell area without taps and fill.
+Overflow and DRC count are those of routing, which these runs do not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - instances
+     - cell area
+     - record
+   * - trial-1
+     - de93505 with an unfinished ingress change
+     - trial tree
+     - -127.6 ps placed, +47.9 ps tree
+     - -3,418 ps placed
+     - +5.1 ps tree
+     - not routed
+     - not routed
+     - 82,046
+     - not recorded
+     - adder_stage_split.rst
+   * - trial-2
+     - b0c4c6d with an unfinished ingress change
+     - trial tree
+     - +69.1 ps placed, +40.2 ps tree
+     - 0
+     - +5.0 ps tree
+     - not routed
+     - not routed
+     - 81,169
+     - 12,744 um2
+     - adder_stage_split.rst
+
+trial_tree.png is the layout of trial-2 after the trial tree: the four queue
+macros in the west band, the sixteen bank slices in a 4 x 4 array with their
+macros facing the logic column between them, and the standard cells in grey.
