@@ -9,6 +9,9 @@ module sru_hazard
   input  logic       head_buffer,
   input  logic [7:0] head_beat,
   input  logic       issue,
+  input  logic       load,
+  input  logic       load_buffer,
+  input  logic [7:0] load_beat,
   output logic       hazard_wait,
   output logic [1:0] forward
 );
@@ -36,12 +39,22 @@ module sru_hazard
     end
   end
 
-  // compare the head key
+  // compare the key entering the head with the history of the next cycle
+  // The comparison is registered with the head, so only the priority pick is
+  // left in the issue decision. While the head holds nothing issues, and the
+  // matches age with the history.
   logic [DEPTH-1:0] match;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      match[i] = history_valid[i] && history_buffer[i] == head_buffer && history_beat[i] == head_beat;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match <= '0;
+    end else if (load) begin
+      match[0] <= issue && head_buffer == load_buffer && head_beat == load_beat;
+      for (int i = 1; i < DEPTH; i++) begin
+        match[i] <= history_valid[i-1] && history_buffer[i-1] == load_buffer && history_beat[i-1] == load_beat;
+      end
+    end else begin
+      match <= {match[DEPTH-2:0], 1'b0};
     end
   end
 

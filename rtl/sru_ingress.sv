@@ -78,22 +78,26 @@ module sru_ingress (
   logic         head_valid;
   logic [511:0] head_data;
   logic [15:0]  head_tag;
+  logic         head_load;
+  logic [8:0]   head_load_key;
   logic [4:0]   level_next;
   logic         queue_empty;
 
   sru_ingress_queue u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push_valid (input_valid),
-    .push_data  (input_data),
-    .push_tag   (input_tag),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_tag   (head_tag),
-    .level_next (level_next),
-    .empty      (queue_empty)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .push_valid    (input_valid),
+    .push_data     (input_data),
+    .push_tag      (input_tag),
+    .pop           (pop),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .head_tag      (head_tag),
+    .head_load     (head_load),
+    .head_load_key (head_load_key),
+    .level_next    (level_next),
+    .empty         (queue_empty)
   );
 
   // keep room for the beat in the input register and one more
@@ -151,6 +155,16 @@ module sru_ingress (
     end
   end
 
+  // head lookups, registered with the head
+  logic        load_buffer;
+  logic [7:0]  load_beat;
+  logic        head_repeat;
+  logic [15:0] head_beat_high;
+  logic [15:0] head_beat_low;
+
+  assign load_buffer = head_load_key[8];
+  assign load_beat   = head_load_key[7:0];
+
   // decide the head beat
   logic       wait_drain;
   logic       wait_abort;
@@ -170,8 +184,8 @@ module sru_ingress (
   assign wait_abort   = abort_pending[head_buffer];
   assign error_empty  = !fill_open[head_buffer] && head_op;
   assign error_tile   = fill_open[head_buffer] && head_tile != fill_tile[head_buffer];
-  assign error_repeat = fill_open[head_buffer] && !error_tile && slice_map[head_buffer][head_beat];
-  assign error_slice  = fill_open[head_buffer] && !error_tile && !slice_map[head_buffer][head_beat]
+  assign error_repeat = fill_open[head_buffer] && !error_tile && head_repeat;
+  assign error_slice  = fill_open[head_buffer] && !error_tile && !head_repeat
                         && slice_count[head_buffer] != 8'd0
                         && (head_op != slice_op[head_buffer] || head_last != slice_last[head_buffer]);
   assign apply        = !(error_empty || error_tile || error_repeat || error_slice);
@@ -192,6 +206,9 @@ module sru_ingress (
     .head_buffer (head_buffer),
     .head_beat   (head_beat),
     .issue       (issue),
+    .load        (head_load),
+    .load_buffer (load_buffer),
+    .load_beat   (load_beat),
     .hazard_wait (hazard_wait),
     .forward     (forward)
   );
@@ -234,6 +251,31 @@ module sru_ingress (
     end
   end
 
+  // look up the beat map for the beat entering the head
+  // The lookup is registered with the head and follows the map while the
+  // head holds, which only an abort can then change.
+  logic load_repeat;
+  assign load_repeat = !slice_end[load_buffer] && !abort_fire[load_buffer]
+                       && (slice_map[load_buffer][load_beat] || (issue_here[load_buffer] && head_beat == load_beat));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_repeat <= 1'b0;
+    end else if (head_load) begin
+      head_repeat <= load_repeat;
+    end else if (abort_fire[head_buffer]) begin
+      head_repeat <= 1'b0;
+    end
+  end
+
+  // decode the head beat for the map update
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_beat_high <= 16'(1) << load_beat[7:4];
+      head_beat_low  <= 16'(1) << load_beat[3:0];
+    end
+  end
+
   // update the fill contexts
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 2; buffer++) begin
@@ -268,8 +310,12 @@ module sru_ingress (
     for (int buffer = 0; buffer < 2; buffer++) begin
       if (!rst_n || abort_fire[buffer] || slice_end[buffer]) begin
         slice_map[buffer] <= '0;
-      end else if (issue_here[buffer]) begin
-        slice_map[buffer][head_beat] <= 1'b1;
+      end else begin
+        for (int beat = 0; beat < 256; beat++) begin
+          if (issue_here[buffer] && head_beat_high[beat / 16] && head_beat_low[beat % 16]) begin
+            slice_map[buffer][beat] <= 1'b1;
+          end
+        end
       end
     end
   end

@@ -11,6 +11,8 @@ module sru_ingress_queue (
   output logic         head_valid,
   output logic [511:0] head_data,
   output logic [15:0]  head_tag,
+  output logic         head_load,
+  output logic [8:0]   head_load_key,
   output logic [4:0]   level_next,
   output logic         empty
 );
@@ -34,7 +36,6 @@ module sru_ingress_queue (
   logic bypass;
   logic store;
   logic load_stored;
-  logic load_head;
   logic take_skid;
   logic take_macro;
   logic macro_to_skid;
@@ -43,7 +44,7 @@ module sru_ingress_queue (
   assign bypass        = push_valid && count == 0 && head_free;
   assign store         = push_valid && !bypass;
   assign load_stored   = head_free && (skid_valid || macro_valid);
-  assign load_head     = bypass || load_stored;
+  assign head_load     = bypass || load_stored;
   assign take_skid     = load_stored && skid_valid;
   assign take_macro    = load_stored && !skid_valid;
   assign macro_to_skid = fetch && macro_valid && !take_macro;
@@ -84,7 +85,7 @@ module sru_ingress_queue (
       macro_valid   <= macro_valid_next;
       skid_valid    <= skid_valid_next;
       if (head_free) begin
-        head_valid <= load_head;
+        head_valid <= head_load;
       end
     end
   end
@@ -151,21 +152,28 @@ module sru_ingress_queue (
   end
 
   // head register
-  logic head_clk;
+  // With the storage empty only the input beat can enter the head, so the
+  // count selects the source and the late pop only gates the clock.
+  logic        head_clk;
+  logic [15:0] head_load_tag;
+
+  assign head_load_tag = count == 5'd0 ? push_tag : entry[head_pointer][271:256];
+
+  // buffer and beat of the entering beat, for the issue point's lookups
+  assign head_load_key = {head_load_tag[13], head_load_tag[7:0]};
 
   sru_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (load_head || !rst_n),
+    .enable      (head_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (bypass) begin
-      head_tag  <= push_tag;
+    head_tag <= head_load_tag;
+    if (count == 5'd0) begin
       head_data <= push_data;
     end else begin
-      head_tag  <= entry[head_pointer][271:256];
       head_data <= {skid_valid ? skid : macro_data, entry[head_pointer][255:0]};
     end
   end
