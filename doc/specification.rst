@@ -129,10 +129,19 @@ Operand tag
 ~~~~~~~~~~~
 
 An operand tag travels beside each operand from the lane-to-bank crossbar to
-the write register, in every lane: valid, operation, buffer, tile id, last-slice
-flag, beat, word, half and forward select. The write stage of lane 0 counts the
-landed beats of each buffer and row group from its tags, because every lane of
-one beat writes in the same cycle.
+the write register, in every lane: valid, operation, buffer, word, half and
+forward select. Lane 0 also carries the last-slice flag and the row group (the
+top two bits of the beat index), and its write stage reports them with each
+write. Every lane of one beat writes in the same cycle, so the issue point
+counts the landed writes of each buffer and row group from this report. The
+tile id and the rest of the beat index stay at the issue point, because no
+later stage uses them.
+
+The forward select is 0 for macro read data, 1 for the write register, 2 for
+the first history register and 3 for the second. Neither a spill nor a reduce
+that takes a forwarded value reads the macro. The write register holds the
+32-bit result once and drives it onto both halves of the macro's write data,
+and the half mask selects the half that is written.
 
 Hazards and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -185,6 +194,12 @@ come only from two slices of one tile within seven beats of each other.
 Later operations on one element therefore follow in issue order, and each is
 applied exactly once.
 
+The issue point compares the key of a beat as it enters the head register with
+the history that the next cycle will hold, and registers the six results with
+the head. While the head waits nothing issues, so the history takes an empty
+entry and the registered results age with it. The issue decision is left with
+the priority pick of the table above.
+
 Fragment queue and issue
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -202,9 +217,27 @@ macro, words 0 to 15) and a clock-gated register file beside them holds lanes
 free, and it reads and writes one whole beat a cycle. The head is a register,
 so a pop never drives a macro read address in the same cycle.
 
+The queue stores up to 16 beats, besides the beat in the input register and
+the one at the head. ``in_ready`` is set for the next cycle only if the stored
+beats after the current edge, with a beat taken at that edge, number at most
+15, so a beat taken while ``in_ready`` is high always finds room. While
+``cfg_ingress_enable`` is 0, ``in_ready`` stays low. ``QUEUE_EMPTY`` is 1 when
+the input register, the store and the head are all empty.
+
+The macros are read one entry ahead of the head, with a registered address and
+enable. A fetched entry waits in the macros' output, which holds until the next
+read, and a 256-bit skid register takes it when a further fetch lands while the
+head waits. Two fetched entries are then ready when the head frees, and the
+queue delivers a beat every cycle. The macro read takes a cycle, so when the
+head frees in the cycle after the first beat has been stored, it stays empty
+for one cycle. The head's input is chosen by whether the store is empty, and
+the pop only gates the head's clock.
+
 The issue point decides, for the beat at the head, one of three outcomes:
 issue, wait, or drop with an error. The rules are those of the tile buffers
-below. An issued beat enters the crossbar in the next cycle.
+below. The beat map is looked up for the beat entering the head and registered
+with it, like the hazard comparison. The decision is made in the head's cycle,
+and the crossbar output register takes an issued beat at the end of it.
 
 Tile buffers and ownership
 --------------------------
@@ -231,6 +264,32 @@ share the macro's read port. Once the drain has read a row group, that row
 group is released to the next tile in the same buffer, which starts with a
 spill and so uses only the write port. The drain context closes when the drain
 has read all four row groups.
+
+The landed counts are kept for each buffer and row group apart from the
+context. A row group's count returns to 0 when the drain releases the group,
+that is when ``drain_groups_read`` passes it or, for a group that it has not
+passed, at ``drain_done``. The next tile writes a row group only after its
+release, so the count then belongs to that tile even before its drain context
+opens. From ``drain_done`` or an abort until ``drain_groups_read`` reads 0
+again, the ingress side takes it as 0.
+
+A drain context opens in the cycle after the first beat of a tile's last slice
+issues. If the buffer's context still holds the previous tile, because the
+drain has not finished it, the new context opens in the cycle after the old one
+closes, so ``drain_open`` is low for at least one cycle between two contexts.
+The beat that would close the new tile, the 256th of its last slice, waits at
+the queue head until its own tile holds the context. The row groups of a
+reduced tile become ready together, once the tile has closed and all four
+counts have reached 64. ``drain_ready`` is 0 while ``drain_open`` is 0, and for
+the row groups below ``drain_groups_read``. ``A_DRAIN`` (and ``B_DRAIN``) is 1
+while the context is open and a row group is ready or has been read.
+
+An abort command makes an abort pending for its buffer. The issue point counts
+the buffer's operations from issue until lane 0 reports their write, and the
+abort takes effect in the cycle in which that count is 0. Beats for the buffer
+wait at the head while the abort is pending. The abort frees the fill context,
+closes the drain context, clears the counts and pulses ``drain_abort`` for one
+cycle.
 
 A beat for row group ``g`` of buffer ``b`` waits at the queue head while
 ``b`` has a closed tile whose row group ``g`` the drain has not read. Only then
@@ -266,6 +325,11 @@ The first beat of every slice sets the slice's operation and last-slice flag.
 A last-slice flag sent in two consecutive slices therefore closes the tile at
 the end of the first of them, and the second opens a new tile only if its beats
 are spills; its reduces are dropped as reduces into an empty buffer.
+
+A write to ``ERROR`` that clears every set bit in the cycle in which a beat is
+dropped leaves the new bit set and takes the dropped beat's tag into
+``ERROR_TAG``, because the register counts as all zero before the new bit is
+set.
 
 Drain order
 ~~~~~~~~~~~
