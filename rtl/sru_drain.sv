@@ -262,9 +262,10 @@ module sru_drain (
   );
 
   // queue the beats for egress
-  // Every arriving beat is written into the free slot, and the write index
-  // moves only if the beat does not go straight to the output register.
-  // This keeps out_ready off the slot enables.
+  // Every arriving beat is written into the slot at the write index, which
+  // moves on every beat. A beat that goes straight to the output register
+  // moves the read index past its slot in the same cycle, so out_ready never
+  // reaches the write index or the slot enables.
   logic         slots_empty;
   logic [527:0] slot [SLOTS];
   logic [527:0] head;
@@ -291,39 +292,43 @@ module sru_drain (
     end
   end
 
-  // prepare the queue indices for either value of out_ready
-  // out_ready arrives late in the cycle, so it only selects between
-  // precomputed values.
-  logic       output_free;
-  logic       to_slot_held;
-  logic       to_slot_free;
-  logic       from_slot_free;
+  // advance the write index on every beat
   logic [2:0] write_next;
-  logic [2:0] read_next;
-  logic [2:0] count_held;
-  logic [2:0] count_free;
 
-  assign output_free    = !out_valid || out_ready;
-  assign to_slot_held   = lane_valid;
-  assign to_slot_free   = lane_valid && !slots_empty;
-  assign from_slot_free = !slots_empty;
-  assign write_next     = (write_index == 3'(SLOTS - 1)) ? 3'd0 : write_index + 3'd1;
-  assign read_next      = (read_index == 3'(SLOTS - 1)) ? 3'd0 : read_index + 3'd1;
-  assign count_held     = slot_count + {2'd0, to_slot_held};
-  assign count_free     = slot_count + {2'd0, to_slot_free} - {2'd0, from_slot_free};
+  assign write_next = (write_index == 3'(SLOTS - 1)) ? 3'd0 : write_index + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= 3'd0;
-      read_index  <= 3'd0;
-      slot_count  <= 3'd0;
+    end else if (lane_valid) begin
+      write_index <= write_next;
+    end
+  end
+
+  // prepare the read side for either value of out_ready
+  // out_ready arrives late in the cycle, so it only selects between
+  // precomputed values.
+  logic       output_free;
+  logic       beat_waiting;
+  logic [2:0] read_next;
+  logic [2:0] count_held;
+  logic [2:0] count_free;
+
+  assign output_free  = !out_valid || out_ready;
+  assign beat_waiting = !slots_empty || lane_valid;
+  assign read_next    = (read_index == 3'(SLOTS - 1)) ? 3'd0 : read_index + 3'd1;
+  assign count_held   = slot_count + {2'd0, lane_valid};
+  assign count_free   = slots_empty ? 3'd0 : slot_count + {2'd0, lane_valid} - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index <= 3'd0;
+      slot_count <= 3'd0;
     end else if (output_free) begin
-      write_index <= to_slot_free ? write_next : write_index;
-      read_index  <= from_slot_free ? read_next : read_index;
-      slot_count  <= count_free;
+      read_index <= beat_waiting ? read_next : read_index;
+      slot_count <= count_free;
     end else begin
-      write_index <= to_slot_held ? write_next : write_index;
-      slot_count  <= count_held;
+      slot_count <= count_held;
     end
   end
 
@@ -332,7 +337,7 @@ module sru_drain (
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (output_free) begin
-      out_valid <= !slots_empty || lane_valid;
+      out_valid <= beat_waiting;
     end
   end
 
