@@ -72,62 +72,80 @@ module sru_fp32_add (
   // Raw bits order correctly here because a flushed operand only loses to a
   // normal one, and two flushed operands take the special path.
   logic        a_larger;
-  logic [7:0]  difference_ab;
-  logic [7:0]  difference_ba;
   logic [23:0] mantissa_a;
   logic [23:0] mantissa_b;
 
-  assign a_larger      = (s1_a[30:0] > s1_b[30:0]);
-  assign difference_ab = exponent_a - exponent_b;
-  assign difference_ba = exponent_b - exponent_a;
-  assign mantissa_a    = zero_a ? 24'd0 : {1'b1, s1_a[22:0]};
-  assign mantissa_b    = zero_b ? 24'd0 : {1'b1, s1_b[22:0]};
+  assign a_larger   = (s1_a[30:0] > s1_b[30:0]);
+  assign mantissa_a = zero_a ? 24'd0 : {1'b1, s1_a[22:0]};
+  assign mantissa_b = zero_b ? 24'd0 : {1'b1, s1_b[22:0]};
 
   logic        large_sign;
   logic [7:0]  large_exponent;
   logic [22:0] large_fraction;
-  logic [23:0] small_mantissa;
-  logic [7:0]  shift;
 
   assign large_sign     = a_larger ? sign_a : sign_b;
   assign large_exponent = a_larger ? exponent_a : exponent_b;
   assign large_fraction = a_larger ? s1_a[22:0] : s1_b[22:0];
-  assign small_mantissa = a_larger ? mantissa_b : mantissa_a;
-  assign shift          = a_larger ? difference_ab : difference_ba;
 
-  // align the smaller mantissa with guard, round and sticky bits
+  // pick the operand to shift from the exponents alone
+  // The shift does not wait for the full magnitude compare. With equal
+  // exponents nothing is shifted, and the compare picks the smaller mantissa
+  // after the shifter.
+  logic        exponent_a_ge;
+  logic [7:0]  difference_ab;
+  logic [7:0]  difference_ba;
+  logic [7:0]  shift;
+  logic [23:0] shifted_mantissa;
+  logic        keep_a;
+
+  assign exponent_a_ge    = (exponent_a >= exponent_b);
+  assign difference_ab    = exponent_a - exponent_b;
+  assign difference_ba    = exponent_b - exponent_a;
+  assign shift            = exponent_a_ge ? difference_ab : difference_ba;
+  assign shifted_mantissa = exponent_a_ge ? mantissa_b : mantissa_a;
+  assign keep_a           = exponent_a_ge && !a_larger;
+
+  // align with guard and round bits, smallest steps first
+  // The low bits of the exponent difference settle first, so they drive the
+  // first stages of the shifter.
   logic [26:0] aligned;
-  logic        sticky;
 
   always_comb begin
-    aligned = {small_mantissa, 3'b000};
-    sticky  = 1'b0;
-    if (shift[7:5] != 3'd0) begin
-      sticky  = (small_mantissa != 24'd0);
-      aligned = 27'd0;
-    end else begin
-      if (shift[4]) begin
-        sticky  = sticky || (aligned[15:0] != 16'd0);
-        aligned = aligned >> 16;
-      end
-      if (shift[3]) begin
-        sticky  = sticky || (aligned[7:0] != 8'd0);
-        aligned = aligned >> 8;
-      end
-      if (shift[2]) begin
-        sticky  = sticky || (aligned[3:0] != 4'd0);
-        aligned = aligned >> 4;
-      end
-      if (shift[1]) begin
-        sticky  = sticky || (aligned[1:0] != 2'd0);
-        aligned = aligned >> 2;
-      end
-      if (shift[0]) begin
-        sticky  = sticky || aligned[0];
-        aligned = aligned >> 1;
+    aligned = {shifted_mantissa, 3'b000};
+    for (int k = 0; k < 5; k++) begin
+      if (shift[k]) begin
+        aligned = aligned >> (1 << k);
       end
     end
+    if (shift[7:5] != 3'd0) begin
+      aligned = 27'd0;
+    end
   end
+
+  // find the sticky bit from the trailing zeros
+  // A nonzero mantissa loses a set bit when the shift exceeds its trailing
+  // zero count plus the three guard positions. Both operands are counted in
+  // parallel with the shift.
+  function automatic logic [4:0] trailing_zeros(input logic [22:0] fraction);
+    trailing_zeros = 5'd23;
+    for (int i = 22; i >= 0; i--) begin
+      if (fraction[i]) begin
+        trailing_zeros = 5'(i);
+      end
+    end
+  endfunction
+
+  logic [5:0] limit_a;
+  logic [5:0] limit_b;
+  logic       sticky_a;
+  logic       sticky_b;
+  logic       sticky;
+
+  assign limit_a  = {1'b0, trailing_zeros(s1_a[22:0])} + 6'd3;
+  assign limit_b  = {1'b0, trailing_zeros(s1_b[22:0])} + 6'd3;
+  assign sticky_a = !zero_a && ({2'b00, limit_a} < difference_ba);
+  assign sticky_b = !zero_b && ({2'b00, limit_b} < difference_ab);
+  assign sticky   = exponent_a_ge ? sticky_b : sticky_a;
 
   // register the aligned operands
   // A pass operand rides in the large-operand fields with a zero addend, so
@@ -154,7 +172,7 @@ module sru_fp32_add (
       s2_sign     <= (special == SPECIAL_NONE) ? large_sign : special_sign;
       s2_exponent <= large_exponent;
       s2_fraction <= large_fraction;
-      s2_small    <= {aligned[26:1], aligned[0] | sticky};
+      s2_small    <= keep_a ? {mantissa_a, 3'b000} : {aligned[26:1], aligned[0] | sticky};
       s2_subtract <= sign_a ^ sign_b;
     end
   end
@@ -209,17 +227,26 @@ module sru_fp32_add (
   assign exponent_result = $signed({2'b00, s3_exponent}) + 10'sd1 - $signed({5'd0, s3_leading_zeros});
 
   // round to nearest even
-  // The increment carries from the fraction into the exponent field, which
-  // also turns a rounding overflow at exponent 254 into infinity.
+  // The fraction and the exponent are rounded apart. A carry out of the
+  // fraction picks the exponent one higher, which also turns a rounding
+  // overflow at exponent 254 into infinity.
   logic        guard_bit;
   logic        sticky_bits;
   logic        round_up;
+  logic [22:0] fraction;
+  logic [22:0] fraction_rounded;
+  logic [7:0]  exponent_carried;
+  logic [7:0]  exponent_rounded;
   logic [30:0] rounded;
 
-  assign guard_bit   = normalized[3];
-  assign sticky_bits = (normalized[2:0] != 3'd0);
-  assign round_up    = guard_bit && (sticky_bits || normalized[4]);
-  assign rounded     = {exponent_result[7:0], normalized[26:4]} + {30'd0, round_up};
+  assign guard_bit        = normalized[3];
+  assign sticky_bits      = (normalized[2:0] != 3'd0);
+  assign round_up         = guard_bit && (sticky_bits || normalized[4]);
+  assign fraction         = normalized[26:4];
+  assign fraction_rounded = round_up ? fraction + 23'd1 : fraction;
+  assign exponent_carried = s3_exponent + 8'd2 - {3'd0, s3_leading_zeros};
+  assign exponent_rounded = (round_up && (&fraction)) ? exponent_carried : exponent_result[7:0];
+  assign rounded          = {exponent_rounded, fraction_rounded};
 
   // select the result
   // Results below the smallest normal come only from exact cancellation, so
