@@ -326,7 +326,7 @@ response and changes nothing.
      - RO
      - 0
      - [15:0] tag of the first dropped beat since ``ERROR`` was last all zero,
-       [16] valid
+       [16] valid; reads 0 while it holds no tag
    * - 0x014
      - ``ABORT``
      - WO

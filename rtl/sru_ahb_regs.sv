@@ -153,7 +153,7 @@ module sru_ahb_regs #(
       INDEX_CTRL:      ahb_hrdata = {30'd0, ctrl};
       INDEX_STATUS:    ahb_hrdata = {25'd0, sync_busy, fabric_queue_empty, fabric_b_drain, fabric_b_fill, fabric_a_drain, fabric_a_fill, core_reset};
       INDEX_ERROR:     ahb_hrdata = {28'd0, fabric_error};
-      INDEX_ERROR_TAG: ahb_hrdata = {15'd0, fabric_error_tag_valid, fabric_error_tag};
+      INDEX_ERROR_TAG: ahb_hrdata = fabric_error_tag_valid ? {15'd0, 1'b1, fabric_error_tag} : 32'd0;
       INDEX_ABORT:     ahb_hrdata = 32'd0;
       INDEX_DRAINED:   ahb_hrdata = {16'd0, fabric_drained};
       INDEX_DROPPED:   ahb_hrdata = {16'd0, fabric_dropped};
