@@ -22,3 +22,8 @@ source [file join $sdc_dir crossings.sdc]
 # The scan enable holds one value in each mode, so its paths into the fabric
 # domain, which it reaches only through the scan flops there, need no timing
 set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
+
+# The scan enable is 0 in the functional mode and changes only on the 10 ns
+# shift clock, where the shift mode's constraints time it. Timing its setup at
+# the core period here would only take margin from layout; its hold stays timed.
+set_false_path -setup -from [get_ports scan_en]

@@ -401,10 +401,12 @@ or after rounding.
 
 The adder (``sru_fp32_add``) registers its operands as they enter and has
 three stages behind them. The first flushes subnormal operands, orders the two
-by magnitude and shifts the smaller right, keeping guard, round and sticky
-bits. The second adds or subtracts the magnitudes and counts the leading zeros
-of the result. The third normalizes, rounds, and selects a special result, and
-its output is combinational. The sum of operands presented in cycle ``t`` is
+by exponent and shifts the smaller right, keeping guard, round and sticky bits.
+The sticky bit comes from the trailing zeros of both fractions, found beside the
+shifter. The second adds or subtracts the magnitudes. The third counts the
+leading zeros, normalizes, rounds, and selects a special result, and its output
+is combinational. The count sits in the third stage because behind the carry
+chain of the second it missed the cycle by 127.6 ps after placement. The sum of operands presented in cycle ``t`` is
 therefore valid in cycle ``t + 3`` and is taken by the write register at the
 end of that cycle. A spill's element travels through the same stages in the
 fields of the larger operand with a zero addend and leaves them unchanged, so

@@ -43,7 +43,18 @@ Overflow and DRC count are those of routing, which these runs do not reach.
      - 81,169
      - 12,744 um2
      - adder_stage_split.rst
+   * - trial-3
+     - 182205c with the scan enable's setup left to the shift mode in layout
+     - trial tree
+     - +110.5 ps placed, +47.4 ps tree
+     - 0
+     - +5.1 ps tree
+     - not routed
+     - not routed
+     - 80,353
+     - 12,679 um2
+     - scan_enable_setup.rst
 
-trial_tree.png is the layout of trial-2 after the trial tree: the four queue
+trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
 macros facing the logic column between them, and the standard cells in grey.

@@ -1,0 +1,57 @@
+Placement: the adder's align stage and the scan enable
+=======================================================
+
+Trial-2 met the trial goal but left the margins short: +69.1 ps after
+placement against +90.1 ps, and +40.2 ps after the tree against +45.0 ps. The
+worst paths after placement were the adder's align stage and, close behind,
+paths from the ``scan_en`` port::
+
+   69.07  g_slice[0].u_lane.u_add.s1_b[5] -> u_add.s2_small[0]
+   74.84  scan_en (input port clocked by clk) -> g_slice[13].u_lane.add_word[5]
+   82.58  scan_en (input port clocked by clk) -> g_slice[14].u_lane.u_add.s2_small[17]
+
+and after the tree ``out_ready`` into the egress queue's write index
+(+40.2 ps).
+
+Three changes followed. The align stage now orders the operands by an 8-bit
+exponent compare instead of a 31-bit magnitude compare, and takes the sticky
+bit from trailing-zero counts found beside the shifter (200 million vectors
+against the adder's reference, no mismatch). The egress queue's write index
+moves on every arriving beat, so ``out_ready`` only selects among values
+computed ahead. With those two, the scan enable was the worst path after
+placement (+55.0 ps).
+
+``scan_en`` is held at 0 in the ``func`` mode, and in the ``shift`` mode it is
+timed against the 10 ns shift clock. The layout constraints time both modes at
+once on the functional clocks, so they timed its 21,068-flop buffer tree
+against 900.9 ps with 405 ps of input delay, a path that exists in neither
+mode. Layout now leaves its setup to the shift mode and keeps its hold timed.
+The sign-off modes are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial-2
+     - trial-3
+   * - setup WNS after placement, SS
+     - +69.1 ps
+     - +110.5 ps
+   * - setup WNS after the trial tree, SS
+     - +40.2 ps
+     - +47.4 ps
+   * - hold WNS after the trial tree, FF
+     - +5.0 ps
+     - +5.1 ps
+   * - placed instances
+     - 81,169
+     - 80,353
+   * - SLVT share after the tree
+     - 11.2%
+     - 4.6%
+   * - insertion and skew at SS
+     - 315.3 ps, 30.0 ps
+     - 301.5 ps, 26.1 ps
+
+Both stage margins now hold. The worst path after the tree is the adder's
+normalize and round stage into the lane's write register (+47.4 ps).
