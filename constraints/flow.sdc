@@ -23,7 +23,8 @@ source [file join $sdc_dir crossings.sdc]
 # domain, which it reaches only through the scan flops there, need no timing
 set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
 
-# The scan enable is 0 in the functional mode and changes only on the 10 ns
-# shift clock, where the shift mode's constraints time it. Timing its setup at
-# the core period here would only take margin from layout; its hold stays timed.
+# The scan enable is held at 0 in the functional mode and at 1 in shift, and
+# changes only between shift and capture on the tester's 10 ns clock. Timing
+# its setup at the core period here would only take margin from layout; its
+# hold stays timed.
 set_false_path -setup -from [get_ports scan_en]

@@ -21,12 +21,13 @@ moves on every arriving beat, so ``out_ready`` only selects among values
 computed ahead. With those two, the scan enable was the worst path after
 placement (+55.0 ps).
 
-``scan_en`` is held at 0 in the ``func`` mode, and in the ``shift`` mode it is
-timed against the 10 ns shift clock. The layout constraints time both modes at
-once on the functional clocks, so they timed its 21,068-flop buffer tree
-against 900.9 ps with 405 ps of input delay, a path that exists in neither
-mode. Layout now leaves its setup to the shift mode and keeps its hold timed.
-The sign-off modes are unchanged.
+``scan_en`` is held at 0 in the ``func`` mode and at 1 in the ``shift``
+mode, and it changes only between shift and capture, on the tester's 10 ns
+clock. The layout constraints time both modes at once on the functional
+clocks, so they timed its 21,068-flop buffer tree against 900.9 ps with 405 ps
+of input delay, a path that exists in neither mode. Layout now leaves its
+setup untimed and keeps its hold timed. The sign-off modes are unchanged. The
+switch between shift and capture is not timed by any mode yet.
 
 .. list-table::
    :header-rows: 1
