@@ -1,9 +1,9 @@
 // SRU top-level testbench
 module sru_tb;
-  import sru_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import sru_tb_pkg::*;
 
   // clocks, resets and test inputs
   logic clk = 1'b0;
@@ -819,7 +819,7 @@ module sru_tb;
     logic [31:0] raw;
     raw = random32(RNG_TEST);
     if (random_below(100) < special_percent) begin
-      pick = random_below(10);
+      pick = random_below(12);
       case (pick)
         0: return 32'h0000_0000;
         1: return 32'h8000_0000;
@@ -830,6 +830,8 @@ module sru_tb;
         6: return {raw[31], 8'h01, raw[22:0]};
         7: return {raw[31], 8'h7F, 23'h0};
         8: return {raw[31], 8'h01, 23'h0};
+        9: return {raw[31], 8'hFE, 7'h7F, raw[15:0] | 16'h8000};
+        10: return {raw[31:16], 16'h8000};
         default: return {raw[31], 8'h80, raw[22:1], 1'b0};
       endcase
     end
@@ -999,11 +1001,14 @@ module sru_tb;
     status = 32'h0;
     status[ST_A_FILL] = fill_open[0];
     status[ST_B_FILL] = fill_open[1];
+    // A_DRAIN: a drain context with a row group that is ready or has been read
     for (int buffer = 0; buffer < 2; buffer++) begin
       slot = drain_front(buffer);
       if (slot >= 0 && slot_last_started[slot]) begin
-        if (slot_closed[slot] || (slot_last_op[slot] == OP_SPILL && slot_group_count[slot][0] == 64))
-          status[buffer ? ST_B_DRAIN : ST_A_DRAIN] = 1'b1;
+        for (int group = 0; group < 4; group++)
+          if (slot_group_count[slot][group] == 64 &&
+              (slot_last_op[slot] == OP_SPILL || slot_closed[slot]))
+            status[buffer ? ST_B_DRAIN : ST_A_DRAIN] = 1'b1;
       end
     end
     status[ST_QUEUE_EMPTY] = 1'b1;
@@ -1269,7 +1274,8 @@ module sru_tb;
   // A tile whose slices follow ops[0] to ops[count - 1]. Each slice opens with
   // the previous slice's last four beats in reverse order, the first of them
   // at the gap given for that boundary.
-  task automatic push_hazard_tile(bit buffer, bit format, bit ops [4], int count, int gaps [4]);
+  task automatic push_hazard_tile(bit buffer, bit format, bit ops [4], int count, int gaps [4],
+                                  int special_percent);
     int tile;
     int head [4];
     int tail [4];
@@ -1277,7 +1283,7 @@ module sru_tb;
     head = '{-1, -1, -1, -1};
     for (int slice = 0; slice < count; slice++) begin
       pick_keys(tail, head);
-      fill_values(3);
+      fill_values(special_percent);
       push_hazard_slice(buffer, tile, format, ops[slice], slice == count - 1,
                         (slice == 0) ? 1 : gaps[slice], head, tail);
       head = tail;
@@ -1294,9 +1300,10 @@ module sru_tb;
       progress($sformatf("hazard_gaps: gap %0d, spill-spill-reduce-reduce in A, spill-reduce-spill in B",
                          gap));
       gaps = '{0, gap, gap, gap};
-      push_hazard_tile(1'b0, 1'b0, ops_reduce, 4, gaps);
+      // odd gaps carry many special values through the adder
+      push_hazard_tile(1'b0, 1'b0, ops_reduce, 4, gaps, (gap % 2 == 1) ? 30 : 3);
       gaps = '{0, 8 - gap, gap, 0};
-      push_hazard_tile(1'b1, 1'(gap % 2), ops_spill, 3, gaps);
+      push_hazard_tile(1'b1, 1'(gap % 2), ops_spill, 3, gaps, (gap % 2 == 1) ? 30 : 3);
       wait_ingress_done();
     end
     wait_drained();
@@ -1332,8 +1339,8 @@ module sru_tb;
           end
         previous = order;
 
-        fill_values(2, 0);
-        fill_values(2, 1);
+        fill_values((pass == 2) ? 30 : 2, 0);
+        fill_values((pass == 2) ? 30 : 2, 1);
         for (int index = 0; index < 256; index++) begin
           logic [15:0] tag_a, tag_b;
           tag_a = make_tag(op, last, 1'b0, 1'b0, tile_a, order[index]);
@@ -1359,8 +1366,9 @@ module sru_tb;
     logic [15:0] tag;
 
     // beats in any order are legal
-    progress("beat_errors: two-slice tile with its beats in random order");
-    push_tile(1'b0, new_tile_id(), 1'b0, 2, ORDER_RANDOM, 2);
+    progress("beat_errors: two-slice tiles with their beats in random order");
+    push_tile(1'b0, new_tile_id(), 1'b0, 2, ORDER_RANDOM, 40);
+    push_tile(1'b1, new_tile_id(), 1'b1, 2, ORDER_RANDOM, 40);
     wait_drained();
     check_registers("random order");
 
@@ -1389,8 +1397,8 @@ module sru_tb;
     make_order(ORDER_GROUP_SHUFFLE);
     push_slice(1'b0, tile, 1'b1, OP_SPILL, 1'b1);
     wait_drained();
-    if (tiles_sent != 4)
-      fail($sformatf("beat_errors: %0d tiles sent, expected 4", tiles_sent));
+    if (tiles_sent != 5)
+      fail($sformatf("beat_errors: %0d tiles sent, expected 5", tiles_sent));
     check_registers("repeated last flag");
 
     // a reduce into the empty buffer B
@@ -1445,7 +1453,6 @@ module sru_tb;
 
   task automatic run_abandon_abort();
     int tile, slot, sent;
-    logic [31:0] mask;
 
     // spilled tile with one beat of row group 3 never sent
     progress("abandon_abort: spilled tile in A missing beat 200");
@@ -1481,9 +1488,7 @@ module sru_tb;
       if (order[index] != 17)
         push_beat(make_tag(OP_REDUCE, 1'b1, 1'b1, 1'b0, tile, order[index]), beat_data(order[index]), 0);
     wait_quiet(300);
-    mask = 32'hFFFF_FFFF;
-    mask[ST_B_DRAIN] = 1'b0;
-    check_registers("abandoned reduce", mask);
+    check_registers("abandoned reduce");
     progress("abandon_abort: ABORT B");
     reg_write(REG_ABORT, 32'h2);
     reg_poll(REG_STATUS, 32'h0, 32'h18, "STATUS after ABORT B");
@@ -1523,10 +1528,12 @@ module sru_tb;
     fork
       begin
         logic [31:0] value;
+        logic resp;
         while (background_reads) begin
-          reg_read(REG_ID, value);
-          if (value !== ID_VALUE && !ahb_lost)
-            fail($sformatf("ID read %08h during traffic", value));
+          // a read cut off by hresetn is lost, and only a completed one is checked
+          reg_access(1'b0, REG_ID, 32'h0, value, resp);
+          if (!ahb_lost && (resp !== 1'b0 || value !== ID_VALUE))
+            fail($sformatf("ID read %08h with response %0b during traffic", value, resp));
           repeat (1 + random32(RNG_BUS) % 3) @(posedge hclk);
         end
       end

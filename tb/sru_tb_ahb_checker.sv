@@ -21,6 +21,13 @@ module sru_tb_ahb_checker (
     $finish;
   endtask
 
+  // ahb_hreadyout is high from the moment hresetn falls
+  always @(posedge hclk or negedge hresetn or posedge hreadyout or negedge hreadyout) begin
+    #0.001;
+    if (!hresetn && hreadyout !== 1'b1)
+      report("ahb_hreadyout not high while hresetn is low");
+  end
+
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       data_phase <= 1'b0;
