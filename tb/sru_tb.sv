@@ -1627,11 +1627,11 @@ module sru_tb;
     reg_write(REG_CTRL, 32'h2);
     repeat (100) @(posedge clk);
     set_out_ready(1'b1);
-    release_core_reset_busy(new_tile_id(), 32'h2);
     taken = beats_accepted;
+    release_core_reset_busy(new_tile_id(), 32'h2);
     repeat (300) @(posedge clk);
     if (beats_accepted != taken)
-      fail("a beat was taken after rst_n while INGRESS_EN was 0");
+      fail("a beat was taken after rst_n, before the core had INGRESS_EN = 0 or while it was 0");
     reg_write(REG_CTRL, 32'h3);
     wait_drained();
     check_registers("after second rst_n");
