@@ -48,7 +48,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sru_tb",
+    "files": [
+      "tb/sru_tb_pkg.sv",
+      "tb/sru_tb_ahb_checker.sv",
+      "tb/sru_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=hazard_gaps",
+      "+test=interleave",
+      "+test=beat_errors",
+      "+test=abandon_abort",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=backpressure",
+      "+test=ahb_regs",
+      "+test=drain_switch",
+      "+test=back_to_back",
+      "+test=overlap"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/sru_model.py",
   "macros": [
