@@ -6,13 +6,24 @@ open_stage 3_place
 set report_dir [file join $flow_dir $stage]
 
 # Upper levels of the tree run on M6 and M7 at twice the width and spacing
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+create_ndr -name clock_trunk -width {M1:M4 *1 M5:M7 *2} -spacing {M1:M4 *1 M5:M7 *2}
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_cts_config -buf_list $clock_cells -apply_ndr half
 
 # Build the core and fabric trees, bounding skew so that it is not spent on timing
 set skew_limit 50
 clock_tree_synthesis -buf_list $clock_cells -max_skew $skew_limit -apply_ndr half
+
+# Move the levels that the tree builder ruled at double spacing alone onto the double-width rule
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "flow: $trunk_nets clock nets on the double-width rule"
 flow_hook cts
 set_propagated_clock [all_clocks]
 
