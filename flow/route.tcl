@@ -1,0 +1,69 @@
+# Global routing stage
+
+source [file join [file dirname [info script]] common.tcl]
+set stage 5_route
+set report_dir [file join $flow_dir $stage]
+
+# Count port budgets from the built tree
+set ::clock_tree_built 1
+open_stage 4_cts
+set_propagated_clock [all_clocks]
+
+# Keep signals on M2 to M7 and the tree's upper levels on M6 and M7
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Hold back part of each layer's capacity for the detailed router's pin access and vias.
+# M6 keeps all of its own: it is the only horizontal layer over the macros, and under each M8
+# strap the grid's via stacks leave it one or two tracks a gcell, which any cut rounds to overflow.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.15
+
+# Stop on any global route that leaves overflow
+proc check_overflow {report} {
+    if {[file exists $report] && [file size $report] > 0} {
+        set handle [open $report]
+        set count [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+        error "flow: global routing left $count gcell edges over capacity, see $report"
+    }
+    puts "flow: no overflow"
+}
+
+# Route every net
+global_route -congestion_iterations 100 \
+    -congestion_report_file [file join $report_dir congestion.rpt] -verbose
+check_overflow [file join $report_dir congestion.rpt]
+flow_hook route
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > [file join $report_dir slack_before_repair.rpt]
+report_tns -digits 1 >> [file join $report_dir slack_before_repair.rpt]
+report_worst_slack -min -digits 1 >> [file join $report_dir slack_before_repair.rpt]
+puts "flow: routed globally, setup slack [format %.1f [sta::worst_slack -max]] ps, hold slack [format %.1f [sta::worst_slack -min]] ps"
+
+# Repair limits and timing on the global routes, then update the routes of the changed nets.
+# Hold is repaired to a margin because extraction and the sign-off's corners read it a few ps apart.
+set setup_margin 0
+set hold_margin 10
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
+check_overflow [file join $report_dir congestion_repair.rpt]
+
+# Report the routed estimate at both corners
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > [file join $report_dir setup.rpt]
+report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > [file join $report_dir hold.rpt]
+report_worst_slack -max -digits 1 > [file join $report_dir slack.rpt]
+report_tns -digits 1 >> [file join $report_dir slack.rpt]
+report_worst_slack -min -digits 1 >> [file join $report_dir slack.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir electrical.rpt]
+report_cell_usage > [file join $report_dir cell_usage.rpt]
+puts "flow: setup slack [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, hold slack [format %.1f [sta::worst_slack -min]] ps"
+
+write_supply_report [file join $report_dir supply.rpt]
+save_stage $stage
