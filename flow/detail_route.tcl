@@ -1,0 +1,44 @@
+# Detailed routing stage
+
+source [file join [file dirname [info script]] common.tcl]
+set stage 6_droute
+set report_dir [file join $flow_dir $stage]
+
+set ::clock_tree_built 1
+open_stage 5_route
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Fill every row ahead of routing, so that the router sees the decap cells' metal.
+# Each threshold flavour needs fill cells of its own, because the filler must continue the implant
+# of the cells beside it.
+set fillers {}
+foreach flavour {R L SL} {
+    foreach cell $fill_cells {
+        lappend fillers [regsub {_R$} $cell _$flavour]
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Route in detail; a run that stops converging ends at the time limit with its violations listed
+set route_limit 5400
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_time_limit $route_limit \
+    -output_drc [file join $report_dir route_drc.rpt] -verbose 1
+flow_hook droute
+
+# Count what the router's checker still finds, and the antenna violations
+source [file join $flow_scripts route_checks.tcl]
+set violations [count_route_violations [file join $report_dir drc.rpt]]
+set antennas [check_antennas -report_file [file join $report_dir antenna.rpt]]
+puts "flow: router violations $violations, antenna violations $antennas"
+
+# Save before extraction, which drops the router's patches
+write_supply_report [file join $report_dir supply.rpt]
+save_stage $stage
+
+# Time the extracted layout at both corners
+source [file join $flow_scripts extracted_timing.tcl]
+extracted_timing $stage $violations
