@@ -1,0 +1,110 @@
+# Routed ECO stage
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extracted_timing.tcl]
+set stage 7_eco
+set report_dir [file join $flow_dir $stage]
+
+set ::clock_tree_built 1
+open_stage 6_droute
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Time the routed layout on its extracted parasitics
+set spef [file join $flow_dir 6_droute $design.spef]
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir electrical_before.rpt]
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts "flow: before the ECO, setup slack [format %.1f $setup_before] ps, hold slack [format %.1f $hold_before] ps"
+
+# Record each net's pins with the master and place of their cells
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set entry {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $entry]
+    }
+    return $pins
+}
+
+# Mend the last setup, hold and limit violations on the routed layout
+set setup_margin 0
+set hold_margin 5
+set pins_before [net_pins]
+remove_fillers
+set cells_before [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Put a delay cell in front of each hold endpoint that the repair left behind
+set hold_cell [lindex $hold_cells 3]
+set added 0
+with_output_to_variable hold_ends {report_checks -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -format end}
+foreach line [split $hold_ends "\n"] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+(-[\d.]+)} $line -> pin slack]} {
+        continue
+    }
+    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_$added -net_name eco_hold_$added
+    incr added
+}
+puts "flow: $added delay cells put in front of hold endpoints"
+detailed_placement
+check_placement -verbose
+
+# Remove the wires of every net whose pins or cells changed, so that they are routed anew
+set touched 0
+foreach {name entry} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entry} {
+        continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+set cells_after [llength [[ord::get_db_block] getInsts]]
+puts "flow: [expr {$cells_after - $cells_before}] cells added, $touched nets to route again"
+
+# Refill the rows and route the changed nets
+set fillers {}
+foreach flavour {R L SL} {
+    foreach cell $fill_cells {
+        lappend fillers [regsub {_R$} $cell _$flavour]
+    }
+}
+filler_placement $fillers
+global_connect
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion.rpt]
+if {[file exists [file join $report_dir congestion.rpt]] && [file size [file join $report_dir congestion.rpt]] > 0} {
+    error "flow: the ECO's global routes overflow, see [file join $report_dir congestion.rpt]"
+}
+if {$touched > 0} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+        -output_drc [file join $report_dir route_drc.rpt] -verbose 1
+}
+flow_hook eco
+
+# Count what the router's checker still finds
+source [file join $flow_scripts route_checks.tcl]
+set violations [count_route_violations [file join $report_dir drc.rpt]]
+set antennas [check_antennas -report_file [file join $report_dir antenna.rpt]]
+puts "flow: router violations $violations, antenna violations $antennas"
+
+write_supply_report [file join $report_dir supply.rpt]
+save_stage $stage
+extracted_timing $stage $violations
