@@ -14,6 +14,9 @@ SYNTH_DIR = $(FLOW_DIR)/1_synth
 FLOORPLAN_DIR = $(FLOW_DIR)/2_floorplan
 PLACE_DIR = $(FLOW_DIR)/3_place
 CTS_DIR = $(FLOW_DIR)/4_cts
+ROUTE_DIR = $(FLOW_DIR)/5_route
+DROUTE_DIR = $(FLOW_DIR)/6_droute
+ECO_DIR = $(FLOW_DIR)/7_eco
 EARLY_DIR = $(FLOW_DIR)/early
 SIGNOFF_CONFIG = signoff/sru.toml
 
@@ -33,7 +36,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -107,6 +110,65 @@ $(CTS_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/4_cts.sha
 	@cat $(CTS_DIR)/clock_tree.rpt
 
 cts: $(CTS_DIR)/$(DESIGN_TOP).odb
+
+# Global routing with repair on the routes
+$(STAMP_DIR)/5_route.sha: FORCE | $(CTS_DIR)/$(DESIGN_TOP).odb
+	$(call stamp,$(CTS_DIR)/$(DESIGN_TOP).odb flow/route.tcl $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
+
+$(ROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/5_route.sha
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	$(RUN_LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep '^flow:' $(ROUTE_DIR)/route.log
+
+route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
+
+# Fill and detailed routing, with the extracted timing of the result
+DROUTE_SCRIPTS = flow/detail_route.tcl flow/extracted_timing.tcl flow/route_checks.tcl
+
+$(STAMP_DIR)/6_droute.sha: FORCE | $(ROUTE_DIR)/$(DESIGN_TOP).odb
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP).odb $(DROUTE_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
+
+$(DROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/6_droute.sha
+	rm -rf $(DROUTE_DIR) && mkdir -p $(DROUTE_DIR)
+	$(RUN_LAYOUT) flow/detail_route.tcl > $(DROUTE_DIR)/droute.log 2>&1 || { tail -20 $(DROUTE_DIR)/droute.log; exit 1; }
+	@grep '^flow:' $(DROUTE_DIR)/droute.log
+
+droute: $(DROUTE_DIR)/$(DESIGN_TOP).odb
+
+# Repair of the last violations on the routed layout
+ECO_SCRIPTS = flow/eco.tcl flow/extracted_timing.tcl flow/route_checks.tcl
+
+$(STAMP_DIR)/7_eco.sha: FORCE | $(DROUTE_DIR)/$(DESIGN_TOP).odb
+	$(call stamp,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(ECO_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
+
+$(ECO_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/7_eco.sha
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	$(RUN_LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep '^flow:' $(ECO_DIR)/eco.log
+
+eco: $(ECO_DIR)/$(DESIGN_TOP).odb
+
+# GDS of the final layout, merged with the cells' own layouts
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/$(DESIGN_TOP).odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(ECO_DIR)/$(DESIGN_TOP).def --setup $(SETUP_DIR)/setup.tcl --top $(DESIGN_TOP) --out $@
+
+gds: $(ECO_DIR)/$(DESIGN_TOP).gds
+
+# Whole sign-off of the final layout, then the project's own checks of it.
+# Every check runs even after one fails, so that a run lists all misses.
+SIGNOFF_JOBS ?= 4
+
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) || status=1; \
+	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --stage 3_place --limits signoff/sru.limits.toml || status=1; \
+	python3 scripts/check_slvt.py $(ECO_DIR)/$(DESIGN_TOP).def || status=1; \
+	python3 scripts/check_margin.py --stage route --period $(CORE_PERIOD_PS) $(ECO_DIR)/slack.rpt || status=1; \
+	FLOW_CORNERS="ss tt ff" CLOCK_STAGE=7_eco $(RUN_LAYOUT) scripts/clock_tree.tcl > $(ECO_DIR)/clock_tree.log 2>&1 \
+		&& python3 scripts/clock_tree.py $(ECO_DIR)/clock_tree.rpt || status=1; \
+	exit $$status
 
 # Flow at full size with its own checks, as continuous integration runs it
 CORE_PERIOD_PS = 900.9

@@ -2,10 +2,14 @@
 include = "signoff/sru.limits.toml"
 design = "design.json"
 
+# Folder of the flow's stages; make signoff passes its own with -D flow=
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth/sru.v"
-def = "build/flow/6_final/sru.def"
-gds = "build/flow/6_final/sru.gds"
+synth = "$flow/1_synth/sru.v"
+def = "$flow/7_eco/sru.def"
+gds = "$flow/7_eco/sru.gds"
 
 [[mode]]
 name = "func"
