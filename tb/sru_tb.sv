@@ -205,6 +205,7 @@ module sru_tb;
   longint first_accept_cycle;
   longint last_accept_cycle;
   bit overlap_expected [1024];
+  bit gapless_expected [1024];
   int last_egress_buffer;
   string egress_trace;
 
@@ -507,6 +508,12 @@ module sru_tb;
       if (overlap_expected[slot_serial[slot] % 1024] && slot_first_sent[slot] > slot_last_accept[slot])
         fail($sformatf("tile %0d in buffer %s: no row group drained before its last beat arrived",
                        slot_tile[slot], buffer_name(buffer)));
+      // a tile that is ready as a whole drains at one beat a cycle while out_ready is high
+      if (gapless_expected[slot_serial[slot] % 1024] &&
+          cycle - slot_first_sent[slot] + 1 != tile_beats(slot_format[slot]))
+        fail($sformatf("tile %0d in buffer %s took %0d cycles to send its %0d beats", slot_tile[slot],
+                       buffer_name(buffer), cycle - slot_first_sent[slot] + 1,
+                       tile_beats(slot_format[slot])));
       model_drained++;
       tiles_sent++;
       drain_pop(buffer);
@@ -632,18 +639,18 @@ module sru_tb;
   // AHB-Lite manager
   // ------------------------------------------------------------------
 
-  localparam int XFER_MAX = 32;
+  localparam int TRANSFER_MAX = 32;
 
-  bit xfer_write [XFER_MAX];
-  bit xfer_select [XFER_MAX];
-  logic [11:0] xfer_addr [XFER_MAX];
-  logic [2:0] xfer_size [XFER_MAX];
-  logic [1:0] xfer_trans [XFER_MAX];
-  logic [31:0] xfer_wdata [XFER_MAX];
-  logic [31:0] xfer_rdata [XFER_MAX];
-  logic xfer_resp [XFER_MAX];
-  bit xfer_done [XFER_MAX];
-  int xfer_count = 0;
+  bit transfer_write [TRANSFER_MAX];
+  bit transfer_select [TRANSFER_MAX];
+  logic [11:0] transfer_addr [TRANSFER_MAX];
+  logic [2:0] transfer_size [TRANSFER_MAX];
+  logic [1:0] transfer_trans [TRANSFER_MAX];
+  logic [31:0] transfer_wdata [TRANSFER_MAX];
+  logic [31:0] transfer_rdata [TRANSFER_MAX];
+  logic transfer_resp [TRANSFER_MAX];
+  bit transfer_done [TRANSFER_MAX];
+  int transfer_count = 0;
   bit ahb_busy = 1'b0;
   bit ahb_drive_now = 1'b0;
   bit ahb_lost = 1'b0;
@@ -652,7 +659,7 @@ module sru_tb;
     while (ahb_busy)
       @(negedge hclk);
     ahb_busy = 1'b1;
-    xfer_count = 0;
+    transfer_count = 0;
   endtask
 
   task automatic ahb_unlock();
@@ -661,23 +668,23 @@ module sru_tb;
 
   task automatic ahb_add(bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size = 3'b010,
                          logic [1:0] trans = 2'b10, bit select = 1'b1);
-    xfer_write[xfer_count] = write;
-    xfer_select[xfer_count] = select;
-    xfer_addr[xfer_count] = addr;
-    xfer_size[xfer_count] = size;
-    xfer_trans[xfer_count] = trans;
-    xfer_wdata[xfer_count] = wdata;
-    xfer_done[xfer_count] = 1'b0;
-    xfer_count++;
+    transfer_write[transfer_count] = write;
+    transfer_select[transfer_count] = select;
+    transfer_addr[transfer_count] = addr;
+    transfer_size[transfer_count] = size;
+    transfer_trans[transfer_count] = trans;
+    transfer_wdata[transfer_count] = wdata;
+    transfer_done[transfer_count] = 1'b0;
+    transfer_count++;
   endtask
 
   task automatic ahb_drive_address(int index);
     if (index >= 0) begin
-      ahb_hsel = xfer_select[index];
-      ahb_haddr = xfer_addr[index];
-      ahb_htrans = xfer_trans[index];
-      ahb_hwrite = xfer_write[index];
-      ahb_hsize = xfer_size[index];
+      ahb_hsel = transfer_select[index];
+      ahb_haddr = transfer_addr[index];
+      ahb_htrans = transfer_trans[index];
+      ahb_hwrite = transfer_write[index];
+      ahb_hsize = transfer_size[index];
     end else begin
       // idle cycles carry random fields, which must be ignored
       ahb_hsel = 1'(random32(RNG_BUS));
@@ -708,20 +715,20 @@ module sru_tb;
       end
       if (ahb_hready === 1'b1) begin
         if (data >= 0) begin
-          xfer_rdata[data] = ahb_hrdata;
-          xfer_resp[data] = ahb_hresp;
-          xfer_done[data] = 1'b1;
+          transfer_rdata[data] = ahb_hrdata;
+          transfer_resp[data] = ahb_hresp;
+          transfer_done[data] = 1'b1;
         end
-        data = (next < xfer_count) ? next : -1;
-        if (next < xfer_count)
+        data = (next < transfer_count) ? next : -1;
+        if (next < transfer_count)
           next++;
       end
-      if (data < 0 && next >= xfer_count)
+      if (data < 0 && next >= transfer_count)
         break;
       @(negedge hclk);
       hready_force_high = 1'b0;
-      ahb_drive_address((next < xfer_count) ? next : -1);
-      ahb_hwdata = (data >= 0 && xfer_write[data]) ? xfer_wdata[data] : random32(RNG_BUS);
+      ahb_drive_address((next < transfer_count) ? next : -1);
+      ahb_hwdata = (data >= 0 && transfer_write[data]) ? transfer_wdata[data] : random32(RNG_BUS);
     end
     @(negedge hclk);
     ahb_drive_address(-1);
@@ -733,8 +740,8 @@ module sru_tb;
     ahb_lock();
     ahb_add(write, addr, wdata, size);
     ahb_execute();
-    rdata = xfer_rdata[0];
-    resp = xfer_resp[0];
+    rdata = transfer_rdata[0];
+    resp = transfer_resp[0];
     if (ahb_lost)
       resp = 1'bx;
     ahb_unlock();
@@ -910,66 +917,66 @@ module sru_tb;
 
   // One process builds all stimulus, so each generator is compiled once and
   // not copied into every loop of the runs that call it.
-  localparam int GEN_VALUES = 0;
-  localparam int GEN_ORDER = 1;
-  localparam int GEN_IDLES = 2;
-  localparam int GEN_RANGE = 3;
-  localparam int GEN_TILE = 4;
+  localparam int BUILD_VALUES = 0;
+  localparam int BUILD_ORDER = 1;
+  localparam int BUILD_IDLES = 2;
+  localparam int BUILD_RANGE = 3;
+  localparam int BUILD_TILE = 4;
 
-  int gen_command;
-  int gen_argument [8];
-  bit gen_start = 1'b0;
-  bit gen_finished = 1'b0;
+  int stimulus_command;
+  int stimulus_argument [8];
+  bit stimulus_start = 1'b0;
+  bit stimulus_finished = 1'b0;
 
   initial forever begin
-    wait (gen_start);
-    case (gen_command)
-      GEN_VALUES: fill_values_now(gen_argument[0], gen_argument[1]);
-      GEN_ORDER: make_order_now(gen_argument[0]);
-      GEN_IDLES: random_idles_now(gen_argument[0], gen_argument[1]);
-      GEN_RANGE: push_range_now(1'(gen_argument[0]), gen_argument[1], 1'(gen_argument[2]),
-                                1'(gen_argument[3]), 1'(gen_argument[4]), gen_argument[5],
-                                gen_argument[6], gen_argument[7]);
-      default: push_tile_now(1'(gen_argument[0]), gen_argument[1], 1'(gen_argument[2]),
-                             gen_argument[3], gen_argument[4], gen_argument[5], gen_argument[6]);
+    wait (stimulus_start);
+    case (stimulus_command)
+      BUILD_VALUES: fill_values_now(stimulus_argument[0], stimulus_argument[1]);
+      BUILD_ORDER: make_order_now(stimulus_argument[0]);
+      BUILD_IDLES: random_idles_now(stimulus_argument[0], stimulus_argument[1]);
+      BUILD_RANGE: push_range_now(1'(stimulus_argument[0]), stimulus_argument[1], 1'(stimulus_argument[2]),
+                                1'(stimulus_argument[3]), 1'(stimulus_argument[4]), stimulus_argument[5],
+                                stimulus_argument[6], stimulus_argument[7]);
+      default: push_tile_now(1'(stimulus_argument[0]), stimulus_argument[1], 1'(stimulus_argument[2]),
+                             stimulus_argument[3], stimulus_argument[4], stimulus_argument[5], stimulus_argument[6]);
     endcase
-    gen_start = 1'b0;
-    gen_finished = 1'b1;
+    stimulus_start = 1'b0;
+    stimulus_finished = 1'b1;
   end
 
-  task automatic build_stimulus(int command, int a0 = 0, int a1 = 0, int a2 = 0, int a3 = 0, int a4 = 0,
-                          int a5 = 0, int a6 = 0, int a7 = 0);
-    gen_command = command;
-    gen_argument = '{a0, a1, a2, a3, a4, a5, a6, a7};
-    gen_finished = 1'b0;
-    gen_start = 1'b1;
-    wait (gen_finished);
+  task automatic build_stimulus(int command, int a0 = 0, int a1 = 0, int a2 = 0, int a3 = 0,
+                                int a4 = 0, int a5 = 0, int a6 = 0, int a7 = 0);
+    stimulus_command = command;
+    stimulus_argument = '{a0, a1, a2, a3, a4, a5, a6, a7};
+    stimulus_finished = 1'b0;
+    stimulus_start = 1'b1;
+    wait (stimulus_finished);
   endtask
 
   task automatic fill_values(int special_percent, int set = 0);
-    build_stimulus(GEN_VALUES, special_percent, set);
+    build_stimulus(BUILD_VALUES, special_percent, set);
   endtask
 
   task automatic make_order(int kind);
-    build_stimulus(GEN_ORDER, kind);
+    build_stimulus(BUILD_ORDER, kind);
   endtask
 
   task automatic random_idles(int percent, int longest);
-    build_stimulus(GEN_IDLES, percent, longest);
+    build_stimulus(BUILD_IDLES, percent, longest);
   endtask
 
   task automatic push_range(bit buffer, int tile, bit format, bit op, bit last, int first,
                             int final_index, int set = 0);
-    build_stimulus(GEN_RANGE, buffer, tile, format, op, last, first, final_index, set);
+    build_stimulus(BUILD_RANGE, buffer, tile, format, op, last, first, final_index, set);
   endtask
 
   task automatic push_slice(bit buffer, int tile, bit format, bit op, bit last, int set = 0);
-    build_stimulus(GEN_RANGE, buffer, tile, format, op, last, 0, 255, set);
+    build_stimulus(BUILD_RANGE, buffer, tile, format, op, last, 0, 255, set);
   endtask
 
   task automatic push_tile(bit buffer, int tile, bit format, int slices, int order_kind,
                            int special_percent = 1, int idle_percent = 0);
-    build_stimulus(GEN_TILE, buffer, tile, format, slices, order_kind, special_percent, idle_percent);
+    build_stimulus(BUILD_TILE, buffer, tile, format, slices, order_kind, special_percent, idle_percent);
   endtask
 
   task automatic wait_ingress_done();
@@ -1191,12 +1198,17 @@ module sru_tb;
     buffer_of = '{0, 1, 0, 1, 0, 1, 0, 1};
     format_of = '{1, 0, 0, 1, 1, 0, 0, 1};
     slices_of = '{3, 1, 2, 4, 1, 1, 4, 2};
-    for (int tile = 0; tile < 8; tile++)
+    // Tiles open in the order queued, so a tile's serial number is its index.
+    // A reduced tile is ready as a whole once it closes.
+    for (int tile = 0; tile < 8; tile++) begin
+      gapless_expected[tile] = slices_of[tile] > 1;
       push_tile(buffer_of[tile], new_tile_id(), format_of[tile], slices_of[tile],
                 (tile % 3 == 2) ? ORDER_GROUP_SHUFFLE : ORDER_ASCENDING, 0);
+    end
 
     // two-slice reduced tiles in A alternating with spilled tiles in B, all FP32
     for (int repeat_index = 0; repeat_index < 10; repeat_index++) begin
+      gapless_expected[8 + 2 * repeat_index] = 1'b1;
       push_tile(1'b0, new_tile_id(), 1'b0, 2, ORDER_ASCENDING, 0);
       push_tile(1'b1, new_tile_id(), 1'b0, 1, ORDER_ASCENDING, 0);
     end
@@ -1498,26 +1510,31 @@ module sru_tb;
     check_registers("B after ABORT");
 
     // ABORT of a tile that is being drained behind back-pressure
-    progress("abandon_abort: ABORT A while its tile drains behind back-pressure");
-    set_out_ready(1'b0);
-    push_tile(1'b0, new_tile_id(), 1'b0, 1, ORDER_ASCENDING);
-    wait_ingress_done();
-    repeat (200) @(posedge clk);
-    reg_write(REG_ABORT, 32'h1);
-    reg_poll(REG_STATUS, 32'h0, 32'h6, "STATUS after ABORT A while draining");
-    slot = drain_front(0);
-    model_abort(0);
-    set_out_ready(1'b1);
-    wait_quiet(100);
-    sent = slot_sent[slot];
-    progress($sformatf("abandon_abort: %0d beats of the aborted tile were sent", sent));
-    if (sent == 0 || sent >= 256)
-      fail($sformatf("abandon_abort: %0d beats of the aborted tile sent, expected some but not all",
-                     sent));
-    push_tile(1'b0, new_tile_id(), 1'b0, 2, ORDER_RANDOM);
-    push_tile(1'b1, new_tile_id(), 1'b0, 1, ORDER_ASCENDING);
-    wait_drained();
-    check_registers("after ABORT while draining");
+    // ABORT of a tile that is being drained behind back-pressure: only the
+    // beats already read, at most the egress queue and its reads in flight,
+    // may still be sent
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      progress($sformatf("abandon_abort: ABORT %s while its tile drains behind back-pressure",
+                         buffer_name(buffer)));
+      set_out_ready(1'b0);
+      push_tile(1'(buffer), new_tile_id(), 1'(buffer), 2, ORDER_ASCENDING);
+      wait_ingress_done();
+      repeat (200) @(posedge clk);
+      reg_write(REG_ABORT, buffer ? 32'h2 : 32'h1);
+      reg_poll(REG_STATUS, 32'h0, buffer ? 32'h18 : 32'h6, "STATUS after ABORT while draining");
+      slot = drain_front(buffer);
+      model_abort(buffer);
+      set_out_ready(1'b1);
+      wait_quiet(100);
+      sent = slot_sent[slot];
+      progress($sformatf("abandon_abort: %0d beats of the aborted tile were sent", sent));
+      if (sent == 0 || sent > 16)
+        fail($sformatf("abandon_abort: %0d beats of the aborted tile sent, expected 1 to 16", sent));
+      push_tile(1'(buffer), new_tile_id(), 1'b0, 2, ORDER_RANDOM);
+      push_tile(1'(1 - buffer), new_tile_id(), 1'b0, 1, ORDER_ASCENDING);
+      wait_drained();
+      check_registers("after ABORT while draining");
+    end
   endtask
 
   // Stop the background register reads and wait for the last one to finish.
@@ -1708,14 +1725,39 @@ module sru_tb;
 
   task automatic run_backpressure();
     int tile_count;
-    tile_count = 0;
+    int tile_a, tile_b;
+
+    // A beat for a row group that cannot drain waits, and is checked only after
+    // the drain has read the group; the beats behind it wait too.
+    progress("backpressure: a beat waits behind a closed tile that cannot drain");
+    tile_a = new_tile_id();
+    tile_b = new_tile_id();
+    set_out_ready(1'b0);
+    push_tile(1'b0, tile_a, 1'b0, 1, ORDER_ASCENDING);
+    wait_ingress_done();
+    repeat (100) @(posedge clk);
+    fill_values(1, 1);
+    push_beat(make_tag(OP_REDUCE, 1'b1, 1'b0, 1'b0, tile_a, 3), beat_data(3, 1), 0);
+    make_order(ORDER_ASCENDING);
+    push_range(1'b1, tile_b, 1'b0, OP_SPILL, 1'b1, 0, 7, 1);
+    repeat (300) @(posedge clk);
+    reg_expect(REG_STATUS, 32'h04, "STATUS with beats waiting");
+    reg_expect(REG_DROPPED, 32'h0, "DROPPED with the beat still waiting");
+    set_out_ready(1'b1);
+    push_range(1'b1, tile_b, 1'b0, OP_SPILL, 1'b1, 8, 255, 1);
+    wait_drained();
+    check_registers("waiting beat dropped");
+    clear_errors(4'b0010);
+    tile_count = 2;
+
+    // random back-pressure; the first round is made of special values only
     random_ready = 1'b1;
     for (int round = 0; round < 3; round++) begin
       ready_low_percent = (round == 0) ? 30 : (round == 1) ? 60 : 85;
       progress($sformatf("backpressure: out_ready low %0d%% of the time", ready_low_percent));
       for (int tile = 0; tile < 4; tile++) begin
         push_tile(1'(random_below(2)), new_tile_id(), 1'(random_below(2)), 1 + random_below(2),
-                  random_below(4), 2, 20);
+                  random_below(4), (round == 0) ? 100 : 2, 20);
         tile_count++;
       end
       wait_drained();
@@ -1872,20 +1914,20 @@ module sru_tb;
     ahb_add(1'b0, 12'h100, 32'h0, 3'b010, 2'b00);
     ahb_add(1'b0, REG_STATUS, 32'h0);
     ahb_execute();
-    for (int index = 0; index < xfer_count; index++) begin
+    for (int index = 0; index < transfer_count; index++) begin
       logic expected_resp;
       expected_resp = (index == 5);
-      if (xfer_resp[index] !== expected_resp)
+      if (transfer_resp[index] !== expected_resp)
         fail($sformatf("back-to-back transfer %0d: response %0b, expected %0b", index,
-                       xfer_resp[index], expected_resp));
+                       transfer_resp[index], expected_resp));
     end
-    if (xfer_rdata[1] !== 32'h1 || xfer_rdata[3] !== 32'h3 || xfer_rdata[12] !== 32'h3)
+    if (transfer_rdata[1] !== 32'h1 || transfer_rdata[3] !== 32'h3 || transfer_rdata[12] !== 32'h3)
       fail($sformatf("back-to-back CTRL reads %08h %08h %08h, expected 1, 3 and 3",
-                     xfer_rdata[1], xfer_rdata[3], xfer_rdata[12]));
-    if (xfer_rdata[4] !== ID_VALUE || xfer_rdata[6] !== ID_VALUE)
+                     transfer_rdata[1], transfer_rdata[3], transfer_rdata[12]));
+    if (transfer_rdata[4] !== ID_VALUE || transfer_rdata[6] !== ID_VALUE)
       fail("back-to-back ID reads wrong");
-    if (xfer_rdata[8] !== 32'(model_dropped) || xfer_rdata[15] !== 32'h20)
-      fail($sformatf("back-to-back DROPPED %08h or STATUS %08h wrong", xfer_rdata[8], xfer_rdata[15]));
+    if (transfer_rdata[8] !== 32'(model_dropped) || transfer_rdata[15] !== 32'h20)
+      fail($sformatf("back-to-back DROPPED %08h or STATUS %08h wrong", transfer_rdata[8], transfer_rdata[15]));
     ahb_unlock();
     if (u_ahb_checker.wait_states == waits)
       fail("consecutive CTRL writes got no wait state");
@@ -1955,6 +1997,7 @@ module sru_tb;
     push_groups(1'b1, tile_1, 1'b0, 0, 0, 1);
     wait_ingress_done();
     repeat (100) @(posedge clk);
+    gapless_expected[tiles_opened % 1024] = 1'b1;
     push_groups(1'b0, tile_2, 1'b1, 0, 3, 0);
     wait_ingress_done();
     repeat (50) @(posedge clk);
@@ -1975,6 +2018,7 @@ module sru_tb;
     fill_values(1, 0);
     fill_values(1, 1);
     set_out_ready(1'b0);
+    gapless_expected[tiles_opened % 1024] = 1'b1;
     push_groups(1'b0, tile_1, 1'b0, 0, 3, 0);
     wait_ingress_done();
     repeat (50) @(posedge clk);
@@ -2078,8 +2122,10 @@ module sru_tb;
     beats_accepted = 0;
     beats_sent = 0;
     egress_trace = "";
-    foreach (overlap_expected[index])
+    foreach (overlap_expected[index]) begin
       overlap_expected[index] = 1'b0;
+      gapless_expected[index] = 1'b0;
+    end
 
     start_up();
     reg_expect(REG_ID, ID_VALUE, "ID");
