@@ -1,0 +1,1 @@
+# Bielefeld-SRU reference model
