@@ -263,3 +263,97 @@ def test_alternating_workload_throughput(release, period_cycles):
         else:
             expected = [data for _, data in expected_drain(spilled, BUFFER_B, entry.tile)]
         assert [beat.data for beat in entry.beats] == expected
+
+
+# Same element at every gap
+
+@pytest.mark.parametrize("gap", range(1, 8))
+@pytest.mark.parametrize("op", [SPILL, REDUCE])
+def test_second_operation_on_an_element_at_each_gap(gap, op):
+    rng = make_rng(14)
+    matrices = [random_matrix(rng) for _ in range(2)]
+    repeated = 256 - gap
+    beats = slice_beats(BUFFER_B, 3, matrices[0], op=SPILL, last=0)
+    beats += slice_beats(BUFFER_B, 3, matrices[1], op=op, last=1,
+                         order=[repeated] + [beat for beat in range(256) if beat != repeated])
+    result = run(beats)
+    issued = result.issue_cycles[256] - result.issue_cycles[repeated]
+    assert issued == (max(gap, 4) if op == REDUCE else gap)
+    expected = expected_drain(apply_slices(matrices, [SPILL, op]), BUFFER_B, 3)
+    assert drained_beats(tile_of(result, BUFFER_B, 3)) == expected
+
+
+# Enables and back-pressure
+
+def test_egress_back_pressure_loses_no_beat():
+    rng = make_rng(15)
+    first, second = random_matrix(rng), random_matrix(rng)
+    beats = slice_beats(BUFFER_A, 1, first) + slice_beats(BUFFER_B, 2, second, format=BF16)
+
+    def out_ready(cycle):
+        return cycle % 3 != 0
+
+    result = run(beats, out_ready=out_ready)
+    assert all(out_ready(beat.cycle) for beat in result.egress)
+    assert drained_beats(tile_of(result, BUFFER_A, 1)) == expected_drain(first, BUFFER_A, 1)
+    assert drained_beats(tile_of(result, BUFFER_B, 2)) == expected_drain(second, BUFFER_B, 2, BF16)
+    assert result.drained == 2
+
+
+def test_egress_disable_holds_the_drain_and_then_the_ingress():
+    rng = make_rng(16)
+    first, second = random_matrix(rng), random_matrix(rng)
+    beats = slice_beats(BUFFER_A, 1, first) + slice_beats(BUFFER_A, 2, second)
+    result = run(beats, commands={0: [("egress_enable", 0)], 800: [("egress_enable", 1)]})
+    print(f"first beat sent at cycle {result.egress[0].cycle}, {result.ingress_stalls} stalled offers")
+    assert result.egress[0].cycle > 800
+    assert min(result.issue_cycles[index] for index in range(256, 512)) > 800
+    assert result.ingress_stalls > 0
+    assert drained_beats(tile_of(result, BUFFER_A, 1)) == expected_drain(first, BUFFER_A, 1)
+    assert drained_beats(tile_of(result, BUFFER_A, 2)) == expected_drain(second, BUFFER_A, 2)
+
+
+def test_ingress_disable_takes_no_beat():
+    rng = make_rng(17)
+    beats = slice_beats(BUFFER_A, 1, random_matrix(rng))
+    result = run(beats, commands={0: [("ingress_enable", 0)], 300: [("ingress_enable", 1)]})
+    assert min(result.issue_cycles.values()) > 300
+    assert result.drained == 1
+
+
+def test_bf16_drain_sends_a_beat_every_cycle():
+    rng = make_rng(18)
+    beats = slice_beats(BUFFER_B, 4, random_matrix(rng), format=BF16)
+    result = run(beats, commands={0: [("egress_enable", 0)], 300: [("egress_enable", 1)]})
+    cycles = [beat.cycle for beat in result.egress]
+    assert cycles == list(range(cycles[0], cycles[0] + 128))
+
+
+def test_drained_counts_a_tile_after_its_last_beat():
+    rng = make_rng(19)
+    matrix = random_matrix(rng)
+    beats = [(tag, data) for tile in range(3) for tag, data in slice_beats(BUFFER_A, tile, matrix)]
+    result = run(beats)
+    assert result.drained == 3
+    assert [entry.tile for entry in result.tiles] == [0, 1, 2]
+    assert all(entry.complete for entry in result.tiles)
+
+
+# Status and repeated last flags
+
+def test_status_shows_an_open_tile():
+    rng = make_rng(20)
+    result = run(slice_beats(BUFFER_A, 1, random_matrix(rng), order=range(100)))
+    assert result.status == (1 << 1) | (1 << 2) | (1 << 5)
+    assert result.drained == 0
+
+
+def test_last_flag_in_two_slices_drops_the_second_slices_reduces():
+    rng = make_rng(21)
+    matrices = [random_matrix(rng) for _ in range(2)]
+    beats = slice_beats(BUFFER_A, 1, matrices[0], op=SPILL, last=1)
+    beats += slice_beats(BUFFER_A, 1, matrices[1], op=REDUCE, last=1)
+    result = run(beats)
+    assert drained_beats(tile_of(result, BUFFER_A, 1)) == expected_drain(matrices[0], BUFFER_A, 1)
+    assert (result.error, result.dropped, result.drained) == (ERROR_EMPTY, 256, 1)
+    assert result.error_tag == (1 << 16) | beats[256][0].word
