@@ -357,3 +357,69 @@ def test_last_flag_in_two_slices_drops_the_second_slices_reduces():
     assert drained_beats(tile_of(result, BUFFER_A, 1)) == expected_drain(matrices[0], BUFFER_A, 1)
     assert (result.error, result.dropped, result.drained) == (ERROR_EMPTY, 256, 1)
     assert result.error_tag == (1 << 16) | beats[256][0].word
+
+
+# Random traffic with injected errors
+
+def random_stream(rng, buffer, tiles):
+    stream, expected, injected = [], [], []
+    for number in range(tiles):
+        tile = rng.randrange(16)
+        format = rng.choice([FP32, BF16])
+        slices = rng.randint(1, 3)
+        ops = [SPILL] + [rng.choice([SPILL, REDUCE]) for _ in range(slices - 1)]
+        matrices = [random_matrix(rng) for _ in range(slices)]
+        for index, (matrix, op) in enumerate(zip(matrices, ops)):
+            order = list(range(256))
+            rng.shuffle(order)
+            last = int(index == slices - 1)
+            beats = slice_beats(buffer, tile, matrix, op=op, last=last, format=format, order=order)
+
+            # Insert one bad beat into the middle of the slice
+            position = rng.randint(1, 254)
+            kind = rng.choice(["repeat", "tile", "slice"])
+            if kind == "repeat":
+                tag = beats[rng.randrange(position)][0]
+                error = ERROR_REPEAT
+            elif kind == "tile":
+                tag = beats[position][0]._replace(tile=(tile + 1) % 16)
+                error = ERROR_TILE
+            else:
+                tag = beats[position][0]._replace(op=1 - op)
+                error = ERROR_SLICE
+            bad = (tag, [rng.getrandbits(32) for _ in range(16)])
+            stream += beats[:position] + [bad] + beats[position:]
+            injected.append((bad, error))
+        expected.append((tile, format, apply_slices(matrices, ops)))
+    return stream, expected, injected
+
+
+@pytest.mark.parametrize("seed", [31, 32, 33])
+def test_random_traffic_drains_every_tile_exactly(seed):
+    rng = make_rng(seed)
+    streams = [random_stream(rng, buffer, 3) for buffer in (BUFFER_A, BUFFER_B)]
+    pending = [list(stream) for stream, _, _ in streams]
+    beats = []
+    while any(pending):
+        choice = rng.choice([index for index in (0, 1) if pending[index]])
+        beats.append(pending[choice].pop(0))
+
+    def out_ready(cycle):
+        return (cycle * 7 + seed) % 5 != 0
+
+    result = run(beats, out_ready=out_ready)
+    print(f"seed {seed}: {len(beats)} beats, {result.dropped} dropped, done at cycle {result.cycles}")
+
+    for buffer, (_, expected, _) in zip((BUFFER_A, BUFFER_B), streams):
+        drained = [entry for entry in result.tiles if entry.buffer == buffer]
+        assert len(drained) == len(expected)
+        for entry, (tile, format, matrix) in zip(drained, expected):
+            assert drained_beats(entry) == expected_drain(matrix, buffer, tile, format)
+
+    injected = [(bad, error) for _, _, entries in streams for bad, error in entries]
+    bad_ids = {id(bad) for bad, _ in injected}
+    first_dropped = next(beat[0].word for beat in beats if id(beat) in bad_ids)
+    assert result.dropped == len(injected)
+    assert result.error == sum({error for _, error in injected})
+    assert result.error_tag == (1 << 16) | first_dropped
+    assert result.drained == 6
