@@ -181,6 +181,10 @@ The checks are made in the order of the table, and a dropped beat changes no
 element, no map and no count but ``DROPPED``. Each drop also records the beat's
 tag in ``ERROR_TAG`` if that register holds none.
 
+The beat that would close a tile, the 256th of its last slice, also waits while
+the buffer's previous tile is still being drained, until that tile's last row
+group has been read. This changes only when beats are taken.
+
 A beat that never arrives leaves its tile open. The tile is then never drained;
 software sees it in ``STATUS`` and discards it with ``ABORT``.
 
@@ -231,8 +235,9 @@ Element values
 A spill stores the element unchanged. A reduce stores the IEEE 754 binary32 sum
 of the stored element and the beat's element, rounded to nearest even, with
 subnormal operands taken as zeros of their sign and a result below the smallest
-normal magnitude given as a zero of the exact sum's sign. A NaN operand, or
-infinities of opposite sign, give ``0x7FC00000``. Opposite zeros give +0.
+normal magnitude given as a zero of the exact sum's sign. An exact zero sum is
++0, and -0 only when both operands are -0. A NaN operand, or infinities of
+opposite sign, give ``0x7FC00000``.
 
 The FP32 drain sends stored words unchanged. The BF16 drain sends each element
 rounded to nearest even at bit 16; a subnormal element becomes a zero of its

@@ -280,7 +280,9 @@ closes, so ``drain_open`` is low for at least one cycle between two contexts.
 The beat that would close the new tile, the 256th of its last slice, waits at
 the queue head until its own tile holds the context. The row groups of a
 reduced tile become ready together, once the tile has closed and all four
-counts have reached 64. ``drain_ready`` is 0 while ``drain_open`` is 0, and for
+counts have reached 64. A row group stays ready from then until the drain has
+read it, even after the counts of the groups read before it return to 0, and
+the drain starts with buffer A after reset. ``drain_ready`` is 0 while ``drain_open`` is 0, and for
 the row groups below ``drain_groups_read``. ``A_DRAIN`` (and ``B_DRAIN``) is 1
 while the context is open and a row group is ready or has been read.
 
@@ -390,9 +392,9 @@ Arithmetic
 The adder is IEEE 754 binary32 addition with round to nearest, ties to even,
 and with subnormals flushed: a subnormal operand is taken as a zero of its sign,
 and a result below the smallest normal magnitude becomes a zero of the exact
-result's sign. A NaN operand, or the sum of two infinities of opposite sign,
-gives the quiet NaN ``0x7FC00000``. Two zeros of opposite sign add to +0, and
-two negative zeros to -0. An overflow gives an infinity.
+result's sign. An exact zero sum is +0, and -0 only when both operands are -0.
+A NaN operand, or the sum of two infinities of opposite sign, gives the quiet
+NaN ``0x7FC00000``. An overflow gives an infinity.
 
 Both operands are normal whenever a sum is formed, so a result below the
 smallest normal magnitude comes only from an exact cancellation and carries no
