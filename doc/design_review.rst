@@ -1,0 +1,212 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second review of the plan worked further
+cases through it. Findings from writing the models, the RTL and the flow are
+added here as they come. Each row gives the failing case, how serious it is,
+what was done, and the test or run that covers it. Testbench runs are named by
+their ``+test=`` argument, model tests by their file, and flow runs by their
+name in runs/runs.rst.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A reduce issued four or five cycles after another on the same element
+       reads the old word and reaches its operand stage after the earlier sum
+       has left every register, so the earlier add is lost.
+     - An operation stays in flight until the cycle after its write. The
+       issue point delays a reduce to gap 4 and forwards from the write
+       register or one of two history registers by a select code in the
+       operand tag.
+     - ``make model`` (pipeline model); ``hazard_gaps``;
+       tests/test_scenarios.py, gaps 1 to 7
+   * - R2
+     - high
+     - Spills wrote earlier than reduces, so a spill after a reduce collided
+       with it or landed first, and a reduce after a spill read the old tile.
+     - Spills take the reduce path and write cycle, pass the adder by a
+       select and are tracked in flight.
+     - ``make model``; ``hazard_gaps`` (every order of spill and reduce)
+   * - R3
+     - high
+     - Without a tag per operand or a buffer in the hazard key, two tiles in
+       the two buffers reduced one cycle apart matched each other.
+     - The operand tag travels to the write stage; the hazard key holds the
+       buffer.
+     - ``interleave``
+   * - R4
+     - high
+     - Ownership passed at the last write, so the next tile's beats could
+       issue into a buffer about to drain; repeated, missing or reordered
+       beats corrupted a tile.
+     - Fill and drain contexts per buffer with a beat map; row-group release;
+       four error outcomes with a sticky flag; ``ABORT`` for an abandoned
+       tile.
+     - ``make model`` (ownership model); ``beat_errors``;
+       ``abandon_abort``; tests/test_ownership.py
+   * - R5
+     - high
+     - A reset of one domain alone left the crossings with phantom requests
+       or a hung bus.
+     - Each reset is synchronized into both domains, clears both halves of
+       each handshake, and the configuration is sent again after either
+       reset.
+     - ``core_reset``; ``fabric_reset``
+   * - R6
+     - high
+     - ``in_ready`` and ``out_valid`` stayed high one cycle into ``rst_n``,
+       and gated flops missed a synchronous reset.
+     - Both ports are gated by the asynchronously asserted reset; clock-gate
+       enables are forced on in reset.
+     - ``core_reset`` (port assertions in every run)
+   * - R7
+     - high
+     - A scan flop in the reset synchronizer's second stage delays reset
+       assertion and shifts a value into reset.
+     - Both stages are ``DFFASRHQNx1`` cells kept off the chains and bypassed
+       in test mode; the reset crossing has a ``func`` entry and ``shift`` its
+       own.
+     - sign-off crossings in both modes; scan shift simulation (neither run
+       yet)
+   * - R8
+     - high
+     - Insertion from the southwest corner exceeded 380 ps.
+     - Per-level budget, trunk on M7 at double width, LVT and RVT clock
+       cells, trial tree on the first placement.
+     - own clock-tree script: 301.5 ps and 26.1 ps at SS on trial-3
+   * - R9
+     - high
+     - The hazard check and its stall spanned the array in one cycle.
+     - The issue point keeps its own history; queue head, array entry and
+       slice are registered.
+     - placed timing at SS: +110.5 ps on trial-3
+   * - R10
+     - high
+     - The macros' Liberty clock power would triple the specified macro
+       power in the IR analysis.
+     - Run-time Liberty copies with zeroed power tables are named in the
+       sign-off configuration.
+     - sign-off power and IR (not run yet)
+   * - R11
+     - high
+     - The cell budget left out the queue, reset gates, read multiplexers and
+       hold buffers.
+     - 16-beat queue, resets on control flops only, clock-gated stages,
+       shared write nets, a budget per unit.
+     - runs/cell_budget.rst: 80,353 placed instances on trial-3
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The drain overlaps a spilled tile in A that waits for beats, while a
+       closed tile in B waits to drain and a beat for B's next tile holds the
+       queue head ahead of A's missing beats. Nothing moves.
+     - At each row-group boundary the drain prefers a closed tile, so it
+       turns to B when A has no ready row group and comes back afterwards.
+     - ``drain_switch``; tests/test_scenarios.py, case 1 (the model
+       deadlocks without the rule); ownership model
+   * - S2
+     - high
+     - The next tile's first beats, arriving between a buffer's last issue
+       and its hand-over to the drain, were dropped as a wrong tile id.
+     - The fill context frees when the tile closes; a beat for a row group of
+       a closed tile that has not been drained waits and is checked only
+       after that group is released.
+     - ``back_to_back``; tests/test_scenarios.py, case 2
+   * - S3
+     - high
+     - An AHB-Lite write whose address phase ends at the first edge after
+       ``hresetn`` rises was acknowledged but lost, because the address phase
+       registers were still held by the synchronized reset.
+     - The address phase is captured in registers cleared by ``hresetn``
+       itself; the data phase waits with ``ahb_hreadyout`` low until the
+       synchronized reset ends.
+     - ``fabric_reset`` (with ``ahb_hready`` driven apart from
+       ``ahb_hreadyout``); tests/test_registers.py
+   * - S4
+     - high
+     - A cross-domain reset asserts at any point of the running domain's
+       period and clears handshake flops through their data logic, which can
+       leave the handshake half cleared.
+     - Two flip-flops of the receiving domain follow each cross-domain reset
+       synchronizer, so the half is cleared at one edge; crossing data is held
+       in registers without reset.
+     - the structure in ``sru_resets``; sign-off crossings (not run yet).
+       Zero-delay simulation cannot show it
+   * - S5
+     - high
+     - Alternating two-slice reduced tiles in A and spilled tiles in B with
+       whole-buffer release lose 8 cycles every 768 beats, 15.84 elements a
+       cycle against 15.9.
+     - Row-group release to the next tile as soon as the drain has read the
+       group.
+     - ``workload``: 16.000 elements a cycle; tests/test_scenarios.py,
+       case 5 (15.84 with whole-buffer release)
+
+Found during design
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - medium
+     - After ``ERROR`` was cleared or the core was reset, ``ERROR_TAG`` kept
+       the last tag with only its valid bit low.
+     - The register reads 0 while it holds no tag.
+     - ``beat_errors``; ``ahb_regs``; ``core_reset``
+   * - D2
+     - medium
+     - A reset of one side returns its request toggle to 0, which the other
+       side can take as a new request before its copy of the reset arrives,
+       and an ``ABORT`` could be applied twice.
+     - Every toggle is acknowledged even in reset, the word is taken only out
+       of reset, and each command carries the toggle value that announced it.
+     - not testable at zero delay; listed as untested
+   * - D3
+     - medium
+     - The adder's add and leading-zero count shared a stage and missed
+       900.9 ps by 127.6 ps after placement.
+     - The count moved to the normalize stage.
+     - trial-2, runs/adder_stage_split.rst
+   * - D4
+     - low
+     - For x + (-x) the documents gave the sign of the exact sum, which has
+       none.
+     - An exact zero sum is +0, and -0 only from two negative zeros.
+     - tests/test_fp.py; ``workload`` (special values in every lane)
+   * - D5
+     - low
+     - No sign-off mode times the scan enable's switch between shift and
+       capture, since both hold it by case analysis.
+     - none yet
+     - open
