@@ -203,7 +203,8 @@ Found during design
      - For x + (-x) the documents gave the sign of the exact sum, which has
        none.
      - An exact zero sum is +0, and -0 only from two negative zeros.
-     - tests/test_fp.py; ``workload`` (special values in every lane)
+     - tests/test_fp.py; ``hazard_gaps`` and ``backpressure`` (special values
+       through every lane)
    * - D5
      - low
      - No sign-off mode times the scan enable's switch between shift and
