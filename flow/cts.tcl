@@ -5,8 +5,10 @@ set stage 4_cts
 open_stage 3_place
 set report_dir [file join $flow_dir $stage]
 
-# Upper levels of the tree run on M6 and M7 at twice the width and spacing
-create_ndr -name clock_trunk -width {M1:M4 *1 M5:M7 *2} -spacing {M1:M4 *1 M5:M7 *2}
+# Upper levels of the tree run on M6 and M7 at twice the spacing. The width tables of M5 to M7
+# allow no double width (M6 and M7 take 32, 160, 288 nm and up), and the router draws a rule
+# with an unlisted width at the least width and without its spacing, so the rule keeps the width.
+create_ndr -name clock_trunk -width {M1:M7 *1} -spacing {M1:M4 *1 M5:M7 *2}
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_cts_config -buf_list $clock_cells -apply_ndr half
 
@@ -14,7 +16,7 @@ set_cts_config -buf_list $clock_cells -apply_ndr half
 set skew_limit 50
 clock_tree_synthesis -buf_list $clock_cells -max_skew $skew_limit -apply_ndr half
 
-# Move the levels that the tree builder ruled at double spacing alone onto the double-width rule
+# Put the levels that the tree builder ruled onto the trunk rule
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
@@ -23,7 +25,7 @@ foreach net [[ord::get_db_block] getNets] {
         incr trunk_nets
     }
 }
-puts "flow: $trunk_nets clock nets on the double-width rule"
+puts "flow: $trunk_nets clock nets on the trunk rule"
 flow_hook cts
 set_propagated_clock [all_clocks]
 
