@@ -1234,9 +1234,10 @@ module sru_tb;
   endtask
 
   // Queue one slice that opens with the head beats and closes with the tail
-  // beats (tail[0] last). head[0] follows its previous operation at the gap.
+  // beats (tail[0] last). head[0] follows its previous operation at the gap,
+  // and the next beat follows head[0] after the pause.
   task automatic push_hazard_slice(bit buffer, int tile, bit format, bit op, bit last, int gap,
-                                   int head [4], int tail [4]);
+                                   int head [4], int tail [4], int pause = 0);
     bit used [256];
     int shuffled [256];
     int position;
@@ -1264,6 +1265,7 @@ module sru_tb;
       order[255 - index] = tail[index];
     if (head[0] >= 0)
       idle_before[0] = gap - 1;
+    idle_before[1] = pause;
     push_slice(buffer, tile, format, op, last);
   endtask
 
@@ -1287,7 +1289,7 @@ module sru_tb;
   // the previous slice's last four beats in reverse order, the first of them
   // at the gap given for that boundary.
   task automatic push_hazard_tile(bit buffer, bit format, bit ops [4], int count, int gaps [4],
-                                  int special_percent);
+                                  int special_percent, int pause = 0);
     int tile;
     int head [4];
     int tail [4];
@@ -1297,7 +1299,7 @@ module sru_tb;
       pick_keys(tail, head);
       fill_values(special_percent);
       push_hazard_slice(buffer, tile, format, ops[slice], slice == count - 1,
-                        (slice == 0) ? 1 : gaps[slice], head, tail);
+                        (slice == 0) ? 1 : gaps[slice], head, tail, (slice == 0) ? 0 : pause);
       head = tail;
     end
   endtask
@@ -1305,9 +1307,13 @@ module sru_tb;
   task automatic run_hazard_gaps();
     bit ops_reduce [4];
     bit ops_spill [4];
+    bit ops_spill_reduce [4];
     int gaps [4];
+    int pause_gaps [4];
     ops_reduce = '{OP_SPILL, OP_SPILL, OP_REDUCE, OP_REDUCE};
     ops_spill = '{OP_SPILL, OP_REDUCE, OP_SPILL, OP_SPILL};
+    ops_spill_reduce = '{OP_SPILL, OP_REDUCE, OP_SPILL, OP_SPILL};
+    pause_gaps = '{2, 4, 5, 6};
     for (int gap = 1; gap <= 7; gap++) begin
       progress($sformatf("hazard_gaps: gap %0d, spill-spill-reduce-reduce in A, spill-reduce-spill in B",
                          gap));
@@ -1318,9 +1324,20 @@ module sru_tb;
       push_hazard_tile(1'b1, 1'(gap % 2), ops_spill, 3, gaps, (gap % 2 == 1) ? 30 : 3);
       wait_ingress_done();
     end
+
+    // A forwarded reduce followed by idle cycles must write its sum once.
+    // Gap 2 waits and then forwards from the write register, gaps 4, 5 and 6
+    // forward from the write register and the two history registers.
+    foreach (pause_gaps[index]) begin
+      progress($sformatf("hazard_gaps: gap %0d, then 24 idle cycles, spill-reduce in A",
+                         pause_gaps[index]));
+      gaps = '{0, pause_gaps[index], 0, 0};
+      push_hazard_tile(1'b0, 1'b0, ops_spill_reduce, 2, gaps, 0, 24);
+      wait_ingress_done();
+    end
     wait_drained();
-    if (tiles_sent != 14)
-      fail($sformatf("hazard_gaps: %0d tiles sent, expected 14", tiles_sent));
+    if (tiles_sent != 18)
+      fail($sformatf("hazard_gaps: %0d tiles sent, expected 18", tiles_sent));
     check_registers("hazard_gaps");
   endtask
 
@@ -1509,7 +1526,29 @@ module sru_tb;
     wait_drained();
     check_registers("B after ABORT");
 
-    // ABORT of a tile that is being drained behind back-pressure
+    // ABORT of B once two row groups of its open tile have drained; the next
+    // tile in B must drain from row 0
+    // The bus and the crossing set the cycle on which the abort reaches the
+    // drain, so the case is repeated at four core-clock offsets.
+    for (int offset = 0; offset < 4; offset++) begin
+      progress($sformatf("abandon_abort: ABORT B after row groups 0 and 1 drained, offset %0d", offset));
+      tile = new_tile_id();
+      fill_values(1);
+      make_order(ORDER_ASCENDING);
+      push_range(1'b1, tile, 1'b0, OP_SPILL, 1'b1, 0, 127);
+      wait_quiet(100);
+      slot = drain_front(1);
+      if (slot < 0 || slot_sent[slot] != 128)
+        fail("abandon_abort: row groups 0 and 1 of the open tile in B were not both sent");
+      repeat (offset) @(posedge clk);
+      reg_write(REG_ABORT, 32'h2);
+      reg_poll(REG_STATUS, 32'h0, 32'h18, "STATUS after ABORT B part-way through its drain");
+      model_abort(1);
+      push_tile(1'b1, new_tile_id(), 1'b0, 1, ORDER_RANDOM);
+      wait_drained();
+    end
+    check_registers("B after ABORT part-way through its drain");
+
     // ABORT of a tile that is being drained behind back-pressure: only the
     // beats already read, at most the egress queue and its reads in flight,
     // may still be sent
