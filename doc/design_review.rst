@@ -6,8 +6,8 @@ requirements and the plan, and a second review of the plan worked further
 cases through it. Findings from writing the models, the RTL and the flow are
 added here as they come. Each row gives the failing case, how serious it is,
 what was done, and the test or run that covers it. Testbench runs are named by
-their ``+test=`` argument, model tests by their file, and flow runs by their
-name in runs/runs.rst.
+their ``+test=`` argument, reference model tests by their name, and flow runs by
+their name in the run table. Both Murphi models pass ``make model``.
 
 First review
 ------------
@@ -31,7 +31,7 @@ First review
        register or one of two history registers by a select code in the
        operand tag.
      - ``make model`` (pipeline model); ``hazard_gaps``;
-       tests/test_scenarios.py, gaps 1 to 7
+       ``test_second_operation_on_an_element_at_each_gap`` (gaps 1 to 7)
    * - R2
      - high
      - Spills wrote earlier than reduces, so a spill after a reduce collided
@@ -55,7 +55,8 @@ First review
        four error outcomes with a sticky flag; ``ABORT`` for an abandoned
        tile.
      - ``make model`` (ownership model); ``beat_errors``;
-       ``abandon_abort``; tests/test_ownership.py
+       ``abandon_abort``; ``test_repeated_beat_is_dropped`` and the other
+       drop-table tests
    * - R5
      - high
      - A reset of one domain alone left the crossings with phantom requests
@@ -105,7 +106,8 @@ First review
        hold buffers.
      - 16-beat queue, resets on control flops only, clock-gated stages,
        shared write nets, a budget per unit.
-     - runs/cell_budget.rst: 80,353 placed instances on trial-3
+     - cell count at first synthesis, runs/: 80,353 placed instances on
+       trial-3
 
 Second review
 -------------
@@ -126,8 +128,10 @@ Second review
        queue head ahead of A's missing beats. Nothing moves.
      - At each row-group boundary the drain prefers a closed tile, so it
        turns to B when A has no ready row group and comes back afterwards.
-     - ``drain_switch``; tests/test_scenarios.py, case 1 (the model
-       deadlocks without the rule); ownership model
+     - ``drain_switch``; ``test_overlapped_tile_does_not_block_a_closed_one``;
+       ``test_case_1_drain_that_stays_on_the_overlapped_tile_deadlocks`` (the
+       model deadlocks with the plan's first rule); ``make model``, ownership
+       model (deadlocks without the rule)
    * - S2
      - high
      - The next tile's first beats, arriving between a buffer's last issue
@@ -135,7 +139,7 @@ Second review
      - The fill context frees when the tile closes; a beat for a row group of
        a closed tile that has not been drained waits and is checked only
        after that group is released.
-     - ``back_to_back``; tests/test_scenarios.py, case 2
+     - ``back_to_back``; ``test_next_tile_waits_only_for_its_own_row_group``
    * - S3
      - high
      - An AHB-Lite write whose address phase ends at the first edge after
@@ -145,7 +149,8 @@ Second review
        itself; the data phase waits with ``ahb_hreadyout`` low until the
        synchronized reset ends.
      - ``fabric_reset`` (with ``ahb_hready`` driven apart from
-       ``ahb_hreadyout``); tests/test_registers.py
+       ``ahb_hreadyout``);
+       ``test_write_in_the_first_cycle_after_hresetn_rises_takes_effect``
    * - S4
      - high
      - A cross-domain reset asserts at any point of the running domain's
@@ -154,8 +159,11 @@ Second review
      - Two flip-flops of the receiving domain follow each cross-domain reset
        synchronizer, so the half is cleared at one edge; crossing data is held
        in registers without reset.
-     - the structure in ``sru_resets``; sign-off crossings (not run yet).
-       Zero-delay simulation cannot show it
+     - ``test_case_4_two_flops_clear_the_half_at_one_edge`` and
+       ``test_case_4_reset_straight_into_the_half_can_clear_it_in_part``
+       (timing model of the crossing); the structure
+       in ``sru_resets``; sign-off crossings (not run yet). Zero-delay
+       simulation cannot show it
    * - S5
      - high
      - Alternating two-slice reduced tiles in A and spilled tiles in B with
@@ -163,8 +171,9 @@ Second review
        cycle against 15.9.
      - Row-group release to the next tile as soon as the drain has read the
        group.
-     - ``workload``: 16.000 elements a cycle; tests/test_scenarios.py,
-       case 5 (15.84 with whole-buffer release)
+     - ``workload``: 16.000 elements a cycle;
+       ``test_alternating_workload_throughput`` (16.0, and 15.84 with
+       whole-buffer release)
 
 Found during design
 -------------------
@@ -197,13 +206,14 @@ Found during design
      - The adder's add and leading-zero count shared a stage and missed
        900.9 ps by 127.6 ps after placement.
      - The count moved to the normalize stage.
-     - trial-2, runs/adder_stage_split.rst
+     - trial-2 (Placement: the adder's add and leading-zero count in one
+       stage)
    * - D4
      - low
      - For x + (-x) the documents gave the sign of the exact sum, which has
        none.
      - An exact zero sum is +0, and -0 only from two negative zeros.
-     - tests/test_fp.py; ``hazard_gaps`` and ``backpressure`` (special values
+     - ``test_fp32_add_hand_cases``; ``hazard_gaps`` and ``backpressure`` (special values
        through every lane)
    * - D5
      - low
@@ -211,3 +221,37 @@ Found during design
        capture, since both hold it by case analysis.
      - none yet
      - open
+   * - D6
+     - high
+     - A single-slice spilled tile follows another in the same buffer. Its
+       first beat issues as soon as the drain has read row group 0 of the
+       first tile, and opens a second drain context while the first is still
+       open. Found by the ownership model.
+     - The new context is held and opens a cycle after the old one closes.
+       Landed counts belong to the row group and restart at its release. The
+       beat that would close the new tile waits until the tile holds the
+       context.
+     - ``make model`` (fails with the held context or the closing-beat wait
+       taken out); ``back_to_back``;
+       ``test_closing_beat_waits_for_its_own_drain_context``
+   * - D7
+     - high
+     - The drain sees an abort a cycle late, reads on and reports a row group
+       read. The issue point would count that report for the next tile in the
+       buffer and release a row group that has not been read. Found by the
+       ownership model.
+     - From ``drain_done`` or an abort until ``drain_groups_read`` reads 0
+       again, the issue point takes it as 0. The drain ignores the buffer
+       until it has seen ``drain_open`` low.
+     - ``make model`` (fails with an unexpected release otherwise);
+       ``abandon_abort``
+   * - D8
+     - medium
+     - Beats for an aborted buffer issue as soon as the abort takes effect. A
+       drain read granted before the drain sees the abort must not find a
+       write of the next tile in its row group.
+     - None needed: the drain sees the abort one cycle after it takes effect,
+       and a write lands eight cycles after its issue. The RTL must keep
+       ``drain_abort`` faster than the write path.
+     - ``make model`` (holds such writes until the drain has seen the abort,
+       and fails without the hold)
