@@ -5,7 +5,8 @@ Each row is one run of the flow at full size (``LANES = 16``, 36 macros),
 8 threads. Slack is the flow's own timing at SS (setup) and FF (hold), with
 scan flops, clock gates, 5% OCV and 27 ps setup uncertainty; hold before the
 tree is with ideal clocks. Area is standard-cell area without taps and fill.
-Overflow and DRC count are those of routing, which these runs do not reach.
+Overflow and DRC count are those of routing; the trial runs stop at the trial
+clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +55,17 @@ Overflow and DRC count are those of routing, which these runs do not reach.
      - 80,353
      - 12,679 um2
      - scan_enable_setup.rst
+   * - route-1
+     - trial-3 netlist (182205c)
+     - detailed route, ECO, GDS, whole sign-off (FAIL, 20 checks passed)
+     - +31.6 ps flow, +41.3 ps sign-off SS
+     - 0
+     - +8.7 ps flow, +1.0 ps sign-off FF
+     - 0 (M6 held back over the macros)
+     - 5,364 sign-off markers, 196 DRC
+     - 92,886 cells
+     - 13,569 um2
+     - route_first.rst
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
