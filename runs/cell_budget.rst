@@ -2,7 +2,7 @@ Cell count against the unit budget
 ==================================
 
 The specification's instance and area budget was set before the first
-synthesis. This record holds it against trial-3 (RTL at 182205c), counted
+synthesis. This record holds it against trial-3 (RTL at a6a3d59), counted
 after placement with repair and before the clock tree. Instances are standard
 cells without taps and fill. Each unit's row leaves out the units listed
 separately.

@@ -45,7 +45,7 @@ clock tree.
      - 12,744 um2
      - adder_stage_split.rst
    * - trial-3
-     - 182205c with the scan enable's setup left to the shift mode in layout
+     - a6a3d59, with the scan enable's setup left out of layout timing
      - trial tree
      - +110.5 ps placed, +47.4 ps tree
      - 0
@@ -56,7 +56,7 @@ clock tree.
      - 12,679 um2
      - scan_enable_setup.rst
    * - route-1
-     - trial-3 netlist (182205c)
+     - trial-3 netlist (a6a3d59)
      - detailed route, ECO, GDS, whole sign-off (FAIL, 20 checks passed)
      - +31.6 ps flow, +41.3 ps sign-off SS
      - 0
