@@ -10,7 +10,6 @@ type
   operation_t: enum { SPILL, REDUCE };
   select_t: enum { MACRO, WRITE, FIRST_HISTORY, SECOND_HISTORY };
 
-  -- a word holds the id of the last operation applied to it, 0 for its initial value
   stage_t: record
     valid: boolean;
     op: operation_t;
@@ -49,6 +48,7 @@ var
   first_history: stage_t;
   second_history: stage_t;
 
+  -- a word holds the id of the last operation applied to it, 0 for its initial value
   memory: array [buffer_t] of array [address_t] of id_t;
 
   -- reference order: the last operation issued on each word
@@ -82,7 +82,7 @@ begin
   return entry.valid & entry.buffer = buffer & entry.address = address;
 end;
 
--- Value that a stage holds in the current cycle, if it holds one
+-- True if the stage holds a value of the given word
 function holds(stage: stage_t; buffer: buffer_t; address: address_t): boolean;
 begin
   return stage.valid & stage.buffer = buffer & stage.address = address;
