@@ -70,3 +70,6 @@ clock tree.
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
 macros facing the logic column between them, and the standard cells in grey.
+
+route_1.png is the layout of route-1 after the ECO, with fill; it is the
+layout that the first whole sign-off ran on.
