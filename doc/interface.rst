@@ -185,8 +185,10 @@ The beat that would close a tile, the 256th of its last slice, also waits while
 the buffer's previous tile is still being drained, until that tile's last row
 group has been read. This changes only when beats are taken.
 
-A beat that never arrives leaves its tile open. The tile is then never drained;
-software sees it in ``STATUS`` and discards it with ``ABORT``.
+A beat that never arrives leaves its tile open, so the tile never closes. If
+its last slice is a spill, the row groups that are complete are still sent and
+the rest wait; a reduced tile sends nothing. Software sees the open tile in
+``STATUS`` and discards it with ``ABORT``.
 
 Egress beat
 -----------

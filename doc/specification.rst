@@ -290,8 +290,11 @@ An abort command makes an abort pending for its buffer. The issue point counts
 the buffer's operations from issue until lane 0 reports their write, and the
 abort takes effect in the cycle in which that count is 0. Beats for the buffer
 wait at the head while the abort is pending. The abort frees the fill context,
-closes the drain context, clears the counts and pulses ``drain_abort`` for one
-cycle.
+closes the drain context, discards a drain context that is held waiting for the
+old one to close, clears the counts and pulses ``drain_abort`` for one cycle.
+The drain sees the pulse a cycle later, long before any write issued after the
+abort can land eight cycles on, so no row-group report of the discarded context
+is counted for the next tile.
 
 A beat for row group ``g`` of buffer ``b`` waits at the queue head while
 ``b`` has a closed tile whose row group ``g`` the drain has not read. Only then
