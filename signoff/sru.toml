@@ -64,6 +64,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# AHB-Lite bits that no register implements
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "bits 17 to 31 are read only from ID, whose fixed value 0x53525510 has 0 in these bits, and no other register has a field above bit 16"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "every register is a word and any other transfer size gets the ERROR response, so address bits 1:0 are ignored as the register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a NONSEQ and a SEQ transfer are taken alike, and htrans[1] alone tells them from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest writable field is ERROR[3:0], and CTRL and ABORT take bits 1:0 only"
+
 # Both resets assert asynchronously and pass reset synchronizers in both domains
 [[crossing]]
 scheme = "reset"
