@@ -85,6 +85,33 @@ what = "unread_input"
 names = ["ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the widest writable field is ERROR[3:0], and CTRL and ABORT take bits 1:0 only"
 
+# Toggles of the command and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.command_request", "u_cdc.command_ack", "u_cdc.status_request", "u_cdc.status_ack"]
+to = ["u_cdc.u_command_request_sync.first_stage", "u_cdc.u_command_ack_sync.first_stage", "u_cdc.u_status_request_sync.first_stage", "u_cdc.u_status_ack_sync.first_stage"]
+reason = "each toggle enters a two-flop sru_sync of the receiving clock"
+
+# Words held across the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.command_hold"]
+to = ["u_cdc.command_capture"]
+reason = "the command word is held from its request toggle until the acknowledge returns, and the core loads it only while the toggle from u_command_request_sync differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_hold"]
+reason = "the status word is held from its request toggle until the acknowledge returns, and the fabric side loads it only while the toggle from u_status_request_sync differs from its acknowledge"
+
+# The address phase takes hresetn itself as a synchronous clear
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.data_active", "u_regs.data_index", "u_regs.error_second"]
+modes = ["func"]
+reason = "the fabric releases hresetn in step with hclk, and the address-phase registers are cleared by it directly so that a transfer at the first edge after release is kept"
+
 # Both resets assert asynchronously and pass reset synchronizers in both domains
 [[crossing]]
 scheme = "reset"
