@@ -14,6 +14,15 @@ set setup_margin [expr {0.10 * 900.9}]
 global_placement -density $place_density
 stitch_scan_chains [file join $flow_dir $stage scan.rpt]
 
+# Buffer every input and output port that switches
+# buffer_ports skips test_mode, which is under case analysis here but changes
+# between functional and test operation, so it is buffered by hand. Timing-driven
+# placement takes out a buffer put in by hand, so that one is kept dont_touch.
+set port_buffer BUFx2_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set_dont_touch [insert_buffer -net test_mode -buffer_cell $port_buffer \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered]
+
 # Place again with timing, then repair wires and timing
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
