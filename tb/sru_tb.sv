@@ -580,6 +580,7 @@ module sru_tb;
     end
   end
 
+  int egress_handshakes = 0;
   logic stall_seen = 1'b0;
   logic [15:0] stall_addr;
   logic [511:0] stall_data;
@@ -616,6 +617,7 @@ module sru_tb;
 
     // egress handshake
     if (out_valid === 1'b1 && out_ready) begin
+      egress_handshakes++;
       last_progress = cycle;
       check_egress(out_addr, out_data);
     end
@@ -1047,6 +1049,19 @@ module sru_tb;
     @(negedge clk);
     random_ready = 1'b0;
     out_ready = value;
+  endtask
+
+  // Let exactly count beats out, then hold out_ready low.
+  task automatic release_beats(int count);
+    int target;
+    target = egress_handshakes + count;
+    @(negedge clk);
+    random_ready = 1'b0;
+    while (egress_handshakes < target) begin
+      out_ready = 1'b1;
+      @(negedge clk);
+    end
+    out_ready = 1'b0;
   endtask
 
   task automatic progress(string message);
@@ -1548,6 +1563,56 @@ module sru_tb;
       wait_drained();
     end
     check_registers("B after ABORT part-way through its drain");
+
+    // ABORT of A as the drain reads the last beats of A's row group 0, with
+    // out_ready pulsed every other cycle so that each read waits for a credit.
+    // The write and the crossing set the cycle on which the abort takes
+    // effect, so the reads are started at a range of offsets before it.
+    for (int offset = 0; offset < 12; offset++) begin
+      int next_tile;
+      progress($sformatf("abandon_abort: ABORT A as row group 0 finishes draining, offset %0d", offset));
+      tile = new_tile_id();
+      next_tile = new_tile_id();
+      fill_values(1, 0);
+      fill_values(1, 1);
+      make_order(ORDER_ASCENDING);
+      set_out_ready(1'b0);
+      push_range(1'b0, tile, 1'b0, OP_SPILL, 1'b1, 0, 255, 0);
+      wait_ingress_done();
+      repeat (30) @(posedge clk);
+      slot = drain_front(0);
+      release_beats(50);
+
+      // Send beat 64 of the new tile first. It waits for row group 1, which
+      // is not read before the abort, so no beat of the new tile issues early.
+      for (int index = 0; index < 64; index++)
+        order[index + 1] = index;
+      order[0] = 64;
+      model_abort(0);
+      fork
+        begin
+          repeat (12) @(posedge clk);
+          fork
+            reg_write(REG_ABORT, 32'h1);
+            push_range(1'b0, next_tile, 1'b0, OP_SPILL, 1'b1, 0, 255, 1);
+          join
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          repeat (12) begin
+            set_out_ready(1'b1);
+            set_out_ready(1'b0);
+          end
+        end
+      join
+      set_out_ready(1'b1);
+      wait_drained();
+      sent = slot_sent[slot];
+      progress($sformatf("abandon_abort: %0d beats of the aborted tile were sent", sent));
+      if (sent < 57 || sent > 69)
+        fail($sformatf("abandon_abort: %0d beats of the aborted tile sent, expected 57 to 69", sent));
+    end
+    check_registers("A after ABORT as row group 0 finished");
 
     // ABORT of a tile that is being drained behind back-pressure: only the
     // beats already read, at most the egress queue and its reads in flight,
@@ -2108,6 +2173,44 @@ module sru_tb;
     if (tiles_sent != 10)
       fail($sformatf("back_to_back: %0d tiles sent, expected 10", tiles_sent));
     check_registers("back_to_back");
+
+    // Send a second single-slice spill into A right behind the first, row
+    // groups in order. Its first beat issues while the first tile still holds
+    // the drain context, so its own context is held until that one closes.
+    for (int held = 0; held < 2; held++) begin
+      int first_tile, second_tile, slot;
+      progress($sformatf("back_to_back: two single-slice spills in A, second context held, out_ready %s",
+                         held ? "held low" : "high"));
+      first_tile = new_tile_id();
+      second_tile = new_tile_id();
+      fill_values(1, 0);
+      fill_values(1, 1);
+      make_order(ORDER_ASCENDING);
+      egress_trace = "";
+      push_range(1'b0, first_tile, 1'b0, OP_SPILL, 1'b1, 0, 255, 0);
+      push_range(1'b0, second_tile, 1'(held), OP_SPILL, 1'b1, 0, 255, 1);
+
+      // Hold the first tile's last row group. The second tile's beats for
+      // row group 3 then wait at the head, and both tiles stay open.
+      if (held) begin
+        while (drain_count[0] == 0)
+          @(posedge clk);
+        slot = drain_front(0);
+        while (slot_sent[slot] < 200)
+          @(posedge clk);
+        set_out_ready(1'b0);
+        repeat (300) @(posedge clk);
+        reg_expect(REG_STATUS, 32'h06, "STATUS with the first tile held and the second open");
+        if (slot_sent[slot] >= 256 || pending_tag.size() == 0)
+          fail("back_to_back: the first tile finished or the second was taken whole while out_ready was low");
+        set_out_ready(1'b1);
+      end
+      wait_drained();
+      expect_trace("A0 A1 A2 A3 A0 A1 A2 A3 ", "held drain context");
+      check_registers("held drain context");
+    end
+    if (tiles_sent != 14)
+      fail($sformatf("back_to_back: %0d tiles sent, expected 14", tiles_sent));
   endtask
 
   task automatic run_overlap();
