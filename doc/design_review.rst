@@ -255,3 +255,13 @@ Found during design
        ``drain_abort`` faster than the write path.
      - ``make model`` (holds such writes until the drain has seen the abort,
        and fails without the hold)
+   * - D9
+     - medium
+     - Synthesis built the reset synchronizer's test bypass as an ``OA222``
+       with a consensus term that carries the raw reset past the
+       synchronizer, so the reset crossing's structure failed on 1,247
+       flip-flops.
+     - The bypass is built from kit cells (``INVx1`` and ``AO22x1``) that
+       synthesis keeps.
+     - sign-off crossings (passes on the trial tree's netlist);
+       runs/reset_bypass.rst

@@ -32,6 +32,22 @@ module sru_reset_sync (
   );
 
   // Bypass in scan test
-  assign rst_n_out = test_mode ? rst_n_in : second_qn;
+  // The bypass is built from kit cells, because synthesis made a plain
+  // multiplexer into an OA222 with a consensus term that passes the raw reset
+  // even while test_mode is 0, which breaks the reset crossing's structure.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (second_qn),
+    .Y  (rst_n_out)
+  );
 
 endmodule

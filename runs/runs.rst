@@ -66,6 +66,17 @@ clock tree.
      - 92,886 cells
      - 13,569 um2
      - route_first.rst
+   * - trial-4
+     - this commit's RTL (reset bypass from kit cells), ports buffered
+     - trial tree; structure and crossings checked on its netlist
+     - +105.4 ps placed, +55.1 ps tree
+     - 0
+     - +5.0 ps tree
+     - not routed
+     - not routed
+     - 81,538
+     - 12,756 um2
+     - reset_bypass.rst
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
