@@ -232,8 +232,12 @@ Found during design
        beat that would close the new tile waits until the tile holds the
        context.
      - ``make model`` (fails with the held context or the closing-beat wait
-       taken out); ``back_to_back``;
-       ``test_closing_beat_waits_for_its_own_drain_context``
+       taken out); ``back_to_back`` (two back-to-back spills, with
+       ``out_ready`` high and held, fail a copy that loses the held
+       context); ``test_closing_beat_waits_for_its_own_drain_context``. In
+       this RTL the closing beat can never reach the head while the old tile's
+       last row group is read, so a copy without that wait passes every run;
+       the wait is shown by the model alone
    * - D7
      - high
      - The drain sees an abort a cycle late, reads on and reports a row group
@@ -244,7 +248,10 @@ Found during design
        again, the issue point takes it as 0. The drain ignores the buffer
        until it has seen ``drain_open`` low.
      - ``make model`` (fails with an unexpected release otherwise);
-       ``abandon_abort``
+       ``abandon_abort`` (abort swept over twelve offsets around the end of
+       row group 0). In this RTL the late report arrives while
+       ``drain_open`` is still low, so a copy that counts it passes every
+       run; the rule is shown by the model alone
    * - D8
      - medium
      - Beats for an aborted buffer issue as soon as the abort takes effect. A
