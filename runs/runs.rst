@@ -67,7 +67,7 @@ clock tree.
      - 13,569 um2
      - route_first.rst
    * - trial-4
-     - this commit's RTL (reset bypass from kit cells), ports buffered
+     - e2041af (reset bypass from kit cells), every port buffered
      - trial tree; structure and crossings checked on its netlist
      - +105.4 ps placed, +55.1 ps tree
      - 0
