@@ -53,7 +53,11 @@ Units
        synchronizer and the reset synchronizer
 
 The sizing parameter ``LANES`` is the number of FP32 adder lanes. The block is
-built with ``LANES = 16``, one adder lane beside each bank.
+built with ``LANES = 16``, one adder lane beside each bank, because that brings
+the placed instance count nearest the planned 80,000 (runs/cell_budget.rst).
+The RTL implements 16 lanes only. The top's ``LANES`` parameter sets the lane
+field of the ``ID`` register, and the variant in which each lane serves two
+banks over two issue cycles, which 8 lanes would need, is not written.
 
 Tile layout and bank map
 ------------------------
