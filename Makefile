@@ -8,7 +8,7 @@ SIGNOFF_THREADS ?= 8
 
 .DEFAULT_GOAL := ci
 
-.PHONY: ci model-tests bench mutants picture
+.PHONY: ci model-tests bench mutants picture scan-flush
 
 # Run every check that a landing must pass
 ci: model-tests bench mutants ci-flow
@@ -30,3 +30,7 @@ mutants:
 picture: $(CTS_DIR)/$(DESIGN_TOP).odb
 	FLOW_SETUP_DIR=$(SETUP_DIR) PICTURE_DEF=$(CTS_DIR)/$(DESIGN_TOP).def PICTURE_PNG=$(FLOW_DIR)/layout.png PICTURE_RESOLUTION=0.25 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# Shift a pattern through every scan chain of the placed netlist
+scan-flush: $(PLACE_DIR)/$(DESIGN_TOP).odb
+	python3 scripts/scan_flush.py --netlist $(PLACE_DIR)/$(DESIGN_TOP).v --report $(PLACE_DIR)/scan_chains.rpt --out build/scan-flush --threads 4
