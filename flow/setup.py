@@ -89,6 +89,37 @@ def zero_power(source, target, library):
     return blocks
 
 
+# The register files' M4 supply bars start 24 nm (128x64) and 72 nm (64x64) from
+# their signal pins. M4 needs 72 nm between a wide bar and a minimum wire, and more
+# at a wire's end, so wires that land on those pins break the spacing rules. The
+# run-time copies start each bar at this x instead, inside the macro's M4
+# obstruction, and change nothing else.
+SUPPLY_BAR_START = 0.120
+
+
+def shorten_bars(source, target):
+    text = source.read_text()
+    count = 0
+
+    def moved(match):
+        nonlocal count
+        if float(match.group(2)) >= SUPPLY_BAR_START:
+            return match.group(0)
+        count += 1
+        return f"{match.group(1)}{SUPPLY_BAR_START:.3f}{match.group(3)}"
+
+    def supply_pin(match):
+        body = re.sub(r"(RECT\s+)([\d.]+)(\s+[\d.]+\s+[\d.]+\s+[\d.]+\s*;)", moved, match.group(2))
+        return match.group(1) + body + match.group(3)
+
+    text = re.sub(r"(PIN\s+(?:VDD|VSS)\s*\n)(.*?)(END\s+(?:VDD|VSS))", supply_pin, text, flags=re.S)
+    obstruction = re.search(r"LAYER M4 ;\s*RECT\s+([\d.]+)", text[text.rfind("OBS"):])
+    if count == 0 or not obstruction or float(obstruction.group(1)) > SUPPLY_BAR_START:
+        sys.exit(f"setup: {source} has no M4 supply bars to move inside an M4 obstruction")
+    target.write_text(text)
+    return count
+
+
 def lef_layers(tech_lef):
     text = tech_lef.read_text()
     return re.findall(r"^LAYER\s+(M\d+)\s*$", text, re.M)
@@ -142,10 +173,17 @@ def main():
     # Name the physical views
     tech_lef = kit / "lef" / "asap7_tech_1x_201209.lef"
     cell_lefs = [kit / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in FLAVOURS.values()]
-    macro_lefs = [kit / "lef" / f"{macro}.lef" for macro in MACROS]
-    for path in [tech_lef, *cell_lefs, *macro_lefs]:
+    kit_macro_lefs = [kit / "lef" / f"{macro}.lef" for macro in MACROS]
+    for path in [tech_lef, *cell_lefs, *kit_macro_lefs]:
         if not path.exists():
             sys.exit(f"setup: missing {path}")
+    (out / "lef").mkdir(parents=True, exist_ok=True)
+    macro_lefs = []
+    for source in kit_macro_lefs:
+        target = out / "lef" / source.name
+        bars = shorten_bars(source, target)
+        print(f"setup:   {bars} supply bars of {source.stem} now start at x = {SUPPLY_BAR_START} um")
+        macro_lefs.append(target.resolve())
     lines.append(f"set tech_lef {tech_lef}")
     lines.append(f"set cell_lefs {tcl_list(cell_lefs)}")
     lines.append(f"set macro_lefs {tcl_list(macro_lefs)}")

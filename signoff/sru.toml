@@ -19,17 +19,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Run-time copies of the kit's views with the power tables zeroed and the timing kept
+# Run-time copies of the kit's views, written by flow/setup.py: the Liberty with its power
+# tables zeroed and its timing kept, the LEF with the M4 supply bars moved off the pins
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { slow = "build/flow/0_setup/lib/fakeregfile_128x64_ss.lib", typical = "build/flow/0_setup/lib/fakeregfile_128x64_tt.lib", fast = "build/flow/0_setup/lib/fakeregfile_128x64_ff.lib" }
+lef = "$flow/0_setup/lef/fakeregfile_128x64.lef"
+lib = { slow = "$flow/0_setup/lib/fakeregfile_128x64_ss.lib", typical = "$flow/0_setup/lib/fakeregfile_128x64_tt.lib", fast = "$flow/0_setup/lib/fakeregfile_128x64_ff.lib" }
 model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { slow = "build/flow/0_setup/lib/fakeregfile_64x64_ss.lib", typical = "build/flow/0_setup/lib/fakeregfile_64x64_tt.lib", fast = "build/flow/0_setup/lib/fakeregfile_64x64_ff.lib" }
+lef = "$flow/0_setup/lef/fakeregfile_64x64.lef"
+lib = { slow = "$flow/0_setup/lib/fakeregfile_64x64_ss.lib", typical = "$flow/0_setup/lib/fakeregfile_64x64_tt.lib", fast = "$flow/0_setup/lib/fakeregfile_64x64_ff.lib" }
 model = ["sim/fakeregfile_64x64.sv"]
 
 # Scan ports in both modes, with the budgets of the core streams
