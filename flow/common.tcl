@@ -85,3 +85,18 @@ proc write_supply_report {path} {
     }
     close $handle
 }
+
+# Fill every empty site and connect the new cells' supplies. Each threshold flavour
+# needs fill cells of its own, because the filler must continue the implant of the
+# cells beside it.
+proc fill_rows {} {
+    global fill_cells
+    set fillers {}
+    foreach flavour {R L SL} {
+        foreach cell $fill_cells {
+            lappend fillers [regsub {_R$} $cell _$flavour]
+        }
+    }
+    filler_placement $fillers
+    global_connect
+}

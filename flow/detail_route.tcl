@@ -9,17 +9,8 @@ open_stage 5_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Fill every row ahead of routing, so that the router sees the decap cells' metal.
-# Each threshold flavour needs fill cells of its own, because the filler must continue the implant
-# of the cells beside it.
-set fillers {}
-foreach flavour {R L SL} {
-    foreach cell $fill_cells {
-        lappend fillers [regsub {_R$} $cell _$flavour]
-    }
-}
-filler_placement $fillers
-global_connect
+# Fill every row ahead of routing, so that the router sees the decap cells' metal
+fill_rows
 check_placement -verbose
 
 # Route in detail; a run that stops converging ends at the time limit with its violations listed

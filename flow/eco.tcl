@@ -81,14 +81,7 @@ set cells_after [llength [[ord::get_db_block] getInsts]]
 puts "flow: [expr {$cells_after - $cells_before}] cells added, $touched nets to route again"
 
 # Refill the rows and route the changed nets
-set fillers {}
-foreach flavour {R L SL} {
-    foreach cell $fill_cells {
-        lappend fillers [regsub {_R$} $cell _$flavour]
-    }
-}
-filler_placement $fillers
-global_connect
+fill_rows
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion.rpt]
 if {[file exists [file join $report_dir congestion.rpt]] && [file size [file join $report_dir congestion.rpt]] > 0} {
     error "flow: the ECO's global routes overflow, see [file join $report_dir congestion.rpt]"
