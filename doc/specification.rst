@@ -622,8 +622,15 @@ fill, decap and taps.
 
 With the 36 macros (9,925 um2) the core holds about 25,000 um2 of cells and
 macros. At 63% that is a core of about 39,700 um2, which at 1.2:1 is about
-218 x 182 um. The outline is fixed at RTL freeze from the scan-inserted
-netlist's cell area, the taps and the macros.
+218 x 182 um.
+
+The RTL is frozen at the RTL of commit ``e2041af``. After freeze an RTL change
+needs a reason from a report, a review or a failing test, given in its commit
+message. The outline was fixed at freeze from the frozen RTL's scan-inserted
+netlist: 12,225.0 um2 of cells (flops counted at the size of their scan
+twins), 9,925.0 um2 of macros and 232.9 um2 of taps (7,986, every 25 um of each
+row) fill a 1.2:1 core of 206.658 x 171.720 um (636 rows) to 63.07%. The die is
+208.818 x 173.880 um, with 1.08 um between core and die edge.
 
 Floorplan
 ---------
@@ -652,8 +659,11 @@ Floorplan
      - ``test_mode``, ``scan_en``, scan inputs and outputs
 
 The macros block M1 to M4, so over them only M5 to M7 carry signals. Signals
-route on M2 to M7. M8 and M9 carry power only, as a mesh over the whole block,
-with M5 straps over the macros to reach their M4 power pins.
+route on M2 to M7. The power grid has rails on M1 and M2 and straps on every
+layer from M5 to M9, each joined only to the next: M5 straps (0.12 um, every
+5.4 um) cross the macros and reach their M4 power pins, M6 (0.288 um) and M7
+(0.544 um) straps repeat every 10.8 um, and M8 and M9 (1.6 um, every 21.6 um)
+carry power only and form the block's supply pins on M9.
 
 The core clock tree starts at the southwest corner with a trunk on M7 to the
 middle of the bank array and is balanced from there. Its insertion is budgeted

@@ -33,25 +33,12 @@ foreach inst [$block getInsts] {
 }
 puts [format "flow: scan netlist %.1f um2 of cells, %.1f um2 of macros" $cell_area $macro_area]
 
-# Size a 1.2:1 outline at 63% utilization, counting the taps every 25 um of each row
-set utilization 0.63
-set aspect 1.2
+# Frozen outline: a 1.2:1 core that held the frozen RTL's scan netlist (12,225.0 um2
+# of cells, 9,925.0 um2 of macros and 232.9 um2 of taps every 25 um) at 63.07%
 set margin 1.08
-set row_height 0.27
-set site_width 0.054
+set core_width 206.658
+set core_height 171.720
 set tap_distance 25.0
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set tap_total 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-    set height [expr {(-0.4 * $margin + sqrt(0.16 * $margin * $margin + 4.8 * $core_area)) / 2.4}]
-    set rows [expr {int(round($height / $row_height))}]
-    set core_height [expr {$rows * $row_height}]
-    set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-    set core_width [expr {$sites * $site_width}]
-    set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
-}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "flow: core %.3f x %.3f um, die %.3f x %.3f um (%.3f:1)" \
