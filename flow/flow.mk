@@ -167,7 +167,7 @@ signoff: gds
 	python3 scripts/check_slvt.py $(ECO_DIR)/$(DESIGN_TOP).def || status=1; \
 	python3 scripts/check_margin.py --stage route --period $(CORE_PERIOD_PS) $(ECO_DIR)/slack.rpt || status=1; \
 	FLOW_CORNERS="ss tt ff" CLOCK_STAGE=7_eco $(RUN_LAYOUT) scripts/clock_tree.tcl > $(ECO_DIR)/clock_tree.log 2>&1 \
-		&& python3 scripts/clock_tree.py $(ECO_DIR)/clock_tree.rpt || status=1; \
+		&& python3 scripts/clock_tree.py --extracted $(ECO_DIR)/clock_tree.rpt || status=1; \
 	exit $$status
 
 # Flow at full size with its own checks, as continuous integration runs it

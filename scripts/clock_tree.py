@@ -14,20 +14,25 @@ CORNERS = ["ss", "tt", "ff"]
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--extracted", action="store_true", help="fail unless the tree was timed on extracted parasitics")
     parser.add_argument("report", type=Path)
     args = parser.parse_args()
 
     rows = {}
     lines = args.report.read_text().splitlines()
-    if not lines or not lines[0].startswith("clock"):
-        raise SystemExit(f"clock: {args.report} has no header line")
-    for line in lines[1:]:
+    if len(lines) < 2 or not lines[0].startswith("parasitics ") or not lines[1].startswith("clock"):
+        raise SystemExit(f"clock: {args.report} has no parasitics and header lines")
+    parasitics = lines[0].split(None, 1)[1]
+    print(f"clock: timed on {parasitics}")
+    failures = []
+    if args.extracted and not parasitics.startswith("extracted "):
+        failures.append(f"the tree was timed on a {parasitics}, not on extracted parasitics")
+    for line in lines[2:]:
         fields = line.split()
         if len(fields) < 9:
             raise SystemExit(f"clock: cannot read the line '{line}'")
         rows[(fields[0], fields[1])] = {"sinks": int(fields[2]), "max": float(fields[5]), "skew": float(fields[7])}
 
-    failures = []
     checked = []
     for corner in CORNERS:
         row = rows.get((args.clock, corner))

@@ -6,7 +6,18 @@ set stage $env(CLOCK_STAGE)
 open_stage $stage
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-estimate_parasitics -placement
+
+# Routed stages are timed on their own extraction at every corner, earlier ones on estimates
+set spef [file join $flow_dir $stage $design.spef]
+if {[file exists $spef]} {
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    set parasitics "extracted $spef"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
 
 # Collect the sinks of each clock: every register clock pin and every macro clock pin
 set block [ord::get_db_block]
@@ -50,6 +61,7 @@ foreach corner $corners {
 }
 
 set report [open [file join $flow_dir $stage clock_tree.rpt] w]
+puts $report "parasitics $parasitics"
 puts $report [format "%-6s %-6s %7s %9s %9s %9s %9s %9s  %s" clock corner sinks min_ps mean_ps max_ps late_ps skew_ps "earliest / latest"]
 foreach key [lsort [dict keys $arrivals]] {
     lassign $key clock corner
