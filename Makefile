@@ -3,16 +3,17 @@
 include tools/tools.mk
 include flow/flow.mk
 -include formal/model.mk
+-include verify.mk
 
 SIGNOFF_THREADS ?= 8
 
 .DEFAULT_GOAL := ci
 
-.PHONY: ci model-tests bench mutants picture scan-flush
+.PHONY: ci model-tests bench mutants coverage picture scan-flush
 
 # Run every check that a landing must pass
-ci: model-tests bench mutants ci-flow
-	@echo "ci: model tests, bench, mutants and the flow through the trial tree passed"
+ci: model-tests bench mutants coverage ci-flow
+	@echo "ci: model tests, bench, mutants, coverage and the flow through detailed routing and the ECO passed"
 
 # Test the reference model
 model-tests:
@@ -26,10 +27,17 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_THREADS)
 
-# Draw the layout of the last trial tree
-picture: $(CTS_DIR)/$(DESIGN_TOP).odb
-	FLOW_SETUP_DIR=$(SETUP_DIR) PICTURE_DEF=$(CTS_DIR)/$(DESIGN_TOP).def PICTURE_PNG=$(FLOW_DIR)/layout.png PICTURE_RESOLUTION=0.25 \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+# Measure line and branch coverage of the testbench on the frozen RTL
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_THREADS)
+
+# Draw a stage's layout: the final one unless PICTURE_STAGE names another
+PICTURE_STAGE ?= 7_eco
+
+picture: $(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN_TOP).odb
+	FLOW_SETUP_DIR=$(SETUP_DIR) PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN_TOP).def PICTURE_PNG=$(FLOW_DIR)/$(PICTURE_STAGE)/layout.png \
+		PICTURE_RESOLUTION=0.25 PICTURE_WIRES=$(if $(filter 5_route 6_droute 7_eco,$(PICTURE_STAGE)),1,0) \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/$(PICTURE_STAGE)/picture.log 2>&1
 
 # Shift a pattern through every scan chain of the placed netlist
 scan-flush: $(PLACE_DIR)/$(DESIGN_TOP).odb

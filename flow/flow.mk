@@ -36,7 +36,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -159,27 +159,32 @@ gds: $(ECO_DIR)/$(DESIGN_TOP).gds
 # Whole sign-off of the final layout, then the project's own checks of it.
 # Every check runs even after one fails, so that a run lists all misses.
 SIGNOFF_JOBS ?= 4
+CORE_PERIOD_PS = 900.9
 
 signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	exit $$status
+
+# The project's own checks of the placed, clock-tree and final layouts
+layout-checks: eco
+	@status=0; \
 	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --stage 3_place --limits signoff/sru.limits.toml || status=1; \
 	python3 scripts/check_slvt.py $(ECO_DIR)/$(DESIGN_TOP).def || status=1; \
+	python3 scripts/check_margin.py --stage place --period $(CORE_PERIOD_PS) $(PLACE_DIR)/slack.rpt || status=1; \
+	python3 scripts/check_margin.py --stage cts --period $(CORE_PERIOD_PS) $(CTS_DIR)/slack.rpt || status=1; \
 	python3 scripts/check_margin.py --stage route --period $(CORE_PERIOD_PS) $(ECO_DIR)/slack.rpt || status=1; \
+	python3 scripts/check_route.py $(ECO_DIR)/eco.log $(ECO_DIR)/slack.rpt || status=1; \
+	python3 scripts/clock_tree.py $(CTS_DIR)/clock_tree.rpt || status=1; \
 	FLOW_CORNERS="ss tt ff" CLOCK_STAGE=7_eco $(RUN_LAYOUT) scripts/clock_tree.tcl > $(ECO_DIR)/clock_tree.log 2>&1 \
 		&& python3 scripts/clock_tree.py --extracted $(ECO_DIR)/clock_tree.rpt || status=1; \
 	exit $$status
 
-# Flow at full size with its own checks, as continuous integration runs it
-CORE_PERIOD_PS = 900.9
-
-ci-flow: cts
+# Flow at full size through the ECO with its own checks, as continuous integration runs it
+ci-flow: eco
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_TOP).def --out $(EARLY_DIR) -j $(FLOW_THREADS)
-	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --stage 3_place --limits signoff/sru.limits.toml
-	python3 scripts/check_slvt.py $(CTS_DIR)/$(DESIGN_TOP).def
-	python3 scripts/check_margin.py --stage place --period $(CORE_PERIOD_PS) $(PLACE_DIR)/slack.rpt
-	python3 scripts/check_margin.py --stage cts --period $(CORE_PERIOD_PS) $(CTS_DIR)/slack.rpt
-	python3 scripts/clock_tree.py $(CTS_DIR)/clock_tree.rpt
+	$(MAKE) --no-print-directory layout-checks
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
