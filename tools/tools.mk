@@ -14,3 +14,9 @@ FLOW_HOOKS = tools/hooks
 
 # Versions go into every stage's input stamp, so a new tool reruns the flow
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | tail -1; laypnr -version 2>&1 | tail -1)
+
+# Equivalence of a netlist to the RTL: the reference, the job and the proof
+RUN_EQUIVALENCE = python3 tools/equivalence.py
+
+# Four-state simulation from X without cell delays or timing checks: file list, top, seed
+RUN_FOUR_STATE = poppy sim -nospecify --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3)
