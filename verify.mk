@@ -1,0 +1,67 @@
+# Equivalence and four-state reset checks
+
+.PHONY: equivalence reset-x
+
+VERIFY_DIR ?= build/verify
+VERIFY_THREADS ?= 4
+VERIFY_SETUP = $(VERIFY_DIR)/setup/setup.tcl
+NETLIST ?=
+
+$(VERIFY_SETUP): flow/setup.py
+	rm -rf $(VERIFY_DIR)/setup && mkdir -p $(VERIFY_DIR)
+	python3 flow/setup.py --kit $(KIT_DIR) --out $(VERIFY_DIR)/setup > $(VERIFY_DIR)/setup.log 2>&1 \
+		|| { tail -20 $(VERIFY_DIR)/setup.log; exit 1; }
+
+# Equivalence of a layout netlist to the RTL
+# The chains are stitched in layout while the RTL ties scan_out low, so
+# scan_out is taken off both sides and scan_en and test_mode are held at 0.
+# The netlist copy loses its fill, decap and tap cells.
+EQ_NETLIST = $(or $(NETLIST),$(PLACE_DIR)/$(DESIGN_TOP).v)
+EQ_STAGE = $(notdir $(patsubst %/,%,$(dir $(EQ_NETLIST))))
+EQ_WORK = $(VERIFY_DIR)/equivalence/$(EQ_STAGE)$(if $(BREAK),-break)
+EQ_HINTS ?= $(wildcard $(dir $(EQ_NETLIST))../1_synth/stages)
+EQ_CLOCKS = clk hclk
+EQ_HELD = scan_en=0 test_mode=0
+EQ_REMOVED = scan_out
+EQ_BUDGET_S ?= 900
+
+equivalence: $(VERIFY_SETUP)
+	@test -f $(EQ_NETLIST) || { echo "equivalence: FAIL: no netlist $(EQ_NETLIST)"; exit 1; }
+	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/inputs
+	python3 scripts/equivalence_netlist.py --netlist $(EQ_NETLIST) --out $(EQ_WORK)/inputs/netlist.v \
+		$(foreach port,$(EQ_REMOVED),--drop-output $(port)) $(if $(BREAK),--break)
+	$(RUN_EQUIVALENCE) --top $(DESIGN_TOP) --work $(EQ_WORK) --netlist $(EQ_WORK)/inputs/netlist.v \
+		--setup $(VERIFY_SETUP) --rtl $(RTL_FILES) $(if $(RTL_INCLUDES),--include $(RTL_INCLUDES)) \
+		--clock $(EQ_CLOCKS) --hold $(EQ_HELD) --remove-output $(EQ_REMOVED) \
+		$(if $(EQ_HINTS),--hints $(EQ_HINTS)) --threads $(VERIFY_THREADS) --budget $(EQ_BUDGET_S)
+
+# Four-state reset simulation of the RTL, or of NETLIST with the kit's cell models
+RESET_X_WORK = $(VERIFY_DIR)/reset-x/$(if $(NETLIST),$(notdir $(patsubst %/,%,$(dir $(NETLIST)))),rtl)
+RESET_X_SOURCES ?= $(RTL_FILES)
+RESET_X_SEED ?= 1
+RESET_X_TIMEOUT_S ?= 900
+CELL_MODELS = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT_DIR)/verilog/stdcell/empty.v
+MACRO_MODELS = sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv
+
+reset-x:
+	@test -z "$(NETLIST)" || test -f $(NETLIST) || { echo "reset-x: FAIL: no netlist $(NETLIST)"; exit 1; }
+	@for model in $(CELL_MODELS) $(MACRO_MODELS) $(if $(NETLIST),$(NETLIST),$(RESET_X_SOURCES)); do \
+		test -f $$model || { echo "reset-x: FAIL: no source $$model"; exit 1; }; done
+	rm -rf $(RESET_X_WORK) && mkdir -p $(RESET_X_WORK)
+	@echo "reset-x: giving the low and super-low threshold cells the regular cells' models"
+	@for model in $(CELL_MODELS); do \
+		for flavour in L SL; do \
+			sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $$model > $(RESET_X_WORK)/$${flavour}_$$(basename $$model); \
+		done; \
+	done
+	@printf '%s\n' $(abspath $(CELL_MODELS)) $(RESET_X_WORK)/L_*.v $(RESET_X_WORK)/SL_*.v $(abspath $(MACRO_MODELS)) \
+		$(abspath $(if $(NETLIST),$(NETLIST),$(RESET_X_SOURCES))) $(abspath tb/reset_x_tb.sv) > $(RESET_X_WORK)/files.f
+
+	@echo "reset-x: simulating $(if $(NETLIST),$(NETLIST),the RTL) with seed $(RESET_X_SEED)"
+	@started=$$(date +%s); \
+	timeout $(RESET_X_TIMEOUT_S) $(call RUN_FOUR_STATE,$(RESET_X_WORK)/files.f,reset_x_tb,$(RESET_X_SEED)) \
+		> $(RESET_X_WORK)/simulate.log 2>&1; status=$$?; \
+	grep '^reset-x:' $(RESET_X_WORK)/simulate.log; \
+	test $$status -eq 0 || tail -5 $(RESET_X_WORK)/simulate.log; \
+	echo "reset-x: simulation exit $$status after $$(( $$(date +%s) - started )) s, log $(RESET_X_WORK)/simulate.log"; \
+	test $$status -eq 0 && grep -q '^reset-x: PASS' $(RESET_X_WORK)/simulate.log
