@@ -1,0 +1,108 @@
+# Routed wire by net and layer
+
+# Run in the router with RC_STAGE (a detailed-routed stage) and RC_OUT (a folder of your own)
+source [file join [file dirname [info script]] .. flow common.tcl]
+set stage $env(RC_STAGE)
+set out_dir $env(RC_OUT)
+file mkdir $out_dir
+set ::clock_tree_built 1
+open_stage $stage
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set metals {}
+foreach layer [[$block getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [regexp {^M\d+$} [$layer getName]]} {
+        lappend metals [$layer getName]
+    }
+}
+set cuts [lmap index [lrange [lsort -integer [lmap name $metals {string range $name 1 end}]] 0 end-1] {string cat V $index}]
+
+# Mark the clock nets: those the tree builder marked, and every net on a register's clock pin
+set clock_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets [$net getName] 1
+    }
+}
+foreach net [get_nets -quiet -of_objects [all_registers -clock_pins]] {
+    dict set clock_nets [get_full_name $net] 1
+}
+
+# Walk one net's wire and sum its centre-line length by layer and its vias by cut layer
+proc wire_lengths {wire} {
+    upvar lengths lengths vias vias
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        switch -- $opcode \
+            $::odb::dbWireDecoder_PATH - \
+            $::odb::dbWireDecoder_SHORT - \
+            $::odb::dbWireDecoder_VWIRE {
+                set previous {}
+            } \
+            $::odb::dbWireDecoder_JUNCTION {
+                set previous [$decoder getPoint]
+            } \
+            $::odb::dbWireDecoder_POINT - \
+            $::odb::dbWireDecoder_POINT_EXT {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+                if {$previous ne {}} {
+                    set step [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+                    dict incr lengths [[$decoder getLayer] getName] $step
+                }
+                set previous $point
+            } \
+            $::odb::dbWireDecoder_VIA - \
+            $::odb::dbWireDecoder_TECH_VIA {
+                set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                set bottom [[$via getBottomLayer] getName]
+                dict incr vias V[string range $bottom 1 end]
+            }
+    }
+    odb::delete_dbWireDecoder $decoder
+}
+
+# Write one line a routed net
+set path [file join $out_dir nets.txt]
+set handle [open $path w]
+puts $handle "# stage $stage design $design units um"
+puts $handle [join [list net class pins pin_cap_ff {*}[lmap name $metals {string cat L_ $name}] {*}[lmap name $cuts {string cat N_ $name}]] " "]
+set written 0
+set skipped 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        incr skipped
+        continue
+    }
+    set lengths [dict create]
+    set vias [dict create]
+    wire_lengths $wire
+    set sta_net [sta::db_net_to_sta $net]
+    set name [get_full_name $sta_net]
+    set class [expr {[dict exists $clock_nets [$net getName]] || [dict exists $clock_nets $name] ? "clock" : "signal"}]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set pin_cap [get_property $sta_net pin_capacitance]
+    set fields [list $name $class $pins [format %.6g $pin_cap]]
+    foreach layer $metals {
+        set length [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0}]
+        lappend fields [format %.4f [expr {$length / double($dbu)}]]
+    }
+    foreach cut $cuts {
+        lappend fields [expr {[dict exists $vias $cut] ? [dict get $vias $cut] : 0}]
+    }
+    puts $handle [join $fields " "]
+    incr written
+}
+close $handle
+puts "rc: wrote $written routed nets to $path, $skipped nets have no wire"
