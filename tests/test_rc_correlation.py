@@ -128,7 +128,7 @@ def test_fit_fails_when_lengths_do_not_explain_the_extraction(tmp_path):
     nets.write_text(text)
     result, table = fit(tmp_path, nets)
     assert result.returncode == 1
-    assert "fit R^2" in result.stdout or "median capacitance residual" in result.stdout
+    assert "FAIL capacitance fit R^2 -1.954 is under 0.9" in result.stdout
     assert not table.exists()
 
 
