@@ -113,6 +113,30 @@ def test_fit_recovers_the_layers_of_an_exact_extraction(tmp_path):
     assert float(clock.group(1)) == pytest.approx((0.019 + 0.012 + 0.0125) / 3, rel=1e-4)
 
 
+def test_fit_takes_off_the_pin_load_that_the_extraction_counts(tmp_path):
+    pins = {line.split()[0]: float(line.split()[3]) for line in (RC / "nets.txt").read_text().splitlines()[2:]}
+    names = dict(re.findall(r"^(\*\d+) (\S+)$", (RC / "extracted.spef").read_text(), re.M))
+    lines = []
+    net = None
+    for line in (RC / "extracted.spef").read_text().splitlines():
+        fields = line.split()
+        if line.startswith("*DESIGN_FLOW"):
+            line = '*DESIGN_FLOW "NAME_SCOPE LOCAL"'
+        elif fields and fields[0] == "*D_NET":
+            net = names[fields[1]]
+            line = f"*D_NET {fields[1]} {float(fields[2]) + pins[net]:.6g}"
+        elif net and fields and fields[0] == "1":
+            line = " ".join(fields[:-1] + [f"{float(fields[-1]) + pins[net]:.6g}"])
+            net = None
+        lines.append(line)
+    spef = tmp_path / "with_pins.spef"
+    spef.write_text("\n".join(lines) + "\n")
+    result, table = fit(tmp_path, RC / "nets.txt", spef)
+    assert result.returncode == 0
+    assert "pin capacitance included" in result.stdout
+    assert "set_layer_rc -layer M2 -resistance 0.03 -capacitance 0.2\n" in table.read_text()
+
+
 def test_fit_fails_on_a_layer_with_too_few_nets(tmp_path):
     result, table = fit(tmp_path, RC / "nets.txt", RC / "extracted.spef", "--min-nets", "4")
     assert result.returncode == 1
