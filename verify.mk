@@ -19,6 +19,9 @@ $(VERIFY_SETUP): flow/setup.py
 EQ_NETLIST = $(or $(NETLIST),$(PLACE_DIR)/$(DESIGN_TOP).v)
 EQ_STAGE = $(notdir $(patsubst %/,%,$(dir $(EQ_NETLIST))))
 EQ_WORK = $(VERIFY_DIR)/equivalence/$(EQ_STAGE)$(if $(BREAK),-break)
+
+# Give the stages of the netlist's own synthesis as hints. Without them the
+# proof of the placed netlist gave no answer within its 900 s budget.
 EQ_HINTS ?= $(wildcard $(dir $(EQ_NETLIST))../1_synth/stages)
 EQ_CLOCKS = clk hclk
 EQ_HELD = scan_en=0 test_mode=0
@@ -27,13 +30,14 @@ EQ_BUDGET_S ?= 900
 
 equivalence: $(VERIFY_SETUP)
 	@test -f $(EQ_NETLIST) || { echo "equivalence: FAIL: no netlist $(EQ_NETLIST)"; exit 1; }
+	@test -n "$(EQ_HINTS)" || { echo "equivalence: FAIL: no synthesis stages beside $(EQ_NETLIST); give their folder as EQ_HINTS"; exit 1; }
 	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/inputs
 	python3 scripts/equivalence_netlist.py --netlist $(EQ_NETLIST) --out $(EQ_WORK)/inputs/netlist.v \
 		$(foreach port,$(EQ_REMOVED),--drop-output $(port)) $(if $(BREAK),--break)
 	$(RUN_EQUIVALENCE) --top $(DESIGN_TOP) --work $(EQ_WORK) --netlist $(EQ_WORK)/inputs/netlist.v \
 		--setup $(VERIFY_SETUP) --rtl $(RTL_FILES) $(if $(RTL_INCLUDES),--include $(RTL_INCLUDES)) \
 		--clock $(EQ_CLOCKS) --hold $(EQ_HELD) --remove-output $(EQ_REMOVED) \
-		$(if $(EQ_HINTS),--hints $(EQ_HINTS)) --threads $(VERIFY_THREADS) --budget $(EQ_BUDGET_S)
+		--hints $(EQ_HINTS) --threads $(VERIFY_THREADS) --budget $(EQ_BUDGET_S)
 
 # Four-state reset simulation of the RTL, or of NETLIST with the kit's cell models
 RESET_X_WORK = $(VERIFY_DIR)/reset-x/$(if $(NETLIST),$(notdir $(patsubst %/,%,$(dir $(NETLIST)))),rtl)
