@@ -136,8 +136,8 @@ def main():
         "no_guess: true",
         f"clock: {quoted(args.clock)}",
     ]
-    # Several clocks need the pulse guard off, which leaves glitches and
-    # crossings unchecked; the crossing check of sign-off covers those
+    # Several clocks need the pulse guard off. Glitches and crossings then go
+    # unchecked here and are left to the crossing check of sign-off.
     if len(args.clock) > 1:
         lines.append("control_rule: off")
     if held:
