@@ -3,7 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 -include formal/model.mk
--include verify.mk
+include verify.mk
 
 SIGNOFF_THREADS ?= 8
 
@@ -12,8 +12,10 @@ SIGNOFF_THREADS ?= 8
 .PHONY: ci model-tests bench mutants coverage picture scan-flush
 
 # Run every check that a landing must pass
-ci: model-tests bench mutants coverage ci-flow
-	@echo "ci: model tests, bench, mutants, coverage and the flow through detailed routing and the ECO passed"
+ci: model-tests bench mutants coverage reset-x ci-flow
+	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
+	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
+	@echo "ci: model tests, bench, mutants, coverage, reset, the flow through the ECO and its equivalence passed"
 
 # Test the reference model
 model-tests:

@@ -36,7 +36,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-eco ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -156,6 +156,33 @@ $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/$(DESIGN_TOP).odb flow/gds.py
 
 gds: $(ECO_DIR)/$(DESIGN_TOP).gds
 
+# Per-layer RC fit from the extraction, and the estimate against the extraction
+define wire_dump
+	mkdir -p $(FLOW_DIR)/$(1)/rc
+	FLOW_CORNERS=ss RC_STAGE=$(1) RC_OUT=$(FLOW_DIR)/$(1)/rc $(RUN_LAYOUT) scripts/rc_fit.tcl > $(FLOW_DIR)/$(1)/rc/wires.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(1)/rc/wires.log; exit 1; }
+endef
+
+define correlate
+	$(call wire_dump,$(2))
+	FLOW_CORNERS=ss CORRELATION_STAGE=$(1) CORRELATION_SPEF=$(FLOW_DIR)/$(2)/$(DESIGN_TOP).spef CORRELATION_OUT=$(FLOW_DIR)/$(2)/rc \
+		$(RUN_LAYOUT) scripts/correlation.tcl > $(FLOW_DIR)/$(2)/rc/correlation.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(2)/rc/correlation.log; exit 1; }
+	python3 scripts/correlation.py --nets $(FLOW_DIR)/$(2)/rc/nets.txt --spef $(FLOW_DIR)/$(2)/$(DESIGN_TOP).spef \
+		--dump $(FLOW_DIR)/$(2)/rc --out $(FLOW_DIR)/$(2)
+endef
+
+rc-fit: droute
+	$(call wire_dump,6_droute)
+	python3 scripts/rc_fit.py --nets $(DROUTE_DIR)/rc/nets.txt --spef $(DROUTE_DIR)/$(DESIGN_TOP).spef \
+		--rc $(SETUP_DIR)/rc.tcl --out flow/rc_fit.tcl --report $(DROUTE_DIR)/rc_fit.rpt
+
+correlation-droute: droute
+	$(call correlate,5_route,6_droute)
+
+correlation-eco: eco
+	$(call correlate,7_eco,7_eco)
+
 # Whole sign-off of the final layout, then the project's own checks of it.
 # Every check runs even after one fails, so that a run lists all misses.
 SIGNOFF_JOBS ?= 4
@@ -165,6 +192,8 @@ signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory correlation-droute || status=1; \
+	$(MAKE) --no-print-directory correlation-eco || status=1; \
 	exit $$status
 
 # The project's own checks of the placed, clock-tree and final layouts
