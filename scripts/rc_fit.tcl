@@ -1,6 +1,7 @@
 # Routed wire by net and layer
 
-# Run in the router with RC_STAGE (a detailed-routed stage) and RC_OUT (a folder of your own)
+# Run in the router with RC_STAGE (a detailed-routed stage) and RC_OUT (a folder of your own).
+# With RC_ESTIMATE=1 and a globally routed stage it writes the lengths that the estimate sees.
 source [file join [file dirname [info script]] .. flow common.tcl]
 set stage $env(RC_STAGE)
 set out_dir $env(RC_OUT)
@@ -69,40 +70,122 @@ proc wire_lengths {wire} {
     odb::delete_dbWireDecoder $decoder
 }
 
-# Write one line a routed net
-set path [file join $out_dir nets.txt]
-set handle [open $path w]
-puts $handle "# stage $stage design $design units um"
-puts $handle [join [list net class pins pin_cap_ff {*}[lmap name $metals {string cat L_ $name}] {*}[lmap name $cuts {string cat N_ $name}]] " "]
-set written 0
-set skipped 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+set estimate_view [expr {[info exists env(RC_ESTIMATE)] && $env(RC_ESTIMATE) ni {"" 0}}]
+if {$estimate_view} {
+    # On a globally routed stage, write the lengths that the estimate prices instead of wires.
+    # Each layer in turn is given 1 fF/um and every other layer none, so that each net's estimated
+    # wire capacitance is its length on that layer, on exactly the routes and layers the estimate uses.
+    set guided 0
+    foreach net [$block getNets] {
+        if {[llength [$net getGuides]] > 0} {
+            incr guided
+        }
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        incr skipped
-        continue
+    if {$guided == 0} {
+        error "rc: $stage holds no global route guides to estimate from"
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
     }
     set lengths [dict create]
-    set vias [dict create]
-    wire_lengths $wire
-    set sta_net [sta::db_net_to_sta $net]
-    set name [get_full_name $sta_net]
-    set class [expr {[dict exists $clock_nets [$net getName]] || [dict exists $clock_nets $name] ? "clock" : "signal"}]
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    set pin_cap [get_property $sta_net pin_capacitance]
-    set fields [list $name $class $pins [format %.6g $pin_cap]]
     foreach layer $metals {
-        set length [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0}]
-        lappend fields [format %.4f [expr {$length / double($dbu)}]]
+        foreach other $metals {
+            set_layer_rc -layer $other -resistance 0 -capacitance [expr {$other eq $layer ? 1.0 : 0.0}]
+        }
+        estimate_parasitics -global_routing
+        foreach net $nets {
+            dict set lengths [$net getName] $layer [get_property [sta::db_net_to_sta $net] wire_capacitance]
+        }
+        puts "rc: priced $layer alone on the global routes"
     }
-    foreach cut $cuts {
-        lappend fields [expr {[dict exists $vias $cut] ? [dict get $vias $cut] : 0}]
+
+    # Check that the layers add up to the estimate of the flow's own table
+    set table [file join $setup_dir rc.tcl]
+    set handle [open $table]
+    set text [read $handle]
+    close $handle
+    set table_cap [dict create]
+    foreach {- layer capacitance} [regexp -all -inline -line {^set_layer_rc -layer (M\d+) -resistance \S+ -capacitance (\S+)$} $text] {
+        dict set table_cap $layer $capacitance
     }
-    puts $handle [join $fields " "]
-    incr written
+    foreach layer $metals {
+        if {![dict exists $table_cap $layer]} {
+            error "rc: $table sets no capacitance for $layer"
+        }
+    }
+    source $table
+    estimate_parasitics -global_routing
+    set mismatched 0
+    foreach net $nets {
+        set capacitance [get_property [sta::db_net_to_sta $net] wire_capacitance]
+        set sum 0.0
+        foreach layer $metals {
+            set sum [expr {$sum + [dict get $lengths [$net getName] $layer] * [dict get $table_cap $layer]}]
+        }
+        if {abs($sum - $capacitance) > 1e-3 * $capacitance + 1e-6} {
+            incr mismatched
+        }
+    }
+    if {$mismatched > 0} {
+        error "rc: on $mismatched nets the estimate is not the sum of its layers' lengths"
+    }
+
+    set path [file join $out_dir estimate.txt]
+    set handle [open $path w]
+    puts $handle "# stage $stage design $design units um view estimate"
+    puts $handle [join [list net class pins pin_cap_ff {*}[lmap name $metals {string cat L_ $name}]] " "]
+    foreach net $nets {
+        set sta_net [sta::db_net_to_sta $net]
+        set name [get_full_name $sta_net]
+        set class [expr {[dict exists $clock_nets [$net getName]] || [dict exists $clock_nets $name] ? "clock" : "signal"}]
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        set fields [list $name $class $pins [format %.6g [get_property $sta_net pin_capacitance]]]
+        foreach layer $metals {
+            lappend fields [format %.4f [dict get $lengths [$net getName] $layer]]
+        }
+        puts $handle [join $fields " "]
+    }
+    close $handle
+    puts "rc: wrote the estimated lengths of [llength $nets] nets to $path"
+} else {
+    # Write one line a routed net
+    set path [file join $out_dir nets.txt]
+    set handle [open $path w]
+    puts $handle "# stage $stage design $design units um"
+    puts $handle [join [list net class pins pin_cap_ff {*}[lmap name $metals {string cat L_ $name}] {*}[lmap name $cuts {string cat N_ $name}]] " "]
+    set written 0
+    set skipped 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            incr skipped
+            continue
+        }
+        set lengths [dict create]
+        set vias [dict create]
+        wire_lengths $wire
+        set sta_net [sta::db_net_to_sta $net]
+        set name [get_full_name $sta_net]
+        set class [expr {[dict exists $clock_nets [$net getName]] || [dict exists $clock_nets $name] ? "clock" : "signal"}]
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        set pin_cap [get_property $sta_net pin_capacitance]
+        set fields [list $name $class $pins [format %.6g $pin_cap]]
+        foreach layer $metals {
+            set length [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0}]
+            lappend fields [format %.4f [expr {$length / double($dbu)}]]
+        }
+        foreach cut $cuts {
+            lappend fields [expr {[dict exists $vias $cut] ? [dict get $vias $cut] : 0}]
+        }
+        puts $handle [join $fields " "]
+        incr written
+    }
+    close $handle
+    puts "rc: wrote $written routed nets to $path, $skipped nets have no wire"
 }
-close $handle
-puts "rc: wrote $written routed nets to $path, $skipped nets have no wire"

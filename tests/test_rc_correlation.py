@@ -182,6 +182,34 @@ def test_fit_fails_on_nets_of_another_layout(tmp_path):
     assert "routed signal nets are in the extraction" in result.stderr
 
 
+def test_fit_takes_capacitance_from_the_lengths_that_the_estimate_sees(tmp_path):
+    # The global routes are longer than the detailed ones, so the same extraction gives less per um
+    result, table = fit(tmp_path, RC / "nets.txt", RC / "extracted.spef", "--estimate", RC / "estimate.txt")
+    assert result.returncode == 0
+    text = table.read_text()
+    values = {layer: (float(res), float(cap)) for layer, res, cap in
+              re.findall(r"^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)$", text, re.M)}
+    assert values["M2"] == pytest.approx((0.030, 0.18), rel=1e-3)
+    assert values["M3"] == pytest.approx((0.025, 0.16), rel=1e-3)
+    assert "Capacitance is fitted on the global-route lengths of stage 5_route" in text
+
+
+def test_fit_fails_on_an_estimate_of_another_layout(tmp_path):
+    estimate = tmp_path / "estimate.txt"
+    estimate.write_text(re.sub(r"^n([1-5]) ", r"other\1 ", (RC / "estimate.txt").read_text(), flags=re.M))
+    result, table = fit(tmp_path, RC / "nets.txt", RC / "extracted.spef", "--estimate", estimate)
+    assert result.returncode == 1
+    assert "5 of 7 routed signal nets are not in" in result.stderr
+    assert not table.exists()
+
+
+def test_fit_fails_on_detailed_lengths_given_as_the_estimate(tmp_path):
+    result, table = fit(tmp_path, RC / "nets.txt", RC / "extracted.spef", "--estimate", RC / "nets.txt")
+    assert result.returncode == 1
+    assert "is not an estimate view of rc_fit.tcl" in result.stderr
+    assert not table.exists()
+
+
 def test_correlation_passes_within_the_limits(tmp_path):
     result = correlate(tmp_path)
     assert result.returncode == 0
