@@ -84,7 +84,8 @@ proc record {kind} {
     return $slacks
 }
 
-# Time the global route estimate
+# Time the global route estimate with whatever the route stage's hook sets for it
+flow_hook route
 estimate_parasitics -global_routing
 set slacks(estimated) [record estimated]
 
