@@ -186,11 +186,12 @@ correlation-eco: eco
 # Whole sign-off of the final layout, then the project's own checks of it.
 # Every check runs even after one fails, so that a run lists all misses.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 CORE_PERIOD_PS = 900.9
 
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory correlation-droute || status=1; \
 	$(MAKE) --no-print-directory correlation-eco || status=1; \
