@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path, help="folder for correlation.rpt")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--endpoints", type=int, default=200, help="worst extracted endpoints to compare")
+    parser.add_argument("--class-nets", type=int, default=20, help="a wire class with this many nets is judged on its own")
     parser.add_argument("--capacitance-limit", type=float, default=0.05, help="median ratio may be 1 +- this")
     parser.add_argument("--slack-limit", type=float, default=10.0, help="ps, for every compared endpoint")
     parser.add_argument("--min-matched", type=float, default=0.95, help="share of routed nets that must match")
@@ -204,6 +205,9 @@ def main():
     failures = []
     if not low <= median_ratio <= high:
         failures.append(f"median capacitance ratio {median_ratio:.3f} is outside {low:.2f} to {high:.2f}")
+    for kind, values in sorted(classes.items()):
+        if len(values) >= args.class_nets and not low <= statistics.median(values) <= high:
+            failures.append(f"median capacitance ratio of {kind} nets {statistics.median(values):.3f} is outside {low:.2f} to {high:.2f}")
     if largest[0] > args.slack_limit:
         over = sum(1 for item in differences if item[0] > args.slack_limit)
         failures.append(f"{over} of {args.endpoints} endpoints differ by more than {args.slack_limit:g} ps,"

@@ -305,3 +305,19 @@ def test_correlation_fails_on_an_endpoint_without_an_estimate(tmp_path):
     result = correlate(tmp_path, dump)
     assert result.returncode == 1
     assert "u15/D has no estimated slack" in result.stderr
+
+
+def test_correlation_judges_each_wire_class_with_enough_nets(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("")
+    arguments = ["--nets", RC / "nets.txt", "--spef", RC / "extracted.spef", "--dump", CORRELATION,
+                 "--out", tmp_path / "report", "--endpoints", "5", "--pending", pending]
+
+    # The one clock net is 6.2% high while the overall median passes
+    result = run("correlation.py", *arguments, "--class-nets", "1", cwd=tmp_path)
+    assert result.returncode == 1
+    assert "FAIL median capacitance ratio of clock nets 1.062 is outside 0.95 to 1.05" in result.stdout
+
+    # With the default class size the single clock net is only reported
+    result = run("correlation.py", *arguments, cwd=tmp_path)
+    assert result.returncode == 0
