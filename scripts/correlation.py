@@ -223,7 +223,10 @@ def main():
     elif "correlation" in rows:
         lines.append("signoff/pending still lists correlation, which passes: remove the row")
         status = 1
-    lines.append("correlation: failed" if status else "correlation: passed")
+    if status:
+        lines.append("correlation: failed")
+    else:
+        lines.append("correlation: pending" if failures else "correlation: passed")
     report = "\n".join(lines)
     print(report)
     args.out.mkdir(parents=True, exist_ok=True)
