@@ -41,6 +41,8 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN_TOP).odb
 		PICTURE_RESOLUTION=0.25 PICTURE_WIRES=$(if $(filter 5_route 6_droute 7_eco,$(PICTURE_STAGE)),1,0) \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/$(PICTURE_STAGE)/picture.log 2>&1
 
-# Shift a pattern through every scan chain of the placed netlist
+# Shift a pattern through every scan chain of a netlist, the placed one unless SCAN_NETLIST names another
+SCAN_NETLIST ?= $(PLACE_DIR)/$(DESIGN_TOP).v
+
 scan-flush: $(PLACE_DIR)/$(DESIGN_TOP).odb
-	python3 scripts/scan_flush.py --netlist $(PLACE_DIR)/$(DESIGN_TOP).v --report $(PLACE_DIR)/scan_chains.rpt --out build/scan-flush --threads 4
+	python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --report $(PLACE_DIR)/scan_chains.rpt --out $(FLOW_DIR)/scan-flush --threads 4

@@ -195,6 +195,7 @@ signoff: gds
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory correlation-droute || status=1; \
 	$(MAKE) --no-print-directory correlation-eco || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	exit $$status
 
 # The project's own checks of the placed, clock-tree and final layouts
