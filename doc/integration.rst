@@ -1,10 +1,12 @@
 Integrating Bielefeld-SRU
 =========================
 
-The block is delivered flat, as one hard macro ``sru`` with its GDS, LEF,
-Liberty at each corner, netlist, SPEF and SDC. This page tells you what the
-compute unit must provide at its boundary. The ports and registers are given in
-the interface description.
+The block is delivered flat, as one hard macro ``sru`` with its GDS, netlist,
+SPEF and SDC, a LEF abstract and a timing view at SS, TT and FF (``make
+abstract``). Each timing view is written in a session that loads its corner
+alone, from ``constraints/abstract.sdc``, which gives the ports no driver or
+load. This page tells you what the compute unit must provide at its boundary.
+The ports and registers are given in the interface description.
 
 Clocks
 ------
@@ -72,3 +74,23 @@ Seventeen chains, 16 on ``clk`` and one on ``hclk``, run from
 ``scan_in[n]`` to ``scan_out[n]``. Hold ``test_mode`` high for the whole test
 and ``scan_en`` high while shifting. The reset synchronizers are bypassed in
 test mode, so the tester drives ``rst_n`` and ``hresetn`` directly.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, 1.6 um wide
+every 21.6 um. The grid below them has straps on every layer from M5 to M9
+(specification, Floorplan). Feed both nets over the whole length of their M9
+straps, as the static drop analysis assumed. That analysis read 1.58% on each
+rail at 148.5 mW (route-3); it is an estimate, since the register-file views are
+typical only and their power is the specification's figure for each macro.
+
+Register-file macros
+--------------------
+
+The layout uses run-time copies of the kit's ``fakeregfile_128x64`` and
+``fakeregfile_64x64`` LEFs in which the M4 supply bars start 0.12 um from the
+macro's west edge instead of 0.048 um and 0.096 um, so that wires can land on
+the signal pins without breaking M4 spacing. Every other shape is the kit's. A
+real macro put in their place must keep its M4 supply shapes at least 0.12 um
+from its west edge, or the pin access of the block must be redone.

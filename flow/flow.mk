@@ -28,7 +28,7 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # Asynchronous reset ports, bounded by the constraints rather than by a clock
 ASYNC_INPUTS = rst_n hresetn
 
-SDC_FILES = $(wildcard constraints/*.sdc)
+SDC_FILES = $(filter-out constraints/abstract.sdc,$(wildcard constraints/*.sdc))
 COMMON_SCRIPTS = flow/common.tcl flow/units.tcl
 SETUP_OUTPUTS = $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/tracks.tcl
 
@@ -36,7 +36,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-eco ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff abstract layout-checks rc-fit correlation-droute correlation-eco ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -183,6 +183,17 @@ correlation-droute: droute
 correlation-eco: eco
 	$(call correlate,7_eco,7_eco)
 
+# LEF abstract and one timing view a corner for integration, each corner in a session of its own
+ABSTRACT_DIR = $(FLOW_DIR)/8_abstract
+
+abstract: eco
+	rm -rf $(ABSTRACT_DIR) && mkdir -p $(ABSTRACT_DIR)
+	for corner in ss tt ff; do \
+		FLOW_CORNERS=$$corner $(RUN_LAYOUT) flow/abstract.tcl > $(ABSTRACT_DIR)/$$corner.log 2>&1 \
+			|| { tail -20 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_views.py --lef $(ABSTRACT_DIR)/$(DESIGN_TOP).lef $(foreach corner,ss tt ff,$(ABSTRACT_DIR)/$(DESIGN_TOP)_$(corner).lib)
+
 # Whole sign-off of the final layout, then the project's own checks of it.
 # Every check runs even after one fails, so that a run lists all misses.
 SIGNOFF_JOBS ?= 4
@@ -196,6 +207,7 @@ signoff: gds
 	$(MAKE) --no-print-directory correlation-droute || status=1; \
 	$(MAKE) --no-print-directory correlation-eco || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
+	$(MAKE) --no-print-directory abstract || status=1; \
 	exit $$status
 
 # The project's own checks of the placed, clock-tree and final layouts

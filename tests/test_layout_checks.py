@@ -44,3 +44,14 @@ def test_clock_tree_check(report, extracted, status):
     arguments = ["--extracted"] if extracted else []
     result = run("clock_tree.py", *arguments, CASES / "clock" / report)
     assert result.returncode == status, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("views, status", [
+    (["block_ss.lib", "block_tt.lib", "block_ff.lib"], 0),
+    (["block_ss.lib", "block_ff.lib", "block_tt.lib"], 1),
+    (["block_ss.lib", "block_tt_renamed.lib", "block_ff.lib"], 1),
+])
+def test_view_check(views, status):
+    folder = CASES / "views"
+    result = run("check_views.py", "--lef", folder / "block.lef", *(folder / view for view in views))
+    assert result.returncode == status, result.stdout + result.stderr
