@@ -20,16 +20,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc [file join $report_dir route_drc.rpt] -verbose 1
 flow_hook droute
 
-# Count what the router's checker still finds, and the antenna violations
+# Check, save and time the routed layout
 source [file join $flow_scripts route_checks.tcl]
-set violations [count_route_violations [file join $report_dir drc.rpt]]
-set antennas [check_antennas -report_file [file join $report_dir antenna.rpt]]
-puts "flow: router violations $violations, antenna violations $antennas"
-
-# Save before extraction, which drops the router's patches
-write_supply_report [file join $report_dir supply.rpt]
-save_stage $stage
-
-# Time the extracted layout at both corners
 source [file join $flow_scripts extracted_timing.tcl]
-extracted_timing $stage $violations
+finish_routed_stage $stage

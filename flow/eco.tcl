@@ -92,12 +92,6 @@ if {$touched > 0} {
 }
 flow_hook eco
 
-# Count what the router's checker still finds
+# Check, save and time the repaired layout
 source [file join $flow_scripts route_checks.tcl]
-set violations [count_route_violations [file join $report_dir drc.rpt]]
-set antennas [check_antennas -report_file [file join $report_dir antenna.rpt]]
-puts "flow: router violations $violations, antenna violations $antennas"
-
-write_supply_report [file join $report_dir supply.rpt]
-save_stage $stage
-extracted_timing $stage $violations
+finish_routed_stage $stage

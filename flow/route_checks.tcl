@@ -11,3 +11,16 @@ proc count_route_violations {report} {
     }
     return $count
 }
+
+# Count what the router's checker and the antenna check still find, save the stage
+# before extraction, which drops the router's patches, and time its extraction
+proc finish_routed_stage {stage} {
+    global flow_dir
+    set report_dir [file join $flow_dir $stage]
+    set violations [count_route_violations [file join $report_dir drc.rpt]]
+    set antennas [check_antennas -report_file [file join $report_dir antenna.rpt]]
+    puts "flow: router violations $violations, antenna violations $antennas"
+    write_supply_report [file join $report_dir supply.rpt]
+    save_stage $stage
+    extracted_timing $stage $violations
+}
