@@ -77,10 +77,34 @@ clock tree.
      - 81,538
      - 12,756 um2
      - reset_bypass.rst
+   * - route-2
+     - e2041af, frozen; flow of 65554b8 (run-time macro LEFs, straps on M5 to M9)
+     - ECO, GDS, whole sign-off (FAIL on IR drop 2.03% and on cleared pending rows)
+     - +46.5 ps flow, +58.8 ps sign-off SS
+     - 0
+     - +10.3 ps flow, +5.6 ps sign-off (worst corner)
+     - 0
+     - 0 router, 0 DRC
+     - 93,227
+     - 13,592 um2
+     - route_clean.rst
+   * - route-3
+     - e2041af, frozen; flow of f8a395a (M6 straps every 5.4 um)
+     - ECO, GDS, whole sign-off (PASS, recorded)
+     - +42.0 ps flow, +55.4 ps sign-off SS
+     - 0
+     - +9.8 ps flow, +3.5 ps sign-off FF
+     - 0
+     - 0 router, 0 DRC
+     - 92,576
+     - 13,555 um2
+     - route_clean.rst, signoff_route3.txt
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
 macros facing the logic column between them, and the standard cells in grey.
 
 route_1.png is the layout of route-1 after the ECO, with fill; it is the
-layout that the first whole sign-off ran on.
+layout that the first whole sign-off ran on. route_3.png is the signed-off
+layout of route-3 with its signal wiring on M2 to M7; the power grid is left
+out.
