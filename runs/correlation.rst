@@ -70,6 +70,11 @@ endpoints differ from run to run.
      - 1.006 / 1.167
      - 54
      - 30.3 ps
+   * - E
+     - flow/rc_fit.tcl as committed (capacitance on global-route lengths)
+     - 1.001 / 1.169
+     - 89
+     - 53.3 ps
    * - D
      - resistance from extraction, set-up capacitance
      - 1.002 / 1.166
@@ -86,7 +91,10 @@ endpoints differ from run to run.
      - 3
      - 24.0 ps
 
-No trial met both limits, so the flow still reads the set-up table and
+Trial A's table was close to the committed one but not equal to it
+(capacitance within 0.8%, resistance within 1.7%); the 54 endpoints that the
+commit adding ``flow/rc_fit.tcl`` quotes are trial A's, and the committed table
+itself gave 89 (trial E). No trial met both limits, so the flow still reads the set-up table and
 ``flow/rc_fit.tcl`` (fitted on the global-route lengths of route-2) is not read
 by any stage. Trial B is the likeliest next step, since it only makes the
 global router use the layers that the detailed router will use; it needs a
