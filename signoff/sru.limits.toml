@@ -77,3 +77,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_elements_per_cycle"
 min = 15.9
+
+# outline fixed at RTL freeze: 208.818 x 173.880 um die, 1.2:1, 63% utilization of its core
+[[goal]]
+figure = "die_area_um2"
+max = 36310
