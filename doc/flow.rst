@@ -1,0 +1,707 @@
+Bielefeld-SRU implementation flow
+=================================
+
+The flow takes the RTL that ``design.json`` lists to a routed, extracted and
+checked layout of ``sru`` in ASAP7, with its GDS and the views that chip
+integration needs. It is the project's own Tcl, one script per stage, and each
+stage saves a checkpoint that the next one opens. Make drives it. The layout
+scripts use OpenROAD's commands and variables, and everything that names a
+particular tool stays in tools/, whose README gives the tool and version of
+each step. The blocks that follow start from this flow, so this page tells you
+what it sets up, how it checks itself, and what you change for a block of your
+own.
+
+Every figure here names its run. Route-3 is the layout that ``make signoff``
+built in build/flow-r3 with the flow of commit ``f8a395a`` and the frozen RTL
+of ``e2041af``, at 8 threads. The sign-off command passed on it (Whole
+sign-off of route-3), but the block is not signed off while the correlation
+miss below stands. The run table (Runs) lists every run.
+
+Technology set-up
+-----------------
+
+``make setup`` runs flow/setup.py on the installed kit (``KIT_DIR``, by
+default ``$(FLOW_HOME)/platforms/asap7``) and writes ``setup.tcl``, ``rc.tcl``,
+``tracks.tcl`` and the run-time macro views into ``0_setup`` of the flow
+folder. Nothing from the kit is committed. Synthesis and every layout stage
+source these files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - supply, temperature
+     - used for
+   * - SS
+     - 0.63 V, 100 C
+     - synthesis, setup repair and the stage margins
+   * - TT
+     - 0.70 V, 25 C
+     - power and static IR drop in sign-off
+   * - FF
+     - 0.77 V, 0 C
+     - hold repair
+
+Each corner gets the INVBUF, SIMPLE, AO, OA and SEQ libraries in RVT, LVT and
+SLVT, 15 files. Where the kit holds several dated releases of a library, the
+oldest is taken, because the newer ones exist for one corner only. Layout
+sessions load SS and FF, and ``FLOW_CORNERS`` can name others (the clock
+measurement and the views load all three). Route-3's set-up read 606 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - use
+   * - M1
+     - cell pins and the supply rails, with no signal routing
+   * - M2
+     - supply rails along the rows and signals, seven tracks a 0.270 um row
+   * - M3 to M5
+     - signals, the register files' pins and supply bars (M4), and the
+       block's pins (M4 on the west and east edges, M5 on the south and north)
+   * - M6, M7
+     - signals and the upper levels of the clock trees
+   * - M5 to M7
+     - power straps, beside the signals
+   * - M8, M9
+     - power only, with the block's supply pins on M9
+
+The stages set ``set_routing_layers -signal M2-M7 -clock M6-M7``, and the
+detailed router works between M2 and M7. ``tracks.tcl`` gives each layer its
+offset and pitch from the kit's technology LEF.
+
+Register-file views
+~~~~~~~~~~~~~~~~~~~
+
+The kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64`` have one typical
+Liberty view (0.7 V, 25 C) and a LEF each. The set-up writes run-time copies of
+both, and the flow and the sign-off configuration read only the copies.
+
+The Liberty copies keep every timing table and zero the 18 energy tables and
+the leakage of each view. The kit's tables give 1.345 pJ a clock edge on each
+of the two clock pins, about 6 mW a macro at 1.11 GHz, and the sign-off would
+add the specification's own figure on top. With the tables zeroed, the power
+and IR analysis sees exactly 2.5 mW a 128x64 macro and 1.5 mW a 64x64 macro
+(86.3 mW of macro power on route-3). Each corner gets a copy under a library
+name of its own, with the same typical timing. The constraints therefore
+derate the macros by 10% each way instead of the cells' 5%, and every figure
+that rests on a macro path or on macro power is an estimate.
+
+The LEF copies move the M4 supply bars. In the kit's LEFs they start 24 nm
+(128x64) and 72 nm (64x64) beside the signal pins, and any wire that lands on
+such a pin breaks M4 spacing or the end-of-line keep-out (First route, Detailed
+routing and the register-file pins). In the copies every bar starts at
+x = 0.120 um, inside the macro's own M4 obstruction, and nothing else changes
+(88 and 37 bars on route-3). A real macro put in their place must keep its M4
+supply shapes at least 0.120 um from its west edge, or the pin access must be
+redone.
+
+Cell lists
+----------
+
+The set-up builds four lists from the SS libraries and writes them into
+``setup.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - list
+     - cells (route-3)
+     - read by
+   * - ``dont_use``, barred in layout
+     - 171
+     - ``set_dont_use`` in the floorplan and in every stage that opens a
+       checkpoint (``open_stage`` in flow/common.tcl)
+   * - ``synth_dont_use``, barred in synthesis
+     - 195
+     - tools/synth.tcl
+   * - ``clock_cells``
+     - 42
+     - ``set_cts_config`` and ``clock_tree_synthesis -buf_list`` in
+       flow/cts.tcl
+   * - ``hold_cells``
+     - 5
+     - flow/eco.tcl, and kept off the layout's don't-use list
+
+.. list-table:: Don't-use entries
+   :header-rows: 1
+
+   * - pattern
+     - cells
+     - reason
+   * - ``DFFHQx4_*``
+     - 3
+     - Q output with no scan twin (the swap takes ``DFFHQNx1`` to ``x3``)
+   * - ``DFFLQ*``, ``SDFL*``
+     - 24
+     - falling edge, and the design clocks on rising edges only
+   * - ``DHL*``, ``DLL*``
+     - 18
+     - latches, which the design does not use
+   * - ``ICG*``
+     - 30
+     - clock gates come only from the RTL's ``sru_clock_gate`` wrapper
+   * - ``*xp33_*``
+     - 90
+     - too weak for this block's wire loads
+   * - ``*x1p*_*``
+     - 6
+     - fractional drive with crowded pins
+   * - ``TAPCELL*``, ``FILLER*``, ``DECAP*``
+     - 0
+     - physical only (no timing library lists them, so they match nothing)
+   * - ``SDFH*`` (synthesis only)
+     - 12
+     - scan flip-flops are put in after the floorplan
+   * - ``HB*`` (synthesis only)
+     - 12
+     - delay cells serve hold repair only
+
+Synthesis warns about the ``ICGx1`` cells that the wrapper instantiates (180
+on route-3) and keeps them, which is intended.
+
+The clock cells are ``BUFx4``, ``x6f``, ``x8``, ``x10``, ``x12``, ``x12f``,
+``x16f`` and ``x24``, ``CKINVDCx8`` to ``x20`` and ``INVx4``, ``x5``, ``x6``,
+``x8``, ``x11`` and ``x13``, each in RVT and LVT. SLVT is left out, as the
+specification asks, and so are drives below x4. The hold cells are
+``HB1xp67`` to ``HB4xp67`` and ``BUFx2``, all RVT. The ECO stage puts an
+``HB4xp67`` in front of every hold endpoint that repair has left (none on
+route-3).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - folder
+     - scripts
+     - work
+     - route-3
+   * - ``synth``
+     - ``1_synth``
+     - tools/synth.tcl
+     - synthesis at SS, with every register kept under its RTL name and the
+       stages kept as hints for the equivalence proof
+     - 73,335 cells, 48 s
+   * - ``floorplan``
+     - ``2_floorplan``
+     - floorplan.tcl, scan_swap.tcl, macros.tcl, pins.tcl, pdn.tcl
+     - outline, tracks, scan swap, macros, pins, taps, power grid
+     - 63.07%, 7 s
+   * - ``place``
+     - ``3_place``
+     - place.tcl, scan_stitch.tcl
+     - global placement at density 0.62, chains stitched by location, ports
+       buffered with ``BUFx2``, timing-driven placement, repair to the
+       placement margin
+     - +105.4 ps, 82 s
+   * - ``cts``
+     - ``4_cts``
+     - cts.tcl, scripts/clock_tree.tcl
+     - both trees (skew bound 50 ps), trunk rule, repair to the clock-tree
+       margin, hold repair to 5 ps, tree measured at SS, TT and FF
+     - +55.6 ps, 51 trunk nets, 141 s
+   * - ``route``
+     - ``5_route``
+     - route.tcl
+     - global routing, repair on the routes (hold to 10 ps) and incremental
+       reroute, stopping on any gcell edge over capacity
+     - +37.8 ps, no overflow, 54 s
+   * - ``droute``
+     - ``6_droute``
+     - detail_route.tcl, route_checks.tcl, extracted_timing.tcl
+     - fill, detailed routing, router and antenna checks, extraction, timing
+       at SS and FF
+     - +42.0 ps extracted, 0 violations, 76 s
+   * - ``eco``
+     - ``7_eco``
+     - eco.tcl
+     - repair on the extracted timing (hold to 5 ps), delay cells, reroute of
+       the changed nets, the same checks and extraction
+     - +42.0 / +9.8 ps, 1,065 cells added, 69 s
+   * - ``gds``
+     - ``7_eco``
+     - flow/gds.py
+     - the DEF merged with the kit's cell layouts, the macros left as empty
+       cells with their LEF outline
+     -
+   * - ``abstract``
+     - ``8_abstract``
+     - flow/abstract.tcl
+     - LEF abstract and one timing view a corner, each corner in a session
+       of its own
+     -
+
+The route-3 column gives SS setup slack (and hold slack at the ECO) from the
+flow's own timing, and each stage's time from the times of its logs. From the
+end of set-up to the end of the ECO, route-3 took 7 min 57 s. Each folder
+holds the stage's log, its ``slack.rpt``, setup and hold paths, cell usage, a
+supply report and the checkpoint as database, DEF and netlist. The routed
+stages add the SPEF.
+
+Restarts
+~~~~~~~~
+
+A stage's stamp in ``stamps/`` holds the SHA-256 of its inputs (the previous
+checkpoint, its scripts, flow/common.tcl, the SDC files and the set-up
+outputs) and the tool versions. It is rewritten only when that content
+changes, and only then does the stage run again, from the checkpoint before
+it. A file that is rebuilt with the same bytes therefore reruns nothing, and
+``make eco`` after an edit of flow/route.tcl reruns the route, detailed-route
+and ECO stages only. Note that the set-up's stamp hashes flow/setup.py and the
+kit's path, not the kit's files, so after a change to the kit in place you
+must run ``make flow-clean``.
+
+``FLOW_DIR`` (default build/flow) names the folder of a run, so that runs can
+be kept side by side, as route-3 is in build/flow-r3.
+
+Threads
+~~~~~~~
+
+``FLOW_THREADS`` (default 8) sets the thread count of every flow session and
+of synthesis. ``SIGNOFF_JOBS`` (default 4) is passed to the whole sign-off,
+``SIGNOFF_THREADS`` (default 8) to the bench, mutant and coverage runs, and
+``VERIFY_THREADS`` (default 4) to the equivalence proof. The scan shift
+simulation uses 4. Route-3 and CI ran the flow at 8 threads, and the
+correlation trials at 4.
+
+Stage margins
+-------------
+
+The flow's estimate before routing is less accurate than the extraction after
+it, so each stage repairs setup to a margin that shrinks as the layout firms
+up. Slack here is the flow's own at SS, with 27 ps of setup uncertainty and 5%
+OCV already taken off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - applied by
+     - route-3 slack
+   * - placement
+     - 10% of 900.9 ps, 90.1 ps
+     - ``repair_timing -setup -setup_margin 90.09``, sequence unbuffer,
+       sizeup, swap, buffer, vt_swap
+     - +105.4 ps
+   * - clock tree
+     - 5%, 45.0 ps
+     - ``repair_timing -setup -setup_margin 45.045``, then hold to 5 ps
+     - +55.6 ps
+   * - global route
+     - none
+     - ``repair_timing -setup -setup_margin 0``, then hold to 10 ps
+     - +37.8 ps
+   * - ECO, extracted
+     - none
+     - ``repair_timing -setup -setup_margin 0``, then hold to 5 ps
+     - +42.0 ps (sign-off +55.4 ps)
+
+scripts/check_margin.py reads the ``worst slack max`` line of a stage's
+``slack.rpt`` and fails when it is under the margin. ``make layout-checks``
+runs it on ``3_place``, ``4_cts`` and ``7_eco``, so the route check is made on
+the extracted ECO stage. The hold margins at the global route and the ECO
+cover the few ps by which the flow's extraction and the sign-off's corners
+read hold apart. Route-3 ended with +9.8 ps of hold in the flow and +3.5 ps at
+FF in sign-off.
+
+RC table and correlation
+------------------------
+
+Table read by the flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage prices wires with ``0_setup/rc.tcl``. For M1 to M7 the set-up takes
+the kit's own per-layer fit (``setRC.tcl``). M8 and M9 take the extraction
+rules' resistance and M7's capacitance. Via resistances are the kit's. The
+signal wire value is the mean of M2 to M7, and the clock wire value the mean
+of M5 to M7.
+
+.. list-table:: Route-3 values, kOhm and fF per um
+   :header-rows: 1
+
+   * - layer
+     - resistance
+     - capacitance
+   * - M2
+     - 0.0462
+     - 0.1845
+   * - M3
+     - 0.0363
+     - 0.1540
+   * - M4
+     - 0.0203
+     - 0.1894
+   * - M5
+     - 0.0193
+     - 0.1716
+   * - M6
+     - 0.0119
+     - 0.1761
+   * - M7
+     - 0.0125
+     - 0.1470
+
+Fitted table
+~~~~~~~~~~~~
+
+flow/rc_fit.tcl is a per-layer table fitted to extraction. ``make rc-fit``
+runs scripts/rc_fit.tcl on the detailed-routed stage, which writes each routed
+net's centre-line length on every layer and its vias, and then
+scripts/rc_fit.py. The script matches the nets to the stage's SPEF by name
+and fails when fewer than 95% of the routed signal nets match. It takes the
+pins' load off the extracted capacitance where the SPEF counts it, and the
+vias' resistance off the extracted resistance. It then fits one value a layer
+over the signal nets of 1 um or more, by reweighted non-negative least squares
+that brings the median of fitted over extracted to one.
+
+Each layer is judged on the nets that run at least 60% on it. It needs 50 such
+nets, and their median residual must be within 5% for capacitance and 10% for
+resistance. The whole fit needs an R^2 of at least 0.9 for each quantity. The
+table is written only when every check passes. With ``--estimate`` and
+the dump that ``RC_ESTIMATE=1`` gives on the global-route stage, capacitance
+is fitted on the lengths that the estimate prices instead of the detailed
+routes. ``make rc-fit`` as it stands fits both on the detailed routes.
+
+The committed table was fitted with ``--estimate`` on route-2 (the frozen RTL
+with the flow of ``65554b8``), stages ``5_route`` and ``6_droute``, over 62,726
+signal nets.
+
+.. list-table:: Committed fitted table, route-2
+   :header-rows: 1
+
+   * - layer
+     - own nets
+     - capacitance (set-up)
+     - residual
+     - resistance (set-up)
+     - residual
+   * - M2
+     - 6,651
+     - 0.1971 (0.1845)
+     - -0.9%
+     - 0.0292 (0.0462)
+     - -0.2%
+   * - M3
+     - 10,011
+     - 0.1589 (0.1540)
+     - +0.7%
+     - 0.0310 (0.0363)
+     - -0.1%
+   * - M4
+     - 9,237
+     - 0.1808 (0.1894)
+     - +0.3%
+     - 0.0179 (0.0203)
+     - 0.0%
+   * - M5
+     - 2,979
+     - 0.1568 (0.1716)
+     - -0.1%
+     - 0.0190 (0.0193)
+     - 0.0%
+   * - M6
+     - 4,061
+     - 0.1602 (0.1761)
+     - +0.5%
+     - 0.0118 (0.0119)
+     - 0.0%
+   * - M7
+     - 1,357
+     - 0.1563 (0.1470)
+     - +1.1%
+     - 0.0125 (0.0125)
+     - 0.0%
+
+No stage reads the fitted table. A whole run that read it (trial E in
+Estimate against extraction) left 89 of the 200 worst endpoints more than
+10 ps off, up to 53.3 ps, against 23 with the set-up table on route-2.
+
+Correlation
+~~~~~~~~~~~
+
+``make correlation-droute`` times the global-route estimate of ``5_route``
+(after the route stage's hook) and the extraction of ``6_droute`` in one
+session, and scripts/correlation.py compares them. ``make correlation-eco``
+does the same on the ECO stage. The limits are the specification's: the
+median of estimated over extracted wire capacitance within 5%, overall and
+for every wire class of 20 nets or more, and every one of the 200 worst SS
+setup endpoints within 10 ps. Clock nets are those that the tree builder
+marked and every net on a register clock pin. An endpoint is classed by the
+longest data net on its worst extracted path.
+
+.. list-table:: Route-3, set-up table, ``correlation-droute``
+   :header-rows: 1
+
+   * - class
+     - nets
+     - capacitance median
+     - endpoints
+     - slack median
+     - slack largest
+   * - clock
+     - 1,324
+     - 1.171 (fails)
+     -
+     -
+     -
+   * - signal under 10 um
+     - 77,266
+     - 0.988
+     - 34
+     - -4.3 ps
+     - 17.1 ps
+   * - signal 10 to 50 um
+     - 14,268
+     - 1.031
+     - 164
+     - -3.3 ps
+     - 15.9 ps
+   * - signal 50 to 200 um
+     - 1,947
+     - 1.042
+     - 2
+     - -16.6 ps
+     - 24.4 ps
+   * - all
+     - 94,805
+     - 1.002
+     - 200
+     - -3.4 ps
+     - 24.4 ps (fails)
+
+On route-3, 18 of the 200 endpoints differ by more than 10 ps. The ECO stage
+gives the same picture (clock nets 1.173, all 1.001, 18 endpoints over, up to
+24.2 ps). The miss stands in signoff/pending under ``correlation``, and the
+record Estimate against extraction gives its cause and the trials. In short,
+the global router puts most of the clock wire on M2 to M4 where the detailed
+router uses M5 to M7, and it ignores the trunk's double spacing.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+     - route-3 or CI
+   * - ``make ci``
+     - model tests, bench, mutants and coverage under sign-off, the
+       four-state reset simulation on the RTL, ``ci-flow``, then the
+       equivalence proof and the reset simulation on the ECO netlist
+     - CI: 1,235 s at 8 threads on a clean checkout of ``52f602b``
+   * - ``make ci-flow``
+     - the flow through the ECO, the early sign-off on the placed DEF and
+       ``layout-checks``
+     -
+   * - ``make layout-checks``
+     - floorplan and scan, SLVT share, the three stage margins, routing, and
+       the clock tree on the trial tree and on the extracted ECO stage
+     - route-3: all pass
+   * - ``make signoff``
+     - the flow to GDS, the whole sign-off, ``layout-checks``, both
+       correlations, the scan shift simulation of the ECO netlist and
+       ``abstract``, each running even after another fails
+     - route-3: whole sign-off 4,828 s at 4 jobs
+   * - ``make views``
+     - GDS, netlists, SPEF, a standalone SDC, the LEF abstract and the
+       Liberty views, collected into build/flow/views
+     -
+   * - ``make picture``
+     - a picture of ``PICTURE_STAGE`` (default ``7_eco``), with wires from the
+       route stage on
+     -
+   * - ``make scan-flush``
+     - shifts a pattern through every chain of ``SCAN_NETLIST`` (default the
+       placed netlist)
+     - route-3: 17 of 17 chains on the ECO netlist, 545 s
+   * - ``make equivalence``
+     - proves ``NETLIST`` equal to the RTL, with the synthesis stages as
+       hints and a 900 s budget
+     - CI: the ECO netlist proved equal
+   * - ``make reset-x``
+     - four-state simulation from X of the RTL, or of ``NETLIST``
+     - CI: passes on the RTL and the ECO netlist
+   * - ``make correlation-droute``, ``make correlation-eco``
+     - the correlation above
+     - route-3: fails, listed as pending
+   * - ``make rc-fit``
+     - refits flow/rc_fit.tcl on the detailed-routed stage
+     - not run on route-3 (the committed table is route-2's)
+
+The stage targets (``setup`` to ``eco``, ``gds``, ``abstract``) build up to
+that stage, and ``make flow-clean`` removes the flow folder.
+
+Sizes of this block
+-------------------
+
+The outline was fixed at RTL freeze from the scan-inserted netlist of the
+frozen RTL, in which each flip-flop counts at the size of its scan twin.
+Route-3's floorplan report gives the same areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - macros
+     - 32 x 8.36 x 33.6 um plus 4 x 8.36 x 28.0 um
+     - 9,925.0 um2
+   * - cells and taps
+     - 12,225.0 um2 of cells and 7,986 taps (every 25 um of each row),
+       232.9 um2
+     - 12,457.9 um2
+   * - core to aim at
+     - 22,382.9 um2 at 63%
+     - 35,528 um2
+   * - core height
+     - sqrt(35,528 / 1.2) = 172.1 um, rounded to 636 rows of 0.270 um
+     - 171.720 um
+   * - core width
+     - 3,827 sites of 0.054 um, so that the die is 1.2:1 within 0.1%
+     - 206.658 um
+   * - utilization
+     - 22,382.9 / 35,487.3 um2
+     - 63.07%
+   * - die
+     - core plus 1.08 um (four rows) on each side
+     - 208.818 x 173.880 um, 1.201:1
+
+Placement runs at a density of 0.62, just under the outline's utilization.
+Route-3 ended with 92,576 instances, 10,086 hold buffers and 1,142 clock
+buffers among them, at 66.8% (sign-off placement figure).
+
+The power grid is built from the rows and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - reason
+   * - M1, M2
+     - 0.018 um
+     - every row, 0.270 um
+     - cell rails
+   * - M5
+     - 0.12 um
+     - 5.4 um (20 rows)
+     - an 8.36 um wide macro always has a whole strap over it, which joins its
+       M4 supply bars
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - a bank macro draws 2.5 mW / 0.7 V = 3.6 mA through its one M5
+       strap, and the drop was 2.03% at 10.8 um (route-2) and 1.58% at
+       5.4 um (route-3)
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     -
+   * - M8, M9
+     - 1.6 um
+     - 21.6 um (80 rows)
+     - power only, ten straps of each net on M9 as supply pins
+
+Each layer joins only the next, because a via stack from M5 to M8 left M6 pads
+over the layer's 640 nm limit (Clean routing and the power grid).
+
+The timing figures of the flow come from the period. A 900.9 ps period gives
+placement and clock-tree margins of 90.1 and 45.0 ps, and port budgets of
+405.4 ps (45%, inputs) and 450.5 ps (50%, outputs). The fabric's 2.0 ns gives
+800 ps (40%) both ways. Setup uncertainty is 27 ps and hold uncertainty 8 ps.
+The clock tree is built to a 50 ps skew bound, inside the 60 ps target, and
+must keep its insertion delay within 380 ps.
+
+Starting a new block
+--------------------
+
+Most of the flow carries over unchanged. The detailed-routing, ECO,
+extraction and view scripts find their objects by query and hold nothing of
+this block. What you change is the design description, the constraints
+and the scripts that encode this block's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+     - what you change
+   * - design description
+     - ``design.json``
+     - top, RTL files, clocks, resets, testbench runs, macros
+   * - constraints
+     - constraints/
+     - the periods in ``func.sdc``, ``shift.sdc``, ``flow.sdc`` and
+       ``abstract.sdc``, a file for each interface, the port driver and load
+       in ``ports.sdc``, the reset bounds, the crossings with their reasons
+       and the scan ports in ``test.sdc``
+   * - asynchronous inputs
+     - ``ASYNC_INPUTS`` in flow/flow.mk
+     - the reset ports
+   * - period in the flow
+     - flow/place.tcl, flow/cts.tcl, ``CORE_PERIOD_PS`` in flow/flow.mk
+     - the 900.9 ps in each margin
+   * - outline
+     - flow/floorplan.tcl
+     - core size, die margin and tap distance, from your own cell area as
+       derived above
+   * - macros
+     - flow/macros.tcl, ``MACROS`` in flow/setup.py
+     - the bands, the array and the macro names (the script is written for
+       16 banks of two macros and 4 queue macros)
+   * - pins
+     - flow/pins.tcl
+     - the port lists of each edge and their order
+   * - grid
+     - flow/pdn.tcl
+     - the strap pitches, from your macro currents, keeping each layer
+       joined only to the next
+   * - global routing
+     - flow/route.tcl
+     - the capacity held back on each layer (M6 keeps all of its own here,
+       because it is the only horizontal layer over this block's macros)
+   * - clock entry
+     - flow/pins.tcl and flow/cts.tcl
+     - the clock pin's place, the trunk rule and the skew bound
+   * - scan
+     - flow/scan_stitch.tcl, flow/scan_swap.tcl
+     - the chain count, the clock ports that chains follow and the pattern
+       that finds synchronizer first stages
+   * - sign-off
+     - signoff/
+     - the configuration and the limits of your block
+   * - targets
+     - scripts/check_floorplan.py, scripts/clock_tree.py,
+       scripts/check_slvt.py
+     - utilization, aspect, pin sides, insertion, skew and SLVT limits
+
+You keep the set-up (with your macros named), the cell lists, the RC table,
+the margins as shares of your period, flow/common.tcl, the detailed-routing,
+ECO and view scripts, tools/ and the correlation and fit scripts. Rerun ``make
+correlation-droute`` on your first routed layout, since this block's wire mix
+is not yours.
+
+The flow assumes the following of a macro:
+
+- Its LEF and a Liberty view are in the kit under its name, and it is listed
+  in ``MACROS``. A typical-only view is copied to every corner.
+- Its LEF has M4 supply bars to move, since the set-up moves them in every
+  listed macro and stops when it finds none.
+- Its signal pins lie on one edge on M4, and its M4 supply bars start at
+  least 0.120 um from that edge.
+- It blocks M1 to M4 and leaves M5 and up free for straps and routing.
+- Its clock pins are named ``rclk`` and ``wclk``, which the clock
+  measurement counts as sinks.
+- Its master matches ``fakeregfile_.*`` for the grid's macro connection, or
+  flow/pdn.tcl is changed to match it.
+- It is placed with its origin on a 0.432 um grid in x and 2.16 um in y, with
+  a 1.08 um halo, and every row piece beside it is at least 14.04 um long so
+  that it holds a tap.
