@@ -1,12 +1,47 @@
 Integrating Bielefeld-SRU
 =========================
 
-The block is delivered flat, as one hard macro ``sru`` with its GDS, netlist,
-SPEF and SDC, a LEF abstract and a timing view at SS, TT and FF (``make
-abstract``). Each timing view is written in a session that loads its corner
-alone, from ``constraints/abstract.sdc``, which gives the ports no driver or
-load. This page tells you what the compute unit must provide at its boundary.
-The ports and registers are given in the interface description.
+The block is delivered flat, as one hard macro ``sru`` of 208.818 x
+173.880 um. This page tells you what the compute unit must provide at its
+boundary and what the block's figures rest on. The ports and registers are
+given in the interface description. Figures marked route-3 come from the
+layout that ``make signoff`` built with the flow of ``f8a395a`` from the
+frozen RTL.
+
+Views
+-----
+
+``make views`` builds every view of the final (ECO) layout into
+build/flow/views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the routed layout merged with the kit's cell layouts; the register
+       files are empty cells with their LEF outline
+   * - netlist
+     - the final netlist, with the scan chains stitched
+   * - SPEF
+     - the extraction of the final layout, one set of RC rules for every
+       corner
+   * - SDC
+     - the functional constraints as one standalone file
+   * - LEF
+     - the abstract: outline, pins and the blocked layers
+   * - Liberty
+     - one timing view each at SS, TT and FF
+
+Each timing view is written in a session that loads its corner alone, from
+``constraints/abstract.sdc``, which gives the ports no driver or load. On
+route-3 the LEF and the three timing views were built by ``make abstract``.
+scripts/check_views.py finds the same 1,186 signal pins in the LEF and in each
+of them, and the clock-to-output delay of every one of the 573 registered
+outputs falling from SS to FF (medians 379.6, 278.8 and 221.6 ps, route-3).
+These delays count from the clock pin, so they include the block's own
+insertion delay.
 
 Clocks
 ------
