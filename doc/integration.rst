@@ -43,6 +43,52 @@ outputs falling from SS to FF (medians 379.6, 278.8 and 221.6 ps, route-3).
 These delays count from the clock pin, so they include the block's own
 insertion delay.
 
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the west
+and east edges and on M5 on the south and north edges. flow/pins.tcl spreads
+each edge's list evenly on the layer's tracks, in the order below. Positions
+are pin centres from the die's southwest corner, read from the route-3 DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - order
+     - span along the edge
+   * - west
+     - 530
+     - ``in_data`` lanes 0 to 7 (bits 0 to 255, lane 0 at the south), then
+       ``in_valid``, ``in_ready`` and ``in_tag[0]`` to ``in_tag[15]``, then
+       lanes 8 to 15
+     - 6.156 to 167.724 um, 0.288 or 0.336 um apart
+   * - east
+     - 530
+     - ``out_data`` lanes 0 to 7, then ``out_valid``, ``out_ready`` and
+       ``out_addr[0]`` to ``out_addr[15]``, then lanes 8 to 15
+     - 6.156 to 167.724 um, 0.288 or 0.336 um apart
+   * - south
+     - 2
+     - ``clk`` at x = 1.500 um and ``rst_n`` at 2.508 um
+     - southwest corner
+   * - south
+     - 88
+     - ``ahb_haddr[0]`` to ``[11]``, ``ahb_hsel``, ``ahb_htrans[0]`` and
+       ``[1]``, ``ahb_hwrite``, ``ahb_hsize[0]`` to ``[2]``, ``ahb_hready``,
+       ``hclk`` (33.804 um), ``hresetn``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``ahb_hwdata[0]`` to ``[31]``, ``ahb_hrdata[0]`` to ``[31]``
+     - 6.684 to 124.620 um, 1.344 or 1.392 um apart
+   * - north
+     - 36
+     - ``test_mode``, ``scan_en``, ``scan_in[16]``, ``scan_out[16]``, then
+       ``scan_in[n]`` and ``scan_out[n]`` for chains 0 to 15, west to east
+     - 8.748 to 200.076 um, 5.424 or 5.472 um apart
+
+The ingress and egress lanes run in the same order from the south, so a lane's
+data enters and leaves the block at the same height.
+
 Clocks
 ------
 
