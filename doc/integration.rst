@@ -113,6 +113,86 @@ Clocks
      -
      - ``test_mode`` and ``scan_en`` high
 
+Clock latency
+~~~~~~~~~~~~~
+
+The core tree starts at the ``clk`` pin in the southwest corner, runs a trunk
+on M6 and M7 to the middle of the bank array and is balanced from there. Its
+sinks are every register clock pin and the ``rclk`` and ``wclk`` pins of the
+36 register files. The table gives the arrival at those sinks on the final
+extraction (route-3), measured by scripts/clock_tree.tcl at each sink midway
+between its early and late arrival under 5% OCV. Skew is the latest sink's
+arrival less the earliest's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - earliest
+     - mean
+     - latest
+     - skew
+     - sign-off's arrival
+   * - ``clk``
+     - SS
+     - 21,064
+     - 256.6 ps
+     - 269.6 ps
+     - 284.8 ps
+     - 28.1 ps
+     - 272.2 ps
+   * - ``clk``
+     - TT
+     - 21,064
+     - 192.7 ps
+     - 202.6 ps
+     - 215.3 ps
+     - 22.6 ps
+     - 204.9 ps
+   * - ``clk``
+     - FF
+     - 21,064
+     - 154.2 ps
+     - 165.1 ps
+     - 178.1 ps
+     - 23.9 ps
+     - 167.2 ps
+   * - ``hclk``
+     - SS
+     - 90
+     - 77.6 ps
+     - 78.4 ps
+     - 79.2 ps
+     - 1.6 ps
+     - 78.9 ps
+   * - ``hclk``
+     - TT
+     - 90
+     - 57.1 ps
+     - 57.9 ps
+     - 58.8 ps
+     - 1.7 ps
+     - 58.3 ps
+   * - ``hclk``
+     - FF
+     - 90
+     - 46.1 ps
+     - 47.0 ps
+     - 47.9 ps
+     - 1.8 ps
+     - 47.3 ps
+
+The insertion delay of ``clk`` is thus 284.8, 215.3 and 178.1 ps at SS, TT and
+FF, within the 380 ps limit, and its skew within the 60 ps limit at every
+corner. With the late derate the latest ``clk`` sink sees 309.8 ps at SS.
+
+Balance the compute unit's spine to the mean arrival, because the port budgets
+below are counted from it. The sign-off's own measure of that arrival is 272.2
+ps at SS (route-3), 2.6 ps above the mean of the table, and it gives the
+block's clock skew as 30.8 ps and the skew at the port registers as 13.4 ps.
+
 Port budgets
 ------------
 
