@@ -217,7 +217,15 @@ the block's own insertion delay is not part of them. Every port is timed with a
      - 1.2 ns
 
 Minimum delays are 0 at every port, so a port needs no hold margin from the
-compute unit.
+compute unit. Route-3 meets every budget in both modes at SS, TT and FF in
+sign-off, with at least +55.4 ps of setup and +3.5 ps of hold slack.
+
+The driver and the load stand for the compute unit's side. If it drives an
+input with a weaker cell than ``BUFx4_ASAP7_75t_R`` or loads an output with more
+than 10 fF, time the boundary again with the timing views. Every switching port
+is buffered inside the block, so 524 of the 605 inputs present less than
+1.5 fF. The largest input loads in the SS view are ``in_valid`` (14.2 fF),
+``hclk`` (6.2 fF) and ``clk`` (2.4 fF) (route-3).
 
 Resets
 ------
