@@ -236,6 +236,15 @@ step with ``hclk``, as AHB-Lite requires, because the block's address-phase
 registers use it directly. ``rst_n`` may be released at any time. The
 interface description says what each reset alone does.
 
+Inside the block each reset is bounded by one period of its own clock from the
+pin (900.9 ps for ``rst_n``, 2.0 ns for ``hresetn``), with no hold check, and
+sign-off times both by that bound alone, without a port budget. The timing
+views carry the setup check of ``hresetn`` against ``hclk``, which the fabric's
+release must meet. ``in_ready`` and ``out_valid`` fall as soon as ``rst_n``
+falls, not at a ``clk`` edge, so the logic that samples them must be in reset
+with the block, or ``rst_n`` must be asserted in step with ``clk``. In scan test
+both resets are held inactive (see Scan).
+
 Scan
 ----
 
