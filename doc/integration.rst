@@ -253,6 +253,42 @@ Seventeen chains, 16 on ``clk`` and one on ``hclk``, run from
 and ``scan_en`` high while shifting. The reset synchronizers are bypassed in
 test mode, so the tester drives ``rst_n`` and ``hresetn`` directly.
 
+.. list-table:: Chains (route-3, placed stage)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 4, 6, 9, 11, 13
+     - ``clk``
+     - 1,311
+     - inverted
+   * - 1, 3, 5, 7, 8, 10, 12, 14, 15
+     - ``clk``
+     - 1,312
+     - true
+   * - 16
+     - ``hclk``
+     - 83
+     - inverted
+
+A test runs as follows:
+
+#. Hold ``test_mode`` at 1 and both resets at 1 (inactive) for the whole test,
+   and run both clocks at 10 ns.
+#. With ``scan_en`` at 1, shift 1,312 ``clk`` cycles to load or unload the
+   core chains (13.1 us) and 83 ``hclk`` cycles for chain 16. ``scan_en`` also
+   holds every clock gate open.
+#. Set ``scan_en`` to 0 for the capture cycles and back to 1 to unload. Change
+   it only between edges of the 10 ns test clock, since no mode times its
+   switch.
+
+In shift the scan ports are budgeted like the core streams, 45% of the period
+for ``scan_in`` and 50% for ``scan_out``, and ``test_mode`` and ``scan_en``
+come from the tester with the core clock. ``make scan-flush`` shifted a pattern
+through all 17 chains of the route-3 ECO netlist (545 s).
+
 Power
 -----
 
