@@ -299,6 +299,30 @@ straps, as the static drop analysis assumed. That analysis read 1.58% on each
 rail at 148.5 mW (route-3); it is an estimate, since the register-file views are
 typical only and their power is the specification's figure for each macro.
 
+Each net has ten straps, from y = 1.071 to 172.809 um, centred at
+x = 6.28 + 21.6k um for ``VDD`` and x = 3.08 + 21.6k um for ``VSS``
+(k = 0 to 9, route-3 DEF).
+
+.. list-table:: Static IR drop at TT, 0.70 V (route-3, estimate)
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst cell
+   * - ``VDD``
+     - 1.58% (11.1 mV)
+     - near (50.9, 116.9) um
+   * - ``VSS``
+     - 1.58% (11.0 mV)
+     - near (50.7, 156.1) um
+
+The analysis took the supplies as ideal at the M9 pins, with the workload's
+activity at 148.5 mW, of which 86.3 mW is the register files' specified power.
+The sign-off limit for the block is 2% on each rail, so the block used 79% of
+its limit. The drops of the levels add, so the compute unit's grid from the
+chip supply to these pins must stay within what the chip's budget leaves after
+the block's 1.58%.
+
 Register-file macros
 --------------------
 
