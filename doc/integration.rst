@@ -332,3 +332,68 @@ macro's west edge instead of 0.048 um and 0.096 um, so that wires can land on
 the signal pins without breaking M4 spacing. Every other shape is the kit's. A
 real macro put in their place must keep its M4 supply shapes at least 0.12 um
 from its west edge, or the pin access of the block must be redone.
+
+Known weaknesses and estimates
+------------------------------
+
+The sign-off command passes on route-3, but the block is not signed off while
+the correlation miss below stands. The other items limit what the figures on
+this page prove.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what it means for integration
+     - figure (run)
+   * - typical-only register-file views
+     - Paths through the 36 macros are timed from typical tables at every
+       corner with a 10% derate, and the timing views inherit them. Power and
+       IR drop use the specification's power for each macro.
+     - 86.3 mW of 148.5 mW, IR drop 1.58% (route-3, estimates)
+   * - power activity
+     - The activity comes from a simulation without cell delays, so glitch
+       power is left out.
+     - 148.5 mW at TT (route-3)
+   * - sampled DRC
+     - The deck runs on 76 of the die's 378 windows of 10 um. A second draw
+       of 76 (which may repeat some) was also clean. The windows that neither
+       draw took were not checked.
+     - 0 markers in each draw (route-3)
+   * - LVS without devices
+     - The kit has no LVS deck, so the GDS's metal and vias were traced to the
+       cells' pins, and the register files were taken as their LEF pins.
+     - clean (route-3)
+   * - antennas
+     - The kit has no antenna rules for sign-off. The router's own antenna
+       check found none.
+     - 0 (route-3 flow)
+   * - one set of RC rules
+     - The SPEF and the timing views use the same extraction at SS, TT and FF.
+     -
+   * - register-file LEF copies
+     - A real macro must keep the 0.12 um clearance above.
+     - 125 supply bars moved
+   * - scan capture
+     - No mode times capture (``test_mode`` 1, ``scan_en`` 0) or the switch of
+       ``scan_en`` between shift and capture (design review, D5).
+     -
+   * - equivalence
+     - The proof holds ``scan_en`` and ``test_mode`` at 0 and leaves glitches
+       on clocks and resets unchecked. The chains are shown by the scan shift
+       simulation instead.
+     - ECO netlist proved equal (CI)
+   * - flow estimate before detailed routing
+     - The global-route estimate misses the extracted slack, so an ECO timed
+       on it must be checked on extraction. The figures on this page are
+       extracted and do not rest on it.
+     - 18 of 200 endpoints over 10 ps, up to 24.4 ps, clock nets 17.1% high
+       (route-3)
+   * - lanes
+     - Only the 16-lane block is written. The 8-lane variant is not.
+     -
+   * - ownership rules
+     - Two rules (a tile's closing beat waiting for its own drain context, and
+       a drain report ignored after an abort) cannot be shown at the ports and
+       rest on the Murphi model.
+     -
