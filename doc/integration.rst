@@ -365,9 +365,8 @@ this page prove.
        cells' pins, and the register files were taken as their LEF pins.
      - clean (route-3)
    * - antennas
-     - The kit has no antenna rules for sign-off. The router's own antenna
-       check found none.
-     - 0 (route-3 flow)
+     - The kit has no antenna rules, so antennas are not checked.
+     -
    * - one set of RC rules
      - The SPEF and the timing views use the same extraction at SS, TT and FF.
      -
