@@ -12,6 +12,9 @@ from pending import pending_rows
 from rc_fit import Spef, read_nets
 
 # Routed length classes of signal nets, in um
+# A net belongs to a layer in the breakdown when this share of its length runs there
+LAYER_SHARE = 0.6
+
 LENGTH_CLASSES = [("signal <10 um", 0.0, 10.0), ("signal 10-50 um", 10.0, 50.0),
                   ("signal 50-200 um", 50.0, 200.0), ("signal >200 um", 200.0, math.inf)]
 
@@ -78,6 +81,18 @@ def length_class(length):
         if low <= length < high:
             return name
     return LENGTH_CLASSES[-1][0]
+
+
+def main_layer(net):
+    """The layer that carries the given share of a net's length, or None."""
+    if net["length"] <= 0:
+        return None
+    layer, length = max(net["lengths"].items(), key=lambda item: item[1])
+    return layer if length >= LAYER_SHARE * net["length"] else None
+
+
+def layer_index(name):
+    return int(name[1:]) if re.fullmatch(r"M\d+", name) else 99
 
 
 def percentile(values, share):
@@ -154,6 +169,21 @@ def main():
     lines.append(f"{'all':18} {len(ratios):7d} {median_ratio:7.3f} {percentile(ratios, 0.1):7.3f} {percentile(ratios, 0.9):7.3f}")
     lines.append("")
 
+    # Break the same ratios down by the layer that carries most of each net, for the record only
+    by_layer = {}
+    for name, wire in extracted.items():
+        net = nets[name]
+        layer = main_layer(net)
+        if layer:
+            by_layer.setdefault((net["class"], layer), []).append(estimated[name][0] / wire)
+    lines.append(f"By layer, for nets with {100 * LAYER_SHARE:.0f}% of their length or more on one layer (not judged)")
+    lines.append("")
+    lines.append(f"{'class':8} {'layer':6} {'nets':>7} {'median':>7} {'p10':>7} {'p90':>7}")
+    for (kind, layer), values in sorted(by_layer.items(), key=lambda item: (item[0][0], layer_index(item[0][1]))):
+        lines.append(f"{kind:8} {layer:6} {len(values):7d} {statistics.median(values):7.3f} {percentile(values, 0.1):7.3f}"
+                     f" {percentile(values, 0.9):7.3f}")
+    lines.append("")
+
     # Compare the slack of the worst extracted setup endpoints. They are taken from the path
     # search, because the timer's endpoint list also holds pins that end no timing check.
     if searched < args.endpoints:
@@ -166,6 +196,7 @@ def main():
 
     # Class each endpoint by the longest data net on its worst extracted path
     endpoint_classes = {}
+    endpoint_layers = {}
     differences = []
     for extraction, name in worst:
         if name not in endpoint_slacks:
@@ -181,6 +212,9 @@ def main():
         difference = estimate - extraction
         differences.append((abs(difference), difference, name, extraction, estimate))
         endpoint_classes.setdefault(length_class(max(data)), []).append(difference)
+        longest = max((net for net in paths[name][1] if net in nets and nets[net]["class"] == "signal"),
+                      key=lambda net: nets[net]["length"])
+        endpoint_layers.setdefault(main_layer(nets[longest]) or "mixed", []).append(difference)
     largest = max(differences)
     median_difference = statistics.median(item[1] for item in differences)
     median_magnitude = statistics.median(item[0] for item in differences)
@@ -199,6 +233,13 @@ def main():
     lines.append(f"{'all':18} {len(differences):5d} {median_difference:+8.1f} {median_magnitude:8.1f} {largest[0]:8.1f}")
     lines.append(f"worst: {largest[2]}, extracted {largest[3]:.1f} ps, estimated {largest[4]:.1f} ps;"
                  f" extracted slack of the compared endpoints {worst[0][0]:.1f} to {worst[-1][0]:.1f} ps")
+    lines.append("")
+    lines.append("The same endpoints by the main layer of that longest net (not judged)")
+    lines.append("")
+    lines.append(f"{'layer':18} {'ends':>5} {'median':>8} {'|median|':>8} {'|max|':>8}")
+    for layer, values in sorted(endpoint_layers.items(), key=lambda item: layer_index(item[0])):
+        lines.append(f"{layer:18} {len(values):5d} {statistics.median(values):+8.1f}"
+                     f" {statistics.median(abs(value) for value in values):8.1f} {max(abs(value) for value in values):8.1f}")
     lines.append("")
 
     # Judge both figures
