@@ -36,7 +36,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff abstract layout-checks rc-fit correlation-droute correlation-eco ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-eco ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -45,13 +45,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# Technology set-up
+# Technology set-up, with the RC table fitted to an earlier run's extraction
+RC_TABLE ?= flow/rc_fit.tcl
+
 $(STAMP_DIR)/0_setup.sha: FORCE
-	$(call stamp,flow/setup.py,$(KIT_DIR))
+	$(call stamp,flow/setup.py $(RC_TABLE),$(KIT_DIR))
 
 $(SETUP_DIR)/setup.tcl: $(STAMP_DIR)/0_setup.sha
 	rm -rf $(SETUP_DIR)
-	python3 flow/setup.py --kit $(KIT_DIR) --out $(SETUP_DIR)
+	python3 flow/setup.py --kit $(KIT_DIR) --out $(SETUP_DIR) --fitted $(RC_TABLE)
 
 setup: $(SETUP_DIR)/setup.tcl
 
@@ -175,24 +177,13 @@ endef
 rc-fit: droute
 	$(call wire_dump,6_droute)
 	python3 scripts/rc_fit.py --nets $(DROUTE_DIR)/rc/nets.txt --spef $(DROUTE_DIR)/$(DESIGN_TOP).spef \
-		--rc $(SETUP_DIR)/rc.tcl --out flow/rc_fit.tcl --report $(DROUTE_DIR)/rc_fit.rpt
+		--rc $(SETUP_DIR)/rc_kit.tcl --out $(DROUTE_DIR)/rc_fit.tcl --report $(DROUTE_DIR)/rc_fit.rpt
 
 correlation-droute: droute
 	$(call correlate,5_route,6_droute)
 
 correlation-eco: eco
 	$(call correlate,7_eco,7_eco)
-
-# LEF abstract and one timing view a corner for integration, each corner in a session of its own
-ABSTRACT_DIR = $(FLOW_DIR)/8_abstract
-
-abstract: eco
-	rm -rf $(ABSTRACT_DIR) && mkdir -p $(ABSTRACT_DIR)
-	for corner in ss tt ff; do \
-		FLOW_CORNERS=$$corner $(RUN_LAYOUT) flow/abstract.tcl > $(ABSTRACT_DIR)/$$corner.log 2>&1 \
-			|| { tail -20 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
-	done
-	python3 scripts/check_views.py --lef $(ABSTRACT_DIR)/$(DESIGN_TOP).lef $(foreach corner,ss tt ff,$(ABSTRACT_DIR)/$(DESIGN_TOP)_$(corner).lib)
 
 # Whole sign-off of the final layout, then the project's own checks of it.
 # Every check runs even after one fails, so that a run lists all misses.
@@ -207,7 +198,7 @@ signoff: gds
 	$(MAKE) --no-print-directory correlation-droute || status=1; \
 	$(MAKE) --no-print-directory correlation-eco || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
-	$(MAKE) --no-print-directory abstract || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # The project's own checks of the placed, clock-tree and final layouts

@@ -143,6 +143,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--fitted", type=Path, help="RC table fitted to extraction, used in place of the kit's")
     args = parser.parse_args()
     kit, out = args.kit, args.out
     (out / "lib").mkdir(parents=True, exist_ok=True)
@@ -223,9 +224,12 @@ def main():
         track_lines.append(f"make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset {y_offset} -y_pitch 0.270")
     (out / "tracks.tcl").write_text("\n".join(track_lines) + "\n")
 
-    # Write the first RC table
+    # Write the kit's RC table, and take the fitted one for the flow where it exists
     print("setup: writing the RC table")
     write_rc(kit, out)
+    if args.fitted:
+        (out / "rc.tcl").write_text(args.fitted.read_text())
+        print(f"setup:   the flow estimates with {args.fitted}")
 
     (out / "setup.tcl").write_text("\n".join(lines) + "\n")
     print(f"setup: wrote {out / 'setup.tcl'}")
@@ -263,7 +267,9 @@ def write_rc(kit, out):
     rc_lines.append("# Signals use M2 to M7; the clock tree runs on M5 to M7")
     rc_lines.append(f"set_wire_rc -signal -resistance {mean(signal, 0):.6g} -capacitance {mean(signal, 1):.6g}")
     rc_lines.append(f"set_wire_rc -clock -resistance {mean(clock, 0):.6g} -capacitance {mean(clock, 1):.6g}")
-    (out / "rc.tcl").write_text("\n".join(rc_lines) + "\n")
+    text = "\n".join(rc_lines) + "\n"
+    (out / "rc_kit.tcl").write_text(text)
+    (out / "rc.tcl").write_text(text)
 
 
 if __name__ == "__main__":

@@ -376,6 +376,8 @@ def main():
         if args.estimate:
             out.append(f"# Capacitance is fitted on the global-route lengths of stage {estimate_header.get('stage')},"
                        " resistance on the detailed routes.")
+        else:
+            out.append("# Capacitance and resistance are fitted on the detailed routes as drawn.")
         out.append("")
         layers = sorted(set(metals) | set(table), key=lambda name: int(name[1:]))
         for layer in layers:
