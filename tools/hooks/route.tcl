@@ -1,6 +1,7 @@
 # Global-route estimates from the extraction rules
 
-# The router forecasts each global route's parasitics from the same rules that extraction
-# uses, so that the clock tree's wider spacing and its sparse neighbours are priced as
-# drawn. The per-layer table cannot, because it holds one value a layer for every net.
+# The router's own forecast from the kit's extraction rules prices the clock tree's wider
+# spacing and sparse neighbours as drawn, where one value a layer prices every net alike.
+# With the rules set it takes the place of the fitted table on global routes; placement
+# and the clock tree stage still estimate with the table.
 set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
