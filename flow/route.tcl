@@ -31,6 +31,7 @@ proc check_overflow {report} {
 }
 
 # Route every net
+flow_hook global_route
 global_route -congestion_iterations 100 \
     -congestion_report_file [file join $report_dir congestion.rpt] -verbose
 check_overflow [file join $report_dir congestion.rpt]
