@@ -100,3 +100,147 @@ by any stage. Trial B is the likeliest next step, since it only makes the
 global router use the layers that the detailed router will use; it needs a
 hook before global routing, and it still left 10 endpoints over. The miss
 stands in signoff/pending under ``correlation``.
+
+Fitted table and the estimate's own errors
+------------------------------------------
+
+The flow now reads a table fitted to the drawn wire of route-3 (``flow/rc_fit.tcl``,
+63,193 signal nets, capacitance residual within 2.1% and resistance within 0.2% on
+each layer from M2 to M7). Each attempt below was a run of the flow judged at the
+route stage against the extraction of its own detailed-routed layout, all at 8
+threads. Attempt B restarted at detailed routing from attempt A's global routes.
+
+Three causes were worked on, one an attempt:
+
+* A. The estimate priced every net with one value a layer, so the clock nets,
+  whose drawn wire has wider spacing and fewer neighbours, came out 17% high.
+  Route-3's extraction gives clock wire 0.142 fF/um on M4 and 0.119 on M6,
+  against 0.175 and 0.170 for signal wire. A net given the trunk's spacing rule
+  got exactly the same estimate without it, so no table can carry this. The router's
+  own forecast from the kit's extraction rules prices it, and the route stage now
+  turns that forecast on.
+* B. The detailed router chooses layers and spacing by slack, so it left the
+  global route's layers: on attempt A it drew 89 mm of signal wire on M6 where the
+  global route had 124 mm, and 42 mm on M7 against 67 mm. Attempt B routed in
+  detail without timing, so that the router kept to its guides.
+* C. The global router gave the clock layers only to nets that reach no register,
+  so the leaves were planned 78% on M2 to M4 and drawn 65% there. Attempt C held
+  the leaf nets to M4 to M7 in global routing.
+
+Capacitance, median of estimated over extracted (limit 0.95 to 1.05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock
+     - signal <10 um
+     - 10-50 um
+     - 50-200 um
+     - all
+   * - route-3 (set-up table)
+     - 1.171
+     - 0.988
+     - 1.031
+     - 1.042
+     - 1.002
+   * - A: fitted table, rule forecast
+     - 0.992
+     - 0.930
+     - 0.968
+     - 0.996
+     - 0.941
+   * - B: A, detailed routing keeps to the guides
+     - 0.994
+     - 0.927
+     - 0.963
+     - 0.989
+     - 0.938
+   * - C: A, clock leaves held to M4-M7
+     - 1.002
+     - 0.932
+     - 0.963
+     - 0.987
+     - 0.942
+
+By layer, for signal nets with 60% or more of their length on one layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - route-3
+     - 0.964
+     - 1.008
+     - 1.071
+     - 0.981
+     - 1.149
+     - 1.071
+   * - C
+     - 0.905
+     - 0.964
+     - 0.965
+     - 0.953
+     - 1.036
+     - 1.039
+
+Setup slack at SS of the 200 worst extracted endpoints, estimated minus extracted
+(limit 10 ps at each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - over 10 ps
+     - median
+     - largest
+     - extracted WNS after detailed routing
+   * - route-3
+     - 18
+     - -3.4 ps
+     - 24.4 ps
+     - +42.0 ps
+   * - A
+     - 26
+     - +0.2 ps
+     - 74.1 ps
+     - +49.4 ps
+   * - B
+     - 81
+     - +8.3 ps
+     - 41.8 ps
+     - +28.6 ps
+   * - C
+     - 27
+     - +0.5 ps
+     - 74.6 ps
+     - +51.0 ps
+
+The clock figure now passes, and the clock arrivals of the worst paths agree
+within 2 ps. Two errors remain, and neither lies in the table. The rule forecast
+prices short signal nets 7% low, most on M2 (0.905), although their global routes
+are 10 to 16% longer than the drawn ones below 2 um. And the detailed router
+redraws some long nets on other layers. The largest miss is in the drain
+(``u_drain.u_xbar.lane_data[33]``), where the global route put nets such as
+``net7468`` 20.3 um on M6 and the detailed router drew 14.5 um on M4. The
+estimate there is 74 ps pessimistic, so repair spends area but timing is safe.
+On the optimistic side, adder and crossbar paths are 10 to 35 ps off, from the
+short nets.
+
+Probes on fixed layouts, where only the estimate was redone, moved neither figure.
+Global routing without timing weight and with layer adjustments of 0.10 or 0.40
+on M2 to M5 and M7 (attempt A's cells, same extraction) left 25 to 35 endpoints
+over. Per-layer crowding factors on the fitted table were tried at two settings
+and left the clock 14 to 16% high. Attempt B shows that a router that keeps to the
+guides removes the layer error but not the forecast's, and loses 21 ps of slack.
+
+With three attempts from three causes missed, the flow keeps A and C (fitted table,
+rule forecast on global routes, clock leaves on M4 to M7). It has the best clock
+figure and the best slack. The slack figure stands in signoff/pending with
+attempt C's values, and the short-net capacitance with it.
