@@ -198,6 +198,7 @@ signoff: gds
 	$(MAKE) --no-print-directory correlation-droute || status=1; \
 	$(MAKE) --no-print-directory correlation-eco || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
+	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
