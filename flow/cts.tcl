@@ -34,10 +34,12 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
-# Repair to the clock tree stage's margin, then hold at the fast corner
+# Repair to the clock tree stage's margin, then hold at the fast corner. Hold repair keeps
+# the same setup margin, since a hold buffer at the root of a wide fan-out (the write mask
+# into the bank macros) otherwise took it down to 38.5 ps.
 set setup_margin [expr {0.05 * 900.9}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
