@@ -38,7 +38,7 @@ PICTURE_STAGE ?= 7_eco
 
 picture: $(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN_TOP).odb
 	FLOW_SETUP_DIR=$(SETUP_DIR) PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN_TOP).def PICTURE_PNG=$(FLOW_DIR)/$(PICTURE_STAGE)/layout.png \
-		PICTURE_RESOLUTION=0.25 PICTURE_WIRES=$(if $(filter 5_route 6_droute 7_eco,$(PICTURE_STAGE)),1,0) \
+		PICTURE_RESOLUTION=0.23 PICTURE_WIRES=$(if $(filter 5_route 6_droute 7_eco,$(PICTURE_STAGE)),1,0) \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/$(PICTURE_STAGE)/picture.log 2>&1
 
 # Shift a pattern through every scan chain of a netlist, the placed one unless SCAN_NETLIST names another

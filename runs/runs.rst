@@ -107,4 +107,9 @@ macros facing the logic column between them, and the standard cells in grey.
 route_1.png is the layout of route-1 after the ECO, with fill; it is the
 layout that the first whole sign-off ran on. route_3.png is the signed-off
 layout of route-3 with its signal wiring on M2 to M7; the power grid is left
-out.
+out. That wiring covers the bank macros, so the README shows
+route_3_floorplan.png instead, drawn from route-3's final DEF by
+scripts/layout_picture.tcl with the settings of ``make picture``. It shows the macros with
+their M4 obstructions, the standard cells without fill, and only the clock
+tree's wiring on M4 to M7. The display controls set visibility but no
+transparency, so the signal wiring is left out.

@@ -8,17 +8,26 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells and macros, and on a routed layout the signal wiring of M2 to M7 without the grid
+# Draw cells and macros without fill, names or pins
 set options {}
-if {$::env(PICTURE_WIRES)} {
-    set hidden {Nets/Power Nets/Ground Misc/Instances/names}
-    foreach layer {M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-        lappend hidden Layers/$layer
-    }
-} else {
-    set hidden {Layers/* Nets/* Misc/Instances/names}
-}
-foreach control $hidden {
+foreach control {Misc/Instances/names Misc/Instances/Pins {Instances/Physical/Fill cell}} {
     lappend options -display_option [list $control false]
 }
+
+# On a routed layout draw the clock tree on M4 to M7 and leave every other net
+# out. The signal wiring of M5 to M7 alone covers the bank macros at this scale,
+# and the display controls set visibility only, not colour or transparency.
+set wire_layers {}
+if {$::env(PICTURE_WIRES)} {
+    set wire_layers {M4 V4 M5 V5 M6 V6 M7}
+}
+foreach nets {Signal Power Ground Reset Scan Analog} {
+    lappend options -display_option [list Nets/$nets false]
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} continue
+    set name [$layer getName]
+    lappend options -display_option [list Layers/$name [expr {$name in $wire_layers}]]
+}
+
 save_image {*}$options -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
