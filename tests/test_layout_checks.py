@@ -1,5 +1,6 @@
 # Own layout checks on hand-written reports
 
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -46,12 +47,73 @@ def test_clock_tree_check(report, extracted, status):
     assert result.returncode == status, result.stdout + result.stderr
 
 
+VIEWS = CASES / "views"
+
+
+def view_check(folder, libs=("block_ss.lib", "block_tt.lib", "block_ff.lib")):
+    return run("check_views.py", "--top", "block", "--lef", folder / "block.lef",
+               "--netlist", folder / "block.v", "--logic-netlist", folder / "block_logic.v",
+               "--sdc", f"func={folder / 'block_func.sdc'}", "--sdc", f"shift={folder / 'block_shift.sdc'}",
+               "--spef", folder / "block.spef", *(folder / lib for lib in libs))
+
+
 @pytest.mark.parametrize("views, status", [
     (["block_ss.lib", "block_tt.lib", "block_ff.lib"], 0),
     (["block_ss.lib", "block_ff.lib", "block_tt.lib"], 1),
     (["block_ss.lib", "block_tt_renamed.lib", "block_ff.lib"], 1),
 ])
 def test_view_check(views, status):
-    folder = CASES / "views"
-    result = run("check_views.py", "--lef", folder / "block.lef", *(folder / view for view in views))
+    result = view_check(VIEWS, views)
     assert result.returncode == status, result.stdout + result.stderr
+
+
+# Each edit takes a pin or a delay out of one view of a copy of the set
+BROKEN_VIEWS = {
+    "lef": ("block.lef", r"^  PIN a\[1\]\n.*?^  END a\[1\]\n", "", "the netlist has 1 pins that the LEF lacks"),
+    "netlist": ("block.v", r"^ input d;\n", "", "the netlist lacks 1 of the LEF's pins"),
+    "bus": ("block_logic.v", r"\[1:0\] a;", "[0:0] a;",
+            "the netlist without physical cells gives buses other widths than the LEF: a 1 against 2"),
+    "liberty": ("block_tt.lib", r'^      pin\("a\[0\]"\).*?^      \}\n', "", "the tt view lacks 1 of the LEF's pins"),
+    "spef": ("block.spef", r"^\*4 I\n", "", "the SPEF lacks 1 of the LEF's pins"),
+    "sdc": ("block_shift.sdc", r"^set_input_delay [^\n]*\{d\}\]\n", "", "the shift SDC gives 1 inputs no delay"),
+}
+
+
+def copy_views(folder):
+    for path in VIEWS.iterdir():
+        (folder / path.name).write_text(path.read_text())
+
+
+@pytest.mark.parametrize("view", BROKEN_VIEWS)
+def test_view_check_finds_a_missing_pin(view, tmp_path):
+    name, pattern, replacement, message = BROKEN_VIEWS[view]
+    copy_views(tmp_path)
+    text = (tmp_path / name).read_text()
+    broken = re.sub(pattern, replacement, text, flags=re.M | re.S)
+    assert broken != text, f"the {view} case no longer matches its edit"
+    (tmp_path / name).write_text(broken)
+    result = view_check(tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert message in result.stdout, result.stdout
+
+
+@pytest.mark.parametrize("line, message", [
+    ("source /opt/helper/sdc.tcl", "leans on other files"),
+    ("set_input_delay 1 -clock [get_clocks {clk}] [get_ports {e}]", "names 1 ports that the LEF lacks"),
+])
+def test_view_check_refuses_an_sdc_line(line, message, tmp_path):
+    copy_views(tmp_path)
+    with (tmp_path / "block_func.sdc").open("a") as handle:
+        handle.write(line + "\n")
+    result = view_check(tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert message in result.stdout, result.stdout
+
+
+def test_view_check_keeps_connected_cells(tmp_path):
+    copy_views(tmp_path)
+    logic = (tmp_path / "block_logic.v").read_text()
+    (tmp_path / "block_logic.v").write_text(re.sub(r"^ INVx2.*?;\n", "", logic, flags=re.M | re.S))
+    result = view_check(tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "cells left out of the netlist without physical cells are connected" in result.stdout, result.stdout

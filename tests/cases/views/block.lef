@@ -10,6 +10,14 @@ MACRO block
     DIRECTION INPUT ;
     USE SIGNAL ;
   END d
+  PIN a[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END a[1]
+  PIN a[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END a[0]
   PIN q
     DIRECTION OUTPUT ;
     USE SIGNAL ;

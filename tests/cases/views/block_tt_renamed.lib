@@ -1,4 +1,11 @@
 library(block_tt) {
+  type ("a") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 2;
+    bit_from : 1;
+    bit_to : 0;
+  }
   cell(block) {
     pin("clk") {
       direction : input;
@@ -9,6 +16,24 @@ library(block_tt) {
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
+      }
+    }
+    bus("a") {
+      bus_type : a;
+      direction : input;
+      pin("a[1]") {
+        direction : input;
+        timing() {
+          related_pin : "clk";
+          timing_type : setup_rising;
+        }
+      }
+      pin("a[0]") {
+        direction : input;
+        timing() {
+          related_pin : "clk";
+          timing_type : setup_rising;
+        }
       }
     }
     pin("q") {
