@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 -include formal/model.mk
 include verify.mk
 

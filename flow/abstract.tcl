@@ -7,13 +7,13 @@ if {[llength $corners] != 1} {
     error "flow: the views need one corner a session, not $corners"
 }
 set corner [lindex $corners 0]
-set stage 8_abstract
-set folder [file join $flow_dir $stage]
+set folder [file join $flow_dir views]
 
+# Read the final layout with the SPEF view
 read_db [file join $flow_dir 7_eco $design.odb]
 read_sdc [file join [file dirname $flow_sdc] abstract.sdc]
 source [file join $setup_dir rc.tcl]
-read_spef -corner $corner [file join $flow_dir 7_eco $design.spef]
+read_spef -corner $corner [file join $folder $design.spef]
 set_propagated_clock [all_clocks]
 
 write_timing_model -corner $corner -library_name ${design}_$corner [file join $folder ${design}_$corner.lib]
