@@ -240,6 +240,10 @@ over. Per-layer crowding factors on the fitted table were tried at two settings
 and left the clock 14 to 16% high. Attempt B shows that a router that keeps to the
 guides removes the layer error but not the forecast's, and loses 21 ps of slack.
 
+A rerun of C from the clock tree stage, with the tree stage's setup margin kept
+through its hold repair (corr-C2), gave clock nets 1.003, signal nets under 10 um
+0.932, all nets 0.942, and 32 endpoints over 10 ps, up to 51.8 ps.
+
 With three attempts from three causes missed, the flow keeps A and C (fitted table,
 rule forecast on global routes, clock leaves on M4 to M7). It has the best clock
 figure and the best slack. The slack figure stands in signoff/pending with

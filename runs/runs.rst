@@ -99,6 +99,50 @@ clock tree.
      - 92,576
      - 13,555 um2
      - route_clean.rst, signoff_route3.txt
+   * - corr-A
+     - e2041af, frozen; fitted RC table, rule forecast on global routes
+     - ECO, correlation
+     - +49.4 ps flow
+     - 0
+     - +10.8 ps flow
+     - 0
+     - 0 router
+     - 91,419
+     - 13,565 um2
+     - correlation.rst
+   * - corr-B
+     - corr-A's global routes, detailed routing without timing
+     - detailed route, correlation
+     - +28.6 ps flow
+     - 0
+     - +5.8 ps flow (before the ECO)
+     - 0
+     - 0 router
+     - 90,561 (before the ECO)
+     - 13,515 um2
+     - correlation.rst
+   * - corr-C
+     - corr-A with the clock leaves held to M4 to M7 from the route stage on
+     - ECO, correlation
+     - +51.0 ps flow
+     - 0
+     - +11.2 ps flow
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+     - correlation.rst
+   * - corr-C2
+     - corr-C with the tree stage's margin kept through hold repair (61.7 ps at the tree)
+     - ECO, correlation
+     - +51.3 ps flow
+     - 0
+     - +11.3 ps flow
+     - 0
+     - 0 router
+     - 91,599
+     - 13,576 um2
+     - correlation.rst
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
