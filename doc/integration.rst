@@ -12,36 +12,74 @@ Views
 -----
 
 ``make views`` builds every view of the final (ECO) layout into
-build/flow/views.
+build/flow/views, and then checks them as a set.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - contents
    * - GDS
-     - the routed layout merged with the kit's cell layouts; the register
-       files are empty cells with their LEF outline
+     - ``sru.gds``
+     - the routed layout merged with the kit's cell layouts, as sign-off
+       reads it; the register files are empty cells with their LEF outline
    * - netlist
-     - the final netlist, with the scan chains stitched
+     - ``sru.v``, ``sru_logic.v``
+     - the final netlist, with the scan chains stitched, and a copy without
+       fill, tap and decap cells
    * - SPEF
-     - the extraction of the final layout, one set of RC rules for every
-       corner
+     - ``sru.spef``
+     - sign-off's extraction of the final layout; the kit's rules hold one
+       RC corner, so the file serves SS, TT and FF
    * - SDC
-     - the functional constraints as one standalone file
+     - ``sru_func.sdc``, ``sru_shift.sdc``
+     - each mode's constraints as one standalone file; port delays count
+       from the register clock pin named in its header
    * - LEF
+     - ``sru.lef``
      - the abstract: outline, pins and the blocked layers
    * - Liberty
-     - one timing view each at SS, TT and FF
+     - ``sru_ss.lib``, ``sru_tt.lib``, ``sru_ff.lib``
+     - one timing view a corner
 
 Each timing view is written in a session that loads its corner alone, from
-``constraints/abstract.sdc``, which gives the ports no driver or load. On
-route-3 the LEF and the three timing views were built by ``make abstract``.
-scripts/check_views.py finds the same 1,186 signal pins in the LEF and in each
-of them, and the clock-to-output delay of every one of the 573 registered
-outputs falling from SS to FF (medians 379.6, 278.8 and 221.6 ps, route-3).
-These delays count from the clock pin, so they include the block's own
-insertion delay.
+``constraints/abstract.sdc``, which gives the ports no driver or load. The
+clock-to-output delays in them count from the clock pin, so they include the
+block's own insertion delay.
+
+scripts/check_views.py finds the same 1,186 signal pins and bus widths in the
+LEF, both netlists, the SPEF and each timing view, a delay in each SDC at every
+port but the clocks and resets, and the clock-to-output delay of all 573
+registered outputs falling from SS to FF (medians 380.2, 280.0 and 223.0 ps).
+It then times each mode in OpenSTA from ``sru_logic.v``, ``sru.spef`` and the
+mode's SDC alone, and in OpenROAD from the final DEF with the project's
+constraints. On route-3 the two agree to the picosecond, with shift timed
+with ``test_mode`` at 1 and ``scan_en`` free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup WNS, SS
+     - hold WNS, SS
+     - setup WNS, FF
+     - hold WNS, FF
+   * - func
+     - 55.370 ps
+     - 28.964 ps
+     - 251.188 ps
+     - 8.907 ps
+   * - shift
+     - 3,525.305 ps
+     - 28.964 ps
+     - 4,483.135 ps
+     - 8.907 ps
+
+The SDC's reference registers are chosen as the flow chooses them, once for SS
+and FF together and before the parasitics are read. Sign-off chooses one at
+each corner on the extracted layout, and on route-3 it read 20.1 ps of hold at
+SS and 3.5 ps at FF in func, on the same input paths.
 
 Pins
 ----
