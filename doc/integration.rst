@@ -79,7 +79,7 @@ with ``test_mode`` at 1 and ``scan_en`` free:
 The SDC's reference registers are chosen as the flow chooses them, once for SS
 and FF together and before the parasitics are read. Sign-off chooses one at
 each corner on the extracted layout, and on route-3 it read 20.1 ps of hold at
-SS and 3.5 ps at FF in func, on the same input paths.
+SS and 3.5 ps at FF in func.
 
 Pins
 ----
