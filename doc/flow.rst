@@ -228,12 +228,14 @@ Stages
      - the DEF merged with the kit's cell layouts, the macros left as empty
        cells with their LEF outline
      -
-   * - ``abstract``
-     - ``8_abstract``
-     - flow/abstract.tcl
-     - LEF abstract and one timing view a corner, each corner in a session
-       of its own
-     -
+   * - ``views``
+     - ``views``, logs in ``8_views``
+     - flow/views_spef.tcl, flow/views.tcl, flow/abstract.tcl
+     - the hand-off views: sign-off's extraction, the netlist without
+       physical cells, a standalone SDC a mode, the LEF abstract and one
+       timing view a corner, each corner in a session of its own, then
+       scripts/check_views.py
+     - all pass, 8 min 0 s at 4 threads
 
 The route-3 column gives SS setup slack (and hold slack at the ECO) from the
 flow's own timing, and each stage's time from the times of its logs. From the
@@ -479,12 +481,13 @@ Commands
    * - ``make signoff``
      - the flow to GDS, the whole sign-off, ``layout-checks``, both
        correlations, the scan shift simulation of the ECO netlist and
-       ``abstract``, each running even after another fails
+       ``views``, each running even after another fails
      - route-3: whole sign-off 4,828 s at 4 jobs
    * - ``make views``
-     - GDS, netlists, SPEF, a standalone SDC, the LEF abstract and the
-       Liberty views, collected into build/flow/views
-     -
+     - GDS, netlists, SPEF, a standalone SDC a mode, the LEF abstract and the
+       Liberty views, collected into build/flow/views and checked as a set
+     - route-3: passes, setup and hold WNS of the views equal to the
+       layout's at SS and FF in both modes
    * - ``make picture``
      - a picture of ``PICTURE_STAGE`` (default ``7_eco``), with wires from the
        route stage on
@@ -507,7 +510,7 @@ Commands
      - fits a new table on the detailed-routed stage into the build folder
      - the committed table is route-3's, fitted by the same script
 
-The stage targets (``setup`` to ``eco``, ``gds``, ``abstract``) build up to
+The stage targets (``setup`` to ``eco``, ``gds``, ``views``) build up to
 that stage, and ``make flow-clean`` removes the flow folder.
 
 Sizes of this block
