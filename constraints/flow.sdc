@@ -19,12 +19,14 @@ source [file join $sdc_dir test.sdc]
 source [file join $sdc_dir resets.sdc]
 source [file join $sdc_dir crossings.sdc]
 
-# The scan enable holds one value in each mode, so its paths into the fabric
-# domain, which it reaches only through the scan flops there, need no timing
-set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
+# The scan enable reaches the fabric domain only at chain 16, and hclk keeps no
+# fixed phase to the core clock that the tester drives it on. Its hold there is
+# dropped as in the shift mode, which bounds that path by a maximum delay.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]
 
-# The scan enable is held at 0 in the functional mode and at 1 in shift, and
-# changes only between shift and capture on the tester's 10 ns clock. Timing
-# its setup at the core period here would only take margin from layout; its
-# hold stays timed.
+# The scan enable is held at 0 in the functional mode and switches only in
+# test, between shift and capture, where the shift mode times it against the
+# tester's 10 ns clock. Its setup is left untimed here, because at the core
+# period it would take margin from layout for a path that never runs at that
+# speed. Its hold into the core domain stays timed, so that layout repairs it.
 set_false_path -setup -from [get_ports scan_en]

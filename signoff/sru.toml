@@ -126,3 +126,10 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "the reset synchronizers are bypassed by test_mode and the resets are held inactive while the chains shift"
+
+# The scan enable is free in shift and reaches both domains
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester switches scan_en only between shift and capture, on the core clock, against which the shift mode times it, and gives hclk no edge for one fabric period after a switch, which the shift mode bounds by a maximum delay"
