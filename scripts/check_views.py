@@ -129,7 +129,7 @@ def port_names(argument, known):
 def sdc_ports(path, known):
     """Ports that the SDC names, delays and clocks, and any sign that it leans on another file."""
     text = path.read_text().replace("\\\n", " ")
-    named, unknown, inputs, outputs, clocks, outside = set(), [], set(), set(), set(), []
+    named, unknown, inputs, outputs, clocks, outside = set(), set(), set(), set(), set(), []
     for number, line in enumerate(text.splitlines(), 1):
         command = line.split()[0] if line.split() else ""
         if command.startswith("#"):
@@ -140,7 +140,7 @@ def sdc_ports(path, known):
         for argument in re.findall(r"get_ports\s+(\{[^}]*\}|[^\s\]]+)", line):
             found, missing = port_names(argument, known)
             named |= found
-            unknown += missing
+            unknown.update(missing)
             if command == "set_input_delay":
                 inputs |= found
             elif command == "set_output_delay":
@@ -281,6 +281,7 @@ def main():
 
     # Ports of every view against the LEF
     print("views: reading the LEF, netlists and timing views", flush=True)
+    before = len(failures)
     lef = lef_pins(args.lef)
     views = {corner: clock_to_output(path) for corner, path in zip(CORNERS, args.views)}
     netlist_ports, cells = netlist(args.netlist, args.top)
@@ -292,8 +293,9 @@ def main():
     if args.spef:
         print("views: reading the SPEF's ports", flush=True)
         compare_ports("SPEF", spef_ports(args.spef), lef, failures)
-    checked.append(f"the same {len(lef)} signal pins, bus widths included, in the LEF, both netlists, "
-                   f"{'the SPEF ' if args.spef else ''}and each timing view")
+    if len(failures) == before:
+        checked.append(f"the same {len(lef)} signal pins, bus widths included, in the LEF, both netlists, "
+                       f"{'the SPEF ' if args.spef else ''}and each timing view")
 
     # Physical-only cells are the whole difference between the netlists
     missing = [name for name in logic_cells if cells.get(name, (None,))[0] != logic_cells[name][0]]
@@ -311,7 +313,7 @@ def main():
     for mode, path in modes.items():
         named, unknown, delayed_in, delayed_out, clocks, outside = sdc_ports(path, set(lef))
         if unknown:
-            failures.append(f"the {mode} SDC names {len(unknown)} ports that the LEF lacks, such as {unknown[:3]}")
+            failures.append(f"the {mode} SDC names {len(unknown)} ports that the LEF lacks, such as {sorted(unknown)[:3]}")
         if outside:
             failures.append(f"the {mode} SDC leans on other files or the sign-off helper: {outside[0]}")
         bare_in = sorted(inputs - delayed_in - clocks - set(args.untimed))
@@ -322,8 +324,9 @@ def main():
             failures.append(f"the {mode} SDC gives {len(bare_out)} outputs no delay, such as {bare_out[:3]}")
         if not clocks:
             failures.append(f"the {mode} SDC creates no clock on a port")
-        exempt = " ".join(sorted(clocks) + sorted(args.untimed))
-        checked.append(f"{mode} SDC: {len(named)} ports, all in the LEF, and a delay at every port but {exempt}")
+        if not (unknown or outside or bare_in or bare_out or not clocks):
+            exempt = " ".join(sorted(clocks) + sorted(args.untimed))
+            checked.append(f"{mode} SDC: {len(named)} ports, all in the LEF, and a delay at every port but {exempt}")
 
     # Clock-to-output must fall from SS to FF on every registered output
     outputs_timed = sorted(name for name, (_, delay) in views["ss"].items() if delay is not None)
