@@ -219,8 +219,14 @@ Found during design
      - low
      - No sign-off mode times the scan enable's switch between shift and
        capture, since both hold it by case analysis.
-     - none yet
-     - open
+     - The shift mode holds only ``test_mode``. ``scan_en`` is timed there at
+       10 ns on ``clk`` with its 45% input delay, and into chain 16 by a
+       maximum delay of one fabric period with hold left out, because
+       ``hclk`` has no fixed phase to ``clk``. Layout still leaves its setup
+       untimed.
+     - sign-off timing on the route-3 layout, shift constraints of commit
+       ``6db22e5``: shift setup +3,535.3 ps at SS, hold +3.5 ps at FF
+       (runs/scan_enable_setup.rst)
    * - D6
      - high
      - A single-slice spilled tile follows another in the same buffer. Its

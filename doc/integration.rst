@@ -146,10 +146,10 @@ Clocks
      - 2.0 ns
      - south edge
      - asynchronous to ``clk``
-   * - both, scan shift
+   * - both, scan test
      - 10 ns
      -
-     - ``test_mode`` and ``scan_en`` high
+     - ``test_mode`` high, ``scan_en`` high in shift and low in capture
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -290,6 +290,13 @@ Seventeen chains, 16 on ``clk`` and one on ``hclk``, run from
 ``scan_in[n]`` to ``scan_out[n]``. Hold ``test_mode`` high for the whole test
 and ``scan_en`` high while shifting. The reset synchronizers are bypassed in
 test mode, so the tester drives ``rst_n`` and ``hresetn`` directly.
+
+Both clocks run at 10 ns in test, and the shift mode times shift, capture and
+the switch of ``scan_en`` between them. Drive ``scan_en`` on the core clock,
+within 4.5 ns of its edge like the other scan inputs. The fabric clock is
+timed as unrelated to the core clock, so give ``hclk`` no edge for 10 ns after
+the core clock edge on which ``scan_en`` switches. The block bounds the
+enable's way to chain 16 by that period.
 
 .. list-table:: Chains (route-3, placed stage)
    :header-rows: 1

@@ -5,8 +5,8 @@ worst_paths_route3.txt lists the five worst setup paths at SS and the five
 worst hold paths at FF in each mode, with the units that each path joins. It is
 written by scripts/worst_paths.py from the sign-off timing reports: ``func``
 from route-3's whole sign-off, ``shift`` from the timing run on the route-3
-layout with the shift constraints that time the scan enable (design review,
-D5). The paths below were read in full in those reports.
+layout with the shift constraints of commit ``6db22e5``, which time the scan
+enable (design review, D5). The paths below were read in full in those reports.
 
 Functional mode
 ---------------
