@@ -418,9 +418,11 @@ this page prove.
    * - register-file LEF copies
      - A real macro must keep the 0.12 um clearance above.
      - 125 supply bars moved
-   * - scan capture
-     - No mode times capture (``test_mode`` 1, ``scan_en`` 0) or the switch of
-       ``scan_en`` between shift and capture (design review, D5).
+   * - scan enable against the fabric clock
+     - The shift mode times the switch of ``scan_en`` and the capture paths at
+       10 ns, but the enable's way into the fabric chain only by one fabric
+       period, so the tester must keep ``hclk`` still for 10 ns after the
+       switch (Scan, above). No simulation shows that rule.
      -
    * - equivalence
      - The proof holds ``scan_en`` and ``test_mode`` at 0 and leaves glitches
