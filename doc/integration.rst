@@ -326,8 +326,8 @@ A test runs as follows:
    core chains (13.1 us) and 83 ``hclk`` cycles for chain 16. ``scan_en`` also
    holds every clock gate open.
 #. Set ``scan_en`` to 0 for the capture cycles and back to 1 to unload.
-   Change it only while the clocks run at the 10 ns test period, since no
-   mode times its switch.
+   Change it only while the clocks run at the 10 ns test period, the period
+   at which the shift mode times its switch.
 
 In shift the scan ports are budgeted like the core streams, 45% of the period
 for ``scan_in`` and 50% for ``scan_out``, and ``test_mode`` and ``scan_en``
