@@ -43,3 +43,25 @@ tree.
 
 Hold in shift is the same ingress input path as in ``func`` (+3.5 ps), so the
 same clock-gate branch change would serve both modes.
+
+Release 1.0
+-----------
+
+worst_paths_release.txt lists the same paths for the release-1.0 run, in both
+modes from its whole sign-off. The worst ``func`` setup paths (+63.5 to
++64.9 ps) have moved to the align stage of five lanes, from the stage-1
+operand registers (``s1_a``, ``s1_b``) to ``s2_small[0]``. In the worst one
+(slice 4) the capture clock arrives 37 ps before the launch clock, the
+exponent compare drives a 41-load select net through one ``BUFx3`` (57 ps,
+23.8 fF), and 24 more gates follow. The next step would be to split that
+select net by shift-amount bit and to clock ``s2_small`` from a later leaf of
+the tree, both of which the path shows as its largest items.
+
+The worst hold paths (+9.2 to +11.3 ps at FF, both modes) now run from the
+lanes' write registers into the bank macros' write pins, which need 50 ps of
+hold from the macros' typical-only tables. The ingress input paths of route-3
+are no longer among the five.
+
+In ``shift`` the worst setup paths (+3,939.1 ps) run from ``scan_en`` into the
+fabric-domain flip-flops of ``u_cdc`` under the one-period bound of the fabric
+clock. As on route-3, nothing needs to change at 10 ns.
