@@ -143,6 +143,17 @@ clock tree.
      - 91,599
      - 13,576 um2
      - correlation.rst
+   * - release-1.0
+     - e2041af, frozen; flow of e19e36e (corr-C2's flow, shift mode with the scan enable timed), clean checkout
+     - ECO, GDS, whole sign-off (PASS, recorded), own scripts, views
+     - +51.3 ps flow, +63.5 ps sign-off SS
+     - 0
+     - +11.3 ps flow, +9.2 ps sign-off FF
+     - 0
+     - 0 router, 0 DRC
+     - 91,599
+     - 13,576 um2
+     - signoff_release.txt, worst_paths.rst
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
@@ -157,3 +168,6 @@ scripts/layout_picture.tcl with the settings of ``make picture``. It shows the m
 their M4 obstructions, the standard cells without fill, and only the clock
 tree's wiring on M4 to M7. The display controls set visibility but no
 transparency, so the signal wiring is left out.
+
+release_1_0.png is the release-1.0 layout drawn the same way, and the README
+shows it.
