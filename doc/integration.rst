@@ -4,9 +4,10 @@ Integrating Bielefeld-SRU
 The block is delivered flat, as one hard macro ``sru`` of 208.818 x
 173.880 um. This page tells you what the compute unit must provide at its
 boundary and what the block's figures rest on. The ports and registers are
-given in the interface description. Figures marked route-3 come from the
-layout that ``make signoff`` built with the flow of ``f8a395a`` from the
-frozen RTL.
+given in the interface description. Figures marked release-1.0 come from the
+release's ``make signoff`` on a clean checkout of ``e19e36e``, and figures
+marked route-3 from the earlier layout built with the flow of ``f8a395a``,
+both from the frozen RTL.
 
 Views
 -----
@@ -54,8 +55,8 @@ port but the clocks and resets, and the clock-to-output delay of all 573
 registered outputs falling from SS to FF (medians 380.2, 280.0 and 223.0 ps).
 It then times each mode in OpenSTA from ``sru_logic.v``, ``sru.spef`` and the
 mode's SDC alone, and in OpenROAD from the final DEF with the project's
-constraints. On route-3 the two agree to the picosecond, with shift timed
-with ``test_mode`` at 1 and ``scan_en`` free:
+constraints. In the release-1.0 run the two agree to the picosecond, with shift
+timed with ``test_mode`` at 1 and ``scan_en`` free:
 
 .. list-table::
    :header-rows: 1
@@ -66,20 +67,22 @@ with ``test_mode`` at 1 and ``scan_en`` free:
      - setup WNS, FF
      - hold WNS, FF
    * - func
-     - 55.370 ps
-     - 28.964 ps
-     - 251.188 ps
-     - 8.907 ps
+     - 63.529 ps
+     - 19.497 ps
+     - 257.270 ps
+     - 9.182 ps
    * - shift
-     - 3,525.305 ps
-     - 28.964 ps
-     - 4,483.135 ps
-     - 8.907 ps
+     - 3,943.846 ps
+     - 19.497 ps
+     - 4,706.852 ps
+     - 9.182 ps
 
 The SDC's reference registers are chosen as the flow chooses them, once for SS
 and FF together and before the parasitics are read. Sign-off chooses one at
-each corner on the extracted layout, and on route-3 it read 20.1 ps of hold at
-SS and 3.5 ps at FF in func.
+each corner on the extracted layout. In the release-1.0 run it read the same
+hold, and func setup at FF as 251.7 ps against the views' 257.3 ps (on route-3
+it read 20.1 ps of hold at SS and 3.5 ps at FF, against the views' 29.0 and
+8.9 ps).
 
 Pins
 ----
@@ -158,9 +161,9 @@ The core tree starts at the ``clk`` pin in the southwest corner, runs a trunk
 on M6 and M7 to the middle of the bank array and is balanced from there. Its
 sinks are every register clock pin and the ``rclk`` and ``wclk`` pins of the
 36 register files. The table gives the arrival at those sinks on the final
-extraction (route-3), measured by scripts/clock_tree.tcl at each sink midway
-between its early and late arrival under 5% OCV. Skew is the latest sink's
-arrival less the earliest's.
+extraction of release 1.0 (run release-1.0), measured by scripts/clock_tree.tcl
+at each sink midway between its early and late arrival under 5% OCV. Skew is
+the latest sink's arrival less the earliest's.
 
 .. list-table::
    :header-rows: 1
@@ -176,60 +179,60 @@ arrival less the earliest's.
    * - ``clk``
      - SS
      - 21,064
-     - 256.6 ps
-     - 269.6 ps
-     - 284.8 ps
-     - 28.1 ps
-     - 272.2 ps
+     - 258.6 ps
+     - 272.1 ps
+     - 289.5 ps
+     - 30.9 ps
+     - 273.6 ps
    * - ``clk``
      - TT
      - 21,064
-     - 192.7 ps
-     - 202.6 ps
-     - 215.3 ps
-     - 22.6 ps
-     - 204.9 ps
+     - 193.0 ps
+     - 204.2 ps
+     - 217.1 ps
+     - 24.1 ps
+     - 205.6 ps
    * - ``clk``
      - FF
      - 21,064
-     - 154.2 ps
-     - 165.1 ps
-     - 178.1 ps
-     - 23.9 ps
-     - 167.2 ps
+     - 155.1 ps
+     - 166.2 ps
+     - 176.4 ps
+     - 21.3 ps
+     - 167.6 ps
    * - ``hclk``
      - SS
      - 90
-     - 77.6 ps
-     - 78.4 ps
-     - 79.2 ps
-     - 1.6 ps
-     - 78.9 ps
+     - 72.6 ps
+     - 73.0 ps
+     - 73.3 ps
+     - 0.7 ps
+     - 73.2 ps
    * - ``hclk``
      - TT
      - 90
-     - 57.1 ps
-     - 57.9 ps
-     - 58.8 ps
-     - 1.7 ps
-     - 58.3 ps
+     - 52.4 ps
+     - 53.0 ps
+     - 53.4 ps
+     - 1.0 ps
+     - 53.1 ps
    * - ``hclk``
      - FF
      - 90
-     - 46.1 ps
-     - 47.0 ps
-     - 47.9 ps
-     - 1.8 ps
-     - 47.3 ps
+     - 41.7 ps
+     - 42.4 ps
+     - 42.9 ps
+     - 1.2 ps
+     - 42.5 ps
 
-The insertion delay of ``clk`` is thus 284.8, 215.3 and 178.1 ps at SS, TT and
+The insertion delay of ``clk`` is thus 289.5, 217.1 and 176.4 ps at SS, TT and
 FF, within the 380 ps limit, and its skew within the 60 ps limit at every
-corner. With the late derate the latest ``clk`` sink sees 309.8 ps at SS.
+corner. With the late derate the latest ``clk`` sink sees 314.2 ps at SS.
 
 Balance the compute unit's spine to the mean arrival, because the port budgets
-below are counted from it. The sign-off's own measure of that arrival is 272.2
-ps at SS (route-3), 2.6 ps above the mean of the table, and it gives the
-block's clock skew as 30.8 ps and the skew at the port registers as 13.4 ps.
+below are counted from it. The sign-off's own measure of that arrival is 273.6
+ps at SS (release-1.0), 1.5 ps above the mean of the table, and it gives the
+block's clock skew as 32.3 ps and the skew at the port registers as 18.6 ps.
 
 Port budgets
 ------------
@@ -340,33 +343,34 @@ Power
 The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, 1.6 um wide
 every 21.6 um. The grid below them has straps on every layer from M5 to M9
 (specification, Floorplan). Feed both nets over the whole length of their M9
-straps, as the static drop analysis assumed. That analysis read 1.58% on each
-rail at 148.5 mW (route-3); it is an estimate, since the register-file views are
-typical only and their power is the specification's figure for each macro.
+straps, as the static drop analysis assumed. That analysis read 1.76% on
+``VDD`` and 1.72% on ``VSS`` at 148.5 mW (release-1.0); it is an estimate,
+since the register-file views are typical only and their power is the
+specification's figure for each macro.
 
 Each net has ten straps, from y = 1.071 to 172.809 um, centred at
 x = 6.28 + 21.6k um for ``VDD`` and x = 3.08 + 21.6k um for ``VSS``
-(k = 0 to 9, route-3 DEF).
+(k = 0 to 9, route-3 DEF; the grid script is unchanged since).
 
-.. list-table:: Static IR drop at TT, 0.70 V (route-3, estimate)
+.. list-table:: Static IR drop at TT, 0.70 V (release-1.0, estimate)
    :header-rows: 1
 
    * - rail
      - drop
      - worst cell
    * - ``VDD``
-     - 1.58% (11.1 mV)
-     - near (50.9, 116.9) um
+     - 1.76% (12.3 mV)
+     - ``clkbuf_leaf_76_clk``, near (51.4, 47.3) um
    * - ``VSS``
-     - 1.58% (11.0 mV)
-     - near (50.7, 156.1) um
+     - 1.72% (12.1 mV)
+     - ``clkbuf_0__023430_``, near (51.4, 118.3) um
 
 The analysis took the supplies as ideal at the M9 pins, with the workload's
 activity at 148.5 mW, of which 86.3 mW is the register files' specified power.
-The sign-off limit for the block is 2% on each rail, so the block used 79% of
+The sign-off limit for the block is 2% on each rail, so the block used 88% of
 its limit. The drops of the levels add, so the compute unit's grid from the
 chip supply to these pins must stay within what the chip's budget leaves after
-the block's 1.58%.
+the block's 1.76%.
 
 Register-file macros
 --------------------
@@ -381,8 +385,8 @@ from its west edge, or the pin access of the block must be redone.
 Known weaknesses and estimates
 ------------------------------
 
-The sign-off command passes on route-3, but the block is not signed off while
-the correlation miss below stands. The other items limit what the figures on
+The sign-off command passes on release-1.0, but the block is not signed off
+while the correlation miss below stands. The other items limit what the figures on
 this page prove.
 
 .. list-table::
@@ -395,20 +399,20 @@ this page prove.
      - Paths through the 36 macros are timed from typical tables at every
        corner with a 10% derate, and the timing views inherit them. Power and
        IR drop use the specification's power for each macro.
-     - 86.3 mW of 148.5 mW, IR drop 1.58% (route-3, estimates)
+     - 86.3 mW of 148.5 mW, IR drop 1.76% (release-1.0, estimates)
    * - power activity
      - The activity comes from a simulation without cell delays, so glitch
        power is left out.
-     - 148.5 mW at TT (route-3)
+     - 148.5 mW at TT (release-1.0)
    * - sampled DRC
-     - The deck runs on 76 of the die's 378 windows of 10 um. A second draw
-       of 76 (which may repeat some) was also clean. The windows that neither
-       draw took were not checked.
-     - 0 markers in each draw (route-3)
+     - The deck runs on 76 of the die's 378 windows of 10 um in each run. On
+       route-3 a second draw of 76 (which may repeat some) was also clean. The
+       windows that no draw took were not checked.
+     - 0 markers (release-1.0; route-3, both draws)
    * - LVS without devices
      - The kit has no LVS deck, so the GDS's metal and vias were traced to the
        cells' pins, and the register files were taken as their LEF pins.
-     - clean (route-3)
+     - clean (release-1.0)
    * - antennas
      - The kit has no antenna rules, so antennas are not checked.
      -
@@ -433,8 +437,8 @@ this page prove.
      - The global-route estimate misses the extracted slack, so an ECO timed
        on it must be checked on extraction. The figures on this page are
        extracted and do not rest on it.
-     - 18 of 200 endpoints over 10 ps, up to 24.4 ps, clock nets 17.1% high
-       (route-3)
+     - 32 of 200 endpoints over 10 ps, up to 51.8 ps, signal nets under 10 um
+       6.8% low, clock nets 1.003 (release-1.0)
    * - lanes
      - Only the 16-lane block is written. The 8-lane variant is not.
      -
