@@ -301,7 +301,7 @@ timed as unrelated to the core clock, so give ``hclk`` no edge for 10 ns after
 the core clock edge on which ``scan_en`` switches. The block bounds the
 enable's way to chain 16 by that period.
 
-.. list-table:: Chains (route-3, placed stage)
+.. list-table:: Chains (release-1.0, placed stage)
    :header-rows: 1
 
    * - chains
@@ -335,7 +335,7 @@ A test runs as follows:
 In shift the scan ports are budgeted like the core streams, 45% of the period
 for ``scan_in`` and 50% for ``scan_out``, and ``test_mode`` and ``scan_en``
 come from the tester with the core clock. ``make scan-flush`` shifted a pattern
-through all 17 chains of the route-3 ECO netlist (545 s).
+through all 17 chains of the release-1.0 ECO netlist (340 s).
 
 Power
 -----
