@@ -179,49 +179,51 @@ Stages
      - folder
      - scripts
      - work
-     - route-3
+     - release-1.0
    * - ``synth``
      - ``1_synth``
      - tools/synth.tcl
      - synthesis at SS, with every register kept under its RTL name and the
        stages kept as hints for the equivalence proof
-     - 73,335 cells, 48 s
+     - 73,315 cells
    * - ``floorplan``
      - ``2_floorplan``
      - floorplan.tcl, scan_swap.tcl, macros.tcl, pins.tcl, pdn.tcl
      - outline, tracks, scan swap, macros, pins, taps, power grid
-     - 63.07%, 7 s
+     - 63.11%
    * - ``place``
      - ``3_place``
      - place.tcl, scan_stitch.tcl
      - global placement at density 0.62, chains stitched by location, ports
        buffered with ``BUFx2``, timing-driven placement, repair to the
        placement margin
-     - +105.4 ps, 82 s
+     - +110.3 ps
    * - ``cts``
      - ``4_cts``
      - cts.tcl, scripts/clock_tree.tcl
      - both trees (skew bound 50 ps), trunk rule, repair to the clock-tree
-       margin, hold repair to 5 ps, tree measured at SS, TT and FF
-     - +55.6 ps, 51 trunk nets, 141 s
+       margin, hold repair to 5 ps keeping that margin, tree measured at SS,
+       TT and FF
+     - +61.7 ps, 46 trunk nets
    * - ``route``
      - ``5_route``
      - route.tcl
-     - global routing, repair on the routes (hold to 10 ps) and incremental
-       reroute, stopping on any gcell edge over capacity
-     - +37.8 ps, no overflow, 54 s
+     - clock leaves held to M4 to M7, global routing, estimates by the
+       router's rule forecast, repair on the routes (hold to 10 ps) and
+       incremental reroute, stopping on any gcell edge over capacity
+     - +41.3 ps, no overflow
    * - ``droute``
      - ``6_droute``
      - detail_route.tcl, route_checks.tcl, extracted_timing.tcl
      - fill, detailed routing, router and antenna checks, extraction, timing
        at SS and FF
-     - +42.0 ps extracted, 0 violations, 76 s
+     - +51.3 ps extracted, 0 violations
    * - ``eco``
      - ``7_eco``
      - eco.tcl
      - repair on the extracted timing (hold to 5 ps), delay cells, reroute of
        the changed nets, the same checks and extraction
-     - +42.0 / +9.8 ps, 1,065 cells added, 69 s
+     - +51.3 / +11.3 ps, 910 cells added
    * - ``gds``
      - ``7_eco``
      - flow/gds.py
@@ -235,11 +237,12 @@ Stages
        physical cells, a standalone SDC a mode, the LEF abstract and one
        timing view a corner, each corner in a session of its own, then
        scripts/check_views.py
-     - all pass, 8 min 0 s at 4 threads
+     - all pass (route-3: 8 min 0 s at 4 threads)
 
-The route-3 column gives SS setup slack (and hold slack at the ECO) from the
-flow's own timing, and each stage's time from the times of its logs. From the
-end of set-up to the end of the ECO, route-3 took 7 min 57 s. Each folder
+The release-1.0 column gives SS setup slack (and hold slack at the ECO) from
+the flow's own timing. From the end of set-up to the end of the ECO, route-3
+took 7 min 57 s by the times of its logs, and the whole release-1.0 ``make
+signoff`` took 96 minutes. Each folder
 holds the stage's log, its ``slack.rpt``, setup and hold paths, cell usage, a
 supply report and the checkpoint as database, DEF and netlist. The routed
 stages add the SPEF.
@@ -284,32 +287,33 @@ OCV already taken off.
    * - stage
      - margin
      - applied by
-     - route-3 slack
+     - release-1.0 slack
    * - placement
      - 10% of 900.9 ps, 90.1 ps
      - ``repair_timing -setup -setup_margin 90.09``, sequence unbuffer,
        sizeup, swap, buffer, vt_swap
-     - +105.4 ps
+     - +110.3 ps
    * - clock tree
      - 5%, 45.0 ps
-     - ``repair_timing -setup -setup_margin 45.045``, then hold to 5 ps
-     - +55.6 ps
+     - ``repair_timing -setup -setup_margin 45.045``, then hold to 5 ps with
+       the same setup margin
+     - +61.7 ps
    * - global route
      - none
      - ``repair_timing -setup -setup_margin 0``, then hold to 10 ps
-     - +37.8 ps
+     - +41.3 ps
    * - ECO, extracted
      - none
      - ``repair_timing -setup -setup_margin 0``, then hold to 5 ps
-     - +42.0 ps (sign-off +55.4 ps)
+     - +51.3 ps (sign-off +63.5 ps)
 
 scripts/check_margin.py reads the ``worst slack max`` line of a stage's
 ``slack.rpt`` and fails when it is under the margin. ``make layout-checks``
 runs it on ``3_place``, ``4_cts`` and ``7_eco``, so the route check is made on
 the extracted ECO stage. The hold margins at the global route and the ECO
 cover the few ps by which the flow's extraction and the sign-off's corners
-read hold apart. Route-3 ended with +9.8 ps of hold in the flow and +3.5 ps at
-FF in sign-off.
+read hold apart. Release-1.0 ended with +11.3 ps of hold in the flow and
++9.2 ps at FF in sign-off.
 
 RC table and correlation
 ------------------------
