@@ -11,11 +11,12 @@ each step. The blocks that follow start from this flow, so this page tells you
 what it sets up, how it checks itself, and what you change for a block of your
 own.
 
-Every figure here names its run. Route-3 is the layout that ``make signoff``
-built in build/flow-r3 with the flow of commit ``f8a395a`` and the frozen RTL
-of ``e2041af``, at 8 threads. The sign-off command passed on it (Whole
-sign-off of route-3), but the block is not signed off while the correlation
-miss below stands. The run table (Runs) lists every run.
+Every figure here names its run. Release-1.0 is the layout that one ``make
+signoff`` built from a clean checkout of ``e19e36e`` (this flow, the frozen RTL
+of ``e2041af``, 8 threads). Route-3 is the earlier layout built with the flow of
+``f8a395a`` and the kit's RC table, on which the table was fitted. The
+sign-off command passed on both, but the block is not signed off while the
+correlation miss below stands. The run table (Runs) lists every run.
 
 Technology set-up
 -----------------
@@ -468,7 +469,7 @@ Commands
 
    * - target
      - what it does
-     - route-3 or CI
+     - release-1.0 or CI
    * - ``make ci``
      - model tests, bench, mutants and coverage under sign-off, the
        four-state reset simulation on the RTL, ``ci-flow``, then the
@@ -481,16 +482,16 @@ Commands
    * - ``make layout-checks``
      - floorplan and scan, SLVT share, the three stage margins, routing, and
        the clock tree on the trial tree and on the extracted ECO stage
-     - route-3: all pass
+     - release-1.0: all pass
    * - ``make signoff``
      - the flow to GDS, the whole sign-off, ``layout-checks``, both
-       correlations, the scan shift simulation of the ECO netlist and
-       ``views``, each running even after another fails
-     - route-3: whole sign-off 4,828 s at 4 jobs
+       correlations, the scan shift and four-state reset simulations of the
+       ECO netlist and ``views``, each running even after another fails
+     - release-1.0: 96 min from a clean checkout, SIGNOFF PASS
    * - ``make views``
      - GDS, netlists, SPEF, a standalone SDC a mode, the LEF abstract and the
        Liberty views, collected into build/flow/views and checked as a set
-     - route-3: passes, setup and hold WNS of the views equal to the
+     - release-1.0: passes, setup and hold WNS of the views equal to the
        layout's at SS and FF in both modes
    * - ``make picture``
      - a picture of ``PICTURE_STAGE`` (default ``7_eco``), with wires from the
@@ -499,7 +500,7 @@ Commands
    * - ``make scan-flush``
      - shifts a pattern through every chain of ``SCAN_NETLIST`` (default the
        placed netlist)
-     - route-3: 17 of 17 chains on the ECO netlist, 545 s
+     - release-1.0: 17 of 17 chains on the ECO netlist, 340 s
    * - ``make equivalence``
      - proves ``NETLIST`` equal to the RTL, with the synthesis stages as
        hints and a 900 s budget
@@ -509,7 +510,7 @@ Commands
      - CI: passes on the RTL and the ECO netlist
    * - ``make correlation-droute``, ``make correlation-eco``
      - the correlation above
-     - route-3: fails, listed as pending
+     - release-1.0: fails, listed as pending
    * - ``make rc-fit``
      - fits a new table on the detailed-routed stage into the build folder
      - the committed table is route-3's, fitted by the same script
