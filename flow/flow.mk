@@ -170,6 +170,9 @@ define correlate
 	FLOW_CORNERS=ss CORRELATION_STAGE=$(1) CORRELATION_SPEF=$(FLOW_DIR)/$(2)/$(DESIGN_TOP).spef CORRELATION_OUT=$(FLOW_DIR)/$(2)/rc \
 		$(RUN_LAYOUT) scripts/correlation.tcl > $(FLOW_DIR)/$(2)/rc/correlation.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/$(2)/rc/correlation.log; exit 1; }
+	python3 scripts/correlation_terms.py --nets $(FLOW_DIR)/$(2)/rc/nets.txt --routes $(FLOW_DIR)/$(2)/rc/routes.txt \
+		--estimate $(FLOW_DIR)/$(2)/rc/estimate.spef --extraction $(FLOW_DIR)/$(2)/$(DESIGN_TOP).spef \
+		--rc $(SETUP_DIR)/rc.tcl --out $(FLOW_DIR)/$(2)/rc/terms.rpt > /dev/null
 	python3 scripts/correlation.py --nets $(FLOW_DIR)/$(2)/rc/nets.txt --spef $(FLOW_DIR)/$(2)/$(DESIGN_TOP).spef \
 		--dump $(FLOW_DIR)/$(2)/rc --out $(FLOW_DIR)/$(2)
 endef

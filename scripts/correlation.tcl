@@ -86,8 +86,11 @@ proc record {kind} {
 
 # Time the global route estimate with whatever the route stage's hook sets for it
 flow_hook route
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file [file join $out_dir estimate.spef]
 set slacks(estimated) [record estimated]
+
+# Keep the global routes for the terms of the error
+write_global_route_segments [file join $out_dir routes.txt]
 
 # Time the extraction
 read_spef $spef
