@@ -84,6 +84,45 @@ hold, and func setup at FF as 251.7 ps against the views' 257.3 ps (on route-3
 it read 20.1 ps of hold at SS and 3.5 ps at FF, against the views' 29.0 and
 8.9 ps).
 
+Drivers without parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When you read ``sru.spef``, the timer finds 56 drivers without parasitics
+(``report_parasitic_annotation``), on the views and on the final DEF alike
+(release-1.0). None of them has a load, so their nets carry no wire and the
+extraction has nothing to write for them. The timer takes 0 fF on each, which
+is what the layout has. Expect the same 56 when your own timer reads the file.
+scripts/check_views.py names the drivers of each kind and fails if the timer
+finds one with a load or one that ``sru_logic.v`` lacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drivers
+     - count
+     - why they have no load
+     - timing
+   * - input ports ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
+       ``ahb_hwdata[31:4]``
+     - 31
+     - The registers ignore address bits 1:0, take ``SEQ`` as ``NONSEQ`` and
+       have no field above bit 3, so these inputs connect to nothing inside
+       the block.
+     - No path starts at them. The timing views give them 0 fF and no arcs.
+   * - carry outputs (``CON``) of full adders (``FAx1``) in the FP32 adder of
+       every lane, such as ``_076900_/CON``
+     - 25
+     - The adder takes only the sum (``SN``) of these cells. One of them,
+       ``_082718_/CON`` in lane 1, lost its only load to timing repair in
+       the clock-tree stage, so it has no net at all.
+     - The kit's Liberty times ``SN`` from ``CON``, so these pins lie on timed
+       paths, at 0 fF. The worst slack through any of them in func is 146.9 ps
+       of setup at SS and 35.1 ps of hold at FF, against the block's 63.5 and
+       9.2 ps.
+
+The slacks through the carry outputs were timed in OpenSTA on the release-1.0
+views, as the check times them.
+
 Pins
 ----
 

@@ -64,7 +64,7 @@ def clock_to_output(path):
 
 
 def netlist(path, top):
-    """The top module's ports by bit, and each instance's master and whether any of its pins is connected."""
+    """The top module's ports by bit, and each instance's master and the nets on its pins."""
     text = path.read_text()
     module = re.search(rf"^module\s+{re.escape(top)}\s*\((.*?)^endmodule", text, re.M | re.S)
     if not module:
@@ -83,8 +83,44 @@ def netlist(path, top):
     cells = {}
     for master, name, pins in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);",
                                          module.group(1), re.M | re.S):
-        cells[name] = (master, bool(re.search(r"\.\w+\(\s*[^\s)]", pins)))
+        nets = {}
+        for pin, value in re.findall(r"\.(\w+)\(\s*(\{[^}]*\}|[^)]*?)\s*\)", pins):
+            found = re.findall(r"\\\S+|\d+'[bBdDhHoO]\w+|(?<![\w'])[A-Za-z_][\w$]*(?:\[\d+\])?", value)
+            if found:
+                nets[pin] = [net.lstrip("\\") for net in found]
+        cells[name.lstrip("\\")] = (master, nets)
     return ports, cells
+
+
+def unloaded_drivers(names, ports, cells):
+    """Sort the drivers that the timer found without parasitics: input ports and cell outputs without
+    a load, drivers with a load, and names that the netlist lacks."""
+    pins = {}
+    for _, nets in cells.values():
+        for net in (net for value in nets.values() for net in value):
+            pins[net] = pins.get(net, 0) + 1
+    kinds = {"input port": [], "cell output": [], "loaded": [], "unknown": []}
+    for name in names:
+        name = name.replace("\\", "")
+        instance, _, pin = name.rpartition("/")
+        if not instance:
+            kinds["input port" if ports.get(name) == "input" and not pins.get(name) else "loaded"].append(name)
+            continue
+        if instance not in cells:
+            kinds["unknown"].append(name)
+            continue
+        nets = cells[instance][1]
+        bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+        if pin in nets:
+            value = nets[pin]
+        elif bit and bit.group(1) in nets:
+            # Bit 0 of a bus pin is the last net of its concatenation
+            value = nets[bit.group(1)][::-1][int(bit.group(2)):][:1]
+        else:
+            value = []
+        net = value[0] if value else None
+        kinds["cell output" if net is None or (pins.get(net) == 1 and net not in ports) else "loaded"].append(name)
+    return kinds
 
 
 def spef_ports(path):
@@ -168,7 +204,8 @@ def compare_ports(label, pins, reference, failures):
 
 
 def session(command, environment, log):
-    """Run one timing session and return its worst slack by corner and side, and its annotation report."""
+    """Run one timing session and return its worst slack by corner and side, and the drivers it found
+    without parasitics."""
     print(f"views: timing {log.stem} with {command[0]}", flush=True)
     try:
         result = subprocess.run(command, env={**os.environ, **environment}, capture_output=True, text=True,
@@ -180,6 +217,7 @@ def session(command, environment, log):
         return None, f"{log.stem} stopped with status {result.returncode}, see {log}"
     slacks = {}
     annotation = None
+    unannotated = []
     block = None
     for line in result.stdout.splitlines():
         marker = re.fullmatch(r"view_timing: (begin (\S+)(?: (\S+))?|end)", line.strip())
@@ -191,9 +229,13 @@ def session(command, environment, log):
         if block is None or not line.strip() or line.startswith("Group") or set(line.strip()) == {"-"}:
             continue
         if block[0] == "annotation":
-            counts = re.match(r"Found (\d+) unannotated drivers", line.strip())
+            counts = re.match(r"Found (\d+) (partially )?unannotated drivers", line.strip())
             if counts:
-                annotation = int(counts.group(1))
+                if not counts.group(2):
+                    annotation = int(counts.group(1))
+                block = ("annotation", "partial" if counts.group(2) else "none")
+            elif block[1] == "none":
+                unannotated.append(line.strip())
             continue
         value = re.fullmatch(r"(.*\S)\s+(-?\d+\.\d+)", line.strip())
         if not value:
@@ -205,10 +247,12 @@ def session(command, environment, log):
         return None, f"{log.stem} reported no slack for {sorted(wanted - {key for key, value in slacks.items() if value is not None})}"
     if annotation is None:
         return None, f"{log.stem} gave no parasitic annotation count"
-    return (slacks, annotation), None
+    if len(unannotated) != annotation:
+        return None, f"{log.stem} counted {annotation} drivers without parasitics but named {len(unannotated)}"
+    return (slacks, unannotated), None
 
 
-def compare_timing(args, modes, failures, checked):
+def compare_timing(args, modes, ports, cells, failures, checked):
     """Time each mode twice, on the layout with the project's constraints and on the views alone."""
     args.work.mkdir(parents=True, exist_ok=True)
     common = {"VIEW_SETUP": str(args.setup), "VIEW_SPEF": str(args.spef), "VIEW_TOP": args.top}
@@ -235,12 +279,25 @@ def compare_timing(args, modes, failures, checked):
         views, _ = results.get((mode, "views"), (None, None))
         if not layout or not views:
             continue
-        if views[1] != layout[1]:
-            failures.append(f"{mode}: the SPEF view leaves {views[1]} drivers of the view netlist without parasitics "
-                            f"and {layout[1]} of the layout")
+        if len(views[1]) != len(layout[1]):
+            failures.append(f"{mode}: the SPEF view leaves {len(views[1])} drivers of the view netlist without parasitics "
+                            f"and {len(layout[1])} of the layout")
         else:
-            checked.append(f"{mode}: the SPEF view leaves {views[1]} drivers without parasitics on the view netlist, "
+            checked.append(f"{mode}: the SPEF view leaves {len(views[1])} drivers without parasitics on the view netlist, "
                            f"as on the layout")
+
+        # Only a driver without a load may go without parasitics
+        kinds = unloaded_drivers(views[1], ports, cells)
+        if kinds["loaded"]:
+            failures.append(f"{mode}: {len(kinds['loaded'])} drivers with a load have no parasitics in the SPEF view, "
+                            f"such as {kinds['loaded'][:3]}")
+        if kinds["unknown"]:
+            failures.append(f"{mode}: the timer names {len(kinds['unknown'])} drivers without parasitics that the view "
+                            f"netlist lacks, such as {kinds['unknown'][:3]}")
+        if views[1] and not (kinds["loaded"] or kinds["unknown"]):
+            found = [f"{len(kinds[kind])} {kind}s, such as {kinds[kind][:3]}" for kind in ("input port", "cell output")
+                     if kinds[kind]]
+            checked.append(f"{mode}: none of them has a load: {' and '.join(found)}")
         for corner in TIMED_CORNERS:
             for side, check in (("max", "setup"), ("min", "hold")):
                 expected, found = layout[0][(corner, side)], views[0][(corner, side)]
@@ -344,7 +401,7 @@ def main():
 
     # The views alone must time as the layout does with the project's constraints
     if args.layout:
-        compare_timing(args, modes, failures, checked)
+        compare_timing(args, modes, logic_ports, logic_cells, failures, checked)
     else:
         print("views: timing not compared, since no layout was given")
     exit_with("views", failures, checked)

@@ -39,5 +39,5 @@ foreach corner $corners {
     }
 }
 puts "view_timing: begin annotation"
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 puts "view_timing: end"

@@ -1,5 +1,6 @@
 # Own layout checks on hand-written reports
 
+import os
 import re
 import subprocess
 import sys
@@ -11,9 +12,9 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 
-def run(script, *arguments):
+def run(script, *arguments, env=None):
     command = [sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)]
-    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=env)
 
 
 @pytest.mark.parametrize("log, slack, pending, status", [
@@ -50,11 +51,11 @@ def test_clock_tree_check(report, extracted, status):
 VIEWS = CASES / "views"
 
 
-def view_check(folder, libs=("block_ss.lib", "block_tt.lib", "block_ff.lib")):
+def view_check(folder, libs=("block_ss.lib", "block_tt.lib", "block_ff.lib"), timing=(), env=None):
     return run("check_views.py", "--top", "block", "--lef", folder / "block.lef",
                "--netlist", folder / "block.v", "--logic-netlist", folder / "block_logic.v",
                "--sdc", f"func={folder / 'block_func.sdc'}", "--sdc", f"shift={folder / 'block_shift.sdc'}",
-               "--spef", folder / "block.spef", *(folder / lib for lib in libs))
+               "--spef", folder / "block.spef", *timing, *(folder / lib for lib in libs), env=env)
 
 
 @pytest.mark.parametrize("views, status", [
@@ -117,3 +118,45 @@ def test_view_check_keeps_connected_cells(tmp_path):
     result = view_check(tmp_path)
     assert result.returncode == 1, result.stdout + result.stderr
     assert "cells left out of the netlist without physical cells are connected" in result.stdout, result.stdout
+
+
+def stand_in_timer(folder, unannotated):
+    """Put openroad and sta on the path as one script that prints equal slacks and the given unannotated drivers."""
+    lines = []
+    for corner in ("ss", "ff"):
+        for side in ("max", "min"):
+            lines += [f"view_timing: begin {corner} {side}", "Group    Slack", "clk    10.000", "view_timing: end"]
+    lines += ["view_timing: begin annotation", f"Found {len(unannotated)} unannotated drivers.",
+              *(f" {name}" for name in unannotated), "Found 0 partially unannotated drivers.", "view_timing: end"]
+    (folder / "timing.txt").write_text("\n".join(lines) + "\n")
+    programs = folder / "bin"
+    programs.mkdir()
+    for program in ("openroad", "sta"):
+        (programs / program).write_text(f"#!/bin/sh\ncat {folder / 'timing.txt'}\n")
+        (programs / program).chmod(0o755)
+    (folder / "constraints").mkdir()
+    for mode in ("func", "shift"):
+        (folder / "constraints" / f"{mode}.sdc").write_text((folder / f"block_{mode}.sdc").read_text())
+    timing = ["--layout", folder / "block.def", "--setup", folder / "setup.tcl", "--constraints", folder / "constraints",
+              "--work", folder / "timing", "--jobs", "1"]
+    return timing, {**os.environ, "PATH": f"{programs}:{os.environ['PATH']}"}
+
+
+# A full adder whose carry drives nothing, in both netlists
+UNLOADED_ADDER = " FAx1_ASAP7_75t_R _4_ (.A(d),\n    .B(a[0]),\n    .CI(a[1]),\n    .CON(_2_));\nendmodule"
+
+
+@pytest.mark.parametrize("unannotated, status, message", [
+    ([], 0, "func: the SPEF view leaves 0 drivers without parasitics on the view netlist, as on the layout"),
+    (["_4_/CON", "_4_/SN"], 0, "func: none of them has a load: 2 cell outputs, such as ['_4_/CON', '_4_/SN']"),
+    (["_4_/CON", "_3_/Y", "d"], 1, "func: 2 drivers with a load have no parasitics in the SPEF view, such as ['_3_/Y', 'd']"),
+    (["_5_/Y"], 1, "func: the timer names 1 drivers without parasitics that the view netlist lacks"),
+])
+def test_view_check_sorts_unannotated_drivers(unannotated, status, message, tmp_path):
+    copy_views(tmp_path)
+    for name in ("block.v", "block_logic.v"):
+        (tmp_path / name).write_text((tmp_path / name).read_text().replace("endmodule", UNLOADED_ADDER))
+    timing, env = stand_in_timer(tmp_path, unannotated)
+    result = view_check(tmp_path, timing=timing, env=env)
+    assert result.returncode == status, result.stdout + result.stderr
+    assert message in result.stdout, result.stdout
