@@ -36,7 +36,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-eco ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -184,6 +184,14 @@ rc-fit: droute
 
 correlation-droute: droute
 	$(call correlate,5_route,6_droute)
+
+# Stage split of the worst extracted paths, timed through the same pins on the route stage's estimate
+correlation-paths: droute
+	$(call wire_dump,6_droute)
+	FLOW_CORNERS=ss CORRELATION_STAGE=5_route CORRELATION_SPEF=$(DROUTE_DIR)/$(DESIGN_TOP).spef CORRELATION_OUT=$(DROUTE_DIR)/rc \
+		$(RUN_LAYOUT) scripts/correlation_paths.tcl > $(DROUTE_DIR)/rc/correlation_paths.log 2>&1 \
+		|| { tail -20 $(DROUTE_DIR)/rc/correlation_paths.log; exit 1; }
+	python3 scripts/correlation_paths.py --dump $(DROUTE_DIR)/rc --nets $(DROUTE_DIR)/rc/nets.txt --out $(DROUTE_DIR)
 
 correlation-eco: eco
 	$(call correlate,7_eco,7_eco)
