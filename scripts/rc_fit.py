@@ -181,10 +181,13 @@ def nnls(matrix, target, iterations=500):
     raise SystemExit("rc: the non-negative fit did not converge")
 
 
-def fit(nets, layers, values, rounds=40):
-    """Per-layer coefficients that bring the median of extracted over fitted value to one."""
+def fit(nets, layers, values, rounds=40, pin_term=False):
+    """Per-layer coefficients that bring the median of extracted over fitted value to one.
+
+    With pin_term, a value per pin of the net is fitted beside them and returned under "pin"."""
     names = list(values)
-    matrix = numpy.array([[nets[name]["lengths"][layer] for layer in layers] for name in names])
+    matrix = numpy.array([[nets[name]["lengths"][layer] for layer in layers]
+                          + ([nets[name]["pins"]] if pin_term else []) for name in names], dtype=float)
     target = numpy.array([values[name] for name in names])
 
     # Reweighted least squares for the sum of |fitted - extracted| / fitted. Relative to the
@@ -198,7 +201,7 @@ def fit(nets, layers, values, rounds=40):
     residual = (predicted - target) / target
     total = numpy.sum((target - target.mean()) ** 2)
     r_squared = 1.0 - numpy.sum((target - predicted) ** 2) / total if total > 0 else float("nan")
-    return dict(zip(layers, coefficients)), dict(zip(names, residual)), r_squared
+    return dict(zip(layers + (["pin"] if pin_term else []), coefficients)), dict(zip(names, residual)), r_squared
 
 
 def layer_quality(nets, layers, residuals, share):
@@ -253,6 +256,9 @@ def main():
     parser.add_argument("--max-capacitance-residual", type=float, default=0.05)
     parser.add_argument("--max-resistance-residual", type=float, default=0.10)
     parser.add_argument("--min-r-squared", type=float, default=0.9)
+    parser.add_argument("--pin-term", action="store_true",
+                        help="fit a capacitance per pin beside the layers' and leave it out of the table,"
+                             " for an estimate that adds its own pin access")
     args = parser.parse_args()
 
     header, metals, cuts, nets = read_nets(args.nets)
@@ -317,7 +323,8 @@ def main():
     other = [layer for layer in metals if layer not in fitted]
     stray = sum(cap_nets[name]["lengths"][layer] for name in capacitance for layer in other)
     print(f"rc: fitting {' '.join(fitted)}; {stray:.1f} um of {total:.1f} um lies on other layers")
-    cap_fit, cap_residual, cap_r2 = fit(cap_nets, fitted, capacitance)
+    cap_fit, cap_residual, cap_r2 = fit(cap_nets, fitted, capacitance, pin_term=args.pin_term)
+    pin_cap = cap_fit.pop("pin", None)
     res_fit, res_residual, res_r2 = fit(nets, fitted, resistance)
     cap_quality = layer_quality(cap_nets, fitted, cap_residual, args.share)
     res_quality = layer_quality(nets, fitted, res_residual, args.share)
@@ -343,6 +350,10 @@ def main():
             failures.append(f"{layer}: median resistance residual {100 * res['median']:+.1f}% of its own nets")
     cap_spread = float(numpy.median(numpy.abs(list(cap_residual.values()))))
     res_spread = float(numpy.median(numpy.abs(list(res_residual.values()))))
+    if pin_cap is not None:
+        lines.append(f"pin access: {pin_cap:.5f} fF a pin, fitted with the layers and left out of the table")
+        if not pin_cap > 1e-4:
+            failures.append("the fit gives pin access a capacitance of zero")
     lines.append(f"all nets: capacitance R^2 {cap_r2:.3f}, median |residual| {100 * cap_spread:.1f}%;"
                  f" resistance R^2 {res_r2:.3f}, median |residual| {100 * res_spread:.1f}%")
     for what, value in (("capacitance", cap_r2), ("resistance", res_r2)):
@@ -378,6 +389,9 @@ def main():
                        " resistance on the detailed routes.")
         else:
             out.append("# Capacitance and resistance are fitted on the detailed routes as drawn.")
+        if pin_cap is not None:
+            out.append(f"# Capacitance is fitted with a term of {pin_cap:.5f} fF a pin for the pin access of the drawn")
+            out.append("# wire, which the table leaves out: the global-route estimate adds its own at each pin.")
         out.append("")
         layers = sorted(set(metals) | set(table), key=lambda name: int(name[1:]))
         for layer in layers:

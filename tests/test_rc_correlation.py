@@ -137,6 +137,49 @@ def test_fit_takes_off_the_pin_load_that_the_extraction_counts(tmp_path):
     assert "set_layer_rc -layer M2 -resistance 0.03 -capacitance 0.2\n" in table.read_text()
 
 
+def add_pin_access(target, per_pin):
+    """Copy the exact extraction with per_pin fF more on each net for each of its pins."""
+    pins = {line.split()[0]: int(line.split()[2]) for line in (RC / "nets.txt").read_text().splitlines()[2:]}
+    names = dict(re.findall(r"^(\*\d+) (\S+)$", (RC / "extracted.spef").read_text(), re.M))
+    lines = []
+    net = None
+    for line in (RC / "extracted.spef").read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "*D_NET":
+            net = names[fields[1]]
+            line = f"*D_NET {fields[1]} {float(fields[2]) + per_pin * pins[net]:.6g}"
+        elif net and fields and fields[0] == "1":
+            line = " ".join(fields[:-1] + [f"{float(fields[-1]) + per_pin * pins[net]:.6g}"])
+            net = None
+        lines.append(line)
+    target.write_text("\n".join(lines) + "\n")
+
+
+def test_fit_with_a_pin_term_leaves_pin_access_out_of_the_layers(tmp_path):
+    spef = tmp_path / "pin_access.spef"
+    add_pin_access(spef, 0.05)
+    result, table = fit(tmp_path, RC / "nets.txt", spef, "--pin-term")
+    assert result.returncode == 0
+    assert "pin access: 0.05000 fF a pin" in result.stdout
+    text = table.read_text()
+    assert "term of 0.05000 fF a pin" in text
+    values = dict(re.findall(r"^set_layer_rc -layer (M[23]) -resistance \S+ -capacitance (\S+)$", text, re.M))
+    assert float(values["M2"]) == pytest.approx(0.20, rel=1e-3)
+    assert float(values["M3"]) == pytest.approx(0.15, rel=1e-3)
+
+    # Without the term the same extraction puts pin access into the layers' values
+    result, table = fit(tmp_path, RC / "nets.txt", spef)
+    values = dict(re.findall(r"^set_layer_rc -layer (M[23]) -resistance \S+ -capacitance (\S+)$", table.read_text(), re.M))
+    assert float(values["M2"]) > 0.201
+
+
+def test_fit_with_a_pin_term_fails_where_pins_carry_nothing(tmp_path):
+    result, table = fit(tmp_path, RC / "nets.txt", RC / "extracted.spef", "--pin-term")
+    assert result.returncode == 1
+    assert "the fit gives pin access a capacitance of zero" in result.stdout
+    assert not table.exists()
+
+
 def test_fit_fails_on_a_layer_with_too_few_nets(tmp_path):
     result, table = fit(tmp_path, RC / "nets.txt", RC / "extracted.spef", "--min-nets", "4")
     assert result.returncode == 1
