@@ -33,12 +33,93 @@ proc flow_hook {name} {
 }
 
 # Open the checkpoint of an earlier stage with its constraints and wire values
+set rc_table [file join $setup_dir rc.tcl]
 proc open_stage {stage} {
-    global flow_dir flow_sdc setup_dir dont_use design
+    global flow_dir flow_sdc rc_table dont_use design
     read_db [file join $flow_dir $stage $design.odb]
     read_sdc $flow_sdc
-    source [file join $setup_dir rc.tcl]
+    source $rc_table
     set_dont_use $dont_use
+}
+
+# Nets of the clock network: those that the tree builder marked, and those on a register's clock pin
+proc clock_net_names {} {
+    set names [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set names [$net getName] 1
+        }
+    }
+    foreach net [get_nets -quiet -of_objects [all_registers -clock_pins]] {
+        dict set names [get_full_name $net] 1
+    }
+    return $names
+}
+
+# Copy the nets of a SPEF file whose names are keys of a dict into another SPEF file
+proc copy_spef_nets {from to names} {
+    set in [open $from]
+    set out [open $to w]
+    set section header
+    set map [dict create]
+    set keep 1
+    set count 0
+    while {[gets $in line] >= 0} {
+        if {[string match {\*NAME_MAP*} $line]} {
+            set section map
+        } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> index]} {
+            set section nets
+            set name [expr {[dict exists $map $index] ? [dict get $map $index] : $index}]
+            set keep [dict exists $names [string map [list "\\" ""] $name]]
+            incr count $keep
+        } elseif {$section eq "map" && [regexp {^(\*\d+)\s+(\S+)\s*$} $line -> index name]} {
+            dict set map $index $name
+        }
+        if {$section ne "nets" || $keep} {
+            puts $out $line
+        }
+    }
+    close $in
+    close $out
+    return $count
+}
+
+# Estimate parasitics on the global routes. The RC table prices signal nets by layer, fitted to
+# drawn signal wire. Clock nets are drawn under the tree's spacing rule and beside fewer
+# neighbours, which one value a layer cannot price (1.17 to 1.20 times their extraction on the
+# release-1.0 layout). Where the router's hook clock_estimate turns on a model that prices them
+# (the router forecasts extraction from the kit's rules), the clock nets take its estimate, read
+# over the table's. The folder holds the clock nets' SPEF; a SPEF file given as well receives the
+# table's estimate of every net.
+proc estimate_global_routes {folder {spef ""}} {
+    global env rc_table corners
+    set table_options [expr {$spef eq "" ? {} : [list -spef_file $spef]}]
+    if {![info exists env(FLOW_HOOKS)] || ![file exists [file join $env(FLOW_HOOKS) clock_estimate.tcl]]} {
+        estimate_parasitics -global_routing {*}$table_options
+        return
+    }
+    set all [file join $folder clock_estimate_all.spef]
+    flow_hook clock_estimate
+    estimate_parasitics -global_routing -spef_file $all
+    source $rc_table
+    estimate_parasitics -global_routing {*}$table_options
+
+    # With several corners the estimate writes one file a corner, NAME_CORNER.spef
+    set names [clock_net_names]
+    foreach corner $corners {
+        set from [expr {[llength $corners] == 1 ? $all : "[file rootname $all]_$corner.spef"}]
+        set clock [file join $folder clock_estimate_$corner.spef]
+        if {![file exists $from]} {
+            error "flow: the clock estimate wrote no $from"
+        }
+        set count [copy_spef_nets $from $clock $names]
+        file delete $from
+        if {$count == 0 || $count < [dict size $names] / 2} {
+            error "flow: the clock estimate at $corner holds $count of [dict size $names] clock nets"
+        }
+        read_spef -corner $corner $clock
+    }
+    puts "flow: global-route estimate, [dict size $names] clock nets from the clock model ($count in its SPEF), the other nets from the RC table"
 }
 
 # Save a stage as database, DEF and netlist

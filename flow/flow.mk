@@ -29,7 +29,8 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 ASYNC_INPUTS = rst_n hresetn
 
 SDC_FILES = $(filter-out constraints/abstract.sdc,$(wildcard constraints/*.sdc))
-COMMON_SCRIPTS = flow/common.tcl flow/units.tcl
+# The router's own hooks count as scripts of every stage
+COMMON_SCRIPTS = flow/common.tcl flow/units.tcl $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 SETUP_OUTPUTS = $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/tracks.tcl
 
 export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS

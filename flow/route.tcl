@@ -35,8 +35,7 @@ flow_hook global_route
 global_route -congestion_iterations 100 \
     -congestion_report_file [file join $report_dir congestion.rpt] -verbose
 check_overflow [file join $report_dir congestion.rpt]
-flow_hook route
-estimate_parasitics -global_routing
+estimate_global_routes $report_dir
 report_worst_slack -max -digits 1 > [file join $report_dir slack_before_repair.rpt]
 report_tns -digits 1 >> [file join $report_dir slack_before_repair.rpt]
 report_worst_slack -min -digits 1 >> [file join $report_dir slack_before_repair.rpt]
@@ -56,7 +55,7 @@ global_route -end_incremental -congestion_report_file [file join $report_dir con
 check_overflow [file join $report_dir congestion_repair.rpt]
 
 # Report the routed estimate at both corners
-estimate_parasitics -global_routing
+estimate_global_routes $report_dir
 report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > [file join $report_dir setup.rpt]
 report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > [file join $report_dir hold.rpt]
 report_worst_slack -max -digits 1 > [file join $report_dir slack.rpt]

@@ -20,13 +20,11 @@ if {![file exists $spef]} {
 }
 
 set ::clock_tree_built 1
-open_stage $stage
-set_propagated_clock [all_clocks]
-set rc_table [file join $setup_dir rc.tcl]
 if {[info exists env(CORRELATION_RC)] && $env(CORRELATION_RC) ne ""} {
     set rc_table $env(CORRELATION_RC)
-    source $rc_table
 }
+open_stage $stage
+set_propagated_clock [all_clocks]
 puts "correlation: RC table $rc_table"
 
 # Count the nets whose global route guides the database holds
@@ -84,9 +82,8 @@ proc record {kind} {
     return $slacks
 }
 
-# Time the global route estimate with whatever the route stage's hook sets for it
-flow_hook route
-estimate_parasitics -global_routing -spef_file [file join $out_dir estimate.spef]
+# Time the global route estimate as the route stage makes it
+estimate_global_routes $out_dir [file join $out_dir estimate.spef]
 set slacks(estimated) [record estimated]
 
 # Keep the global routes for the terms of the error

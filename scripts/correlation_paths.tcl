@@ -20,11 +20,11 @@ if {![file exists $spef]} {
 }
 
 set ::clock_tree_built 1
+if {[info exists env(CORRELATION_RC)] && $env(CORRELATION_RC) ne ""} {
+    set rc_table $env(CORRELATION_RC)
+}
 open_stage $stage
 set_propagated_clock [all_clocks]
-if {[info exists env(CORRELATION_RC)] && $env(CORRELATION_RC) ne ""} {
-    source $env(CORRELATION_RC)
-}
 
 # Route again with the route stage's own settings where the database kept no guides
 set block [ord::get_db_block]
@@ -156,9 +156,8 @@ proc path_record {end} {
     return [list $ends $rows]
 }
 
-# Time the estimate with the route stage's hook, as correlation.tcl does
-flow_hook route
-estimate_parasitics -global_routing
+# Time the estimate as the route stage makes it
+estimate_global_routes $out_dir
 set estimated_wns [sta::worst_slack -max]
 puts "correlation_paths: estimated setup WNS [format %.1f $estimated_wns] ps"
 
@@ -181,7 +180,7 @@ foreach item $found {
 puts "correlation_paths: recorded [llength $names] extracted paths"
 
 # Time the estimate again, and see that it is the same estimate as before the extraction
-estimate_parasitics -global_routing
+estimate_global_routes $out_dir
 if {abs([sta::worst_slack -max] - $estimated_wns) > 0.01} {
     error "correlation_paths: the second estimate gives WNS [sta::worst_slack -max] ps, the first $estimated_wns ps"
 }
