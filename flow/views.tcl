@@ -5,11 +5,18 @@ set mode $env(VIEW_MODE)
 set views_dir [file join $flow_dir views]
 set def [file join $flow_dir 7_eco $design.def]
 
-# Read the mode's constraints as the flow's extracted timing does, on the built tree
+# Read the mode's constraints on the built tree, after the SPEF view: the port budgets then
+# count from the register nearest the mean extracted clock arrival. Read before any parasitics,
+# the constraints chose that register on unloaded clock wires, where most registers tie; the
+# release-1.1 layout's views then counted from a register 8.5 ps later than the one that the
+# same constraints chose in the open timer.
 set ::clock_tree_built 1
 read_db [file join $flow_dir 7_eco $design.odb]
-read_sdc [file join [file dirname $flow_sdc] $mode.sdc]
 source [file join $setup_dir rc.tcl]
+foreach corner $corners {
+    read_spef -corner $corner [file join $views_dir $design.spef]
+}
+read_sdc [file join [file dirname $flow_sdc] $mode.sdc]
 set_propagated_clock [all_clocks]
 
 # Write the netlist without fill, tap and decap cells
@@ -66,7 +73,7 @@ set header [list "# $design constraints, mode $mode" \
     "# final layout of $flow_dir. The file sources nothing." \
     "#   DEF: 7_eco/$design.def, SHA-256 $def_hash" \
     "#" \
-    "# Port delays count from the clock arrival at the register that the constraints" \
+    "# Port delays count from the extracted clock arrival at the register that the constraints" \
     "# found nearest the mean arrival at $corner_names, so one file serves every corner:"]
 dict for {clock pin} $references {
     lappend header "#   $clock: $pin"

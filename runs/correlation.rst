@@ -248,3 +248,343 @@ With three attempts from three causes missed, the flow keeps A and C (fitted tab
 rule forecast on global routes, clock leaves on M4 to M7). It has the best clock
 figure and the best slack. The slack figure stands in signoff/pending with
 attempt C's values, and the short-net capacitance with it.
+
+Release 1.1: the two causes that release 1.0 left
+-------------------------------------------------
+
+Decomposition of the release-1.0 estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release-1.0 layout was built again from ``3bec37f`` (the design and flow of
+``e19e36e``, 8 threads, empty build folder) and gave release-1.0's figures to
+the digit: all nets 0.942, 32 endpoints over 10 ps, up to 51.8 ps, extracted
+setup WNS +51.3 ps. ``make correlation-droute`` now also writes the estimate
+as SPEF and the global route segments, and scripts/correlation_terms.py splits
+each signal net's error into three terms, as shares of its extracted
+capacitance:
+
+* route layers: the flow's table applied to the global route's lengths by
+  layer, less the same table applied to the drawn lengths;
+* estimator: the estimate, less the table applied to the global route;
+* pin access: a value per drawn V1 via (0.0027 fF), fitted to what the
+  extraction holds beyond the table's price of the drawn wire, taken off.
+
+What is left of the mean error is under "rest".
+
+.. list-table:: Release-1.0, estimate (rule forecast) over extraction, signal nets by drawn length
+   :header-rows: 1
+
+   * - class
+     - nets
+     - median
+     - mean
+     - route layers
+     - estimator
+     - pin access
+     - rest
+   * - under 2 um
+     - 48,778
+     - 0.938
+     - -3.2%
+     - +11.8%
+     - -10.0%
+     - -4.1%
+     - -0.9%
+   * - 2 to 5 um
+     - 19,461
+     - 0.912
+     - -7.6%
+     - -5.8%
+     - -4.4%
+     - -1.4%
+     - +4.0%
+   * - 5 to 10 um
+     - 8,430
+     - 0.952
+     - -3.7%
+     - -4.4%
+     - -1.5%
+     - -0.9%
+     - +3.1%
+   * - under 10 um
+     - 76,669
+     - 0.932
+     - -4.4%
+     - +5.5%
+     - -7.6%
+     - -3.1%
+     - +0.8%
+   * - 10 to 50 um
+     - 14,042
+     - 0.965
+     - -2.3%
+     - -4.4%
+     - +1.1%
+     - -0.5%
+     - +1.5%
+   * - 50 to 200 um
+     - 2,056
+     - 0.983
+     - -0.9%
+     - -1.8%
+     - -0.8%
+     - -0.2%
+     - +1.8%
+   * - all
+     - 92,767
+     - 0.941
+     - -4.0%
+     - +3.8%
+     - -6.1%
+     - -2.6%
+     - +0.9%
+
+The short nets' 7% is carried by the estimator: the forecast prices a global
+route's wire lower than the extraction prices drawn wire on the same layer.
+Fitted over all signal nets with a term per pin, the forecast gives M2 0.1487
+fF/um of global route and the extraction 0.1885 fF/um of drawn wire (0.789),
+M3 0.1366 against 0.1563 (0.874), and M4 to M7 0.970 to 1.056. Pin access adds
+another 3 to 4% below 5 um. The global route itself is longer than the drawn
+wire for nets under 2 um (+11.8%) and shorter from 2 um on. Over all nets its
+length is 0.998 of the drawn length in the median, not 10 to 16% longer: that
+figure came from ``report_wire_length``, which adds a gcell (0.57 um) to each
+wire. By layer, the global route has 0.567 of the drawn length on M2, 0.909 on
+M3, 1.050 on M4, 0.919 on M5, 1.298 on M6 and 1.560 on M7.
+
+``make correlation-paths`` times each of the 200 worst extracted paths through
+the same pins on the estimate and splits the difference by stage. On
+release-1.0 the cell delays carry it: +487 ps summed over the 200 (+356 ps
+through the load, +132 ps through the slew), against -103 ps of wire delay,
++31 ps of launch clock and -137 ps of capture clock.
+
+.. list-table:: Release-1.0, slack difference (estimate minus extraction) by stage, ps
+   :header-rows: 1
+
+   * - endpoints
+     - launch
+     - capture
+     - wire
+     - cell (load, slew)
+     - total
+   * - all 200, sum
+     - +30.6
+     - -136.9
+     - -103.1
+     - +487.2 (+355.7, +131.5)
+     - +180.7
+   * - 19 optimistic over 10 ps, sum
+     - +12.9
+     - -2.1
+     - +23.3
+     - +338.3 (+249.5, +88.8)
+     - +329.1
+   * - 13 pessimistic over 10 ps, sum
+     - -2.6
+     - -5.3
+     - -51.8
+     - -185.2 (-129.4, -55.8)
+     - -259.3
+
+The drain's 51.8 ps at ``u_drain.u_xbar.lane_data[33]`` is all in cell delay
+(-47.2 ps, -31.9 ps of it through the load), carried by three 18 to 32 um
+nets whose global routes run most on M6: ``net4607`` (-18.7 ps, 6.41 fF
+estimated against 5.04 fF, drawn 16.8 um on M4 and 11.1 um on M6),
+``_052591_`` (-11.7 ps, 4.85 against 4.17 fF, drawn and routed on M6 alike) and
+``net7468`` (-10.6 ps, routed on M6 and drawn 14.4 um on M4). On the
+optimistic side, ``out_addr[8]`` (+35.4 ps) rests on ``net613``, routed most on
+M3 and drawn 54.2 um on M5 (7.15 against 13.21 fF), and the lane-to-bank
+crossbar's ``entry_element`` endpoints on 15 to 36 um nets routed on M6 or M7
+and drawn on M4 or M5. Of the worst paths' 10 to 50 um nets the detailed
+router drew 54% on M4 and M5 where the global route had 48%, and 25% on M6
+and M7 against 36%.
+
+Probes on the fixed release-1.0 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the estimate was redone, on the route stage's global routes of the
+rebuilt release-1.0 layout, against its extraction (4 threads):
+
+* A via capacitance (``set_layer_rc -via -capacitance``), a capacitance on
+  M1, and the global-routing layer adjustments (0.6 on M2 to M7) left the
+  estimate of every net unchanged, in the forecast and in the table model.
+  ``-crowding`` factors on M2 left the forecast unchanged. A term per via or
+  per pin can therefore not be given to the router.
+* The table model without the forecast (laypnr's taut routes) adds pin access
+  of its own: fitted as above, 0.0134 fF a pin, against 0.0081 fF a pin in the
+  extraction. With the route-3 table it gave all nets 1.040, signal under
+  10 um 1.047, clock 1.199, and 83 endpoints over 10 ps, up to 58.8 ps, 74 of
+  them pessimistic from a launch and capture clock each about 12 ps late.
+* With the layers fitted to drawn wire beside a pin term, and the pin term
+  left to the router's stubs, the table model gave all nets 0.979, signal
+  classes 0.973 to 0.998, clock 1.174, and 41 endpoints over. Taking the clock
+  nets from the forecast on top gave clock 1.003, all nets 0.977, and 32
+  endpoints over, up to 51.6 ps (11 optimistic, 21 pessimistic, now without
+  any clock term).
+* The committed form of that estimate (the table written by rc_fit.py
+  ``--pin-term``, ``estimate_global_routes``) gave all nets 0.987 and 36
+  endpoints over, up to 55.8 ps.
+* The gcell-centre model (``set_global_route_estimate centers``) gave all nets
+  1.339 and short nets 1.445.
+* In the table model a 10-fold M6 value showed how much M6 each net is priced
+  for: 1.09 times its global-route M6 length on 10 to 50 um nets, 1.47 times
+  on ``_052591_``. The global route puts 79,061 um of those nets' wire on M6
+  where the detailed router draws 55,728 um, and 45,667 um on M5 against
+  64,370 um.
+
+Attempts
+~~~~~~~~
+
+Three whole runs of the flow from the RTL, 8 threads, each judged at its own
+route stage against the extraction of its own detailed routes.
+
+1. Release-1.0's flow with a table refitted on release-1.0's drawn wire and no
+   forecast, so that the table priced every net. Cause: the estimator term of
+   the short nets.
+2. Release-1.0's flow with the near-critical long nets held to one layer pair
+   in both routers (laypnr's ``set_net_routing -layers``): nets whose driver's
+   slack on the placement estimate was within 60 ps of its WNS, 10 to 50 um of
+   pin box to M4 and M5 (372 nets) and 50 um and more to M6 and M7 (38 nets),
+   the pairs that the detailed router chose most for those lengths. Cause: the detailed router
+   moving long nets off the layers of their global routes.
+3. Signal nets priced by a table fitted to release-1.0's drawn signal wire
+   with a pin term that the table leaves to the router's own pin stubs, and
+   clock nets by the rules forecast, read over the table's estimate. Cause:
+   the estimator term of the short nets, the pin access term, and the clock
+   spacing that no table can price.
+
+.. list-table:: Capacitance, median of estimated over extracted (limit 0.95 to 1.05)
+   :header-rows: 1
+
+   * - run
+     - clock
+     - signal under 10 um
+     - 10 to 50 um
+     - 50 to 200 um
+     - all
+   * - release-1.0
+     - 1.003
+     - 0.932
+     - 0.965
+     - 0.983
+     - 0.942
+   * - attempt 1
+     - 1.205
+     - 1.060
+     - 1.036
+     - 1.039
+     - 1.056
+   * - attempt 2
+     - 0.998
+     - 0.949
+     - 0.983
+     - 0.999
+     - 0.958
+   * - attempt 3
+     - 0.995
+     - 0.986
+     - 1.008
+     - 1.014
+     - 0.992
+
+Attempt 3 also has four signal nets over 200 um (1.046); the others have none.
+
+.. list-table:: Signal nets with 60% or more of their length on one layer, median of estimated over extracted (not judged)
+   :header-rows: 1
+
+   * - run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - release-1.0
+     - 0.904
+     - 0.964
+     - 0.964
+     - 0.964
+     - 1.042
+     - 1.045
+   * - attempt 1
+     - 1.050
+     - 1.079
+     - 1.050
+     - 0.992
+     - 1.104
+     - 1.079
+   * - attempt 2
+     - 0.917
+     - 0.981
+     - 0.987
+     - 0.997
+     - 1.054
+     - 1.070
+   * - attempt 3
+     - 0.965
+     - 1.011
+     - 1.017
+     - 0.977
+     - 1.090
+     - 1.057
+
+.. list-table:: The 200 worst SS setup endpoints, estimated minus extracted slack (limit 10 ps)
+   :header-rows: 1
+
+   * - run
+     - over 10 ps (optimistic, pessimistic)
+     - largest
+     - median
+     - extracted setup WNS
+   * - release-1.0
+     - 32 (19, 13)
+     - 51.8 ps
+     - +1.1 ps
+     - +51.3 ps
+   * - attempt 1
+     - 93
+     - 57.2 ps
+     - -9.4 ps
+     - +54.6 ps
+   * - attempt 2
+     - 32 (2, 30)
+     - 30.3 ps
+     - -0.9 ps
+     - +6.1 ps
+   * - attempt 3
+     - 43 (5, 38)
+     - 50.7 ps
+     - -3.5 ps
+     - +57.2 ps
+
+By class of the longest data net, attempt 3 has 54 endpoints under 10 um
+(largest 6.0 ps), 131 at 10 to 50 um (39.8 ps) and 15 at 50 to 200 um
+(50.7 ps, median -23.0 ps).
+
+Attempt 1 priced the clock 20% high, which made both clock arrivals late and
+most endpoints pessimistic. Attempt 2 took the optimistic side away, but the
+held nets cost 45 ps of extracted slack (+6.1 ps against +51.3 ps), and its
+short nets moved to 0.949 because the extraction itself came out lower on a
+layout with less slack, not because the estimate changed. Attempt 3 holds
+every capacitance class and keeps the slack (+57.2 ps), and the slack split
+shows no clock term left (launch +1.6 ps and capture -2.0 ps in the median).
+Its 38 pessimistic endpoints are in cell delay through the load (-604 ps of
+-946 ps), on 10 to 50 um nets that the detailed router draws on M6 and M7 with
+fewer neighbours than the estimate prices: ``_056308_``, 16.5 um on M6, is
+estimated at 3.80 fF and extracted at 2.43 fF (0.147 fF/um with its pins,
+against a table value of 0.169), and ``_051228_``, 22.0 um on M7, at 4.19
+against 3.37 fF.
+
+Configuration kept
+~~~~~~~~~~~~~~~~~~
+
+The flow keeps attempt 3: it meets the capacitance limit in every class, where
+release-1.0 missed it, and its largest slack difference (50.7 ps) is no worse
+than release-1.0's (51.8 ps), though 43 endpoints are over 10 ps against 32.
+The slack limit stays in signoff/pending. What limits it now is on the long
+nets: the global router plans 1.42 times as much of the 10 to 50 um nets' wire
+on M6 as the detailed router draws there (M6 keeps its whole capacity in
+global routing, being the only horizontal layer over the macros), the table
+model prices M6 1.09 times the global route's M6 length, and the detailed
+router gives critical long nets room that no estimate before it sees. The next
+step is global-routing capacity on M6 outside the macro array set to what
+detailed routing uses there.

@@ -154,6 +154,50 @@ clock tree.
      - 91,599
      - 13,576 um2
      - signoff_release.txt, worst_paths.rst
+   * - release-1.0 rebuilt
+     - ``3bec37f``: release-1.0's design and flow, correlation scripts added
+     - detailed route, correlation
+     - +51.3 ps flow
+     - 0
+     - +7.7 ps flow (before the ECO)
+     - 0
+     - 0 router
+     - 90,689 (before the ECO)
+     - 13,523 um2
+     - correlation.rst (decomposition)
+   * - corr-1.1-1
+     - release-1.0, table refitted on release-1.0, no forecast
+     - detailed route, correlation
+     - +54.6 ps flow
+     - 0
+     - +6.2 ps flow (before the ECO)
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+     - correlation.rst (attempt 1)
+   * - corr-1.1-2
+     - release-1.0, near-critical long nets held to layer pairs
+     - detailed route, correlation
+     - +6.1 ps flow
+     - 0
+     - +7.8 ps flow (before the ECO)
+     - 0
+     - 0 router
+     - 90,657 (before the ECO)
+     - 13,507 um2
+     - correlation.rst (attempt 2)
+   * - corr-1.1-3
+     - ``42f4799``: table with pin term for signal nets, forecast for clock nets
+     - detailed route, correlation
+     - +57.2 ps flow
+     - 0
+     - +5.4 ps flow (before the ECO)
+     - 0
+     - 0 router
+     - 91,094 (before the ECO)
+     - 13,491 um2
+     - correlation.rst (attempt 3)
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their

@@ -21,14 +21,15 @@ if {[info exists env(VIEW_DEF)]} {
     link_design $env(VIEW_TOP)
 }
 
-# Read the constraints ahead of the parasitics, as the flow's extracted timing does.
-# The project's own constraints take their port budgets from the built tree.
+# Read the parasitics ahead of the constraints, as flow/views.tcl does when it writes the
+# views' SDC: the project's own constraints then take their port budgets from the register
+# nearest the mean extracted clock arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc $env(VIEW_SDC)
-set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $env(VIEW_SPEF)
 }
+read_sdc $env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 # Report the worst slack of each path group at each corner
 foreach corner $corners {
