@@ -181,7 +181,7 @@ endef
 rc-fit: droute
 	$(call wire_dump,6_droute)
 	python3 scripts/rc_fit.py --nets $(DROUTE_DIR)/rc/nets.txt --spef $(DROUTE_DIR)/$(DESIGN_TOP).spef \
-		--rc $(SETUP_DIR)/rc_kit.tcl --out $(DROUTE_DIR)/rc_fit.tcl --report $(DROUTE_DIR)/rc_fit.rpt
+		--rc $(SETUP_DIR)/rc_kit.tcl --pin-term --out $(DROUTE_DIR)/rc_fit.tcl --report $(DROUTE_DIR)/rc_fit.rpt
 
 correlation-droute: droute
 	$(call correlate,5_route,6_droute)
