@@ -588,3 +588,18 @@ model prices M6 1.09 times the global route's M6 length, and the detailed
 router gives critical long nets room that no estimate before it sees. The next
 step is global-routing capacity on M6 outside the macro array set to what
 detailed routing uses there.
+
+The release-1.1 run (``make signoff`` of ``5f1fcd4`` from a clean checkout, 8
+threads) built attempt 3's layout again and gave its figures to the digit at
+the route stage: capacitance 0.992 for all nets, 43 endpoints over 10 ps, up
+to 50.7 ps, extracted setup WNS +57.2 ps. On the ECO stage against its own
+estimate: all nets 0.990, clock nets 0.996, 41 endpoints over, up to 51.4 ps.
+
+Sign-off's own extraction, which the SPEF view holds, reads less than the
+router's. On release-1.1's ECO stage (scripts/correlation_terms.py with the
+view as a reference) it is 0.857 of the router's extraction over all signal
+nets in the median: 0.843 under 10 um, 0.914 from 10 to 50 um and 0.960 from
+50 to 200 um. The ECO stage's global-route estimate is 1.167 of it over all signal nets
+(1.185 under 10 um). The correlation is judged against the router's
+extraction, on which the flow times the ECO; the two extractions read the
+kit's rules with different engines.

@@ -198,6 +198,17 @@ clock tree.
      - 91,094 (before the ECO)
      - 13,491 um2
      - correlation.rst (attempt 3)
+   * - release-1.1
+     - e2041af, frozen; flow of ``5f1fcd4`` (corr-1.1-3's, and the views' reference registers chosen on extraction), clean checkout
+     - ECO, GDS, whole sign-off (PASS, recorded), release run, own scripts, views
+     - +57.2 ps flow, +65.1 ps sign-off SS
+     - 0
+     - +9.2 ps flow, +7.0 ps sign-off FF
+     - 0
+     - 0 router, 0 DRC
+     - 93,516
+     - 13,632 um2
+     - signoff_release_1_1.txt, signoff_release_1_1_bars.txt, correlation.rst
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
