@@ -11,11 +11,12 @@ each step. The blocks that follow start from this flow, so this page tells you
 what it sets up, how it checks itself, and what you change for a block of your
 own.
 
-Every figure here names its run. Release-1.0 is the layout that one ``make
-signoff`` built from a clean checkout of ``e19e36e`` (this flow, the frozen RTL
-of ``e2041af``, 8 threads). Route-3 is the earlier layout built with the flow of
-``f8a395a`` and the kit's RC table, on which the table was fitted. The
-sign-off command passed on both, but the block is not signed off while the
+Every figure here names its run. Release-1.1 is the layout that one ``make
+signoff`` built from a clean checkout of ``5f1fcd4`` (this flow, the frozen RTL
+of ``e2041af``, 8 threads), and release-1.0 the one built the same way from
+``e19e36e``, whose drawn wire the RC table is fitted to. Route-3 is an earlier
+layout built with the flow of ``f8a395a`` and the kit's RC table. The sign-off
+command passed on all three, but the block is not signed off while the
 correlation miss below stands. The run table (Runs) lists every run.
 
 Technology set-up
@@ -180,51 +181,52 @@ Stages
      - folder
      - scripts
      - work
-     - release-1.0
+     - release-1.1
    * - ``synth``
      - ``1_synth``
      - tools/synth.tcl
      - synthesis at SS, with every register kept under its RTL name and the
        stages kept as hints for the equivalence proof
-     - 73,315 cells
+     - 73,320 cells
    * - ``floorplan``
      - ``2_floorplan``
      - floorplan.tcl, scan_swap.tcl, macros.tcl, pins.tcl, pdn.tcl
      - outline, tracks, scan swap, macros, pins, taps, power grid
-     - 63.11%
+     - 63.09%
    * - ``place``
      - ``3_place``
      - place.tcl, scan_stitch.tcl
      - global placement at density 0.62, chains stitched by location, ports
        buffered with ``BUFx2``, timing-driven placement, repair to the
        placement margin
-     - +110.3 ps
+     - +109.5 ps
    * - ``cts``
      - ``4_cts``
      - cts.tcl, scripts/clock_tree.tcl
      - both trees (skew bound 50 ps), trunk rule, repair to the clock-tree
        margin, hold repair to 5 ps keeping that margin, tree measured at SS,
        TT and FF
-     - +61.7 ps, 46 trunk nets
+     - +61.1 ps, 18 trunk nets
    * - ``route``
      - ``5_route``
      - route.tcl
-     - clock leaves held to M4 to M7, global routing, estimates by the
-       router's rule forecast, repair on the routes (hold to 10 ps) and
+     - clock leaves held to M4 to M7, global routing, estimates by the RC
+       table with the clock nets from the router's rule forecast
+       (``estimate_global_routes``), repair on the routes (hold to 10 ps) and
        incremental reroute, stopping on any gcell edge over capacity
-     - +41.3 ps, no overflow
+     - +40.8 ps, no overflow
    * - ``droute``
      - ``6_droute``
      - detail_route.tcl, route_checks.tcl, extracted_timing.tcl
      - fill, detailed routing, router and antenna checks, extraction, timing
        at SS and FF
-     - +51.3 ps extracted, 0 violations
+     - +57.2 ps extracted, 0 violations
    * - ``eco``
      - ``7_eco``
      - eco.tcl
      - repair on the extracted timing (hold to 5 ps), delay cells, reroute of
        the changed nets, the same checks and extraction
-     - +51.3 / +11.3 ps, 910 cells added
+     - +57.2 / +9.2 ps, 2,422 cells added
    * - ``gds``
      - ``7_eco``
      - flow/gds.py
@@ -240,10 +242,10 @@ Stages
        scripts/check_views.py
      - all pass (route-3: 8 min 0 s at 4 threads)
 
-The release-1.0 column gives SS setup slack (and hold slack at the ECO) from
+The release-1.1 column gives SS setup slack (and hold slack at the ECO) from
 the flow's own timing. From the end of set-up to the end of the ECO, route-3
-took 7 min 57 s by the times of its logs, and the whole release-1.0 ``make
-signoff`` took 96 minutes. Each folder
+took 7 min 57 s by the times of its logs; the whole release-1.0 ``make
+signoff`` took 96 minutes, and release-1.1's 46 minutes on another machine. Each folder
 holds the stage's log, its ``slack.rpt``, setup and hold paths, cell usage, a
 supply report and the checkpoint as database, DEF and netlist. The routed
 stages add the SPEF.
@@ -288,33 +290,33 @@ OCV already taken off.
    * - stage
      - margin
      - applied by
-     - release-1.0 slack
+     - release-1.1 slack
    * - placement
      - 10% of 900.9 ps, 90.1 ps
      - ``repair_timing -setup -setup_margin 90.09``, sequence unbuffer,
        sizeup, swap, buffer, vt_swap
-     - +110.3 ps
+     - +109.5 ps
    * - clock tree
      - 5%, 45.0 ps
      - ``repair_timing -setup -setup_margin 45.045``, then hold to 5 ps with
        the same setup margin
-     - +61.7 ps
+     - +61.1 ps
    * - global route
      - none
      - ``repair_timing -setup -setup_margin 0``, then hold to 10 ps
-     - +41.3 ps
+     - +40.8 ps
    * - ECO, extracted
      - none
      - ``repair_timing -setup -setup_margin 0``, then hold to 5 ps
-     - +51.3 ps (sign-off +63.5 ps)
+     - +57.2 ps (sign-off +65.1 ps)
 
 scripts/check_margin.py reads the ``worst slack max`` line of a stage's
 ``slack.rpt`` and fails when it is under the margin. ``make layout-checks``
 runs it on ``3_place``, ``4_cts`` and ``7_eco``, so the route check is made on
 the extracted ECO stage. The hold margins at the global route and the ECO
 cover the few ps by which the flow's extraction and the sign-off's corners
-read hold apart. Release-1.0 ended with +11.3 ps of hold in the flow and
-+9.2 ps at FF in sign-off.
+read hold apart. Release-1.1 ended with +9.2 ps of hold in the flow and
++7.0 ps at FF in sign-off (release-1.0: +11.3 and +9.2 ps).
 
 RC table and correlation
 ------------------------
@@ -329,21 +331,29 @@ capacitance for M8 and M9 and the kit's via resistances. It then copies
 flow/rc_fit.tcl into ``rc.tcl``, so the flow estimates with the fitted table.
 The table's stamp is part of the set-up's, and a new table reruns the flow.
 
-flow/rc_fit.tcl is generated by scripts/rc_fit.py from the drawn wire of
-route-3 (``6_droute``, 63,193 signal nets of 1 um or more). ``make rc-fit``
-runs scripts/rc_fit.tcl on the detailed-routed stage, which writes each routed
-net's centre-line length on every layer and its vias, and then the fit. The
-script matches the nets to the stage's SPEF by name and fails when fewer than
-95% of the routed signal nets match. It takes the pins' load off the extracted
-capacitance where the SPEF counts it, and the vias' resistance off the
-extracted resistance, and fits one value a layer by reweighted non-negative
-least squares. Each layer is judged on the nets that run at least 60% on it.
-It needs 50 such nets, and their median residual must be within 5% for
-capacitance and 10% for resistance. The whole fit needs an R^2 of 0.9 for each.
-The table is written into the build folder only when every check passes, and
-you adopt it by copying it over flow/rc_fit.tcl.
+flow/rc_fit.tcl is generated by ``scripts/rc_fit.py --pin-term`` from the drawn
+wire of the release-1.0 layout, built again from ``3bec37f`` (release-1.0's
+design and flow; ``6_droute``, 63,114 signal nets of 1 um or more). ``make
+rc-fit`` runs scripts/rc_fit.tcl on the detailed-routed stage, which writes
+each routed net's centre-line length on every layer, its vias and its pins,
+and then the fit. The script matches the nets to the stage's SPEF by name and
+fails when fewer than 95% of the routed signal nets match. It takes the pins'
+load off the extracted capacitance where the SPEF counts it, and the vias'
+resistance off the extracted resistance, and fits one value a layer by
+reweighted non-negative least squares. With ``--pin-term`` the capacitance fit
+has one more unknown, a value for each pin of the net, which stands for the
+pin access of the drawn wire: the M1 and M2 stubs and V1 vias between the pins
+and the route. The table leaves that value out (0.0109 fF a pin on
+release-1.0), because the router's table estimate adds stubs of its own at
+every pin. Fitted without it, as release 1.0's table was, M2 took 0.2175 fF/um
+instead of 0.1956. Each layer is judged on the nets that run at least 60% on
+it. It needs 50 such nets, and their median residual must be within 5% for
+capacitance and 10% for resistance. The whole fit needs an R^2 of 0.9 for
+each, and with ``--pin-term`` a pin value above 0.0001 fF. The table is
+written into the build folder only when every check passes, and you adopt it
+by copying it over flow/rc_fit.tcl.
 
-.. list-table:: flow/rc_fit.tcl, fitted on route-3 (kit values in brackets), kOhm and fF per um
+.. list-table:: flow/rc_fit.tcl, fitted on release-1.0 with a pin term (kit values in brackets), kOhm and fF per um
    :header-rows: 1
 
    * - layer
@@ -353,63 +363,134 @@ you adopt it by copying it over flow/rc_fit.tcl.
      - resistance
      - residual
    * - M2
-     - 13,656
-     - 0.2175 (0.1845)
-     - +1.0%
+     - 14,104
+     - 0.1956 (0.1845)
+     - -0.3%
      - 0.0292 (0.0462)
-     - -0.2%
+     - -0.1%
    * - M3
-     - 13,316
-     - 0.1627 (0.1540)
-     - +1.0%
+     - 14,075
+     - 0.1538 (0.1540)
+     - +0.3%
      - 0.0310 (0.0363)
      - -0.1%
    * - M4
-     - 6,973
-     - 0.1748 (0.1894)
-     - +0.1%
+     - 6,185
+     - 0.1723 (0.1894)
+     - 0.0%
      - 0.0179 (0.0203)
      - 0.0%
    * - M5
-     - 2,235
-     - 0.1682 (0.1716)
-     - -1.1%
+     - 2,086
+     - 0.1731 (0.1716)
+     - -1.3%
      - 0.0190 (0.0193)
      - 0.0%
    * - M6
-     - 1,691
-     - 0.1661 (0.1761)
-     - -2.1%
+     - 1,759
+     - 0.1688 (0.1761)
+     - -2.3%
      - 0.0118 (0.0119)
      - 0.0%
    * - M7
-     - 379
-     - 0.1423 (0.1470)
-     - +1.0%
+     - 412
+     - 0.1469 (0.1470)
+     - +1.2%
      - 0.0125 (0.0125)
      - 0.0%
 
-The table is fitted on the wire as drawn, so it carries no error of the
-estimate itself. Those are dealt with where they arise, in the route stage,
-through two hooks of the router (tools/README.rst):
+The capacitance fit has an R^2 of 0.969 and a median residual of 10.2% a
+net; the resistance fit 1.000 and 0.4%.
 
-* Clock wire is drawn with wider spacing and fewer neighbours than signal wire
-  (route-3 extraction: 0.142 fF/um on M4 and 0.119 on M6 for clock wire,
-  against 0.175 and 0.170 for signal wire), and one value a layer cannot tell
-  the two apart. The route stage has the router forecast global-route
-  parasitics from the kit's extraction rules, which price that spacing. The
-  forecast then takes the place of the table on global routes; placement and
-  the clock tree stage still use the table.
-* The global router gives the clock layers only to nets that reach no
-  register, so it planned the clock leaves on M2 to M4, while detailed routing
-  lifted a third of their wire to M5 to M7. The route stage holds the leaf
-  nets to M4 to M7 in both.
+The estimate before detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement and the clock-tree stage estimate from the placement with the table.
+From the route stage on, ``estimate_global_routes`` (flow/common.tcl) prices
+the global routes, and the correlation sessions call the same procedure:
+
+* Signal nets: the router's table estimate on taut routes (its default for
+  global routes), at the table's value a layer. It adds its own pin access at
+  each pin, fitted at 0.0122 fF a pin on release-1.1's routes, against
+  0.0081 fF a pin that the extraction holds beyond the drawn wire's layers.
+* Clock nets: the router's forecast from the kit's extraction rules, turned on
+  by the hook ``clock_estimate`` (tools/README.rst), whose SPEF the procedure
+  reads over the table's estimate. Clock wire is drawn under the trunk's
+  spacing rule and beside fewer neighbours than signal wire, which no value a
+  layer can price: with the table alone the clock nets come out 1.17 to 1.20
+  times their extraction, and every endpoint's launch and capture clock about
+  12 ps late (release-1.0 layout, runs/correlation.rst).
+
+The router takes no capacitance for a via, for M1, or for crowding in its
+global-route estimates, so the model has no other term. A term per pin that
+the router could not apply would leave its estimate, and with it every repair
+before detailed routing, where it is.
+
+Residuals of the estimate on release-1.1, median of estimated over extracted,
+signal nets by drawn length, with the mean of each term as in
+runs/correlation.rst (route layers: the table on the global route less the
+table on the drawn wire; estimator: the estimate less the table on the
+global route; pin access: what the extraction holds beyond the table, at
+0.0089 fF a drawn V1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - nets
+     - median
+     - route layers
+     - estimator
+     - pin access
+   * - under 2 um
+     - 48,950
+     - 0.993
+     - +11.4%
+     - +3.7%
+     - -13.7%
+   * - 2 to 5 um
+     - 19,758
+     - 0.963
+     - -3.3%
+     - +5.9%
+     - -4.7%
+   * - 5 to 10 um
+     - 8,617
+     - 1.007
+     - -2.6%
+     - +7.2%
+     - -3.2%
+   * - 10 to 50 um
+     - 13,789
+     - 1.008
+     - -3.2%
+     - +5.3%
+     - -1.7%
+   * - 50 to 200 um
+     - 2,067
+     - 1.014
+     - -1.5%
+     - +2.2%
+     - -0.6%
+   * - all signal nets
+     - 93,185
+     - 0.992
+     - +4.5%
+     - +4.7%
+     - -8.8%
+
+By layer, for signal nets with 60% or more of their length on one layer: M2
+0.965, M3 1.011, M4 1.017, M5 0.977, M6 1.090, M7 1.057. The global route has
+0.577 of the drawn length on M2 and 1.273 and 1.513 on M6 and M7, so upper
+layers are planned where the detailed router draws lower ones. The M6 class's
+1.09 is in line with the router pricing 1.09 times the global route's M6
+length on 10 to 50 um nets (a probe on release-1.0's layout).
 
 Correlation
 ~~~~~~~~~~~
 
 ``make correlation-droute`` times the global-route estimate of ``5_route``
-(after the route stage's hooks) and the extraction of ``6_droute`` in one
+(made by ``estimate_global_routes``) and the extraction of ``6_droute`` in one
 session, and scripts/correlation.py compares them. ``make correlation-eco``
 does the same on the ECO stage. The limits are the specification's: the
 median of estimated over extracted wire capacitance within 5%, overall and
@@ -417,49 +498,68 @@ for every wire class of 20 nets or more, and every one of the 200 worst SS
 setup endpoints within 10 ps. Clock nets are those that the tree builder
 marked and every net on a register clock pin. An endpoint is classed by the
 longest data net on its worst extracted path. The report also breaks both
-figures down by layer, for the record.
+figures down by layer, for the record. ``make correlation-paths`` splits the
+slack difference of the same endpoints by stage (launch and capture clock,
+wire, cell delay through load and slew) and names the nets that carry it, and
+the correlation target writes scripts/correlation_terms.py's terms into
+``6_droute/rc/terms.rpt``.
 
-.. list-table:: ``correlation-droute``, route-3 (kit table) and corr-C2 (this flow)
+.. list-table:: ``correlation-droute``, release-1.0 and release-1.1
    :header-rows: 1
 
    * - class
-     - route-3 capacitance
-     - corr-C2 capacitance
-     - corr-C2 endpoints
-     - corr-C2 slack largest
+     - release-1.0 capacitance
+     - release-1.1 capacitance
+     - release-1.1 endpoints
+     - release-1.1 slack largest
    * - clock
-     - 1.171 (fails)
      - 1.003
+     - 0.995
      -
      -
    * - signal under 10 um
-     - 0.988
      - 0.932 (fails)
-     - 28
-     - 10.4 ps
+     - 0.986
+     - 54
+     - 6.0 ps
    * - signal 10 to 50 um
-     - 1.031
      - 0.965
-     - 154
-     - 33.6 ps
+     - 1.008
+     - 131
+     - 39.8 ps
    * - signal 50 to 200 um
-     - 1.042
      - 0.983
-     - 18
-     - 51.8 ps
+     - 1.014
+     - 15
+     - 50.7 ps
    * - all
-     - 1.002
      - 0.942 (fails)
+     - 0.992
      - 200
-     - 51.8 ps, 32 over 10 ps (fails)
+     - 50.7 ps, 43 over 10 ps (fails)
 
-Route-3 had 18 endpoints over 10 ps, up to 24.4 ps. Both figures still miss
-and stand in signoff/pending. The rule forecast prices short signal nets about
-7% low, most on M2, and the timing-driven detailed router redraws some long
-nets on other layers than their global routes. runs/correlation.rst gives the
-three attempts and their figures. Expect the estimate to be within a few ps in
-the median and up to about 50 ps pessimistic on single long drain nets, and
-keep the stage margins for that.
+Release-1.0 had 32 endpoints over 10 ps, up to 51.8 ps. The capacitance limit
+now holds in every class, on the ECO stage too (all nets 0.990). The slack
+limit still misses and stands in signoff/pending: 38 of the 43 endpoints are
+pessimistic, on 10 to 50 um nets that the detailed router draws on M6 and M7
+with fewer neighbours than the estimate prices. runs/correlation.rst gives the
+decomposition of release 1.0's error, the probes on its layout and release
+1.1's three attempts. Expect the capacitance within a few percent and the
+slack of the worst paths up to about 50 ps pessimistic, and keep the stage
+margins for that.
+
+What a new block refits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table and its pin term are this block's wire mix and this kit's layers.
+On a new block, build the first layout with this table, run ``make rc-fit``
+on it (which fits with ``--pin-term``), check the report in
+``6_droute/rc_fit.rpt``, copy ``6_droute/rc_fit.tcl`` over flow/rc_fit.tcl
+and build again, then judge ``make correlation-droute`` on that second layout,
+not on the one the table came from. If your clock tree has no spacing rule,
+compare its class with and without the ``clock_estimate`` hook before you keep
+it. If your macros leave M6 free, revisit the M6 capacity that flow/route.tcl
+keeps for global routing, since it decides how much wire is planned there.
 
 Commands
 --------
@@ -469,7 +569,7 @@ Commands
 
    * - target
      - what it does
-     - release-1.0 or CI
+     - release-1.1 or CI
    * - ``make ci``
      - model tests, bench, mutants and coverage under sign-off, the
        four-state reset simulation on the RTL, ``ci-flow``, then the
@@ -482,16 +582,16 @@ Commands
    * - ``make layout-checks``
      - floorplan and scan, SLVT share, the three stage margins, routing, and
        the clock tree on the trial tree and on the extracted ECO stage
-     - release-1.0: all pass
+     - release-1.1: all pass
    * - ``make signoff``
      - the flow to GDS, the whole sign-off, ``layout-checks``, both
        correlations, the scan shift and four-state reset simulations of the
        ECO netlist and ``views``, each running even after another fails
-     - release-1.0: 96 min from a clean checkout, SIGNOFF PASS
+     - release-1.1: 46 min from a clean checkout, SIGNOFF PASS
    * - ``make views``
      - GDS, netlists, SPEF, a standalone SDC a mode, the LEF abstract and the
        Liberty views, collected into build/flow/views and checked as a set
-     - release-1.0: passes, setup and hold WNS of the views equal to the
+     - release-1.1: passes, setup and hold WNS of the views equal to the
        layout's at SS and FF in both modes
    * - ``make picture``
      - a picture of ``PICTURE_STAGE`` (default ``7_eco``), with wires from the
@@ -500,7 +600,7 @@ Commands
    * - ``make scan-flush``
      - shifts a pattern through every chain of ``SCAN_NETLIST`` (default the
        placed netlist)
-     - release-1.0: 17 of 17 chains on the ECO netlist, 340 s
+     - release-1.1: 17 of 17 chains on the ECO netlist, 227 s
    * - ``make equivalence``
      - proves ``NETLIST`` equal to the RTL, with the synthesis stages as
        hints and a 900 s budget
@@ -510,10 +610,15 @@ Commands
      - CI: passes on the RTL and the ECO netlist
    * - ``make correlation-droute``, ``make correlation-eco``
      - the correlation above
-     - release-1.0: fails, listed as pending
+     - release-1.1: capacitance passes, slack fails, listed as pending
+   * - ``make correlation-paths``
+     - the slack difference of the worst endpoints by stage, with the nets
+       that carry it
+     - release-1.0 and the attempts in runs/correlation.rst
    * - ``make rc-fit``
-     - fits a new table on the detailed-routed stage into the build folder
-     - the committed table is route-3's, fitted by the same script
+     - fits a new table with a pin term on the detailed-routed stage into the
+       build folder
+     - the committed table is release-1.0's, fitted by the same script
 
 The stage targets (``setup`` to ``eco``, ``gds``, ``views``) build up to
 that stage, and ``make flow-clean`` removes the flow folder.
