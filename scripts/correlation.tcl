@@ -1,64 +1,9 @@
 # Estimated against extracted parasitics
 
-# Run in the router with FLOW_CORNERS=ss, the stage whose global routes give the estimate in
-# CORRELATION_STAGE, the extraction in CORRELATION_SPEF and a folder of your own in CORRELATION_OUT.
-# CORRELATION_RC may name an RC table to use in place of the flow's own.
-source [file join [file dirname [info script]] .. flow common.tcl]
-if {$corners ne "ss"} {
-    error "correlation: run with FLOW_CORNERS=ss, not '$corners'"
-}
-set stage $env(CORRELATION_STAGE)
-set spef $env(CORRELATION_SPEF)
-set out_dir $env(CORRELATION_OUT)
-set path_count 200
-if {[info exists env(CORRELATION_PATHS)]} {
-    set path_count $env(CORRELATION_PATHS)
-}
-file mkdir $out_dir
-if {![file exists $spef]} {
-    error "correlation: no extraction at $spef"
-}
-
-set ::clock_tree_built 1
-if {[info exists env(CORRELATION_RC)] && $env(CORRELATION_RC) ne ""} {
-    set rc_table $env(CORRELATION_RC)
-}
-open_stage $stage
-set_propagated_clock [all_clocks]
-puts "correlation: RC table $rc_table"
-
-# Count the nets whose global route guides the database holds
-set block [ord::get_db_block]
-set guided 0
-foreach net [$block getNets] {
-    if {[llength [$net getGuides]] > 0} {
-        incr guided
-    }
-}
-puts "correlation: $guided nets of $stage have route guides"
-
-# Route again with the route stage's own settings where the database kept no guides
-if {$guided == 0} {
-    set report_dir $out_dir
-    set handle [open [file join $flow_scripts route.tcl]]
-    set text [string map [list "\\\n" " "] [read $handle]]
-    close $handle
-    set replayed 0
-    foreach line [split $text "\n"] {
-        set line [string trim $line]
-        if {[regexp {^(set_routing_layers|set_global_routing_layer_adjustment) } $line]} {
-            puts "correlation: $line"
-            eval $line
-        } elseif {[regexp {^global_route } $line] && !$replayed} {
-            puts "correlation: $line"
-            eval $line
-            set replayed 1
-        }
-    }
-    if {!$replayed} {
-        error "correlation: found no global_route command in [file join $flow_scripts route.tcl]"
-    }
-}
+# Run in the router as scripts/correlation_session.tcl says. Writes each net's estimated and
+# extracted capacitance and each endpoint's slack on both, for scripts/correlation.py.
+set script correlation
+source [file join [file dirname [info script]] correlation_session.tcl]
 
 # Collect every signal and clock net
 set nets {}

@@ -1,59 +1,9 @@
 # Worst paths on estimated and extracted parasitics
 
-# Run in the router as correlation.tcl is run (FLOW_CORNERS=ss, CORRELATION_STAGE, CORRELATION_SPEF,
-# CORRELATION_OUT and optionally CORRELATION_RC and CORRELATION_PATHS). The worst extracted paths are
-# timed again through exactly the same pins and edges on the estimate.
-source [file join [file dirname [info script]] .. flow common.tcl]
-if {$corners ne "ss"} {
-    error "correlation_paths: run with FLOW_CORNERS=ss, not '$corners'"
-}
-set stage $env(CORRELATION_STAGE)
-set spef $env(CORRELATION_SPEF)
-set out_dir $env(CORRELATION_OUT)
-set path_count 200
-if {[info exists env(CORRELATION_PATHS)]} {
-    set path_count $env(CORRELATION_PATHS)
-}
-file mkdir $out_dir
-if {![file exists $spef]} {
-    error "correlation_paths: no extraction at $spef"
-}
-
-set ::clock_tree_built 1
-if {[info exists env(CORRELATION_RC)] && $env(CORRELATION_RC) ne ""} {
-    set rc_table $env(CORRELATION_RC)
-}
-open_stage $stage
-set_propagated_clock [all_clocks]
-
-# Route again with the route stage's own settings where the database kept no guides
-set block [ord::get_db_block]
-set guided 0
-foreach net [$block getNets] {
-    if {[llength [$net getGuides]] > 0} {
-        incr guided
-    }
-}
-puts "correlation_paths: $guided nets of $stage have route guides"
-if {$guided == 0} {
-    set report_dir $out_dir
-    set handle [open [file join $flow_scripts route.tcl]]
-    set text [string map [list "\\\n" " "] [read $handle]]
-    close $handle
-    set replayed 0
-    foreach line [split $text "\n"] {
-        set line [string trim $line]
-        if {[regexp {^(set_routing_layers|set_global_routing_layer_adjustment) } $line]} {
-            eval $line
-        } elseif {[regexp {^global_route } $line] && !$replayed} {
-            eval $line
-            set replayed 1
-        }
-    }
-    if {!$replayed} {
-        error "correlation_paths: found no global_route command in [file join $flow_scripts route.tcl]"
-    }
-}
+# Run in the router as scripts/correlation_session.tcl says. The worst extracted paths are timed
+# again through exactly the same pins and edges on the estimate.
+set script correlation_paths
+source [file join [file dirname [info script]] correlation_session.tcl]
 
 # Write the global route segments of every net
 write_global_route_segments [file join $out_dir route_segments.txt]
