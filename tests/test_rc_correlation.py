@@ -113,51 +113,42 @@ def test_fit_recovers_the_layers_of_an_exact_extraction(tmp_path):
     assert float(clock.group(1)) == pytest.approx((0.019 + 0.012 + 0.0125) / 3, rel=1e-4)
 
 
-def test_fit_takes_off_the_pin_load_that_the_extraction_counts(tmp_path):
-    pins = {line.split()[0]: float(line.split()[3]) for line in (RC / "nets.txt").read_text().splitlines()[2:]}
+def add_to_nets(target, added, design_flow=None):
+    """Copy the exact extraction with added[net] fF more on each net, at its first node."""
     names = dict(re.findall(r"^(\*\d+) (\S+)$", (RC / "extracted.spef").read_text(), re.M))
     lines = []
     net = None
     for line in (RC / "extracted.spef").read_text().splitlines():
         fields = line.split()
-        if line.startswith("*DESIGN_FLOW"):
-            line = '*DESIGN_FLOW "NAME_SCOPE LOCAL"'
+        if design_flow and line.startswith("*DESIGN_FLOW"):
+            line = design_flow
         elif fields and fields[0] == "*D_NET":
             net = names[fields[1]]
-            line = f"*D_NET {fields[1]} {float(fields[2]) + pins[net]:.6g}"
+            line = f"*D_NET {fields[1]} {float(fields[2]) + added[net]:.6g}"
         elif net and fields and fields[0] == "1":
-            line = " ".join(fields[:-1] + [f"{float(fields[-1]) + pins[net]:.6g}"])
+            line = " ".join(fields[:-1] + [f"{float(fields[-1]) + added[net]:.6g}"])
             net = None
         lines.append(line)
+    target.write_text("\n".join(lines) + "\n")
+
+
+def net_column(column, kind):
+    """One column of the hand-written nets.txt by net."""
+    return {line.split()[0]: kind(line.split()[column]) for line in (RC / "nets.txt").read_text().splitlines()[2:]}
+
+
+def test_fit_takes_off_the_pin_load_that_the_extraction_counts(tmp_path):
     spef = tmp_path / "with_pins.spef"
-    spef.write_text("\n".join(lines) + "\n")
+    add_to_nets(spef, net_column(3, float), design_flow='*DESIGN_FLOW "NAME_SCOPE LOCAL"')
     result, table = fit(tmp_path, RC / "nets.txt", spef)
     assert result.returncode == 0
     assert "pin capacitance included" in result.stdout
     assert "set_layer_rc -layer M2 -resistance 0.03 -capacitance 0.2\n" in table.read_text()
 
 
-def add_pin_access(target, per_pin):
-    """Copy the exact extraction with per_pin fF more on each net for each of its pins."""
-    pins = {line.split()[0]: int(line.split()[2]) for line in (RC / "nets.txt").read_text().splitlines()[2:]}
-    names = dict(re.findall(r"^(\*\d+) (\S+)$", (RC / "extracted.spef").read_text(), re.M))
-    lines = []
-    net = None
-    for line in (RC / "extracted.spef").read_text().splitlines():
-        fields = line.split()
-        if fields and fields[0] == "*D_NET":
-            net = names[fields[1]]
-            line = f"*D_NET {fields[1]} {float(fields[2]) + per_pin * pins[net]:.6g}"
-        elif net and fields and fields[0] == "1":
-            line = " ".join(fields[:-1] + [f"{float(fields[-1]) + per_pin * pins[net]:.6g}"])
-            net = None
-        lines.append(line)
-    target.write_text("\n".join(lines) + "\n")
-
-
 def test_fit_with_a_pin_term_leaves_pin_access_out_of_the_layers(tmp_path):
     spef = tmp_path / "pin_access.spef"
-    add_pin_access(spef, 0.05)
+    add_to_nets(spef, {net: 0.05 * pins for net, pins in net_column(2, int).items()})
     result, table = fit(tmp_path, RC / "nets.txt", spef, "--pin-term")
     assert result.returncode == 0
     assert "pin access: 0.05000 fF a pin" in result.stdout
