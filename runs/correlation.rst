@@ -402,29 +402,30 @@ Probes on the fixed release-1.0 layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only the estimate was redone, on the route stage's global routes of the
-rebuilt release-1.0 layout, against its extraction (4 threads):
+rebuilt release-1.0 layout, against its extraction (3 to 6 threads):
 
 * A via capacitance (``set_layer_rc -via -capacitance``), a capacitance on
   M1, and the global-routing layer adjustments (0.6 on M2 to M7) left the
   estimate of every net unchanged, in the forecast and in the table model.
-  ``-crowding`` factors on M2 left the forecast unchanged. A term per via or
+  Crowding factors on M2 left the forecast unchanged. A term per via or
   per pin can therefore not be given to the router.
-* The table model without the forecast (laypnr's taut routes) adds pin access
-  of its own: fitted as above, 0.0134 fF a pin, against 0.0081 fF a pin in the
+* The table model without the forecast (the router's taut routes) adds pin
+  access of its own: fitted as above, 0.0134 fF a pin, against 0.0081 fF a pin in the
   extraction. With the route-3 table it gave all nets 1.040, signal under
   10 um 1.047, clock 1.199, and 83 endpoints over 10 ps, up to 58.8 ps, 74 of
-  them pessimistic from a launch and capture clock each about 12 ps late.
+  them pessimistic.
 * With the layers fitted to drawn wire beside a pin term, and the pin term
   left to the router's stubs, the table model gave all nets 0.979, signal
-  classes 0.973 to 0.998, clock 1.174, and 41 endpoints over. Taking the clock
+  classes 0.973 to 0.998, clock 1.174, and 41 endpoints over; the slack split
+  put the launch and the capture clock each about 12 ps late in the median
+  (-11.9 and +11.0 ps). Taking the clock
   nets from the forecast on top gave clock 1.003, all nets 0.977, and 32
   endpoints over, up to 51.6 ps (11 optimistic, 21 pessimistic, now without
   any clock term).
 * The committed form of that estimate (the table written by rc_fit.py
   ``--pin-term``, ``estimate_global_routes``) gave all nets 0.987 and 36
   endpoints over, up to 55.8 ps.
-* The gcell-centre model (``set_global_route_estimate centers``) gave all nets
-  1.339 and short nets 1.445.
+* The router's gcell-centre model gave all nets 1.339 and short nets 1.445.
 * In the table model a 10-fold M6 value showed how much M6 each net is priced
   for: 1.09 times its global-route M6 length on 10 to 50 um nets, 1.47 times
   on ``_052591_``. The global route puts 79,061 um of those nets' wire on M6
@@ -441,7 +442,7 @@ route stage against the extraction of its own detailed routes.
    forecast, so that the table priced every net. Cause: the estimator term of
    the short nets.
 2. Release-1.0's flow with the near-critical long nets held to one layer pair
-   in both routers (laypnr's ``set_net_routing -layers``): nets whose driver's
+   in both routers (a hook of the router's): nets whose driver's
    slack on the placement estimate was within 60 ps of its WNS, 10 to 50 um of
    pin box to M4 and M5 (372 nets) and 50 um and more to M6 and M7 (38 nets),
    the pairs that the detailed router chose most for those lengths. Cause: the detailed router
