@@ -210,6 +210,65 @@ clock tree.
      - 13,632 um2
      - signoff_release_1_1.txt, signoff_release_1_1_bars.txt, correlation.rst
 
+The correlation of the route stage's estimate with the detailed-routed
+extraction (``make correlation-droute``), for the runs that measured it:
+capacitance as the median of estimated over extracted
+(limit 0.95 to 1.05), and the 200 worst SS setup endpoints (limit 10 ps). No
+run had a signal net over 200 um but release-1.1, with four (1.046). The
+figures by layer are in correlation.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock
+     - signal under 10 um
+     - 10 to 50 um
+     - 50 to 200 um
+     - all
+     - endpoints over 10 ps
+     - largest
+   * - route-3
+     - 1.171
+     - 0.988
+     - 1.031
+     - 1.042
+     - 1.002
+     - 18
+     - 24.4 ps
+   * - release-1.0 (and its rebuild)
+     - 1.003
+     - 0.932
+     - 0.965
+     - 0.983
+     - 0.942
+     - 32
+     - 51.8 ps
+   * - corr-1.1-1
+     - 1.205
+     - 1.060
+     - 1.036
+     - 1.039
+     - 1.056
+     - 93
+     - 57.2 ps
+   * - corr-1.1-2
+     - 0.998
+     - 0.949
+     - 0.983
+     - 0.999
+     - 0.958
+     - 32
+     - 30.3 ps
+   * - corr-1.1-3 and release-1.1
+     - 0.995
+     - 0.986
+     - 1.008
+     - 1.014
+     - 0.992
+     - 43
+     - 50.7 ps
+
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
 macros facing the logic column between them, and the standard cells in grey.
