@@ -20,7 +20,6 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc [file join $report_dir route_drc.rpt] -verbose 1
 flow_hook droute
 
-# Check, save and time the routed layout
+# Check and save the routed layout
 source [file join $flow_scripts route_checks.tcl]
-source [file join $flow_scripts extracted_timing.tcl]
 finish_routed_stage $stage

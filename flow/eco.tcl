@@ -1,7 +1,6 @@
 # Routed ECO stage
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] extracted_timing.tcl]
 set stage 7_eco
 set report_dir [file join $flow_dir $stage]
 
@@ -92,6 +91,6 @@ if {$touched > 0} {
 }
 flow_hook eco
 
-# Check, save and time the repaired layout
+# Check and save the repaired layout
 source [file join $flow_scripts route_checks.tcl]
 finish_routed_stage $stage

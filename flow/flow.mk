@@ -37,7 +37,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco extraction-compare ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -125,8 +125,21 @@ $(ROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/5_route.sha
 
 route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 
+# Extract a routed stage as sign-off does, then time it on that extraction
+RUN_EXTRACT = openroad -exit -no_init -threads $(FLOW_THREADS)
+ROUTED_SCRIPTS = flow/route_checks.tcl flow/extract.tcl flow/extracted_timing.tcl
+
+define extract_and_time
+	EXTRACT_DEF=$(FLOW_DIR)/$(1)/$(DESIGN_TOP).def EXTRACT_SPEF=$(FLOW_DIR)/$(1)/$(DESIGN_TOP).spef \
+		$(RUN_EXTRACT) flow/extract.tcl > $(FLOW_DIR)/$(1)/extract.log 2>&1 || { tail -20 $(FLOW_DIR)/$(1)/extract.log; exit 1; }
+	@grep '^flow:' $(FLOW_DIR)/$(1)/extract.log
+	TIMING_STAGE=$(1) $(RUN_LAYOUT) flow/extracted_timing.tcl > $(FLOW_DIR)/$(1)/timing.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(1)/timing.log; exit 1; }
+	@grep '^flow:' $(FLOW_DIR)/$(1)/timing.log
+endef
+
 # Fill and detailed routing, with the extracted timing of the result
-DROUTE_SCRIPTS = flow/detail_route.tcl flow/extracted_timing.tcl flow/route_checks.tcl
+DROUTE_SCRIPTS = flow/detail_route.tcl $(ROUTED_SCRIPTS)
 
 $(STAMP_DIR)/6_droute.sha: FORCE | $(ROUTE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP).odb $(DROUTE_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
@@ -135,11 +148,12 @@ $(DROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/6_droute.sha
 	rm -rf $(DROUTE_DIR) && mkdir -p $(DROUTE_DIR)
 	$(RUN_LAYOUT) flow/detail_route.tcl > $(DROUTE_DIR)/droute.log 2>&1 || { tail -20 $(DROUTE_DIR)/droute.log; exit 1; }
 	@grep '^flow:' $(DROUTE_DIR)/droute.log
+	$(call extract_and_time,6_droute)
 
 droute: $(DROUTE_DIR)/$(DESIGN_TOP).odb
 
 # Repair of the last violations on the routed layout
-ECO_SCRIPTS = flow/eco.tcl flow/extracted_timing.tcl flow/route_checks.tcl
+ECO_SCRIPTS = flow/eco.tcl $(ROUTED_SCRIPTS)
 
 $(STAMP_DIR)/7_eco.sha: FORCE | $(DROUTE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(ECO_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
@@ -148,6 +162,7 @@ $(ECO_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/7_eco.sha
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	$(RUN_LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep '^flow:' $(ECO_DIR)/eco.log
+	$(call extract_and_time,7_eco)
 
 eco: $(ECO_DIR)/$(DESIGN_TOP).odb
 
@@ -196,6 +211,17 @@ correlation-paths: droute
 
 correlation-eco: eco
 	$(call correlate,7_eco,7_eco)
+
+# The router's own extraction of the final layout against the flow's, net by net
+ROUTER_EXTRACT_ARGS ?=
+
+extraction-compare: eco
+	$(call wire_dump,7_eco)
+	FLOW_CORNERS=ss EXTRACT_STAGE=7_eco EXTRACT_SPEF=$(ECO_DIR)/rc/router.spef EXTRACT_ARGS="$(ROUTER_EXTRACT_ARGS)" \
+		$(RUN_LAYOUT) scripts/router_extraction.tcl > $(ECO_DIR)/rc/router_extraction.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/rc/router_extraction.log; exit 1; }
+	python3 scripts/extraction_compare.py --nets $(ECO_DIR)/rc/nets.txt --reference $(ECO_DIR)/$(DESIGN_TOP).spef \
+		--candidate $(ECO_DIR)/rc/router.spef --out $(ECO_DIR)/extraction_compare.rpt
 
 # Whole sign-off of the final layout, then the project's own checks of it.
 # Every check runs even after one fails, so that a run lists all misses.

@@ -12,8 +12,7 @@ proc count_route_violations {report} {
     return $count
 }
 
-# Count what the router's checker and the antenna check still find, save the stage
-# before extraction, which drops the router's patches, and time its extraction
+# Count what the router's checker and the antenna check still find, and save the stage
 proc finish_routed_stage {stage} {
     global flow_dir
     set report_dir [file join $flow_dir $stage]
@@ -22,5 +21,4 @@ proc finish_routed_stage {stage} {
     puts "flow: router violations $violations, antenna violations $antennas"
     write_supply_report [file join $report_dir supply.rpt]
     save_stage $stage
-    extracted_timing $stage $violations
 }

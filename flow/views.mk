@@ -11,7 +11,8 @@ VIEW_MODES = func shift
 views: $(ECO_DIR)/$(DESIGN_TOP).gds
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK_DIR) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK_DIR)
 	cp $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/
-	openroad -exit -no_init -threads $(FLOW_THREADS) flow/views_spef.tcl > $(VIEWS_WORK_DIR)/spef.log 2>&1 \
+	EXTRACT_DEF=$(ECO_DIR)/$(DESIGN_TOP).def EXTRACT_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP).spef \
+		$(RUN_EXTRACT) flow/extract.tcl > $(VIEWS_WORK_DIR)/spef.log 2>&1 \
 		|| { tail -20 $(VIEWS_WORK_DIR)/spef.log; exit 1; }
 	@grep '^flow:' $(VIEWS_WORK_DIR)/spef.log
 	for mode in $(VIEW_MODES); do \

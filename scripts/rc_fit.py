@@ -29,6 +29,7 @@ class Spef:
         if not self.path.is_file():
             fail_input(f"no SPEF file {self.path}")
         self.capacitance = {}
+        self.coupling = {}
         self.resistance = {}
         self.header_capacitance = {}
         self.pin_cap_included = False
@@ -64,6 +65,7 @@ class Spef:
                             fail_input(f"{self.path}:{number}: net {net} appears twice")
                         self.header_capacitance[net] = float(fields[2]) * cap_unit
                         self.capacitance[net] = 0.0
+                        self.coupling[net] = 0.0
                         self.resistance[net] = 0.0
                         section = None
                     elif section == "names" and keyword.startswith("*") and len(fields) == 2:
@@ -85,6 +87,8 @@ class Spef:
                     # Ground capacitance has one node, coupling two: both count for the net
                     if section == "*CAP" and len(fields) in (3, 4):
                         self.capacitance[net] += float(fields[-1]) * cap_unit
+                        if len(fields) == 4:
+                            self.coupling[net] += float(fields[-1]) * cap_unit
                     elif section == "*RES" and len(fields) == 4:
                         self.resistance[net] += float(fields[-1]) * res_unit
                     elif section != "*INDUC":

@@ -1,19 +1,18 @@
-# Parasitics for integration
+# Parasitic extraction
 
-# This session runs in OpenROAD on the final DEF, as sign-off reads the layout.
-# The router's own extraction grounds every coupling and reads more capacitance,
-# so it cannot stand in for sign-off's.
+# This session runs in OpenROAD on a stage's DEF and extracts it as sign-off does.
+# The router's own extraction reads 1.17 times sign-off's capacitance over the
+# signal nets of release 1.1, and no setting of it agrees (doc/flow.rst), so the
+# routed stages, the ECO and the SPEF view take their parasitics from here.
 set setup_dir $env(FLOW_SETUP_DIR)
-set flow_dir $env(FLOW_DIR)
-set design $env(DESIGN_TOP)
 source [file join $setup_dir setup.tcl]
 
-# Read the final layout
+# Read the layout
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def [file join $flow_dir 7_eco $design.def]
+read_def $env(EXTRACT_DEF)
 
 # Give each via its resistance from the RC table, in ohms, since the technology
 # LEF has none and the extraction takes vias from the database
@@ -33,5 +32,5 @@ if {$vias == 0} {
 # Extract the kit's only RC corner, which serves SS, TT and FF alike
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
-write_spef [file join $flow_dir views $design.spef]
-puts "flow: wrote the SPEF view, with the resistance of $vias via layers"
+write_spef $env(EXTRACT_SPEF)
+puts "flow: extracted [file tail $env(EXTRACT_DEF)] into $env(EXTRACT_SPEF), with the resistance of $vias via layers"
