@@ -32,6 +32,10 @@ proc flow_hook {name} {
     }
 }
 
+# Options of hold repair that a tool's hook may add
+set hold_repair_options {}
+flow_hook hold_repair
+
 # Open the checkpoint of an earlier stage with its constraints and wire values
 set rc_table [file join $setup_dir rc.tcl]
 proc open_stage {stage} {

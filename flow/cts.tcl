@@ -1,6 +1,7 @@
 # Clock tree stage
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] macro_clock.tcl]
 set stage 4_cts
 open_stage 3_place
 set report_dir [file join $flow_dir $stage]
@@ -15,6 +16,20 @@ set_cts_config -buf_list $clock_cells -apply_ndr half
 # Build the core and fabric trees, bounding skew so that it is not spent on timing
 set skew_limit 50
 clock_tree_synthesis -buf_list $clock_cells -max_skew $skew_limit -apply_ndr half
+
+# Clock the bank macros 45 ps ahead of the latest register, inside the 60 ps skew limit
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set macro_names [lmap cell [macro_cells] {get_full_name $cell}]
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $macro_names} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set macro_lead 45
+lift_macro_clocks [expr {[tcl::mathfunc::max {*}$arrivals] - $macro_lead}] \
+    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Put the levels that the tree builder ruled onto the trunk rule
 set trunk_nets 0
@@ -39,7 +54,7 @@ estimate_parasitics -placement
 # into the bank macros) otherwise took it down to 38.5 ps.
 set setup_margin [expr {0.05 * 900.9}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 5 -setup_margin $setup_margin
+repair_timing -hold -hold_margin 0 -setup_margin $setup_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

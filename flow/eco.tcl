@@ -38,14 +38,14 @@ proc net_pins {} {
 
 # Mend the last setup, hold and limit violations on the routed layout
 set setup_margin 0
-set hold_margin 5
+set hold_margin 1
 set pins_before [net_pins]
 remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Put a delay cell in front of each hold endpoint that the repair left behind
 set hold_cell [lindex $hold_cells 3]

@@ -42,13 +42,13 @@ report_worst_slack -min -digits 1 >> [file join $report_dir slack_before_repair.
 puts "flow: routed globally, setup slack [format %.1f [sta::worst_slack -max]] ps, hold slack [format %.1f [sta::worst_slack -min]] ps"
 
 # Repair limits and timing on the global routes, then update the routes of the changed nets.
-# Hold is repaired to a margin because extraction and the sign-off's corners read it a few ps apart.
+# Hold is repaired to a small margin for the estimate's error on short paths, ends that miss only.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 2
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
