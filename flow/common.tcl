@@ -36,11 +36,18 @@ proc flow_hook {name} {
 set hold_repair_options {}
 flow_hook hold_repair
 
-# Open the checkpoint of an earlier stage with its constraints and wire values
+# Open the checkpoint of an earlier stage with its constraints and wire values. A routed stage's
+# extraction is read ahead of the constraints, as sign-off reads it, because the port budgets
+# take their reference register from the timing at hand when the constraints are read.
 set rc_table [file join $setup_dir rc.tcl]
-proc open_stage {stage} {
-    global flow_dir flow_sdc rc_table dont_use design
+proc open_stage {stage {spef ""}} {
+    global flow_dir flow_sdc rc_table dont_use design corners
     read_db [file join $flow_dir $stage $design.odb]
+    if {$spef ne ""} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    }
     read_sdc $flow_sdc
     source $rc_table
     set_dont_use $dont_use

@@ -6,11 +6,8 @@ set stage $env(TIMING_STAGE)
 set report_dir [file join $flow_dir $stage]
 
 set ::clock_tree_built 1
-open_stage $stage
+open_stage $stage [file join $report_dir $design.spef]
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-    read_spef -corner $corner [file join $report_dir $design.spef]
-}
 
 report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > [file join $report_dir setup.rpt]
 report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > [file join $report_dir hold.rpt]
