@@ -4,20 +4,18 @@ source [file join [file dirname [info script]] common.tcl]
 set stage 7_eco
 set report_dir [file join $flow_dir $stage]
 
+# Time the routed layout on its extracted parasitics
 set ::clock_tree_built 1
-open_stage 6_droute
+open_stage 6_droute [file join $flow_dir 6_droute $design.spef]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M6-M7
-
-# Time the routed layout on its extracted parasitics
-set spef [file join $flow_dir 6_droute $design.spef]
-foreach corner $corners {
-    read_spef -corner $corner $spef
-}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir electrical_before.rpt]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts "flow: before the ECO, setup slack [format %.1f $setup_before] ps, hold slack [format %.1f $hold_before] ps"
+
+# Recover power where setup and hold have slack beyond the margins, then mend what is left
+source [file join $flow_scripts recover.tcl]
 
 # Record each net's pins with the master and place of their cells
 proc net_pins {} {
@@ -38,7 +36,7 @@ proc net_pins {} {
 
 # Mend the last setup, hold and limit violations on the routed layout
 set setup_margin 0
-set hold_margin 1
+set hold_margin 3
 set pins_before [net_pins]
 remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]

@@ -153,7 +153,7 @@ $(DROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/6_droute.sha
 droute: $(DROUTE_DIR)/$(DESIGN_TOP).odb
 
 # Repair of the last violations on the routed layout
-ECO_SCRIPTS = flow/eco.tcl $(ROUTED_SCRIPTS)
+ECO_SCRIPTS = flow/eco.tcl flow/recover.tcl $(ROUTED_SCRIPTS)
 
 $(STAMP_DIR)/7_eco.sha: FORCE | $(DROUTE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(ECO_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))

@@ -16,7 +16,7 @@ PLAIN_BUFFER = re.compile(r"^(BUFx|HB\d)")
 
 # Instance kinds, tried in order on the name; the master decides the physical and antenna cells
 KINDS = (
-    ("hold", re.compile(r"^(hold\d+|eco_hold_\d+)$")),
+    ("hold", re.compile(r"^(hold\d+|eco_hold_\d+|recover_undo\d+)$")),
     ("setup and slew repair",
      re.compile(r"^(rebuffer|split|remap|clone|gain|load_slew|max_cap|max_length|fanout)\d+$")),
     ("clock", re.compile(r"^(clkbuf_|clkload|clkinv|delaybuf)")),

@@ -156,3 +156,11 @@ def test_lef_must_cover_every_master(lefs, message):
     result = account(lefs=lefs)
     assert result.returncode != 0
     assert message in result.stderr
+
+
+def test_delay_cells_put_back_by_recovery_count_as_hold():
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+    from added_cells import kind_of
+    assert kind_of("recover_undo12491", "HB1xp67_ASAP7_75t_R") == "hold"
+    assert kind_of("eco_hold_3", "HB4xp67_ASAP7_75t_R") == "hold"
+    assert kind_of("recover_undo", "HB1xp67_ASAP7_75t_R") != "hold"

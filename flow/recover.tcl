@@ -1,0 +1,332 @@
+# Power recovery on the routed layout
+
+# Refuse estimated wires. A full extraction leaves only the drivers without a
+# load unannotated, 55 of them on release 1.1.
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 100} {
+    error "flow: recovery needs the extracted parasitics of the layout: $annotation"
+}
+
+# Keep these margins at every corner. The caller has read the extraction of the
+# routed stage, and each change is timed on it, while the nets that are routed
+# again keep their old wires until the next extraction. The setup margin covers
+# their coupling to neighbours, which moved the worst paths of release 1.1 by up
+# to 5 ps. The hold margin keeps the 3 ps that the ECO repairs hold to, and 1 ps
+# more for the same reason. Where the worst slack before recovery is lower, that
+# slack is kept instead, and the ECO's repair that follows mends the rest.
+set recover_setup_margin 10.0
+set recover_hold_margin 4.0
+set recover_setup_before [sta::worst_slack -max]
+set recover_hold_before [sta::worst_slack -min]
+set recover_setup_limit [expr {min($recover_setup_margin, $recover_setup_before)}]
+set recover_hold_limit [expr {min($recover_hold_margin, $recover_hold_before)}]
+set recover_electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+puts "flow: recovery from setup slack [format %.1f $recover_setup_before] ps and hold slack\
+    [format %.1f $recover_hold_before] ps"
+
+# Keep more setup slack at the driver of a net that is routed again. Such nets of
+# weak gates came out up to a fifth heavier, and 16 ps slower, than the wires that
+# they were timed on.
+set recover_reroute_margin 20.0
+
+# Check timing, limits and the slack at given pins
+proc recover_fits {pins slack} {
+    global recover_setup_limit recover_hold_limit recover_electrical recover_checks
+    incr recover_checks
+    if {[sta::worst_slack -max] < $recover_setup_limit || [sta::worst_slack -min] < $recover_hold_limit} {
+        return 0
+    }
+    foreach pin $pins {
+        if {[get_property $pin slack_max] < $slack} {
+            return 0
+        }
+    }
+    lassign $recover_electrical slew cap fanout
+    expr {[sta::max_slew_violation_count] <= $slew && [sta::max_capacitance_violation_count] <= $cap
+        && [sta::max_fanout_violation_count] <= $fanout}
+}
+
+# Find the outputs of a cell
+proc recover_outputs {inst} {
+    get_pins -of_objects $inst -filter "direction == output"
+}
+
+# Find the drivers of a cell's nets
+proc recover_drivers {inst} {
+    get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $inst]] -filter "direction == output"
+}
+
+# Find the worst setup slack of pins
+proc recover_slack {pins} {
+    set slack 1e30
+    foreach pin $pins {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    return $slack
+}
+
+# Try changes of master, halving the list until the failing parts are found. A
+# change of drive sends the cell's nets to the router again, so their drivers are
+# held to the larger margin.
+proc recover_swap {changes rerouted} {
+    global recover_setup_margin recover_reroute_margin
+    set pins {}
+    foreach change $changes {
+        lassign $change inst from to
+        replace_cell $inst $to
+        lappend pins {*}[expr {$rerouted ? [recover_drivers $inst] : [recover_outputs $inst]}]
+    }
+    if {[recover_fits $pins [expr {$recover_setup_margin + ($rerouted ? $recover_reroute_margin : 0)}]]} {
+        return $changes
+    }
+    foreach change $changes {
+        lassign $change inst from to
+        replace_cell $inst $from
+    }
+    if {[llength $changes] == 1} {
+        return {}
+    }
+    set half [expr {[llength $changes] / 2}]
+    concat [recover_swap [lrange $changes 0 $half-1] $rerouted] [recover_swap [lrange $changes $half end] $rerouted]
+}
+
+# Try changes in groups, most slack first. A group that is kept whole doubles the
+# next one, and a group with a change taken back halves it.
+proc recover_groups {changes rerouted} {
+    set changes [lsort -real -decreasing -index 3 $changes]
+    set kept {}
+    set size 16
+    while {[llength $changes] > 0} {
+        set group [lrange $changes 0 $size-1]
+        set changes [lrange $changes $size end]
+        set passed [recover_swap $group $rerouted]
+        lappend kept {*}$passed
+        set size [expr {[llength $passed] == [llength $group] ? min(2 * $size, 1024) : max($size / 2, 4)}]
+    }
+    return $kept
+}
+
+# Split an ASAP7 cell name into function, drive and flavour
+proc recover_cell_parts {name} {
+    if {![regexp {^(.+?)x(p?)(\d+)(?:p(\d+))?f?_ASAP7_75t_(R|L|SL)$} $name -> base point whole fraction flavour]} {
+        return {}
+    }
+    if {$point eq "p"} {
+        set drive "0.$whole"
+    } elseif {$fraction ne ""} {
+        set drive "$whole.$fraction"
+    } else {
+        set drive $whole
+    }
+    list $base $drive $flavour
+}
+
+# Collect the timed cells and the clock network. The clock network keeps its
+# cells, because the tree was balanced with them and this step measures neither
+# skew nor insertion delay.
+set timed_cells [dict create]
+foreach lib_cell [get_lib_cells *] {
+    dict set timed_cells [get_name $lib_cell] 1
+}
+set clock_network [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+        dict set clock_network [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+
+# Keep the synchronizer stages as well, because a slower flavour leaves a
+# metastable stage less time to settle
+set synchronizer_stages {*.first_stage* *.second_stage* *.u_first *.u_second}
+
+# List the cells open to recovery
+proc recover_open_cells {} {
+    global clock_network timed_cells synchronizer_stages
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [get_cells *] {
+        set name [get_full_name $inst]
+        set cell [get_property $inst ref_name]
+        if {[dict exists $clock_network $name] || [[$block findInst $name] isDoNotTouch]} {
+            continue
+        }
+        if {[lsearch -exact [lmap pattern $synchronizer_stages {string match $pattern $name}] 1] >= 0} {
+            continue
+        }
+        if {[dict exists $timed_cells $cell] && [recover_cell_parts $cell] ne ""} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Sum the standard cell area in um2
+proc recover_cell_area {} {
+    global timed_cells
+    set area 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [dict exists $timed_cells [$master getName]]} {
+            incr area [expr {[$master getWidth] * [$master getHeight]}]
+        }
+    }
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    expr {double($area) / $micron / $micron}
+}
+
+# Find the next smaller drive of each cell, without barred cells
+set barred [dict create]
+foreach cell $dont_use {
+    dict set barred $cell 1
+}
+set family_cells [dict create]
+foreach lib_cell [get_lib_cells *] {
+    set name [get_name $lib_cell]
+    set parts [recover_cell_parts $name]
+    if {$parts eq "" || [dict exists $barred $name]} {
+        continue
+    }
+    lassign $parts base drive flavour
+    dict set family_cells "$base $flavour" $name [list $drive [get_property $lib_cell area]]
+}
+set smaller [dict create]
+dict for {family members} $family_cells {
+    set order [lsort -real -index 1 [lsort -real -index 2 [lmap {name size} $members {list $name {*}$size}]]]
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        dict set smaller [lindex $order $index 0] [lindex $order $index-1 0]
+    }
+}
+set recover_started [clock seconds]
+set recover_checks 0
+set area_before [recover_cell_area]
+puts "flow: [llength [recover_open_cells]] cells open to recovery, [dict size $clock_network] clock cells kept"
+
+# Swap LVT and SLVT cells to RVT. The flavours share every pin shape, so no wire
+# changes, and the swaps come ahead of the routing session, which would remove the
+# wires of every net that they touch.
+set changes {}
+foreach inst [recover_open_cells] {
+    set cell [get_property $inst ref_name]
+    set target [regsub {_(L|SL)$} $cell _R]
+    if {$target ne $cell && ![dict exists $barred $target]} {
+        lappend changes [list $inst $cell $target [recover_slack [recover_outputs $inst]]]
+    }
+}
+set swapped [recover_groups $changes 0]
+puts "flow: [llength $swapped] of [llength $changes] LVT and SLVT cells swapped to RVT,\
+    [expr {[clock seconds] - $recover_started}] s"
+
+# Remove the fillers and open a routing session
+remove_fillers
+global_route -start_incremental
+set reroute [dict create]
+
+# Downsize cells by one drive step
+set changes {}
+foreach inst [recover_open_cells] {
+    set cell [get_property $inst ref_name]
+    if {![dict exists $smaller $cell]} {
+        continue
+    }
+    set slack [recover_slack [recover_drivers $inst]]
+    if {$slack >= $recover_setup_margin + $recover_reroute_margin} {
+        lappend changes [list $inst $cell [dict get $smaller $cell] $slack]
+    }
+}
+set downsized [recover_groups $changes 1]
+foreach change $downsized {
+    foreach net [get_nets -of_objects [get_pins -of_objects [lindex $change 0]]] {
+        dict set reroute [get_full_name $net] 1
+    }
+}
+puts "flow: [llength $downsized] of [llength $changes] cells downsized, [expr {[clock seconds] - $recover_started}] s"
+
+# Remove delay cells, most hold slack first. A delay cell goes where the hold
+# slack through it, less its own delay, keeps the hold margin. A removal that
+# breaks a limit all the same is undone with the same cell in the same place, and
+# its new net is then timed on an estimate.
+set delay_cells [lsearch -all -inline $hold_cells HB*]
+set candidates {}
+foreach inst [recover_open_cells] {
+    if {[get_property $inst ref_name] ni $delay_cells} {
+        continue
+    }
+    set nets [get_nets -of_objects [get_pins -of_objects $inst]]
+    if {[llength $nets] == 2 && [llength [get_ports -quiet -of_objects $nets]] == 0} {
+        lappend candidates [list $inst [get_property [recover_outputs $inst] slack_min]]
+    }
+}
+set removed 0
+set undone 0
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set inst [lindex $candidate 0]
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    set output [recover_outputs $inst]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[get_property $driver slack_max] < $recover_setup_margin + $recover_reroute_margin} {
+        continue
+    }
+
+    # Skip unconstrained pins, whose infinite arrivals have no difference
+    if {[catch {expr {[get_property $output slack_min]
+            - max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                  [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}} left]
+        || $left < $recover_hold_margin} {
+        continue
+    }
+    set cell [get_property $inst ref_name]
+    set place [[[ord::get_db_block] findInst [get_full_name $inst]] getLocation]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    remove_buffers $inst
+    if {[recover_fits $driver [expr {$recover_setup_margin + $recover_reroute_margin}]]} {
+        dict set reroute [get_full_name [get_nets -of_objects $driver]] 1
+        incr removed
+        continue
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name recover_undo \
+        -location [lmap value $place {expr {double($value) / $micron}}]]
+    foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] {
+        dict set reroute [get_full_name $net] 1
+    }
+    incr undone
+}
+puts "flow: $removed delay cells removed, $undone removals undone, [expr {[clock seconds] - $recover_started}] s"
+
+# Place the changed cells and route their nets again
+detailed_placement
+check_placement -verbose
+foreach name [dict keys $reroute] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+fill_rows
+set congestion [file join $report_dir recover_congestion.rpt]
+global_route -end_incremental -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "flow: the recovery's global routes overflow, see $congestion"
+}
+if {[dict size $reroute] > 0} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+        -output_drc [file join $report_dir recover_drc.rpt] -verbose 1
+}
+
+# Report the recovery
+set area_after [recover_cell_area]
+set handle [open [file join $report_dir recover.rpt] w]
+puts $handle "cells swapped to RVT [llength $swapped]"
+puts $handle "cells downsized [llength $downsized]"
+puts $handle "delay cells removed $removed"
+puts $handle "removals undone $undone"
+puts $handle "nets routed again [dict size $reroute]"
+puts $handle "timing checks $recover_checks"
+puts $handle "cell area [format %.2f $area_before] [format %.2f $area_after]"
+puts $handle "setup slack [format %.2f $recover_setup_before] [format %.2f [sta::worst_slack -max]]"
+puts $handle "hold slack [format %.2f $recover_hold_before] [format %.2f [sta::worst_slack -min]]"
+close $handle
+puts "flow: cell area [format %.1f $area_before] to [format %.1f $area_after] um2, [dict size $reroute] nets routed again,\
+    setup slack [format %.1f [sta::worst_slack -max]] ps and hold slack [format %.1f [sta::worst_slack -min]] ps\
+    before extraction, [expr {[clock seconds] - $recover_started}] s"
