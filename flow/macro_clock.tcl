@@ -1,7 +1,7 @@
 # Bank macro clocks
 
-# The macros want 50 ps of hold on their inputs, and the tree builder clocks them at the late end
-# of the tree, behind buffers of their own. Each such buffer is moved up the tree to the net whose
+# The macros want 50 ps of hold on their inputs, and the tree builder clocks them with the
+# registers, behind buffers of their own. Each such buffer is moved up the tree to the net whose
 # arrival brings the macro closest to a target ahead of the registers, so that the write and read
 # inputs need no hold buffers.
 
