@@ -209,12 +209,80 @@ clock tree.
      - 93,516
      - 13,632 um2
      - signoff_release_1_1.txt, signoff_release_1_1_bars.txt, correlation.rst
+   * - r12-extract
+     - e2041af; flow of ``9ac1885`` (release 1.1's with the routed stages extracted as sign-off does)
+     - ECO
+     - +65.1 ps flow SS
+     - 0
+     - +10.4 ps flow FF
+     - 0
+     - 0 router
+     - 92,454
+     - 13,571 um2
+     - extraction.rst
+   * - r12-refit
+     - e2041af; r12-extract's flow with the table refitted to its extraction (``dcda2a1``)
+     - ECO
+     - +53.4 ps flow SS
+     - 0
+     - +11.0 ps flow FF
+     - 0
+     - 0 router
+     - 91,701
+     - 13,528 um2
+     - extraction.rst
+   * - r12-a1
+     - e2041af; r12-refit's flow, macro clocks moved 45 ps ahead, hold repair of misses only to 5 / 10 / 5 ps
+     - ECO
+     - +53.8 ps flow SS
+     - 0
+     - +5.1 ps flow FF
+     - 0
+     - 0 router
+     - 87,595
+     - 13,256 um2
+     - recovery.rst
+   * - r12-a2
+     - e2041af; flow of ``930de0f`` (hold margins 0 / 2 / 1 ps)
+     - ECO, sign-off slack, clocks and electrical
+     - +53.5 ps flow, +54.2 ps sign-off SS
+     - 0
+     - +0.6 ps flow, +0.1 ps sign-off FF
+     - 0
+     - 0 router
+     - 83,358
+     - 13,009 um2
+     - recovery.rst
+   * - r12-a3
+     - e2041af; flow of ``cb1086a`` (power recovery, ECO hold margin 3 ps, extraction read ahead of the constraints)
+     - ECO, sign-off slack and electrical
+     - +9.2 ps flow, +9.2 ps sign-off SS
+     - 0
+     - +2.3 ps flow, +2.2 ps sign-off FF
+     - 0
+     - 0 router
+     - 83,424
+     - 12,936 um2
+     - recovery.rst
+   * - release-1.2
+     - e2041af, frozen; flow of ``cb1086a`` (r12-a3's) at ``afffa54``, clean checkout
+     - ECO, GDS, whole sign-off (PASS, recorded), release run, own scripts, views
+     - +9.2 ps flow, +9.2 ps sign-off SS
+     - 0
+     - +2.3 ps flow, +2.2 ps sign-off FF
+     - 0
+     - 0 router, 0 DRC
+     - 83,424
+     - 12,936 um2
+     - signoff_release_1_2.txt, signoff_release_1_2_bars.txt, recovery.rst, added_cells_release_1_2.txt
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
 capacitance as the median of estimated over extracted
-(limit 0.95 to 1.05), and the 200 worst SS setup endpoints (limit 10 ps). No
-run had a signal net over 200 um but release-1.1, with four (1.046). The
+(limit 0.95 to 1.05), and the 200 worst SS setup endpoints (limit 10 ps). Up
+to release-1.1 the extraction is the router's own; from r12-extract on it is
+sign-off's (extraction.rst). No run up to release-1.1 had a signal net over
+200 um but release-1.1, with four (1.046). The
 figures by layer are in correlation.rst.
 
 .. list-table::
@@ -268,6 +336,30 @@ figures by layer are in correlation.rst.
      - 0.992
      - 43
      - 50.7 ps
+   * - r12-extract, against sign-off's extraction
+     - 1.109
+     - 1.186
+     - 1.114
+     - 1.070
+     - 1.166
+     - 158
+     - 57.9 ps
+   * - r12-refit
+     - 1.123
+     - 1.005
+     - 1.006
+     - 1.000
+     - 1.007
+     - 25
+     - 44.8 ps
+   * - release-1.2
+     - 1.122
+     - 0.995
+     - 1.002
+     - 1.004
+     - 0.999
+     - 34
+     - 37.3 ps
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
@@ -283,5 +375,5 @@ their M4 obstructions, the standard cells without fill, and only the clock
 tree's wiring on M4 to M7. The display controls set visibility but no
 transparency, so the signal wiring is left out.
 
-release_1_0.png is the release-1.0 layout drawn the same way, and the README
-shows it.
+release_1_0.png, release_1_1.png and release_1_2.png are the release layouts
+drawn the same way, and the README shows release_1_2.png.
