@@ -604,3 +604,83 @@ nets in the median: 0.843 under 10 um, 0.914 from 10 to 50 um and 0.960 from
 (1.185 under 10 um). The correlation is judged against the router's
 extraction, on which the flow times the ECO; the two extractions read the
 kit's rules with different engines.
+
+Release 1.2: against sign-off's extraction
+------------------------------------------
+
+From release 1.2 the routed and ECO stages time sign-off's own extraction,
+and the RC table is fitted to it (runs/extraction.rst). The correlation is
+therefore judged against that extraction. This is a change of reference, not
+a new attempt, and the stop rule above still holds the slack limit in
+signoff/pending.
+
+Before and after the refit, on the run that rebuilt release 1.1 with the open
+extraction (r12-extract, release 1.1's table) and on the run with the refitted
+table (r12-refit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12-extract
+     - r12-refit
+     - release-1.2, route stage
+     - release-1.2, ECO stage
+   * - capacitance, all nets
+     - 1.166
+     - 1.007
+     - 0.999
+     - 1.013
+   * - clock nets
+     - 1.109 (fails)
+     - 1.123 (fails)
+     - 1.122 (fails)
+     - 1.123 (fails)
+   * - signal under 10 um
+     - 1.186 (fails)
+     - 1.005
+     - 0.995
+     - 1.003
+   * - signal 10 to 50 um
+     - 1.114 (fails)
+     - 1.006
+     - 1.002
+     - 1.031
+   * - signal 50 to 200 um
+     - 1.070 (fails)
+     - 1.000
+     - 1.004
+     - 1.055 (fails)
+   * - endpoints over 10 ps, of 200
+     - 158
+     - 25
+     - 34
+     - 15
+   * - largest slack difference
+     - 57.9 ps
+     - 44.8 ps
+     - 37.3 ps
+     - 31.4 ps
+
+The release-1.2 columns are ``make correlation-droute`` and ``make
+correlation-eco`` in the release-1.2 run (``make signoff`` of ``afffa54`` from
+a clean checkout). The route-stage figures by layer, for nets with 60% or
+more of their length on one layer, are M2 0.992, M3 1.015, M4 1.007, M5 0.960,
+M6 1.058 and M7 0.988 for signal nets, and M2 1.126, M3 1.169, M4 1.137,
+M5 1.089, M6 1.000 and M7 0.983 for clock nets. Of the 200 worst endpoints at
+the route stage, 156 are classed 10 to 50 um (largest 29.5 ps) and 28 at 50 to
+200 um (largest 37.3 ps, median +8.1 ps, pessimistic); the worst,
+``u_xbar_l2b.entry_element[416]``, is estimated at +122.9 ps and extracted at
++85.5 ps.
+
+What stays open:
+
+- The clock nets are priced by the router's rule forecast, which follows the
+  router's own extraction engine and reads about 12% above sign-off's on the
+  clock's M2 to M5 leaves. Priced by the table instead (r12-refit) they read
+  1.223, so the forecast stays, and the clock class stays outside the band.
+- The slack limit misses at both stages: 34 endpoints at the route stage,
+  up to 37.3 ps, and 15 at the ECO stage, up to 31.4 ps, where the estimate
+  is taken from the ECO stage's database and the 50 to 200 um class reads
+  1.055. The ECO stage's 200 worst endpoints lie between +9.2 and +14.5 ps
+  extracted, after the power recovery spent the slack above 10 ps.
