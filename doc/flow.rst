@@ -11,13 +11,15 @@ each step. The blocks that follow start from this flow, so this page tells you
 what it sets up, how it checks itself, and what you change for a block of your
 own.
 
-Every figure here names its run. Release-1.1 is the layout that one ``make
-signoff`` built from a clean checkout of ``5f1fcd4`` (this flow, the frozen RTL
-of ``e2041af``, 8 threads), and release-1.0 the one built the same way from
-``e19e36e``, whose drawn wire the RC table is fitted to. Route-3 is an earlier
-layout built with the flow of ``f8a395a`` and the kit's RC table. The sign-off
-command passed on all three, but the block is not signed off while the
-correlation miss below stands. The run table (Runs) lists every run.
+Every figure here names its run. Release-1.2 is the layout that one ``make
+signoff`` built from a clean checkout of ``afffa54`` (the design and flow of ``cb1086a``) (this flow, the frozen RTL
+of ``e2041af``, 8 threads). Release-1.1 was built the same way from
+``5f1fcd4``, release-1.0 from ``e19e36e``, and r12-extract is release 1.1's
+design and flow with the open extraction (``9ac1885``), whose extraction the RC
+table is fitted to. Route-3 is an earlier layout built with the flow of
+``f8a395a`` and the kit's RC table. The sign-off command passed on all of
+them, but the block is not signed off while the correlation miss below
+stands. The run table (Runs) lists every run.
 
 Technology set-up
 -----------------
@@ -181,52 +183,55 @@ Stages
      - folder
      - scripts
      - work
-     - release-1.1
+     - release-1.2
    * - ``synth``
      - ``1_synth``
      - tools/synth.tcl
      - synthesis at SS, with every register kept under its RTL name and the
        stages kept as hints for the equivalence proof
-     - 73,320 cells
+     - 73,151 cells
    * - ``floorplan``
      - ``2_floorplan``
      - floorplan.tcl, scan_swap.tcl, macros.tcl, pins.tcl, pdn.tcl
      - outline, tracks, scan swap, macros, pins, taps, power grid
-     - 63.09%
+     - 63.03%
    * - ``place``
      - ``3_place``
      - place.tcl, scan_stitch.tcl
      - global placement at density 0.62, chains stitched by location, ports
        buffered with ``BUFx2``, timing-driven placement, repair to the
        placement margin
-     - +109.5 ps
+     - +109.3 ps
    * - ``cts``
      - ``4_cts``
-     - cts.tcl, scripts/clock_tree.tcl
-     - both trees (skew bound 50 ps), trunk rule, repair to the clock-tree
-       margin, hold repair to 5 ps keeping that margin, tree measured at SS,
-       TT and FF
-     - +61.1 ps, 18 trunk nets
+     - cts.tcl, macro_clock.tcl, scripts/clock_tree.tcl
+     - both trees (skew bound 50 ps), the macros' clock buffers moved up the
+       tree to arrive 45 ps ahead of the latest register, trunk rule, repair
+       to the clock-tree margin, hold repair of the ends that miss 0 ps
+       keeping that margin, tree measured at SS, TT and FF
+     - +60.2 ps, 48 trunk nets
    * - ``route``
      - ``5_route``
      - route.tcl
      - clock leaves held to M4 to M7, global routing, estimates by the RC
        table with the clock nets from the router's rule forecast
-       (``estimate_global_routes``), repair on the routes (hold to 10 ps) and
-       incremental reroute, stopping on any gcell edge over capacity
-     - +40.8 ps, no overflow
+       (``estimate_global_routes``), repair on the routes (hold misses to
+       2 ps) and incremental reroute, stopping on any gcell edge over capacity
+     - +51.1 ps, no overflow
    * - ``droute``
      - ``6_droute``
-     - detail_route.tcl, route_checks.tcl, extracted_timing.tcl
-     - fill, detailed routing, router and antenna checks, extraction, timing
-       at SS and FF
-     - +57.2 ps extracted, 0 violations
+     - detail_route.tcl, route_checks.tcl, extract.tcl, extracted_timing.tcl
+     - fill, detailed routing, router and antenna checks, then OpenROAD's
+       extraction of the DEF as sign-off runs it, and timing on it at SS and
+       FF in a session of its own
+     - +53.5 ps extracted, 0 violations
    * - ``eco``
      - ``7_eco``
-     - eco.tcl
-     - repair on the extracted timing (hold to 5 ps), delay cells, reroute of
-       the changed nets, the same checks and extraction
-     - +57.2 / +9.2 ps, 2,422 cells added
+     - eco.tcl, recover.tcl
+     - power recovery and then repair on the extracted timing (hold misses to
+       3 ps), delay cells, reroute of the changed nets, the same checks,
+       extraction and timing
+     - +9.2 / +2.3 ps; 1,346 hold cells before it and 1,869 after it
    * - ``gds``
      - ``7_eco``
      - flow/gds.py
@@ -235,17 +240,18 @@ Stages
      -
    * - ``views``
      - ``views``, logs in ``8_views``
-     - flow/views_spef.tcl, flow/views.tcl, flow/abstract.tcl
+     - flow/extract.tcl, flow/views.tcl, flow/abstract.tcl
      - the hand-off views: sign-off's extraction, the netlist without
        physical cells, a standalone SDC a mode, the LEF abstract and one
        timing view a corner, each corner in a session of its own, then
        scripts/check_views.py
      - all pass (route-3: 8 min 0 s at 4 threads)
 
-The release-1.1 column gives SS setup slack (and hold slack at the ECO) from
-the flow's own timing. From the end of set-up to the end of the ECO, route-3
+The release-1.2 column gives SS setup slack (and hold slack at the ECO) from
+the flow's own timing. The whole flow from synthesis to the ECO took 4 min
+56 s at 8 threads (r12-a3, the run before release-1.2). From the end of set-up to the end of the ECO, route-3
 took 7 min 57 s by the times of its logs; the whole release-1.0 ``make
-signoff`` took 96 minutes, and release-1.1's 46 minutes on another machine. Each folder
+signoff`` took 96 minutes, release-1.1's 46 minutes and release-1.2's 45. Each folder
 holds the stage's log, its ``slack.rpt``, setup and hold paths, cell usage, a
 supply report and the checkpoint as database, DEF and netlist. The routed
 stages add the SPEF.
@@ -290,33 +296,106 @@ OCV already taken off.
    * - stage
      - margin
      - applied by
-     - release-1.1 slack
+     - release-1.2 slack
    * - placement
      - 10% of 900.9 ps, 90.1 ps
      - ``repair_timing -setup -setup_margin 90.09``, sequence unbuffer,
        sizeup, swap, buffer, vt_swap
-     - +109.5 ps
+     - +109.3 ps
    * - clock tree
      - 5%, 45.0 ps
-     - ``repair_timing -setup -setup_margin 45.045``, then hold to 5 ps with
+     - ``repair_timing -setup -setup_margin 45.045``, then hold to 0 ps with
        the same setup margin
-     - +61.1 ps
+     - +60.2 ps
    * - global route
      - none
-     - ``repair_timing -setup -setup_margin 0``, then hold to 10 ps
-     - +40.8 ps
+     - ``repair_timing -setup -setup_margin 0``, then hold to 2 ps
+     - +51.1 ps
    * - ECO, extracted
      - none
-     - ``repair_timing -setup -setup_margin 0``, then hold to 5 ps
-     - +57.2 ps (sign-off +65.1 ps)
+     - the power recovery, keeping 10 ps of setup and 4 ps of hold, then
+       ``repair_timing -setup -setup_margin 0`` and hold to 3 ps
+     - +9.2 ps (sign-off +9.2 ps)
 
 scripts/check_margin.py reads the ``worst slack max`` line of a stage's
 ``slack.rpt`` and fails when it is under the margin. ``make layout-checks``
 runs it on ``3_place``, ``4_cts`` and ``7_eco``, so the route check is made on
-the extracted ECO stage. The hold margins at the global route and the ECO
-cover the few ps by which the flow's extraction and the sign-off's corners
-read hold apart. Release-1.1 ended with +9.2 ps of hold in the flow and
-+7.0 ps at FF in sign-off (release-1.0: +11.3 and +9.2 ps).
+the extracted ECO stage. Every hold repair mends only the ends that miss its
+margin (Hold repair and the macro clocks, below). The 2 ps at the global route
+covers the estimate's error on short paths, and the ECO's 3 ps the rerouting
+of its own changes, since the ECO times sign-off's extraction. Release-1.2
+ended with +2.3 ps of hold in the flow and +2.2 ps at FF in sign-off
+(release-1.1: +9.2 and +7.0 ps on the router's extraction).
+
+The power recovery spends the setup slack that the ECO stage finds above its
+10 ps, so the final setup slack is no longer a measure of what the layout
+could do: before the recovery release-1.2 read +53.5 ps.
+
+Extraction
+----------
+
+The routed stages are extracted by OpenROAD from their DEF, exactly as
+sign-off extracts the final layout (flow/extract.tcl: the kit's
+``rcx_patterns.rules``, the RC table's via resistances, the rules' only
+corner). A session of the router then times that SPEF
+(flow/extracted_timing.tcl), and the ECO repairs on it. Open a routed stage
+with its SPEF through ``open_stage STAGE SPEF``, which reads the parasitics
+ahead of the constraints, as sign-off does, because the port budgets take
+their reference register from the timing at hand.
+
+The router's own extraction read 1.167 times sign-off's capacitance on
+release 1.1 and cannot be set to agree (runs/extraction.rst), so the flow
+does not use it. On release-1.2 the flow's final WNS is sign-off's to 0.1 ps
+(setup +9.2 ps at SS, hold +2.3 against +2.2 ps at FF). ``make
+extraction-compare`` still runs the router's extraction beside the flow's. On
+a new kit, run it before you decide which extraction to time on.
+
+Hold repair and the macro clocks
+--------------------------------
+
+Hold repair mends only the ends that miss its margin. Left to itself the
+router also pads ends that meet it narrowly, which on release 1.1 made most of
+its 11,113 hold buffers (runs/recovery.rst). The margins are 0 ps at the tree,
+2 ps on the global routes and 3 ps in the ECO.
+
+The register-file macros want 50 ps of hold on every input. The tree builder
+clocks them with the registers, behind a buffer for each macro or pair of
+clock pins (release 1.1: 281.7 ps on average at SS, against 282.2 ps for all
+sinks). After the tree is built, ``lift_macro_clocks``
+(flow/macro_clock.tcl) moves each of those buffers up the tree to the net
+whose arrival brings its macro closest to a target and then sizes the buffer
+to arrive no earlier than the target. The target is 45 ps ahead of the latest
+register clock at SS (``macro_lead`` in flow/cts.tcl). The write paths into the
+macros lose that time and the read paths out of them gain it. On release 1.1
+the write paths had at least +127 ps of setup at SS and the read paths
++386 ps. On release-1.2 the macros' clock pins arrive at 264.5 ps on average
+at SS (256.3 to 278.6 ps), against 284.3 ps on average and 299.7 ps at most
+for all sinks, and the skew with the macros counted is 43.3 ps at SS. A lead of 50 ps took it to 62.5 ps, over the 60 ps limit,
+because a buffer moves a whole level at a time.
+
+Hold cells come from the set-up's hold list (``HB1xp67`` to ``HB4xp67`` and
+``BUFx2``), one cell a pin where the repair can. Release-1.2 has
+1,869 hold and delay cells, most of them at the input-port registers, whose
+port budgets ask for them.
+
+Power recovery
+--------------
+
+flow/recover.tcl runs at the start of the ECO stage, on the routed stage's
+extraction, before the repair. In this order it swaps LVT and SLVT cells to
+RVT (the flavours have the same pins, so no net is routed again), takes cells
+down one drive step, and removes delay cells whose delay the hold slack
+covers. It tries the changes in groups, most slack first, and halves a group
+until the change that breaks a limit is found and taken back. A change stays
+while setup keeps 10 ps and hold 4 ps at SS and FF, or the worst slack before
+the recovery where that is lower, and while no slew, capacitance or fanout
+limit is newly broken. The driver of each net that is routed again keeps
+20 ps more setup slack, because its new wire is only priced at the next
+extraction. The clock network, synchronizer stages and don't-touch cells are
+left alone. The step refuses a session without an extraction, and stops if
+its global routes overflow. On release-1.2 it swapped 9,172 cells, downsized
+5,765, removed 303 delay cells and put back 92, and routed 9,253 nets again,
+in 96 s.
 
 RC table and correlation
 ------------------------
@@ -332,8 +411,9 @@ flow/rc_fit.tcl into ``rc.tcl``, so the flow estimates with the fitted table.
 The table's stamp is part of the set-up's, and a new table reruns the flow.
 
 flow/rc_fit.tcl is generated by ``scripts/rc_fit.py --pin-term`` from the drawn
-wire of the release-1.0 layout, built again from ``3bec37f`` (release-1.0's
-design and flow; ``6_droute``, 63,114 signal nets of 1 um or more). ``make
+wire of r12-extract (release 1.1's design and flow with the open extraction,
+``9ac1885``; ``6_droute``, 63,224 signal nets of 1 um or more), against
+sign-off's extraction of that layout. ``make
 rc-fit`` runs scripts/rc_fit.tcl on the detailed-routed stage, which writes
 each routed net's centre-line length on every layer, its vias and its pins,
 and then the fit. The script matches the nets to the stage's SPEF by name and
@@ -343,17 +423,18 @@ resistance off the extracted resistance, and fits one value a layer by
 reweighted non-negative least squares. With ``--pin-term`` the capacitance fit
 has one more unknown, a value for each pin of the net, which stands for the
 pin access of the drawn wire: the M1 and M2 stubs and V1 vias between the pins
-and the route. The table leaves that value out (0.0109 fF a pin on
-release-1.0), because the router's table estimate adds stubs of its own at
-every pin. Fitted without it, as release 1.0's table was, M2 took 0.2175 fF/um
-instead of 0.1956. Each layer is judged on the nets that run at least 60% on
+and the route. The table leaves that value out (0.0100 fF a pin on
+r12-extract), because the router's table estimate adds stubs of its own at
+every pin. Release 1.1's table was fitted the same way to the router's
+extraction of release-1.0 and gave M2 0.1956 fF/um, where sign-off's
+extraction gives 0.1483. Each layer is judged on the nets that run at least 60% on
 it. It needs 50 such nets, and their median residual must be within 5% for
 capacitance and 10% for resistance. The whole fit needs an R^2 of 0.9 for
 each, and with ``--pin-term`` a pin value above 0.0001 fF. The table is
 written into the build folder only when every check passes, and you adopt it
 by copying it over flow/rc_fit.tcl.
 
-.. list-table:: flow/rc_fit.tcl, fitted on release-1.0 with a pin term (kit values in brackets), kOhm and fF per um
+.. list-table:: flow/rc_fit.tcl, fitted on r12-extract with a pin term (kit values in brackets), kOhm and fF per um
    :header-rows: 1
 
    * - layer
@@ -363,44 +444,44 @@ by copying it over flow/rc_fit.tcl.
      - resistance
      - residual
    * - M2
-     - 14,104
-     - 0.1956 (0.1845)
-     - -0.3%
-     - 0.0292 (0.0462)
-     - -0.1%
-   * - M3
-     - 14,075
-     - 0.1538 (0.1540)
-     - +0.3%
-     - 0.0310 (0.0363)
-     - -0.1%
-   * - M4
-     - 6,185
-     - 0.1723 (0.1894)
+     - 13,879
+     - 0.1483 (0.1845)
      - 0.0%
-     - 0.0179 (0.0203)
+     - 0.0313 (0.0462)
+     - +0.5%
+   * - M3
+     - 13,641
+     - 0.1354 (0.1540)
+     - +0.2%
+     - 0.0322 (0.0363)
+     - +0.4%
+   * - M4
+     - 6,383
+     - 0.1597 (0.1894)
+     - +0.3%
+     - 0.0185 (0.0203)
      - 0.0%
    * - M5
-     - 2,086
-     - 0.1731 (0.1716)
-     - -1.3%
-     - 0.0190 (0.0193)
-     - 0.0%
+     - 1,939
+     - 0.1567 (0.1716)
+     - -1.4%
+     - 0.0191 (0.0193)
+     - -0.1%
    * - M6
-     - 1,759
-     - 0.1688 (0.1761)
-     - -2.3%
-     - 0.0118 (0.0119)
-     - 0.0%
+     - 1,740
+     - 0.1652 (0.1761)
+     - -3.0%
+     - 0.0120 (0.0119)
+     - -0.1%
    * - M7
-     - 412
-     - 0.1469 (0.1470)
-     - +1.2%
-     - 0.0125 (0.0125)
+     - 435
+     - 0.1539 (0.1470)
+     - +0.6%
+     - 0.0126 (0.0125)
      - 0.0%
 
-The capacitance fit has an R^2 of 0.969 and a median residual of 10.2% a
-net; the resistance fit 1.000 and 0.4%.
+The capacitance fit has an R^2 of 0.967 and a median residual of 11.3% a
+net; the resistance fit 1.000 and 1.2%.
 
 The estimate before detailed routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,14 +500,21 @@ the global routes, and the correlation sessions call the same procedure:
   spacing rule and beside fewer neighbours than signal wire, which no value a
   layer can price: with the table alone the clock nets come out 1.17 to 1.20
   times their extraction, and every endpoint's launch and capture clock about
-  12 ps late (release-1.0 layout, runs/correlation.rst).
+  12 ps late (release-1.0 layout, runs/correlation.rst). The forecast follows
+  the router's own extraction engine, so against sign-off's extraction it
+  reads about 1.12 on the clock nets; the table alone reads 1.22 there
+  (r12-refit), so the forecast stays.
 
 The router takes no capacitance for a via, for M1, or for crowding in its
 global-route estimates, so the model has no other term. A term per pin that
 the router could not apply would leave its estimate, and with it every repair
 before detailed routing, where it is.
 
-Residuals of the estimate on release-1.1, median of estimated over extracted,
+The terms below were measured on release-1.1, with release 1.1's table and
+against the router's extraction, before the flow moved to sign-off's. They
+show how the estimate is built up; the figures against sign-off's extraction
+are in the correlation table that follows. Residuals of the estimate on
+release-1.1, median of estimated over extracted,
 signal nets by drawn length, with the mean of each term as in
 runs/correlation.rst (route layers: the table on the global route less the
 table on the drawn wire; estimator: the estimate less the table on the
@@ -504,55 +592,66 @@ wire, cell delay through load and slew) and names the nets that carry it, and
 the correlation target writes scripts/correlation_terms.py's terms into
 ``6_droute/rc/terms.rpt``.
 
-.. list-table:: ``correlation-droute``, release-1.0 and release-1.1
+.. list-table:: ``correlation-droute``: release-1.0 and release-1.1 against the router's extraction, release-1.2 against sign-off's
    :header-rows: 1
 
    * - class
      - release-1.0 capacitance
      - release-1.1 capacitance
-     - release-1.1 endpoints
-     - release-1.1 slack largest
+     - release-1.2 capacitance
+     - release-1.2 endpoints
+     - release-1.2 slack largest
    * - clock
      - 1.003
      - 0.995
+     - 1.122 (fails)
      -
      -
    * - signal under 10 um
      - 0.932 (fails)
      - 0.986
-     - 54
-     - 6.0 ps
+     - 0.995
+     - 16
+     - 7.4 ps
    * - signal 10 to 50 um
      - 0.965
      - 1.008
-     - 131
-     - 39.8 ps
+     - 1.002
+     - 156
+     - 29.5 ps
    * - signal 50 to 200 um
      - 0.983
      - 1.014
-     - 15
-     - 50.7 ps
+     - 1.004
+     - 28
+     - 37.3 ps
    * - all
      - 0.942 (fails)
      - 0.992
+     - 0.999
      - 200
-     - 50.7 ps, 43 over 10 ps (fails)
+     - 37.3 ps, 34 over 10 ps (fails)
 
-Release-1.0 had 32 endpoints over 10 ps, up to 51.8 ps. The capacitance limit
-now holds in every class, on the ECO stage too (all nets 0.990). The slack
-limit still misses and stands in signoff/pending: 38 of the 43 endpoints are
-pessimistic, on 10 to 50 um nets that the detailed router draws on M6 and M7
-with fewer neighbours than the estimate prices. runs/correlation.rst gives the
-decomposition of release 1.0's error, the probes on its layout and release
-1.1's three attempts. Expect the capacitance within a few percent and the
-slack of the worst paths up to about 50 ps pessimistic, and keep the stage
-margins for that.
+Release-1.0 had 32 endpoints over 10 ps, up to 51.8 ps, and release-1.1 43, up
+to 50.7 ps, both against the router's extraction. From release 1.2 the
+reference is the extraction that sign-off times, and the table is fitted to
+it (Extraction, above). The signal classes hold; the clock nets read 1.122
+because the router's rule forecast, which prices them, follows the router's
+own extraction engine (the table alone reads 1.223). On the ECO stage
+(``make correlation-eco``) all nets read 1.013, the clock nets 1.123 and the
+50 to 200 um class 1.055, and 15 endpoints are over 10 ps, up to 31.4 ps. Both
+figures stand in signoff/pending. runs/correlation.rst gives the
+decomposition of release 1.0's error, the probes on its layout, release 1.1's
+three attempts and release 1.2's change of reference. Expect the signal
+capacitance within a few percent, the clock about 12% high, and the slack of
+the worst paths up to about 40 ps off, and keep the stage margins for that.
 
 What a new block refits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The table and its pin term are this block's wire mix and this kit's layers.
-On a new block, build the first layout with this table, run ``make rc-fit``
+The table and its pin term are this block's wire mix and this kit's layers,
+fitted to the extraction that sign-off times. On a new block, build the first
+layout with this table, run ``make rc-fit``
 on it (which fits with ``--pin-term``), check the report in
 ``6_droute/rc_fit.rpt``, copy ``6_droute/rc_fit.tcl`` over flow/rc_fit.tcl
 and build again, then judge ``make correlation-droute`` on that second layout,
@@ -569,7 +668,7 @@ Commands
 
    * - target
      - what it does
-     - release-1.1 or CI
+     - release-1.2 or CI
    * - ``make ci``
      - model tests, bench, mutants and coverage under sign-off, the
        four-state reset simulation on the RTL, ``ci-flow``, then the
@@ -582,16 +681,16 @@ Commands
    * - ``make layout-checks``
      - floorplan and scan, SLVT share, the three stage margins, routing, and
        the clock tree on the trial tree and on the extracted ECO stage
-     - release-1.1: all pass
+     - release-1.2: all pass
    * - ``make signoff``
      - the flow to GDS, the whole sign-off, ``layout-checks``, both
        correlations, the scan shift and four-state reset simulations of the
        ECO netlist and ``views``, each running even after another fails
-     - release-1.1: 46 min from a clean checkout, SIGNOFF PASS
+     - release-1.2: 45 min from a clean checkout, SIGNOFF PASS
    * - ``make views``
      - GDS, netlists, SPEF, a standalone SDC a mode, the LEF abstract and the
        Liberty views, collected into build/flow/views and checked as a set
-     - release-1.1: passes, setup and hold WNS of the views equal to the
+     - release-1.2: passes, setup and hold WNS of the views equal to the
        layout's at SS and FF in both modes
    * - ``make picture``
      - a picture of ``PICTURE_STAGE`` (default ``7_eco``), with wires from the
@@ -600,7 +699,7 @@ Commands
    * - ``make scan-flush``
      - shifts a pattern through every chain of ``SCAN_NETLIST`` (default the
        placed netlist)
-     - release-1.1: 17 of 17 chains on the ECO netlist, 227 s
+     - release-1.2: 17 of 17 chains on the ECO netlist, 184 s
    * - ``make equivalence``
      - proves ``NETLIST`` equal to the RTL, with the synthesis stages as
        hints and a 900 s budget
@@ -610,7 +709,7 @@ Commands
      - CI: passes on the RTL and the ECO netlist
    * - ``make correlation-droute``, ``make correlation-eco``
      - the correlation above
-     - release-1.1: capacitance passes, slack fails, listed as pending
+     - release-1.2: signal capacitance passes, clock capacitance and slack fail, listed as pending
    * - ``make correlation-paths``
      - the slack difference of the worst endpoints by stage, with the nets
        that carry it
@@ -618,7 +717,7 @@ Commands
    * - ``make rc-fit``
      - fits a new table with a pin term on the detailed-routed stage into the
        build folder
-     - the committed table is release-1.0's, fitted by the same script
+     - the committed table is r12-extract's, fitted by the same script to sign-off's extraction
 
 The stage targets (``setup`` to ``eco``, ``gds``, ``views``) build up to
 that stage, and ``make flow-clean`` removes the flow folder.
@@ -661,7 +760,9 @@ Route-3's floorplan report gives the same areas.
 
 Placement runs at a density of 0.62, just under the outline's utilization.
 Route-3 ended with 92,576 instances, 10,086 hold buffers and 1,142 clock
-buffers among them, at 66.8% (sign-off placement figure).
+buffers among them, at 66.8% (sign-off placement figure). Release-1.2 ended
+with 83,424 instances, 1,869 hold cells and 999 clock buffers among them, at
+65.1% (runs/added_cells_release_1_2.txt, sign-off placement figure).
 
 The power grid is built from the rows and the macros.
 
@@ -757,6 +858,20 @@ and the scripts that encode this block's floorplan.
    * - clock entry
      - flow/pins.tcl and flow/cts.tcl
      - the clock pin's place, the trunk rule and the skew bound
+   * - macro clocks
+     - ``macro_lead`` in flow/cts.tcl
+     - how far ahead of the latest register the macros are clocked: as much
+       as your skew limit allows, less the skew of the register tree, where
+       the macros' write paths have the setup slack for it
+   * - hold margins
+     - flow/cts.tcl, flow/route.tcl, flow/eco.tcl
+     - 0, 2 and 3 ps here; the global route's covers your estimate's error on
+       short paths, so judge it by ``make correlation-droute``
+   * - power recovery
+     - flow/recover.tcl
+     - the 10 ps of setup and 4 ps of hold that it keeps, and the 20 ps more
+       at the drivers of rerouted nets, from your own rerouted nets' change
+       at extraction
    * - scan
      - flow/scan_stitch.tcl, flow/scan_swap.tcl
      - the chain count, the clock ports that chains follow and the pattern
@@ -770,8 +885,9 @@ and the scripts that encode this block's floorplan.
      - utilization, aspect, pin sides, insertion, skew and SLVT limits
 
 You keep the set-up (with your macros named), the cell lists, the RC table,
-the margins as shares of your period, flow/common.tcl, the detailed-routing,
-ECO and view scripts, tools/ and the correlation and fit scripts. Rerun ``make
+the margins as shares of your period, flow/common.tcl, the extraction, the
+detailed-routing, ECO, recovery and view scripts, tools/ and the correlation
+and fit scripts. Rerun ``make
 correlation-droute`` on your first routed layout, since this block's wire mix
 is not yours.
 
@@ -785,7 +901,9 @@ The flow assumes the following of a macro:
   least 0.120 um from that edge.
 - It blocks M1 to M4 and leaves M5 and up free for straps and routing.
 - Its clock pins are named ``rclk`` and ``wclk``, which the clock
-  measurement counts as sinks.
+  measurement counts as sinks and flow/macro_clock.tcl moves up the tree.
+  The tree builder must give them buffers that drive nothing else, or the
+  move stops with an error.
 - Its master matches ``fakeregfile_.*`` for the grid's macro connection, or
   flow/pdn.tcl is changed to match it.
 - It is placed with its origin on a 0.432 um grid in x and 2.16 um in y, with

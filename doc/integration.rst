@@ -4,11 +4,13 @@ Integrating Bielefeld-SRU
 The block is delivered flat, as one hard macro ``sru`` of 208.818 x
 173.880 um. This page tells you what the compute unit must provide at its
 boundary and what the block's figures rest on. The ports and registers are
-given in the interface description. Figures marked release-1.1 come from that
-release's ``make signoff`` on a clean checkout of ``5f1fcd4``, figures marked
+given in the interface description. Figures marked release-1.2 come from that
+release's ``make signoff`` on a clean checkout of ``afffa54`` (design and flow
+of ``cb1086a``), figures marked release-1.1 from the same on a clean checkout of
+``5f1fcd4``, figures marked
 release-1.0 from the same on a clean checkout of ``e19e36e``, and figures
 marked route-3 from the earlier layout built with the flow of ``f8a395a``, all
-from the frozen RTL. The views are those of release-1.1.
+from the frozen RTL. The views are those of release-1.2.
 
 Views
 -----
@@ -53,11 +55,11 @@ block's own insertion delay.
 scripts/check_views.py finds the same 1,186 signal pins and bus widths in the
 LEF, both netlists, the SPEF and each timing view, a delay in each SDC at every
 port but the clocks and resets, and the clock-to-output delay of all 573
-registered outputs falling from SS to FF (medians 399.7, 294.4 and 234.2 ps in
-the release-1.1 run). It then times each mode in OpenSTA from ``sru_logic.v``,
+registered outputs falling from SS to FF (medians 400.2, 292.6 and 232.1 ps in
+the release-1.2 run; 399.7, 294.4 and 234.2 ps in release-1.1's). It then times each mode in OpenSTA from ``sru_logic.v``,
 ``sru.spef`` and the mode's SDC alone, and in OpenROAD from the final DEF with
 the project's constraints, both with the SPEF read before the constraints. In
-the release-1.1 run the two agree to the picosecond, with shift timed with
+the release-1.2 run the two agree to the picosecond, with shift timed with
 ``test_mode`` at 1 and ``scan_en`` free:
 
 .. list-table::
@@ -69,36 +71,43 @@ the release-1.1 run the two agree to the picosecond, with shift timed with
      - setup WNS, FF
      - hold WNS, FF
    * - func
-     - 65.106 ps
-     - 25.111 ps
-     - 249.275 ps
-     - 6.968 ps
+     - 9.220 ps
+     - 11.101 ps
+     - 224.675 ps
+     - 2.235 ps
    * - shift
-     - 3,545.442 ps
-     - 25.111 ps
-     - 4,499.555 ps
-     - 6.968 ps
+     - 2,892.668 ps
+     - 11.101 ps
+     - 4,242.860 ps
+     - 2.235 ps
+
+Release 1.2 spent the setup slack above 10 ps on power (the power recovery of
+the flow), so func setup at SS is 9.2 ps where release 1.1 had 65.1 ps, and
+hold at FF is 2.2 ps where it had 7.0 ps. Both are extracted and signed off,
+but a top that reads these views has that much less room on the block's own
+paths.
 
 The SDC's reference registers are chosen once for SS and FF together, on the
 SPEF view: each clock's port budgets count from the register whose extracted
 arrival lies nearest the mean at both corners, named in the SDC's header
-(``g_slice[5].u_lane.u_add.s2_small[4]`` for ``clk`` and
-``u_cdc.fabric_drained[14]`` for ``hclk`` in the func views of release-1.1). Chosen before any parasitics
+(``g_slice[7].u_lane.history2_data[29]`` for ``clk`` and
+``u_cdc.fabric_drained[2]`` for ``hclk`` in the func views of release-1.2). Chosen before any parasitics
 were read, as release 1.0's views were, the register was one of many that tie
 on unloaded clock wires, and on the release-1.1 layout it lay 8.5 ps from the
 one that the same constraints chose in OpenSTA. Sign-off chooses one at each
-corner on the extracted layout. In the release-1.1 run it read the same hold,
-func setup at SS as 65.1 ps and at FF as 249.7 ps against the views' 249.3 ps,
-and shift setup at SS as 3,547.0 ps against 3,545.4 ps.
+corner on the extracted layout. In the release-1.2 run it read the same hold
+and func setup at SS (9.2 ps), func setup at FF as 224.7 ps against the views'
+224.7 ps (224.661 against 224.675 ps), and shift setup at SS as 2,891.3 ps
+against 2,892.7 ps.
 
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When you read ``sru.spef``, the timer finds 55 drivers without parasitics
+When you read ``sru.spef``, the timer finds 48 drivers without parasitics
 (``report_parasitic_annotation``), on the views and on the final DEF alike
-(release-1.1; 56 on release-1.0). None of them has a load, so their nets carry
+(release-1.2; 55 on release-1.1, 56 on release-1.0). None of them has a load, so their nets carry
 no wire and the extraction has nothing to write for them. The timer takes 0 fF
-on each, which is what the layout has. Expect the same 55 when your own timer
+on each, which is what the layout has. Expect the same 48 when your own timer
 reads the file.
 scripts/check_views.py names the drivers of each kind and fails if the timer
 finds one with a load or one that ``sru_logic.v`` lacks.
@@ -118,15 +127,24 @@ finds one with a load or one that ``sru_logic.v`` lacks.
        the block.
      - No path starts at them. The timing views give them 0 fF and no arcs.
    * - carry outputs (``CON``) of full adders (``FAx1``) in the FP32 adder of
-       every lane, such as ``_076452_/CON``
-     - 24 (25 on release-1.0)
+       every lane, such as ``_076349_/CON``, and one sum output,
+       ``_126309_/SN``
+     - 16 on release-1.2 (15 and one; 24 on release-1.1, 25 on release-1.0)
      - The adder takes only the sum (``SN``) of these cells. On release-1.0
        one of them, ``_082718_/CON`` in lane 1, lost its only load to timing
        repair in the clock-tree stage, so it had no net at all.
      - The kit's Liberty times ``SN`` from ``CON``, so these pins lie on timed
-       paths, at 0 fF. The worst slack through any of them in func is 146.9 ps
-       of setup at SS and 35.1 ps of hold at FF, against the block's 63.5 and
-       9.2 ps.
+       paths, at 0 fF. On release-1.0 the worst slack through any of them
+       in func was 146.9 ps of setup at SS and 35.1 ps of hold at FF,
+       against the block's 63.5 and 9.2 ps; it was not measured again.
+   * - the clock buffer ``clkbuf_6_0__f_clk``
+     - 1 (release-1.2)
+     - It has no load from the clock-tree stage on. The macro clock step
+       moves the macros' clock buffers up the tree, which leaves a buffer
+       that drove only them with no load; that cause is inferred, not traced.
+       It stays in the layout, unloaded.
+     - It drives no sink, so it times nothing. It adds its input pin to its
+       driving net and its leakage.
 
 The slacks through the carry outputs were timed in OpenSTA on the release-1.0
 views, as the check times them.
@@ -208,13 +226,15 @@ The core tree starts at the ``clk`` pin in the southwest corner, runs a trunk
 on M6 and M7 to the middle of the bank array and is balanced from there. Its
 sinks are every register clock pin and the ``rclk`` and ``wclk`` pins of the
 36 register files. The table gives the arrival at those sinks on the final
-extraction of release 1.1 (run release-1.1), measured by scripts/clock_tree.tcl
+extraction of release 1.2 (run release-1.2), measured by scripts/clock_tree.tcl
 at each sink midway between its early and late arrival under 5% OCV. Skew is
-the latest sink's arrival less the earliest's. Release 1.1 moved the ``clk``
-arrivals about 10 ps later than release 1.0's (mean 282.2 against 272.1 ps at
-SS, 211.9 against 204.2 ps at TT, 172.9 against 166.2 ps at FF) and ``hclk``'s
-about 9 ps earlier (63.9 against 73.0 ps at SS): the tree and its repair ran on
-the new estimate.
+the latest sink's arrival less the earliest's. Release 1.2 clocks the register
+files about 45 ps ahead of the latest register (doc/flow.rst, Hold repair and
+the macro clocks): they are the earliest sinks, 256.3 ps at SS against
+271.8 ps in release 1.1, so the skew with them counted rose from 26.3 to
+43.3 ps at SS. The mean and latest ``clk`` arrivals moved by less than 3 ps
+(mean 284.3 against 282.2 ps at SS), and ``hclk`` arrives about 8 ps later
+(71.9 against 63.9 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -230,61 +250,62 @@ the new estimate.
    * - ``clk``
      - SS
      - 21,064
-     - 271.8 ps
-     - 282.2 ps
-     - 298.0 ps
-     - 26.3 ps
-     - 284.2 ps
+     - 256.3 ps
+     - 284.3 ps
+     - 299.7 ps
+     - 43.3 ps
+     - 284.3 ps
    * - ``clk``
      - TT
      - 21,064
-     - 200.5 ps
-     - 211.9 ps
-     - 224.2 ps
-     - 23.7 ps
-     - 214.0 ps
+     - 191.5 ps
+     - 214.7 ps
+     - 226.9 ps
+     - 35.5 ps
+     - 214.7 ps
    * - ``clk``
      - FF
      - 21,064
-     - 160.8 ps
-     - 172.9 ps
-     - 184.4 ps
-     - 23.6 ps
-     - 175.0 ps
+     - 155.6 ps
+     - 176.1 ps
+     - 187.8 ps
+     - 32.2 ps
+     - 176.1 ps
    * - ``hclk``
      - SS
      - 90
-     - 63.5 ps
-     - 63.9 ps
-     - 64.2 ps
+     - 71.5 ps
+     - 71.9 ps
+     - 72.2 ps
      - 0.7 ps
-     - 64.2 ps
+     - 71.9 ps
    * - ``hclk``
      - TT
      - 90
-     - 46.1 ps
-     - 46.4 ps
-     - 46.7 ps
-     - 0.6 ps
-     - 46.6 ps
+     - 51.7 ps
+     - 52.2 ps
+     - 52.5 ps
+     - 0.9 ps
+     - 52.2 ps
    * - ``hclk``
      - FF
      - 90
-     - 36.5 ps
-     - 36.9 ps
-     - 37.1 ps
-     - 0.7 ps
-     - 37.0 ps
+     - 41.2 ps
+     - 41.8 ps
+     - 42.3 ps
+     - 1.1 ps
+     - 41.8 ps
 
-The insertion delay of ``clk`` is thus 298.0, 224.2 and 184.4 ps at SS, TT and
-FF, within the 380 ps limit, and its skew within the 60 ps limit at every
-corner. With the late derate the latest ``clk`` sink sees 324.3 ps at SS.
+The insertion delay of ``clk`` is thus 299.7, 226.9 and 187.8 ps at SS, TT and
+FF (release 1.1: 298.0, 224.2 and 184.4 ps), within the 380 ps limit, and its
+skew within the 60 ps limit at every corner. With the late derate the latest
+``clk`` sink sees 326.5 ps at SS.
 
 Balance the compute unit's spine to the mean arrival, because the port budgets
-below are counted from it. The sign-off's own measure of that arrival is 284.2
-ps at SS (release-1.1), 2.0 ps above the mean of the table, and it gives the
-block's clock skew as 28.5 ps and the skew at the port registers as 12.4 ps in
-func and 16.2 ps in shift.
+below are counted from it. The sign-off's own measure of that arrival is 284.3
+ps at SS, 214.7 ps at TT and 176.1 ps at FF (release-1.2), the mean of the
+table at each corner, and it gives the block's clock skew as 31.5 ps and the
+skew at the port registers at SS as 15.5 ps in func and 16.3 ps in shift.
 
 Port budgets
 ------------
@@ -353,7 +374,7 @@ timed as unrelated to the core clock, so give ``hclk`` no edge for 10 ns after
 the core clock edge on which ``scan_en`` switches. The block bounds the
 enable's way to chain 16 by that period.
 
-.. list-table:: Chains (release-1.1, placed stage; the same in release-1.0)
+.. list-table:: Chains (release-1.2, placed stage; the same in release-1.1 and release-1.0)
    :header-rows: 1
 
    * - chains
@@ -387,7 +408,7 @@ A test runs as follows:
 In shift the scan ports are budgeted like the core streams, 45% of the period
 for ``scan_in`` and 50% for ``scan_out``, and ``test_mode`` and ``scan_en``
 come from the tester with the core clock. ``make scan-flush`` shifted a pattern
-through all 17 chains of the release-1.1 ECO netlist (227 s).
+through all 17 chains of the release-1.2 ECO netlist (184 s).
 
 Power
 -----
@@ -397,7 +418,8 @@ every 21.6 um. The grid below them has straps on every layer from M5 to M9
 (specification, Floorplan). Feed both nets over the whole length of their M9
 straps, as the static drop analysis assumed. That analysis read 1.76% on
 ``VDD`` and 1.72% on ``VSS`` at 148.5 mW on release-1.0, and 1.45% and 1.50%
-at 148.4 mW on release-1.1; it is an estimate,
+at 148.4 mW on release-1.1, and 1.69% and 1.63% at 146.8 mW on release-1.2; it
+is an estimate,
 since the register-file views are typical only and their power is the
 specification's figure for each macro.
 
@@ -405,25 +427,27 @@ Each net has ten straps, from y = 1.071 to 172.809 um, centred at
 x = 6.28 + 21.6k um for ``VDD`` and x = 3.08 + 21.6k um for ``VSS``
 (k = 0 to 9, route-3 DEF; the grid script is unchanged since).
 
-.. list-table:: Static IR drop at TT, 0.70 V (release-1.1, estimate)
+.. list-table:: Static IR drop at TT, 0.70 V (release-1.2, estimate)
    :header-rows: 1
 
    * - rail
      - drop
      - worst cell
    * - ``VDD``
-     - 1.45% (10.2 mV)
-     - ``rebuffer3676``, near (173.9, 159.6) um
+     - 1.69% (11.9 mV)
+     - ``rebuffer9170``, near (173.2, 42.4) um
    * - ``VSS``
-     - 1.50% (10.5 mV)
-     - ``rebuffer3141``, near (158.6, 41.6) um
+     - 1.63% (11.4 mV)
+     - ``rebuffer9475``, near (102.3, 78.3) um
 
 The analysis took the supplies as ideal at the M9 pins, with the workload's
-activity at 148.4 mW, of which 86.3 mW is the register files' specified power.
-The sign-off limit for the block is 2% on each rail, so the block used 75% of
-its limit (88% on release-1.0, 1.76%). The drops of the levels add, so the
-compute unit's grid from the chip supply to these pins must stay within what
-the chip's budget leaves after the block's 1.50%.
+activity at 146.8 mW, of which 86.3 mW is the register files' specified power.
+The sign-off limit for the block is 2% on each rail, so the block uses 85% of
+its limit (75% on release-1.1 at 1.50%, 88% on release-1.0 at 1.76%). The
+worst cells moved, and the drop rose although the power fell; this was not
+traced further. The drops of the levels add, so the compute unit's grid from
+the chip supply to these pins must stay within what the chip's budget leaves
+after the block's 1.69%.
 
 Register-file macros
 --------------------
@@ -438,7 +462,7 @@ from its west edge, or the pin access of the block must be redone.
 Known weaknesses and estimates
 ------------------------------
 
-The sign-off command passes on release-1.0 and on release-1.1, but the block is
+The sign-off command passes on release-1.0, release-1.1 and release-1.2, but the block is
 not signed off while the correlation miss below stands. The other items limit what the figures on
 this page prove.
 
@@ -452,20 +476,20 @@ this page prove.
      - Paths through the 36 macros are timed from typical tables at every
        corner with a 10% derate, and the timing views inherit them. Power and
        IR drop use the specification's power for each macro.
-     - 86.3 mW of 148.4 mW, IR drop 1.50% (release-1.1, estimates)
+     - 86.3 mW of 146.8 mW, IR drop 1.69% (release-1.2, estimates)
    * - power activity
      - The activity comes from a simulation without cell delays, so glitch
        power is left out.
-     - 148.4 mW at TT (release-1.1)
+     - 146.8 mW at TT (release-1.2)
    * - sampled DRC
      - The deck runs on 76 of the die's 378 windows of 10 um in each run. On
        route-3 a second draw of 76 (which may repeat some) was also clean. The
        windows that no draw took were not checked.
-     - 0 markers (release-1.1, release-1.0; route-3, both draws)
+     - 0 markers (release-1.2, release-1.1, release-1.0; route-3, both draws)
    * - LVS without devices
      - The kit has no LVS deck, so the GDS's metal and vias were traced to the
        cells' pins, and the register files were taken as their LEF pins.
-     - clean (release-1.1)
+     - clean (release-1.2)
    * - antennas
      - The kit has no antenna rules, so antennas are not checked.
      -
@@ -481,6 +505,11 @@ this page prove.
        period, so the tester must keep ``hclk`` still for 10 ns after the
        switch (Scan, above). No simulation shows that rule.
      -
+   * - setup room after the power recovery
+     - The flow's power recovery keeps 10 ps of setup at SS and spends the
+       rest, so the block's own paths leave a top little room for an ECO of
+       the block or for a later clock than the views give.
+     - func setup +9.2 ps at SS, hold +2.2 ps at FF (release-1.2)
    * - equivalence
      - The proof holds ``scan_en`` and ``test_mode`` at 0 and leaves glitches
        on clocks and resets unchecked. The chains are shown by the scan shift
@@ -489,10 +518,10 @@ this page prove.
    * - flow estimate before detailed routing
      - The global-route estimate misses the extracted slack, so an ECO timed
        on it must be checked on extraction. The figures on this page are
-       extracted and do not rest on it. Its capacitance now holds (all nets
-       0.992, clock nets 0.995).
-     - 43 of 200 endpoints over 10 ps, up to 50.7 ps, 38 of them pessimistic
-       (release-1.1)
+       extracted and do not rest on it. Against sign-off's extraction its
+       signal capacitance holds (all nets 0.999) and its clock nets read
+       1.122.
+     - 34 of 200 endpoints over 10 ps, up to 37.3 ps (release-1.2)
    * - lanes
      - Only the 16-lane block is written. The 8-lane variant is not.
      -
