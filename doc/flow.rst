@@ -673,7 +673,7 @@ Commands
      - model tests, bench, mutants and coverage under sign-off, the
        four-state reset simulation on the RTL, ``ci-flow``, then the
        equivalence proof and the reset simulation on the ECO netlist
-     - CI: 510 s at 8 threads on a clean checkout of ``543af68``
+     - CI: 684 s at 8 threads on a clean checkout of ``fb063c6`` (510 s on ``543af68``)
    * - ``make ci-flow``
      - the flow through the ECO, the early sign-off on the placed DEF and
        ``layout-checks``
