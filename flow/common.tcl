@@ -95,42 +95,61 @@ proc copy_spef_nets {from to names} {
     return $count
 }
 
-# Estimate parasitics on the global routes. The RC table prices signal nets by layer, fitted to
-# drawn signal wire. Clock nets are drawn under the tree's spacing rule and beside fewer
-# neighbours, which one value a layer cannot price (1.17 to 1.20 times their extraction on the
-# release-1.0 layout). Where the router's hook clock_estimate turns on a model that prices them
-# (the router forecasts extraction from the kit's rules), the clock nets take its estimate, read
-# over the table's. The folder holds the clock nets' SPEF; a SPEF file given as well receives the
-# table's estimate of every net.
-proc estimate_global_routes {folder {spef ""}} {
-    global env rc_table corners
-    set table_options [expr {$spef eq "" ? {} : [list -spef_file $spef]}]
-    if {![info exists env(FLOW_HOOKS)] || ![file exists [file join $env(FLOW_HOOKS) clock_estimate.tcl]]} {
-        estimate_parasitics -global_routing {*}$table_options
-        return
+# Split the clock nets into those under a non-default rule (the trunk) and the others
+proc clock_net_groups {} {
+    set block [ord::get_db_block]
+    set trunk [dict create]
+    set other [dict create]
+    dict for {name -} [clock_net_names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+            dict set trunk $name 1
+        } else {
+            dict set other $name 1
+        }
     }
-    set all [file join $folder clock_estimate_all.spef]
-    flow_hook clock_estimate
-    estimate_parasitics -global_routing -spef_file $all
-    source $rc_table
-    estimate_parasitics -global_routing {*}$table_options
+    return [list $other $trunk]
+}
 
-    # With several corners the estimate writes one file a corner, NAME_CORNER.spef
-    set names [clock_net_names]
-    foreach corner $corners {
-        set from [expr {[llength $corners] == 1 ? $all : "[file rootname $all]_$corner.spef"}]
-        set clock [file join $folder clock_estimate_$corner.spef]
-        if {![file exists $from]} {
-            error "flow: the clock estimate wrote no $from"
-        }
-        set count [copy_spef_nets $from $clock $names]
-        file delete $from
-        if {$count == 0 || $count < [dict size $names] / 2} {
-            error "flow: the clock estimate at $corner holds $count of [dict size $names] clock nets"
-        }
-        read_spef -corner $corner $clock
+# Estimate parasitics on the global routes. The clock nets are drawn beside fewer neighbours than
+# the signals, and the trunk under its spacing rule, so each group is priced by a table of its own,
+# fitted to its extraction. The router keeps one value a layer for every net, so each clock table's
+# estimate is written to a SPEF, and its nets are copied out and read over the signal table's
+# estimate. The folder holds the clock nets' SPEF files; a SPEF file given as well receives the
+# signal table's estimate of every net.
+set clock_rc_table [file join $setup_dir rc_clock.tcl]
+set trunk_rc_table [file join $setup_dir rc_trunk.tcl]
+proc estimate_global_routes {folder {spef ""}} {
+    global rc_table clock_rc_table trunk_rc_table corners
+    lassign [clock_net_groups] clock_names trunk_names
+    set groups [list clock $clock_rc_table $clock_names trunk $trunk_rc_table $trunk_names]
+    foreach {group table names} $groups {
+        source $table
+        estimate_parasitics -global_routing -spef_file [file join $folder ${group}_estimate_all.spef]
     }
-    puts "flow: global-route estimate, [dict size $names] clock nets from the clock model ($count in its SPEF), the other nets from the RC table"
+    source $rc_table
+    estimate_parasitics -global_routing {*}[expr {$spef eq "" ? {} : [list -spef_file $spef]}]
+
+    # Read each corner's clock nets; with several corners the estimate writes NAME_CORNER.spef
+    set counts {}
+    foreach {group table names} $groups {
+        set all [file join $folder ${group}_estimate_all.spef]
+        foreach corner $corners {
+            set from [expr {[llength $corners] == 1 ? $all : "[file rootname $all]_$corner.spef"}]
+            set to [file join $folder ${group}_estimate_$corner.spef]
+            if {![file exists $from]} {
+                error "flow: the $group estimate wrote no $from"
+            }
+            set count [copy_spef_nets $from $to $names]
+            file delete $from
+            if {$count < [dict size $names] / 2} {
+                error "flow: the $group estimate at $corner holds $count of [dict size $names] nets"
+            }
+            read_spef -corner $corner $to
+        }
+        lappend counts "$count $group nets from [file tail $table]"
+    }
+    puts "flow: global-route estimate, [join $counts {, }], the other nets from [file tail $rc_table]"
 }
 
 # Save a stage as database, DEF and netlist

@@ -31,7 +31,7 @@ ASYNC_INPUTS = rst_n hresetn
 SDC_FILES = $(filter-out constraints/abstract.sdc,$(wildcard constraints/*.sdc))
 # The router's own hooks count as scripts of every stage
 COMMON_SCRIPTS = flow/common.tcl flow/units.tcl $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
-SETUP_OUTPUTS = $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/tracks.tcl
+SETUP_OUTPUTS = $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/rc_clock.tcl $(SETUP_DIR)/rc_trunk.tcl $(SETUP_DIR)/tracks.tcl
 
 export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
@@ -48,13 +48,16 @@ endef
 
 # Technology set-up, with the RC table fitted to an earlier run's extraction
 RC_TABLE ?= flow/rc_fit.tcl
+RC_CLOCK_TABLE ?= flow/rc_fit_clock.tcl
+RC_TRUNK_TABLE ?= flow/rc_fit_trunk.tcl
 
 $(STAMP_DIR)/0_setup.sha: FORCE
-	$(call stamp,flow/setup.py $(RC_TABLE),$(KIT_DIR))
+	$(call stamp,flow/setup.py $(RC_TABLE) $(RC_CLOCK_TABLE) $(RC_TRUNK_TABLE),$(KIT_DIR))
 
 $(SETUP_DIR)/setup.tcl: $(STAMP_DIR)/0_setup.sha
 	rm -rf $(SETUP_DIR)
-	python3 flow/setup.py --kit $(KIT_DIR) --out $(SETUP_DIR) --fitted $(RC_TABLE)
+	python3 flow/setup.py --kit $(KIT_DIR) --out $(SETUP_DIR) --fitted $(RC_TABLE) \
+		--fitted-clock $(RC_CLOCK_TABLE) --fitted-trunk $(RC_TRUNK_TABLE)
 
 setup: $(SETUP_DIR)/setup.tcl
 
@@ -193,10 +196,26 @@ define correlate
 		--dump $(FLOW_DIR)/$(2)/rc --out $(FLOW_DIR)/$(2)
 endef
 
+# Signal nets are fitted on their drawn wire. The estimate sees about an eighth less wire on the
+# long trunk nets than is drawn, so the clock tables are fitted on the lengths that the estimate
+# prices: the leaves and gated nets on M4 to M7, where global routing holds them, and the trunk on
+# M6 and M7, from its nets of 20 um and more. The clock network has about 1,200 nets and the trunk
+# about 50, so fewer of them run mostly on one layer.
 rc-fit: droute
 	$(call wire_dump,6_droute)
+	mkdir -p $(ROUTE_DIR)/rc
+	FLOW_CORNERS=ss RC_STAGE=5_route RC_OUT=$(ROUTE_DIR)/rc RC_ESTIMATE=1 $(RUN_LAYOUT) scripts/rc_fit.tcl \
+		> $(ROUTE_DIR)/rc/estimate.log 2>&1 || { tail -20 $(ROUTE_DIR)/rc/estimate.log; exit 1; }
 	python3 scripts/rc_fit.py --nets $(DROUTE_DIR)/rc/nets.txt --spef $(DROUTE_DIR)/$(DESIGN_TOP).spef \
 		--rc $(SETUP_DIR)/rc_kit.tcl --pin-term --out $(DROUTE_DIR)/rc_fit.tcl --report $(DROUTE_DIR)/rc_fit.rpt
+	python3 scripts/rc_fit.py --nets $(DROUTE_DIR)/rc/nets.txt --spef $(DROUTE_DIR)/$(DESIGN_TOP).spef \
+		--estimate $(ROUTE_DIR)/rc/estimate.txt --rc $(SETUP_DIR)/rc_kit.tcl --rules $(DROUTE_DIR)/rc/rules.txt \
+		--net-class clock --layers M4-M7 --fixed $(RC_TABLE) --min-nets 20 \
+		--out $(DROUTE_DIR)/rc_fit_clock.tcl --report $(DROUTE_DIR)/rc_fit_clock.rpt
+	python3 scripts/rc_fit.py --nets $(DROUTE_DIR)/rc/nets.txt --spef $(DROUTE_DIR)/$(DESIGN_TOP).spef \
+		--estimate $(ROUTE_DIR)/rc/estimate.txt --rc $(SETUP_DIR)/rc_kit.tcl --rules $(DROUTE_DIR)/rc/rules.txt \
+		--net-class trunk --layers M6-M7 --fixed $(DROUTE_DIR)/rc_fit_clock.tcl --min-nets 3 --min-length 20 --share 0.5 \
+		--out $(DROUTE_DIR)/rc_fit_trunk.tcl --report $(DROUTE_DIR)/rc_fit_trunk.rpt
 
 correlation-droute: droute
 	$(call correlate,5_route,6_droute)

@@ -144,6 +144,8 @@ def main():
     parser.add_argument("--kit", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--fitted", type=Path, help="RC table fitted to extraction, used in place of the kit's")
+    parser.add_argument("--fitted-clock", type=Path, help="RC table fitted to the clock nets' extraction")
+    parser.add_argument("--fitted-trunk", type=Path, help="RC table fitted to the clock trunk's extraction")
     args = parser.parse_args()
     kit, out = args.kit, args.out
     (out / "lib").mkdir(parents=True, exist_ok=True)
@@ -230,6 +232,12 @@ def main():
     if args.fitted:
         (out / "rc.tcl").write_text(args.fitted.read_text())
         print(f"setup:   the flow estimates with {args.fitted}")
+
+    # Price the clock nets with their own tables, or with the signal table where none is given
+    for name, table in (("clock", args.fitted_clock), ("trunk", args.fitted_trunk)):
+        table = table or out / "rc.tcl"
+        (out / f"rc_{name}.tcl").write_text(table.read_text())
+        print(f"setup:   the {name} nets are estimated with {table}")
 
     (out / "setup.tcl").write_text("\n".join(lines) + "\n")
     print(f"setup: wrote {out / 'setup.tcl'}")

@@ -3,7 +3,8 @@
 # Sourced by correlation.tcl and correlation_paths.tcl, which name themselves in `script`. Run in the
 # router with FLOW_CORNERS=ss, the stage whose global routes give the estimate in CORRELATION_STAGE,
 # the extraction in CORRELATION_SPEF and a folder of your own in CORRELATION_OUT; CORRELATION_RC may
-# name an RC table to use in place of the flow's own, and CORRELATION_PATHS the number of paths.
+# name an RC table to use in place of the flow's own, CORRELATION_CLOCK_RC and CORRELATION_TRUNK_RC
+# those of the clock nets, and CORRELATION_PATHS the number of paths.
 # Opens the stage with the flow's constraints and table, and routes it again with the route stage's
 # own settings where the database kept no guides.
 source [file join [file dirname [info script]] .. flow common.tcl]
@@ -26,9 +27,15 @@ set ::clock_tree_built 1
 if {[info exists env(CORRELATION_RC)] && $env(CORRELATION_RC) ne ""} {
     set rc_table $env(CORRELATION_RC)
 }
+if {[info exists env(CORRELATION_CLOCK_RC)] && $env(CORRELATION_CLOCK_RC) ne ""} {
+    set clock_rc_table $env(CORRELATION_CLOCK_RC)
+}
+if {[info exists env(CORRELATION_TRUNK_RC)] && $env(CORRELATION_TRUNK_RC) ne ""} {
+    set trunk_rc_table $env(CORRELATION_TRUNK_RC)
+}
 open_stage $stage
 set_propagated_clock [all_clocks]
-puts "$script: RC table $rc_table"
+puts "$script: RC table $rc_table, clock nets $clock_rc_table, trunk nets $trunk_rc_table"
 
 # Count the nets whose global route guides the database holds
 set block [ord::get_db_block]

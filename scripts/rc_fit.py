@@ -143,6 +143,22 @@ def read_nets(path):
     return header, layers, cuts, nets
 
 
+def read_rules(path):
+    """Names of the nets that rc_fit.tcl found under a non-default rule."""
+    if path is None or not path.is_file():
+        fail_input(f"no rules file {path}")
+    lines = path.read_text().splitlines()
+    if len(lines) < 2 or not lines[0].startswith("# stage ") or lines[1].split() != ["net", "rule"]:
+        fail_input(f"{path} has no header")
+    names = set()
+    for number, line in enumerate(lines[2:], 3):
+        fields = line.split()
+        if len(fields) != 2:
+            fail_input(f"{path}:{number}: cannot read '{line}'")
+        names.add(plain(fields[0]))
+    return names
+
+
 def read_rc_table(path):
     path = Path(path)
     if not path.is_file():
@@ -253,7 +269,13 @@ def main():
     parser.add_argument("--out", type=Path, help="table to write; nothing is written when the fit fails")
     parser.add_argument("--report", type=Path)
     parser.add_argument("--commit", help="commit the layout was built from; default the checkout's")
-    parser.add_argument("--layers", type=layer_range, default=layer_range("M2-M7"), help="signal layers to fit")
+    parser.add_argument("--layers", type=layer_range, default=layer_range("M2-M7"), help="layers to fit")
+    parser.add_argument("--net-class", choices=("signal", "clock", "trunk"), default="signal",
+                        help="nets to fit: clock for the clock nets drawn without a non-default rule, trunk for"
+                             " those drawn under one")
+    parser.add_argument("--rules", type=Path, help="rules.txt of rc_fit.tcl, which clock and trunk need")
+    parser.add_argument("--fixed", type=Path, help="table whose values price the wire on layers outside --layers,"
+                        " which are then not fitted")
     parser.add_argument("--min-nets", type=int, default=50, help="nets that must run mostly on each fitted layer")
     parser.add_argument("--min-length", type=float, default=1.0, help="shortest net in the fit, um")
     parser.add_argument("--share", type=float, default=0.6, help="share of a net's length that makes it a layer's own")
@@ -283,12 +305,20 @@ def main():
             fail_input(f"{args.estimate} has the layers {estimate_metals}, {args.nets} has {metals}")
         print(f"rc: {len(cap_nets)} nets estimated on the global routes of stage {estimate_header.get('stage')}")
 
-    # Match routed signal nets to the extraction by name
-    signal = [name for name, net in nets.items() if net["class"] == "signal" and net["length"] > 0]
-    matched = [name for name in signal if name in spef.capacitance]
-    print(f"rc: {len(matched)} of {len(signal)} routed signal nets matched by name")
-    if not signal or len(matched) < 0.95 * len(signal):
-        fail_input(f"only {len(matched)} of {len(signal)} routed signal nets are in the extraction")
+    # Match the routed nets of the class to the extraction by name
+    kind = args.net_class
+    ruled = set()
+    if kind != "signal":
+        ruled = read_rules(args.rules)
+        print(f"rc: {len(ruled)} nets under a non-default rule in {args.rules}")
+    wanted = {"signal": lambda name, net: net["class"] == "signal",
+              "clock": lambda name, net: net["class"] == "clock" and name not in ruled,
+              "trunk": lambda name, net: net["class"] == "clock" and name in ruled}[kind]
+    routed = [name for name, net in nets.items() if wanted(name, net) and net["length"] > 0]
+    matched = [name for name in routed if name in spef.capacitance]
+    print(f"rc: {len(matched)} of {len(routed)} routed {kind} nets matched by name")
+    if not routed or len(matched) < 0.95 * len(routed):
+        fail_input(f"only {len(matched)} of {len(routed)} routed {kind} nets are in the extraction")
 
     # Take the pins' own load off where the file counts it, and the vias' resistance,
     # which the estimate adds from the table itself
@@ -312,15 +342,25 @@ def main():
         if wire_res > 0:
             resistance[name] = wire_res
     if unestimated > 0.05 * len(matched):
-        fail_input(f"{unestimated} of {len(matched)} routed signal nets are not in {args.estimate}")
+        fail_input(f"{unestimated} of {len(matched)} routed {kind} nets are not in {args.estimate}")
     print(f"rc: fitting {len(capacitance)} nets of {args.min_length:g} um or more for capacitance, {len(resistance)} for resistance")
     if not capacitance or not resistance:
         fail_input("no nets to fit")
 
-    # Fit the layers that signals use, M1 too where it carries wire
+    # Fit the given layers, and any other that carries wire unless a fixed table prices it
     total = sum(cap_nets[name]["length"] for name in capacitance)
     fitted = [layer for layer in metals if layer in args.layers
-              or sum(cap_nets[name]["lengths"][layer] for name in capacitance) > 0.001 * total]
+              or not args.fixed and sum(cap_nets[name]["lengths"][layer] for name in capacitance) > 0.001 * total]
+    if args.fixed:
+        table = read_rc_table(args.fixed)[0]
+        priced = [layer for layer in metals if layer not in fitted]
+        for values, source in ((capacitance, cap_nets), (resistance, nets)):
+            item = 1 if values is capacitance else 0
+            for name in list(values):
+                values[name] -= sum(source[name]["lengths"][layer] * table[layer][item] for layer in priced if layer in table)
+                if values[name] <= 0:
+                    del values[name]
+        print(f"rc: wire on {' '.join(priced)} priced by {args.fixed}, {len(capacitance)} nets left to fit")
     unknown = [layer for layer in fitted if layer not in metals]
     if unknown:
         fail_input(f"layers {unknown} are not in {args.nets}")
@@ -363,7 +403,7 @@ def main():
     for what, value in (("capacitance", cap_r2), ("resistance", res_r2)):
         if not value >= args.min_r_squared:
             failures.append(f"{what} fit R^2 {value:.3f} is under {args.min_r_squared}")
-    lines.append("nets: routed signal nets with wire on the layer; own: those with at least "
+    lines.append(f"nets: routed {kind} nets with wire on the layer; own: those with at least "
                  f"{100 * args.share:.0f}% of their length on it; resid: median of (fit - extracted) / extracted "
                  "over the own nets; spread: median of its magnitude")
     report = "\n".join(lines)
@@ -382,11 +422,13 @@ def main():
         commit = args.commit or commit_of(Path(__file__).resolve().parent)
         values = {layer: (res_fit[layer], cap_fit[layer]) for layer in fitted}
         out = [
-            "# Fitted RC table",
+            "# Fitted RC table" + {"signal": "", "clock": " of the clock nets without a non-default rule",
+                                   "trunk": " of the clock nets under a non-default rule"}[kind],
             "#",
             f"# Generated by scripts/rc_fit.py from stage {header.get('stage')} of design {header.get('design')},",
-            f"# built at commit {commit}, with {args.spef.name} and {len(capacitance)} signal nets.",
-            f"# Values are kOhm and fF per um. Vias and unfitted layers keep the values of {args.rc.parent.name}/{args.rc.name}.",
+            f"# built at commit {commit}, with {args.spef.name} and {len(capacitance)} {kind} nets.",
+            f"# Values are kOhm and fF per um. Vias and unfitted layers keep the values of"
+            f" {(args.fixed or args.rc).parent.name}/{(args.fixed or args.rc).name}.",
         ]
         if args.estimate:
             out.append(f"# Capacitance is fitted on the global-route lengths of stage {estimate_header.get('stage')},"
@@ -420,10 +462,11 @@ def main():
         merged = {layer: values.get(layer, table.get(layer)) for layer in layers}
         signal_rc = mean([merged[layer] for layer in ["M2", "M3", "M4", "M5", "M6", "M7"]])
         clock_rc = mean([merged[layer] for layer in ["M5", "M6", "M7"]])
-        out.append("")
-        out.append("# Signals use M2 to M7; the clock tree runs on M5 to M7")
-        out.append(f"set_wire_rc -signal -resistance {signal_rc[0]:.6g} -capacitance {signal_rc[1]:.6g}")
-        out.append(f"set_wire_rc -clock -resistance {clock_rc[0]:.6g} -capacitance {clock_rc[1]:.6g}")
+        if kind == "signal":
+            out.append("")
+            out.append("# Signals use M2 to M7; the clock tree runs on M5 to M7")
+            out.append(f"set_wire_rc -signal -resistance {signal_rc[0]:.6g} -capacitance {signal_rc[1]:.6g}")
+            out.append(f"set_wire_rc -clock -resistance {clock_rc[0]:.6g} -capacitance {clock_rc[1]:.6g}")
         args.out.write_text("\n".join(out) + "\n")
         print(f"rc: wrote {args.out}")
     print("rc: passed")

@@ -188,4 +188,20 @@ if {$estimate_view} {
     }
     close $handle
     puts "rc: wrote $written routed nets to $path, $skipped nets have no wire"
+
+    # List the nets drawn under a non-default rule
+    set path [file join $out_dir rules.txt]
+    set handle [open $path w]
+    puts $handle "# stage $stage design $design"
+    puts $handle "net rule"
+    set ruled 0
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            puts $handle "[get_full_name [sta::db_net_to_sta $net]] [$rule getName]"
+            incr ruled
+        }
+    }
+    close $handle
+    puts "rc: wrote the $ruled nets under a non-default rule to $path"
 }
