@@ -113,7 +113,8 @@ proc clock_net_groups {} {
 
 # Estimate parasitics on the global routes. The clock nets are drawn beside fewer neighbours than
 # the signals, and the trunk under its spacing rule, so each group is priced by a table of its own,
-# fitted to its extraction. The router keeps one value a layer for every net, so each clock table's
+# fitted to its extraction. A tool's hook GROUP_estimate may choose how the group's routes are
+# measured, and table_estimate restores the way that the other tables were fitted on. The router keeps one value a layer for every net, so each clock table's
 # estimate is written to a SPEF, and its nets are copied out and read over the signal table's
 # estimate. The folder holds the clock nets' SPEF files; a SPEF file given as well receives the
 # signal table's estimate of every net.
@@ -124,8 +125,10 @@ proc estimate_global_routes {folder {spef ""}} {
     lassign [clock_net_groups] clock_names trunk_names
     set groups [list clock $clock_rc_table $clock_names trunk $trunk_rc_table $trunk_names]
     foreach {group table names} $groups {
+        flow_hook ${group}_estimate
         source $table
         estimate_parasitics -global_routing -spef_file [file join $folder ${group}_estimate_all.spef]
+        flow_hook table_estimate
     }
     source $rc_table
     estimate_parasitics -global_routing {*}[expr {$spef eq "" ? {} : [list -spef_file $spef]}]

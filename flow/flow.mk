@@ -196,16 +196,18 @@ define correlate
 		--dump $(FLOW_DIR)/$(2)/rc --out $(FLOW_DIR)/$(2)
 endef
 
-# Signal nets are fitted on their drawn wire. The estimate sees about an eighth less wire on the
-# long trunk nets than is drawn, so the clock tables are fitted on the lengths that the estimate
-# prices: the leaves and gated nets on M4 to M7, where global routing holds them, and the trunk on
-# M6 and M7, from its nets of 20 um and more. The clock network has about 1,200 nets and the trunk
-# about 50, so fewer of them run mostly on one layer.
+# Signal nets are fitted on their drawn wire. The clock tables are fitted on the lengths that the
+# estimate prices, each group measured as its estimate measures it: the leaves and gated nets on M4
+# to M7, where global routing holds them, and the trunk on M6 and M7, from its nets of 20 um and more.
+# The clock network has about 1,200 nets and the trunk about 50, so fewer of them run mostly on one layer.
 rc-fit: droute
 	$(call wire_dump,6_droute)
-	mkdir -p $(ROUTE_DIR)/rc
+	mkdir -p $(ROUTE_DIR)/rc $(ROUTE_DIR)/rc_trunk
 	FLOW_CORNERS=ss RC_STAGE=5_route RC_OUT=$(ROUTE_DIR)/rc RC_ESTIMATE=1 $(RUN_LAYOUT) scripts/rc_fit.tcl \
 		> $(ROUTE_DIR)/rc/estimate.log 2>&1 || { tail -20 $(ROUTE_DIR)/rc/estimate.log; exit 1; }
+	FLOW_CORNERS=ss RC_STAGE=5_route RC_OUT=$(ROUTE_DIR)/rc_trunk RC_ESTIMATE=1 RC_ESTIMATE_HOOK=trunk_estimate \
+		$(RUN_LAYOUT) scripts/rc_fit.tcl > $(ROUTE_DIR)/rc_trunk/estimate.log 2>&1 \
+		|| { tail -20 $(ROUTE_DIR)/rc_trunk/estimate.log; exit 1; }
 	python3 scripts/rc_fit.py --nets $(DROUTE_DIR)/rc/nets.txt --spef $(DROUTE_DIR)/$(DESIGN_TOP).spef \
 		--rc $(SETUP_DIR)/rc_kit.tcl --pin-term --out $(DROUTE_DIR)/rc_fit.tcl --report $(DROUTE_DIR)/rc_fit.rpt
 	python3 scripts/rc_fit.py --nets $(DROUTE_DIR)/rc/nets.txt --spef $(DROUTE_DIR)/$(DESIGN_TOP).spef \
@@ -213,7 +215,7 @@ rc-fit: droute
 		--net-class clock --layers M4-M7 --fixed $(RC_TABLE) --min-nets 20 \
 		--out $(DROUTE_DIR)/rc_fit_clock.tcl --report $(DROUTE_DIR)/rc_fit_clock.rpt
 	python3 scripts/rc_fit.py --nets $(DROUTE_DIR)/rc/nets.txt --spef $(DROUTE_DIR)/$(DESIGN_TOP).spef \
-		--estimate $(ROUTE_DIR)/rc/estimate.txt --rc $(SETUP_DIR)/rc_kit.tcl --rules $(DROUTE_DIR)/rc/rules.txt \
+		--estimate $(ROUTE_DIR)/rc_trunk/estimate.txt --rc $(SETUP_DIR)/rc_kit.tcl --rules $(DROUTE_DIR)/rc/rules.txt \
 		--net-class trunk --layers M6-M7 --fixed $(DROUTE_DIR)/rc_fit_clock.tcl --min-nets 3 --min-length 20 --share 0.5 \
 		--out $(DROUTE_DIR)/rc_fit_trunk.tcl --report $(DROUTE_DIR)/rc_fit_trunk.rpt
 

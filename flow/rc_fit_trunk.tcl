@@ -15,10 +15,10 @@ set_layer_rc -layer M3 -resistance 0.0322247 -capacitance 0.1354
 set_layer_rc -layer M4 -resistance 0.0199206 -capacitance 0.11365
 # M5: not fitted
 set_layer_rc -layer M5 -resistance 0.0200411 -capacitance 0.134175
-# M6: 10 own nets, capacitance residual +2.7%, resistance residual -0.3%
-set_layer_rc -layer M6 -resistance 0.012016 -capacitance 0.146049
-# M7: 4 own nets, capacitance residual -0.0%, resistance residual -0.1%
-set_layer_rc -layer M7 -resistance 0.0125764 -capacitance 0.150476
+# M6: 10 own nets, capacitance residual +1.8%, resistance residual -0.3%
+set_layer_rc -layer M6 -resistance 0.012016 -capacitance 0.129956
+# M7: 4 own nets, capacitance residual +1.3%, resistance residual -0.1%
+set_layer_rc -layer M7 -resistance 0.0125764 -capacitance 0.115604
 # M8: not fitted
 set_layer_rc -layer M8 -resistance 0.00844656 -capacitance 0.14703
 # M9: not fitted

@@ -90,6 +90,10 @@ if {$estimate_view} {
             lappend nets $net
         }
     }
+    # Measure the routes as the estimate of one group of nets does, where RC_ESTIMATE_HOOK names its hook
+    if {[info exists env(RC_ESTIMATE_HOOK)] && $env(RC_ESTIMATE_HOOK) ne ""} {
+        flow_hook $env(RC_ESTIMATE_HOOK)
+    }
     set lengths [dict create]
     foreach layer $metals {
         foreach other $metals {
