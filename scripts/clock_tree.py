@@ -25,15 +25,41 @@ def main():
     parasitics = lines[0].split(None, 1)[1]
     print(f"clock: timed on {parasitics}")
     failures = []
+    checked = []
     if args.extracted and not parasitics.startswith("extracted "):
         failures.append(f"the tree was timed on a {parasitics}, not on extracted parasitics")
+    unloaded = None
+    listed = []
     for line in lines[2:]:
+        if line.startswith("unloaded clock buffers "):
+            if unloaded is not None:
+                raise SystemExit(f"clock: {args.report} has two sections of unloaded clock buffers")
+            count = line.split()[-1]
+            if not count.isdigit():
+                raise SystemExit(f"clock: cannot read the count in '{line}'")
+            unloaded = int(count)
+            continue
+        if unloaded is not None:
+            fields = line.split()
+            if len(fields) != 4 or fields[2] != "input":
+                raise SystemExit(f"clock: cannot read the unloaded buffer line '{line}'")
+            listed.append(f"{fields[0]} ({fields[1]})")
+            continue
         fields = line.split()
         if len(fields) < 9:
             raise SystemExit(f"clock: cannot read the line '{line}'")
         rows[(fields[0], fields[1])] = {"sinks": int(fields[2]), "max": float(fields[5]), "skew": float(fields[7])}
 
-    checked = []
+    # Fail on a tree buffer that drives nothing, because it still switches every cycle
+    if unloaded is None:
+        failures.append("the report has no count of unloaded clock buffers")
+    elif unloaded != len(listed):
+        failures.append(f"the report counts {unloaded} unloaded clock buffers but lists {len(listed)}")
+    elif unloaded:
+        failures.append(f"{unloaded} clock buffers or inverters drive no pin: {', '.join(listed)}")
+    else:
+        checked.append("every clock buffer and inverter drives a pin")
+
     for corner in CORNERS:
         row = rows.get((args.clock, corner))
         if row is None:

@@ -60,6 +60,69 @@ foreach corner $corners {
     puts "clock: measured [dict size $sinks] instances at $corner"
 }
 
+# Walk the clock network from each clock source through buffers, inverters and clock gates
+set clock_nets [clock_net_names]
+set frontier {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [$block findBTerm [get_full_name $source]]
+        if {$port ne "NULL"} {
+            lappend frontier [[$port getNet] getName]
+        } else {
+            lappend frontier [get_full_name [get_nets -of_objects $source]]
+        }
+    }
+}
+while {[llength $frontier] > 0} {
+    set net [$block findNet [lindex $frontier 0]]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL"} {
+        continue
+    }
+    dict set clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $clock_nets [[$output getNet] getName]]} {
+                lappend frontier [[$output getNet] getName]
+            }
+        }
+    }
+}
+
+# List the network's buffers and inverters whose output reaches no pin
+set unloaded {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+        continue
+    }
+    set input ""
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set input [$net getName]
+        } elseif {[$iterm isOutputSignal]} {
+            incr loads [llength [$net getBTerms]]
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                }
+            }
+        }
+    }
+    if {$input ne "" && [dict exists $clock_nets $input] && $loads == 0} {
+        lappend unloaded [list [$inst getName] $master $input]
+    }
+}
+puts "clock: [dict size $clock_nets] clock nets, [llength $unloaded] buffers and inverters on them drive no pin"
+
 set report [open [file join $flow_dir $stage clock_tree.rpt] w]
 puts $report "parasitics $parasitics"
 puts $report [format "%-6s %-6s %7s %9s %9s %9s %9s %9s  %s" clock corner sinks min_ps mean_ps max_ps late_ps skew_ps "earliest / latest"]
@@ -73,5 +136,10 @@ foreach key [lsort [dict keys $arrivals]] {
     lassign [lindex $items end] last_time - last_pin
     puts $report [format "%-6s %-6s %7d %9.1f %9.1f %9.1f %9.1f %9.1f  %s / %s" $clock $corner [llength $items] \
         $first_time $mean $last_time $late [expr {$last_time - $first_time}] $first_pin $last_pin]
+}
+puts $report "unloaded clock buffers [llength $unloaded]"
+foreach item $unloaded {
+    lassign $item name master input
+    puts $report [format "  %s %s input %s" $name $master $input]
 }
 close $report

@@ -48,6 +48,23 @@ def test_clock_tree_check(report, extracted, status):
     assert result.returncode == status, result.stdout + result.stderr
 
 
+@pytest.mark.parametrize("report, message", [
+    ("unloaded.rpt", "1 clock buffers or inverters drive no pin: clkbuf_6_0__f_clk (BUFx4_ASAP7_75t_R)"),
+    ("miscounted.rpt", "counts 2 unloaded clock buffers but lists 1"),
+    ("unsectioned.rpt", "no count of unloaded clock buffers"),
+])
+def test_clock_tree_check_finds_unloaded_buffers(report, message):
+    result = run("clock_tree.py", "--extracted", CASES / "clock" / report)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert message in result.stdout, result.stdout
+
+
+def test_clock_tree_check_passes_a_loaded_tree():
+    result = run("clock_tree.py", "--extracted", CASES / "clock" / "extracted.rpt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "every clock buffer and inverter drives a pin" in result.stdout, result.stdout
+
+
 VIEWS = CASES / "views"
 
 
