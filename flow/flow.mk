@@ -99,7 +99,7 @@ $(PLACE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/3_place.sha
 place: $(PLACE_DIR)/$(DESIGN_TOP).odb
 
 # Trial clock tree and its measurement at every corner
-CTS_SCRIPTS = flow/cts.tcl scripts/clock_tree.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/macro_clock.tcl scripts/clock_tree.tcl
 
 $(STAMP_DIR)/4_cts.sha: FORCE | $(PLACE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP).odb $(CTS_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))

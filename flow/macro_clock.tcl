@@ -68,14 +68,43 @@ proc lift_macro_clocks {target sizes} {
     }
 
     # Reconnect after every choice is made, so that each choice sees the same tree
+    set vacated {}
     foreach move $moves {
         lassign $move name net_name
         set inst [$block findInst $name]
         set iterm [lindex [lmap it [$inst getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}] 0]
+        lappend vacated [[$iterm getNet] getName]
         $iterm disconnect
         $iterm connect [$block findNet $net_name]
         incr lifted
     }
+
+    # A tree buffer whose only loads were moved away is left driving nothing. Remove it with its
+    # net, then its own driver if that is left without a load in turn.
+    set removed {}
+    while {[llength $vacated] > 0} {
+        set net [$block findNet [lindex $vacated 0]]
+        set vacated [lrange $vacated 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads [lmap it [$net getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]
+        set sources [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
+        if {[llength $loads] > 0 || [llength $sources] != 1} {
+            continue
+        }
+        set driver [[lindex $sources 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV)} $master]} {
+            error "flow: [$net getName] lost its loads to the moves, but its driver [$driver getName] is a $master"
+        }
+        set inputs [lmap it [$driver getITerms] {expr {[$it isInputSignal] && [$it getNet] ne "NULL" ? $it : [continue]}}]
+        lappend removed "[$driver getName] ($master)"
+        lappend vacated {*}[lmap it $inputs {[$it getNet] getName}]
+        delete_instance [get_cells [string map [list "\\" ""] [$driver getName]]]
+        delete_net [get_nets [string map [list "\\" ""] [$net getName]]]
+    }
+    puts "flow: removed [llength $removed] tree buffers that the moves left without a load[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
 
     # Size each buffer for the arrival closest to the target, never earlier
     set resized 0
