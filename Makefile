@@ -46,4 +46,5 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN_TOP).odb
 SCAN_NETLIST ?= $(PLACE_DIR)/$(DESIGN_TOP).v
 
 scan-flush: $(PLACE_DIR)/$(DESIGN_TOP).odb
-	python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --report $(PLACE_DIR)/scan_chains.rpt --out $(FLOW_DIR)/scan-flush --threads 4
+	python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --report $(PLACE_DIR)/scan_chains.rpt --out $(FLOW_DIR)/scan-flush \
+		--liberty $(KIT)/lib/NLDM --threads 4

@@ -9,7 +9,7 @@ NETLIST ?=
 
 $(VERIFY_SETUP): flow/setup.py
 	rm -rf $(VERIFY_DIR)/setup && mkdir -p $(VERIFY_DIR)
-	python3 flow/setup.py --kit $(KIT_DIR) --out $(VERIFY_DIR)/setup > $(VERIFY_DIR)/setup.log 2>&1 \
+	python3 flow/setup.py --kit $(KIT) --out $(VERIFY_DIR)/setup > $(VERIFY_DIR)/setup.log 2>&1 \
 		|| { tail -20 $(VERIFY_DIR)/setup.log; exit 1; }
 
 # Equivalence of a layout netlist to the RTL
@@ -44,7 +44,7 @@ RESET_X_WORK = $(VERIFY_DIR)/reset-x/$(if $(NETLIST),$(notdir $(patsubst %/,%,$(
 RESET_X_SOURCES ?= $(RTL_FILES)
 RESET_X_SEED ?= 1
 RESET_X_TIMEOUT_S ?= 900
-CELL_MODELS = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT_DIR)/verilog/stdcell/empty.v
+CELL_MODELS = $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT)/verilog/stdcell/empty.v
 MACRO_MODELS = sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv
 
 reset-x:

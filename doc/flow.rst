@@ -28,7 +28,9 @@ Technology set-up
 default ``$(FLOW_HOME)/platforms/asap7``) and writes ``setup.tcl``, ``rc.tcl``,
 ``tracks.tcl`` and the run-time macro views into ``0_setup`` of the flow
 folder. Nothing from the kit is committed. Synthesis and every layout stage
-source these files.
+source these files. A target that reads the kit stops before its first step
+when ``FLOW_HOME`` is unset and ``KIT_DIR`` is not given, or when the kit
+folder does not exist, and the message names the variable to set.
 
 .. list-table::
    :header-rows: 1

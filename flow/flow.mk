@@ -7,7 +7,14 @@
 DESIGN_TOP ?= sru
 FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
-KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Kit of the installed flow. A recipe that reads it stops on the spot when FLOW_HOME is unset or
+# the folder is missing, because the set-up script would otherwise fail later on a missing library.
+ifndef KIT_DIR
+KIT_DIR = $(if $(FLOW_HOME),$(FLOW_HOME)/platforms/asap7,$(error FLOW_HOME is not set; set it to the flow installation that holds platforms/asap7, or give KIT_DIR))
+endif
+KIT = $(if $(wildcard $(KIT_DIR)/lib),$(KIT_DIR),$(error the kit folder $(KIT_DIR) does not exist or has no lib folder; check FLOW_HOME or KIT_DIR))
+
 STAMP_DIR = $(FLOW_DIR)/stamps
 SETUP_DIR = $(FLOW_DIR)/0_setup
 SYNTH_DIR = $(FLOW_DIR)/1_synth
@@ -50,11 +57,11 @@ endef
 RC_TABLE ?= flow/rc_fit.tcl
 
 $(STAMP_DIR)/0_setup.sha: FORCE
-	$(call stamp,flow/setup.py $(RC_TABLE),$(KIT_DIR))
+	$(call stamp,flow/setup.py $(RC_TABLE),$(KIT))
 
 $(SETUP_DIR)/setup.tcl: $(STAMP_DIR)/0_setup.sha
 	rm -rf $(SETUP_DIR)
-	python3 flow/setup.py --kit $(KIT_DIR) --out $(SETUP_DIR) --fitted $(RC_TABLE)
+	python3 flow/setup.py --kit $(KIT) --out $(SETUP_DIR) --fitted $(RC_TABLE)
 
 setup: $(SETUP_DIR)/setup.tcl
 

@@ -304,7 +304,7 @@ def main():
     parser.add_argument("--netlist", type=Path, default=Path("build/flow/3_place/sru.v"))
     parser.add_argument("--report", type=Path, default=Path("build/flow/3_place/scan_chains.rpt"))
     parser.add_argument("--out", type=Path, default=Path("build/scan-flush"))
-    parser.add_argument("--liberty", type=Path, default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM")
+    parser.add_argument("--liberty", type=Path, help="the kit's NLDM folder; default $FLOW_HOME/platforms/asap7/lib/NLDM")
     parser.add_argument("--macros", type=Path, nargs="+", default=sorted(Path("sim").glob("fakeregfile_*.sv")))
     parser.add_argument("--break", dest="broken", type=int, metavar="CHAIN", help="rewire one scan input of this chain in a copy of the netlist")
     parser.add_argument("--seed", type=int, default=1)
@@ -313,6 +313,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     started = time.monotonic()
+
+    # Find the kit's libraries ahead of any work
+    if args.liberty is None:
+        if not os.environ.get("FLOW_HOME"):
+            fail("FLOW_HOME is not set; set it to the flow installation that holds platforms/asap7, or give --liberty")
+        args.liberty = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
+    if not args.liberty.is_dir():
+        fail(f"the kit's Liberty folder {args.liberty} does not exist; check FLOW_HOME or --liberty")
 
     # Read the chain report and the netlist
     chains = read_chains(args.report)
