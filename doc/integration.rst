@@ -139,10 +139,11 @@ finds one with a load or one that ``sru_logic.v`` lacks.
        against the block's 63.5 and 9.2 ps; it was not measured again.
    * - the clock buffer ``clkbuf_6_0__f_clk``
      - 1 (release-1.2)
-     - It has no load from the clock-tree stage on. The macro clock step
-       moves the macros' clock buffers up the tree, which leaves a buffer
-       that drove only them with no load; that cause is inferred, not traced.
-       It stays in the layout, unloaded.
+     - It has no load from the clock-tree stage on, because the macro clock
+       step moved the clock buffer of ingress queue macro 2, its only load,
+       up the tree (runs/unloaded_clock_buffer.rst). It stays in release
+       1.2's layout, unloaded. The flow after release 1.2 removes such
+       buffers.
      - It drives no sink, so it times nothing. It adds its input pin to its
        driving net and its leakage.
 

@@ -275,6 +275,17 @@ clock tree.
      - 83,424
      - 12,936 um2
      - signoff_release_1_2.txt, signoff_release_1_2_bars.txt, recovery.rst, added_cells_release_1_2.txt
+   * - r12-unloaded
+     - e2041af; release-1.2's placed stage, clock tree to ECO rebuilt with the macro clock step removing unloaded buffers, 4 threads
+     - ECO, own layout checks
+     - +53.3 ps tree, +9.1 ps flow
+     - 0
+     - +1.0 ps flow
+     - 0
+     - 0 router
+     - 83,588
+     - 12,946 um2
+     - unloaded_clock_buffer.rst
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
