@@ -445,8 +445,10 @@ The analysis took the supplies as ideal at the M9 pins, with the workload's
 activity at 146.8 mW, of which 86.3 mW is the register files' specified power.
 The sign-off limit for the block is 2% on each rail, so the block uses 85% of
 its limit (75% on release-1.1 at 1.50%, 88% on release-1.0 at 1.76%). The
-worst cells moved, and the drop rose although the power fell; this was not
-traced further. The drops of the levels add, so the compute unit's grid from
+worst cells moved, and the drop rose although the power fell. The worst
+points lie on the last 5 um of the rows beside the outer bank macros, which
+hang from a single via, and release 1.2 places larger buffers there
+(runs/ir_drop.rst). The drops of the levels add, so the compute unit's grid from
 the chip supply to these pins must stay within what the chip's budget leaves
 after the block's 1.69%.
 
