@@ -366,7 +366,11 @@ clock pins (release 1.1: 281.7 ps on average at SS, against 282.2 ps for all
 sinks). After the tree is built, ``lift_macro_clocks``
 (flow/macro_clock.tcl) moves each of those buffers up the tree to the net
 whose arrival brings its macro closest to a target and then sizes the buffer
-to arrive no earlier than the target. The target is 45 ps ahead of the latest
+to arrive no earlier than the target. A tree buffer whose only loads were
+moved away is then removed, and so is its driver if that is left without a
+load in turn (release 1.2 kept one, runs/unloaded_clock_buffer.rst). The
+clock tree check (scripts/clock_tree.py) fails on any clock buffer or
+inverter that drives no pin. The target is 45 ps ahead of the latest
 register clock at SS (``macro_lead`` in flow/cts.tcl). The write paths into the
 macros lose that time and the read paths out of them gain it. On release 1.1
 the write paths had at least +127 ps of setup at SS and the read paths
