@@ -7,7 +7,14 @@
 DESIGN_TOP ?= sru
 FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
-KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Kit of the installed flow. A recipe that reads it stops on the spot when FLOW_HOME is unset or
+# the folder is missing, because the set-up script would otherwise fail later on a missing library.
+ifndef KIT_DIR
+KIT_DIR = $(if $(FLOW_HOME),$(FLOW_HOME)/platforms/asap7,$(error FLOW_HOME is not set; set it to the flow installation that holds platforms/asap7, or give KIT_DIR))
+endif
+KIT = $(if $(wildcard $(KIT_DIR)/lib),$(KIT_DIR),$(error the kit folder $(KIT_DIR) does not exist or has no lib folder; check FLOW_HOME or KIT_DIR))
+
 STAMP_DIR = $(FLOW_DIR)/stamps
 SETUP_DIR = $(FLOW_DIR)/0_setup
 SYNTH_DIR = $(FLOW_DIR)/1_synth
@@ -52,11 +59,11 @@ RC_CLOCK_TABLE ?= flow/rc_fit_clock.tcl
 RC_TRUNK_TABLE ?= flow/rc_fit_trunk.tcl
 
 $(STAMP_DIR)/0_setup.sha: FORCE
-	$(call stamp,flow/setup.py $(RC_TABLE) $(RC_CLOCK_TABLE) $(RC_TRUNK_TABLE),$(KIT_DIR))
+	$(call stamp,flow/setup.py $(RC_TABLE) $(RC_CLOCK_TABLE) $(RC_TRUNK_TABLE),$(KIT))
 
 $(SETUP_DIR)/setup.tcl: $(STAMP_DIR)/0_setup.sha
 	rm -rf $(SETUP_DIR)
-	python3 flow/setup.py --kit $(KIT_DIR) --out $(SETUP_DIR) --fitted $(RC_TABLE) \
+	python3 flow/setup.py --kit $(KIT) --out $(SETUP_DIR) --fitted $(RC_TABLE) \
 		--fitted-clock $(RC_CLOCK_TABLE) --fitted-trunk $(RC_TRUNK_TABLE)
 
 setup: $(SETUP_DIR)/setup.tcl
@@ -102,7 +109,7 @@ $(PLACE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/3_place.sha
 place: $(PLACE_DIR)/$(DESIGN_TOP).odb
 
 # Trial clock tree and its measurement at every corner
-CTS_SCRIPTS = flow/cts.tcl scripts/clock_tree.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/macro_clock.tcl scripts/clock_tree.tcl
 
 $(STAMP_DIR)/4_cts.sha: FORCE | $(PLACE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP).odb $(CTS_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
