@@ -155,6 +155,21 @@ proc estimate_global_routes {folder {spef ""}} {
     puts "flow: global-route estimate, [join $counts {, }], the other nets from [file tail $rc_table]"
 }
 
+# Global routing settings of the route stage, which the ECO stage's reroutes and the correlation's
+# replay must share, so that every stage's global routes are planned alike
+proc global_routing_setup {} {
+    # Keep signals on M2 to M7 and the tree's upper levels on M6 and M7
+    set_routing_layers -signal M2-M7 -clock M6-M7
+
+    # Hold back part of each layer's capacity for the detailed router's pin access and vias.
+    # M6 keeps all of its own: it is the only horizontal layer over the macros, and under each M8
+    # strap the grid's via stacks leave it one or two tracks a gcell, which any cut rounds to overflow.
+    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M6 0
+    set_global_routing_layer_adjustment M7 0.15
+    flow_hook global_route
+}
+
 # Save a stage as database, DEF and netlist
 proc save_stage {stage} {
     global flow_dir design

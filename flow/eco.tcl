@@ -8,7 +8,7 @@ set report_dir [file join $flow_dir $stage]
 set ::clock_tree_built 1
 open_stage 6_droute [file join $flow_dir 6_droute $design.spef]
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M6-M7
+global_routing_setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir electrical_before.rpt]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]

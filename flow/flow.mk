@@ -229,13 +229,19 @@ rc-fit: droute
 correlation-droute: droute
 	$(call correlate,5_route,6_droute)
 
-# Stage split of the worst extracted paths, timed through the same pins on the route stage's estimate
-correlation-paths: droute
-	$(call wire_dump,6_droute)
-	FLOW_CORNERS=ss CORRELATION_STAGE=5_route CORRELATION_SPEF=$(DROUTE_DIR)/$(DESIGN_TOP).spef CORRELATION_OUT=$(DROUTE_DIR)/rc \
-		$(RUN_LAYOUT) scripts/correlation_paths.tcl > $(DROUTE_DIR)/rc/correlation_paths.log 2>&1 \
-		|| { tail -20 $(DROUTE_DIR)/rc/correlation_paths.log; exit 1; }
-	python3 scripts/correlation_paths.py --dump $(DROUTE_DIR)/rc --nets $(DROUTE_DIR)/rc/nets.txt --out $(DROUTE_DIR)
+# Stage split of the worst extracted paths, timed through the same pins on the estimate, at the
+# route stage (its estimate against the detailed routes) and at the ECO stage
+define path_split
+	$(call wire_dump,$(2))
+	FLOW_CORNERS=ss CORRELATION_STAGE=$(1) CORRELATION_SPEF=$(FLOW_DIR)/$(2)/$(DESIGN_TOP).spef CORRELATION_OUT=$(FLOW_DIR)/$(2)/rc \
+		$(RUN_LAYOUT) scripts/correlation_paths.tcl > $(FLOW_DIR)/$(2)/rc/correlation_paths.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(2)/rc/correlation_paths.log; exit 1; }
+	python3 scripts/correlation_paths.py --dump $(FLOW_DIR)/$(2)/rc --nets $(FLOW_DIR)/$(2)/rc/nets.txt --out $(FLOW_DIR)/$(2)
+endef
+
+correlation-paths: eco
+	$(call path_split,5_route,6_droute)
+	$(call path_split,7_eco,7_eco)
 
 correlation-eco: eco
 	$(call correlate,7_eco,7_eco)
@@ -263,6 +269,7 @@ signoff: gds
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory correlation-droute || status=1; \
 	$(MAKE) --no-print-directory correlation-eco || status=1; \
+	$(MAKE) --no-print-directory correlation-paths || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \

@@ -9,15 +9,8 @@ set ::clock_tree_built 1
 open_stage 4_cts
 set_propagated_clock [all_clocks]
 
-# Keep signals on M2 to M7 and the tree's upper levels on M6 and M7
-set_routing_layers -signal M2-M7 -clock M6-M7
-
-# Hold back part of each layer's capacity for the detailed router's pin access and vias.
-# M6 keeps all of its own: it is the only horizontal layer over the macros, and under each M8
-# strap the grid's via stacks leave it one or two tracks a gcell, which any cut rounds to overflow.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6 0
-set_global_routing_layer_adjustment M7 0.15
+# Plan global routes with the layers and capacities that every later stage shares
+global_routing_setup
 
 # Stop on any global route that leaves overflow
 proc check_overflow {report} {
@@ -31,7 +24,6 @@ proc check_overflow {report} {
 }
 
 # Route every net
-flow_hook global_route
 global_route -congestion_iterations 100 \
     -congestion_report_file [file join $report_dir congestion.rpt] -verbose
 check_overflow [file join $report_dir congestion.rpt]

@@ -56,10 +56,8 @@ if {$guided == 0} {
     set replayed 0
     foreach line [split $text "\n"] {
         set line [string trim $line]
-        if {[regexp {^(set_routing_layers|set_global_routing_layer_adjustment) } $line]} {
-            puts "$script: $line"
-            eval $line
-        } elseif {[regexp {^global_route } $line] && !$replayed} {
+        if {[regexp {^global_route } $line] && !$replayed} {
+            global_routing_setup
             puts "$script: $line"
             eval $line
             set replayed 1
