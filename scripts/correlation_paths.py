@@ -162,7 +162,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path, help="folder for correlation_paths.rpt")
     parser.add_argument("--endpoints", type=int, default=200, help="worst extracted endpoints to split")
     parser.add_argument("--slack-limit", type=float, default=10.0, help="ps, as correlation.py judges")
-    parser.add_argument("--top", type=int, default=10, help="endpoints listed with their nets")
+    parser.add_argument("--top", type=int, default=10, help="endpoints listed with their nets, at least every one past the limit")
     parser.add_argument("--net-count", type=int, default=3, help="nets named for each endpoint")
     args = parser.parse_args()
 
@@ -211,10 +211,11 @@ def main():
 
     # List the largest differences with the nets that carry them
     ranked = sorted(zip(ends, splits), key=lambda item: -abs(item[1][0]["total"]))
-    lines.append(f"The {args.top} largest differences, with the nets that carry most of each"
+    listed = max(args.top, len(optimistic) + len(pessimistic))
+    lines.append(f"The {listed} largest differences, with the nets that carry most of each"
                  " (wire estimated/extracted, drawn length and main layer, global route)")
     lines.append("")
-    for end, (terms, nets) in ranked[:args.top]:
+    for end, (terms, nets) in ranked[:listed]:
         lines.append(f"{end['endpoint']} {terms['total']:+.1f} ps: launch {terms['launch']:+.1f} capture {terms['capture']:+.1f}"
                      f" wire {terms['wire']:+.1f} cell {terms['cell']:+.1f} (slew {terms['cell_slew']:+.1f}"
                      f" load {terms['cell_load']:+.1f}) other path {terms['other_path']:+.1f}")
