@@ -1,15 +1,15 @@
 name,figure,value
 sru,bench_elements_per_cycle,16
-sru,cell_area_um2,12935.6
+sru,cell_area_um2,12953
 sru,core_area_um2,35487.3
 sru,die_area_um2,36309.3
 sru,excepted_endpoints,3028
 sru,exceptions,14
-sru,hold_slack_ns,0.002235
+sru,hold_slack_ns,0.001973
 sru,max_delays_ns,12.9009
 sru,period_ns,0.9009
-sru,power_mw,146.752
-sru,setup_slack_ns,0.00922
+sru,power_mw,146.779
+sru,setup_slack_ns,0.008733
 sru,synth_cells,73151
 sru,timed_endpoints,116874
-sru,wire_length_um,659493
+sru,wire_length_um,659608
