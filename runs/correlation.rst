@@ -684,3 +684,262 @@ What stays open:
   is taken from the ECO stage's database and the 50 to 200 um class reads
   1.055. The ECO stage's 200 worst endpoints lie between +9.2 and +14.5 ps
   extracted, after the power recovery spent the slack above 10 ps.
+
+Release 1.3: clock tables and the worst endpoints
+-------------------------------------------------
+
+Release 1.2 left the clock nets at 1.122 because the router's rule forecast,
+which priced them, follows the router's own extraction engine. Release 1.3
+prices the clock network with tables of its own, fitted to sign-off's
+extraction with ``make rc-fit``, and takes the router's forecast out of the
+flow. The fit layout is layout A, the release-1.2 layout rebuilt from
+``5f10873`` (design and flow of ``cb1086a``). The judge layout is layout B,
+the release-1.3 layout (``make signoff`` of ``9394169``), which the fit did
+not see and whose route-stage repair already ran on the new estimate.
+
+Clock tables
+~~~~~~~~~~~~
+
+The clock nets fall into two groups. The trunk is the 48 nets that the clock
+tree stage puts under its spacing rule (flow/cts.tcl). The rest are the
+leaves and the nets behind the clock gates. Each group is fitted on the
+lengths that its own estimate sees on the route stage's global routes, not on
+the drawn wire, for a reason found on layout A. The router's table estimate
+runs on taut routes, and there it saw 261 um of the 301 um that both global
+and detailed routing drew for ``clknet_2_0__f_clk``. The ECO stage's routes
+gave the same net 288 um. Fitted on the drawn wire, the clock tables left the
+clock arrival at the registers 6.7 ps early at layout A's route stage (median
+of 21,262 clock pins), and 8.3 ps early with a trunk table of its own. Fitted
+on the taut lengths they left it 1.2 ps late, but priced the ECO stage's
+longer trunk routes 10% high (r13-a1). On gcell centres the estimate sees
+301 um of ``clknet_2_0__f_clk`` at the route stage too, so the trunk is
+estimated on centres (tools/README.rst) and fitted on the lengths measured
+that way.
+
+.. list-table:: Clock tables fitted on layout A, capacitance in fF/um (signal table in brackets)
+   :header-rows: 1
+
+   * - layer
+     - leaves and gated nets
+     - own nets, residual
+     - trunk
+     - own nets, residual
+   * - M4
+     - 0.1137 (0.1597)
+     - 65, -2.0%
+     - as the leaves
+     -
+   * - M5
+     - 0.1342 (0.1567)
+     - 21, -2.9%
+     - as the leaves
+     -
+   * - M6
+     - 0.1287 (0.1652)
+     - 50, -0.3%
+     - 0.1300
+     - 10, +1.8%
+   * - M7
+     - 0.1394 (0.1539)
+     - 50, -2.8%
+     - 0.1156
+     - 4, +1.3%
+
+M2 and M3 keep the signal table's values in both clock tables, since the
+global router holds the leaves to M4 to M7 and few clock nets run there.
+Resistance is fitted on the drawn wire and lies within 8% of the signal
+table. The leaf fit takes 958 nets of 1 um or more (capacitance R^2 0.989,
+median residual 5.9% a net), the trunk fit the 21 trunk nets of 20 um or
+more (R^2 0.995, 5.8%). A layer is judged on nets with at least 60% of their
+length on it (50% for the trunk) and needs 20 such nets for the leaves and 3
+for the trunk, where the signal table needs 50.
+
+Clock figures by layer, median of estimated over extracted capacitance, for
+clock nets with 60% or more of their drawn length on one layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, stage
+     - clock class
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - A, route (release 1.2, forecast)
+     - 1.122
+     - 1.126
+     - 1.169
+     - 1.137
+     - 1.089
+     - 1.000
+     - 0.983
+   * - A, route (fit)
+     - 1.012
+     - 1.341
+     - 1.376
+     - 1.000
+     - 0.975
+     - 0.988
+     - 0.973
+   * - A, ECO (fit)
+     - 1.012
+     - 1.345
+     - 1.374
+     - 0.988
+     - 0.990
+     - 0.984
+     - 0.989
+   * - B, route (judged)
+     - 1.011
+     - 1.375
+     - 1.397
+     - 1.001
+     - 1.012
+     - 0.982
+     - 0.965
+   * - B, ECO (judged)
+     - 1.014
+     - 1.353
+     - 1.334
+     - 0.994
+     - 1.029
+     - 0.979
+     - 0.994
+
+The clock class holds at both stages on both layouts. The 93 and 66 clock
+nets drawn mostly on M2 and M3 read 1.33 to 1.40. They are short nets behind
+the clock gates that the estimate plans higher up than they are drawn, and
+the class median does not rest on them. The 16 trunk nets of 5 fF or more
+read 0.979 at the route stage and 0.987 at the ECO stage on layout B. The
+median clock arrival difference at the 200 worst endpoints went from -6.7 ps
+(layout A, first trunk table) to +0.9 ps launch and -0.3 ps capture on layout
+B at the route stage, and +1.4 and -0.5 ps at the ECO stage.
+
+Attempts
+~~~~~~~~
+
+Each attempt was judged at global routing and on the route stage's estimate
+of layout A before its whole run. All three used 8 flow threads.
+
+r13-a1, clock tables (``6d42c59``)
+   Both tables fitted on the taut lengths. Clock 1.010 at the route stage and
+   1.012 at the ECO stage. The route stage had 17 endpoints over 10 ps (up to
+   30.7 ps), the ECO stage 29 (up to 24.4 ps), and the 50 to 200 um class read
+   1.056 at the ECO stage. The path split showed the ECO stage's launch and
+   capture clocks 6.5 ps late and 7.3 ps early in the median. The ECO stage's
+   routes of the trunk were longer than the route stage's (288 um against
+   261 um on ``clknet_2_0__f_clk``), which the trunk table, fitted on the
+   route stage's lengths, priced 10% high.
+
+r13-a2, trunk on gcell centres (``660aefa``), with the clock-tree fix of ``714c835``
+   Clock terms within 1.5 ps in the median at both stages. The route stage
+   had 45 endpoints over 10 ps (up to 49.9 ps), the ECO stage 19 (up to
+   53.6 ps), and the 50 to 200 um class read 1.051 at the ECO stage.
+
+r13-a3, the route stage's global-routing settings in the ECO stage (``1effa69``)
+   The ECO stage's reroutes and the correlation's replay now take the route
+   stage's layer capacities and clock-leaf layers. The ECO layout came out
+   byte-identical to r13-a2's, so the ECO stage's routes do not depend on
+   those settings. The change stays, since it also makes the replay of a
+   database without guides use the clock-leaf layers. This is the release.
+
+M6's global-routing capacity was not changed. Cutting it to what detailed
+routing uses off the macros (the global route planned 78.8 mm of M6 there,
+1.39 times the drawn 56.5 mm, on layout B's first run) left 189, 284 and
+212 tracks of overflow at cuts of 0.5, 0.7 and 0.85 on the gaps between the
+macros, where the grid's via stacks leave M6 one or two tracks a gcell.
+
+.. list-table:: Attempts against release 1.2, flow figures (power from sign-off, release only)
+   :header-rows: 1
+
+   * - run
+     - setup SS
+     - hold FF
+     - standard cells
+     - hold cells
+     - cells and clock power
+     - route stage over 10 ps
+     - ECO stage over 10 ps
+   * - release-1.2
+     - +9.2 ps
+     - +2.3 ps
+     - 83,424
+     - 1,869
+     - 60.48 mW
+     - 34, 37.3 ps
+     - 15, 31.4 ps
+   * - r13-a1
+     - +9.4 ps
+     - +1.5 ps
+     - 83,514
+     - 1,992
+     - not measured
+     - 17, 30.7 ps
+     - 29, 24.4 ps
+   * - r13-a2
+     - +8.5 ps
+     - +2.0 ps
+     - 83,671
+     - 2,171
+     - not measured
+     - 45, 49.9 ps
+     - 19, 53.6 ps
+   * - r13-a3, release-1.3
+     - +8.5 ps
+     - +2.0 ps
+     - 83,671
+     - 2,171
+     - 60.50 mW
+     - 45, 49.9 ps
+     - 19, 53.6 ps
+
+The worst endpoints
+~~~~~~~~~~~~~~~~~~~
+
+With the clock terms gone, ``make correlation-paths`` on the release layout
+names the cell delay through the load as the larger part of 42 of the 45
+misses at the route stage and 13 of the 19 at the ECO stage. The other six at
+the ECO stage are carried by the estimate's worse path to the same endpoint.
+At the route stage 25 misses are optimistic (median +24.8 ps, of which +18.8 ps
+is cell delay through the load and +5.4 ps through the slew) and 20
+pessimistic (median -10.6 ps). 23 of the 45 end at
+``u_xbar_l2b.entry_element``, 15 in the banks and 4 at ``u_drain.out_data``
+and ``out_addr``. The 155 nets named behind them read 0.883 of their
+extraction in the median, where all signal nets read 0.998: the worst
+extracted paths are the ones whose nets came out heavier than estimated.
+Typical are 13 to 60 um nets on M5 and M6 driven by AOI221xp5 or OAI22xp5
+at 150 to 180 ps of slew, where 1 fF moves the stage by about 20 ps.
+``net601`` (``out_addr[11]``, 61.5 um on M5 along the east edge) is
+estimated at 7.79 fF and extracted at 13.45 fF, and carries 36.6 ps.
+
+The estimate does not see what makes these nets heavy. On layout A the ratio
+of extracted to estimated capacitance of the 10 um and longer signal nets
+spreads from 0.842 to 1.160 (10th to 90th percentile). A least-squares model
+of that ratio on the global-route facts of each net left it at 0.862 to
+1.159: the gcell usage on the net's own layer, the layers above and below and
+the neighbouring gcells across the wire, its share over the macros by layer,
+its length and its pins per um. Usage alone moves the median from 0.97 in the
+emptiest fifth to 1.06 in the fullest. A table estimate from global routes
+therefore leaves each net within about 16% and a weak stage within about
+10 ps, and the worst of 200 paths, chosen on the extraction, lands beyond it.
+The count past 10 ps moves with the layout (34, 17 and 45 at the route stage
+on release-1.2, r13-a1 and r13-a2) more than with the estimate.
+
+The ECO stage's 50 to 200 um class reads 1.051. Its estimate uses the routes
+that the ECO session leaves in the database, which differ from the route
+stage's on 2,065 of the 2,082 nets in the class and are 3% longer (156.0 mm
+against 151.3 mm, 33.8 mm on M7 against 27.6 mm). Where the ECO session takes
+those routes from was not found. Giving it the route stage's settings
+changed nothing (r13-a3).
+
+What stays open:
+
+- The slack limit at both stages: 45 endpoints over 10 ps at the route stage,
+  up to 49.9 ps, and 19 at the ECO stage, up to 53.6 ps.
+- The ECO stage's 50 to 200 um class at 1.051.
+
+Both stand in signoff/pending under the stop rule, with the release-1.3
+figures.

@@ -286,6 +286,50 @@ clock tree.
      - 83,588
      - 12,946 um2
      - unloaded_clock_buffer.rst
+   * - r13-a1
+     - e2041af; flow of ``6d42c59`` (clock nets priced by their own tables, fitted on release-1.2's layout)
+     - ECO, correlation at both stages
+     - +9.4 ps flow SS
+     - 0
+     - +1.5 ps flow FF
+     - 0
+     - 0 router
+     - 83,514
+     - 12,943 um2
+     - correlation.rst
+   * - r13-a2
+     - e2041af; flow of ``dbc7e47`` (trunk estimated on gcell centres, unloaded tree buffers removed)
+     - ECO, correlation and path split at both stages
+     - +8.5 ps flow SS
+     - 0
+     - +2.0 ps flow FF
+     - 0
+     - 0 router
+     - 83,671
+     - 12,953 um2
+     - correlation.rst
+   * - r13-a3
+     - e2041af; flow of ``1effa69`` (the route stage's global-routing settings in the ECO stage); ECO layout identical to r13-a2's
+     - ECO, correlation and path split at both stages, own layout checks
+     - +8.5 ps flow SS
+     - 0
+     - +2.0 ps flow FF
+     - 0
+     - 0 router
+     - 83,671
+     - 12,953 um2
+     - correlation.rst
+   * - release-1.3
+     - e2041af, frozen; flow of ``1effa69`` (r13-a3's) at ``9394169``, clean checkout
+     - ECO, GDS, whole sign-off (PASS, recorded), release run, own scripts, views
+     - +8.5 ps flow, +8.7 ps sign-off SS
+     - 0
+     - +2.0 ps flow, +2.0 ps sign-off FF
+     - 0
+     - 0 router, 0 DRC
+     - 83,671
+     - 12,953 um2
+     - signoff_release_1_3.txt, signoff_release_1_3_bars.txt, correlation.rst, added_cells_release_1_3.txt
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
@@ -371,6 +415,22 @@ figures by layer are in correlation.rst.
      - 0.999
      - 34
      - 37.3 ps
+   * - r13-a1
+     - 1.010
+     - 0.995
+     - 1.004
+     - 1.001
+     - 0.998
+     - 17
+     - 30.7 ps
+   * - r13-a2, r13-a3 and release-1.3
+     - 1.011
+     - 0.998
+     - 1.003
+     - 1.002
+     - 0.999
+     - 45
+     - 49.9 ps
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
@@ -386,5 +446,5 @@ their M4 obstructions, the standard cells without fill, and only the clock
 tree's wiring on M4 to M7. The display controls set visibility but no
 transparency, so the signal wiring is left out.
 
-release_1_0.png, release_1_1.png and release_1_2.png are the release layouts
-drawn the same way, and the README shows release_1_2.png.
+release_1_0.png, release_1_1.png, release_1_2.png and release_1_3.png are
+the release layouts drawn the same way, and the README shows release_1_3.png.
