@@ -4,13 +4,14 @@ Integrating Bielefeld-SRU
 The block is delivered flat, as one hard macro ``sru`` of 208.818 x
 173.880 um. This page tells you what the compute unit must provide at its
 boundary and what the block's figures rest on. The ports and registers are
-given in the interface description. Figures marked release-1.2 come from that
-release's ``make signoff`` on a clean checkout of ``afffa54`` (design and flow
+given in the interface description. Figures marked release-1.3 come from that
+release's ``make signoff`` on a clean checkout of ``9394169``, figures marked
+release-1.2 from the same on a clean checkout of ``afffa54`` (design and flow
 of ``cb1086a``), figures marked release-1.1 from the same on a clean checkout of
 ``5f1fcd4``, figures marked
 release-1.0 from the same on a clean checkout of ``e19e36e``, and figures
 marked route-3 from the earlier layout built with the flow of ``f8a395a``, all
-from the frozen RTL. The views are those of release-1.2.
+from the frozen RTL. The views are those of release-1.3.
 
 Views
 -----
@@ -55,11 +56,11 @@ block's own insertion delay.
 scripts/check_views.py finds the same 1,186 signal pins and bus widths in the
 LEF, both netlists, the SPEF and each timing view, a delay in each SDC at every
 port but the clocks and resets, and the clock-to-output delay of all 573
-registered outputs falling from SS to FF (medians 400.2, 292.6 and 232.1 ps in
-the release-1.2 run; 399.7, 294.4 and 234.2 ps in release-1.1's). It then times each mode in OpenSTA from ``sru_logic.v``,
+registered outputs falling from SS to FF (medians 401.2, 293.6 and 232.8 ps in
+the release-1.3 run; 400.2, 292.6 and 232.1 ps in release-1.2's). It then times each mode in OpenSTA from ``sru_logic.v``,
 ``sru.spef`` and the mode's SDC alone, and in OpenROAD from the final DEF with
 the project's constraints, both with the SPEF read before the constraints. In
-the release-1.2 run the two agree to the picosecond, with shift timed with
+the release-1.3 run the two agree to the picosecond, with shift timed with
 ``test_mode`` at 1 and ``scan_en`` free:
 
 .. list-table::
@@ -71,43 +72,43 @@ the release-1.2 run the two agree to the picosecond, with shift timed with
      - setup WNS, FF
      - hold WNS, FF
    * - func
-     - 9.220 ps
-     - 11.101 ps
-     - 224.675 ps
-     - 2.235 ps
+     - 8.733 ps
+     - 15.991 ps
+     - 227.363 ps
+     - 1.973 ps
    * - shift
-     - 2,892.668 ps
-     - 11.101 ps
-     - 4,242.860 ps
-     - 2.235 ps
+     - 2,880.586 ps
+     - 15.991 ps
+     - 4,236.467 ps
+     - 1.973 ps
 
-Release 1.2 spent the setup slack above 10 ps on power (the power recovery of
-the flow), so func setup at SS is 9.2 ps where release 1.1 had 65.1 ps, and
-hold at FF is 2.2 ps where it had 7.0 ps. Both are extracted and signed off,
+From release 1.2 the setup slack above 10 ps is spent on power (the power
+recovery of the flow), so func setup at SS is 8.7 ps where release 1.1 had
+65.1 ps, and hold at FF is 2.0 ps where it had 7.0 ps. Both are extracted and signed off,
 but a top that reads these views has that much less room on the block's own
 paths.
 
 The SDC's reference registers are chosen once for SS and FF together, on the
 SPEF view: each clock's port budgets count from the register whose extracted
 arrival lies nearest the mean at both corners, named in the SDC's header
-(``g_slice[7].u_lane.history2_data[29]`` for ``clk`` and
-``u_cdc.fabric_drained[2]`` for ``hclk`` in the func views of release-1.2). Chosen before any parasitics
+(``g_slice[2].u_lane.write_sum[20]`` for ``clk`` and
+``u_cdc.fabric_dropped[4]`` for ``hclk`` in the func views of release-1.3). Chosen before any parasitics
 were read, as release 1.0's views were, the register was one of many that tie
 on unloaded clock wires, and on the release-1.1 layout it lay 8.5 ps from the
 one that the same constraints chose in OpenSTA. Sign-off chooses one at each
-corner on the extracted layout. In the release-1.2 run it read the same hold
-and func setup at SS (9.2 ps), func setup at FF as 224.7 ps against the views'
-224.7 ps (224.661 against 224.675 ps), and shift setup at SS as 2,891.3 ps
-against 2,892.7 ps.
+corner on the extracted layout. In the release-1.3 run it read the same hold
+and func setup at SS (8.7 ps), func setup at FF as 227.0 ps against the views'
+227.4 ps (226.981 against 227.363 ps), and shift setup at SS as 2,881.5 ps
+against 2,880.6 ps.
 
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When you read ``sru.spef``, the timer finds 48 drivers without parasitics
+When you read ``sru.spef``, the timer finds 47 drivers without parasitics
 (``report_parasitic_annotation``), on the views and on the final DEF alike
-(release-1.2; 55 on release-1.1, 56 on release-1.0). None of them has a load, so their nets carry
+(release-1.3; 48 on release-1.2, 55 on release-1.1, 56 on release-1.0). None of them has a load, so their nets carry
 no wire and the extraction has nothing to write for them. The timer takes 0 fF
-on each, which is what the layout has. Expect the same 48 when your own timer
+on each, which is what the layout has. Expect the same 47 when your own timer
 reads the file.
 scripts/check_views.py names the drivers of each kind and fails if the timer
 finds one with a load or one that ``sru_logic.v`` lacks.
@@ -129,7 +130,7 @@ finds one with a load or one that ``sru_logic.v`` lacks.
    * - carry outputs (``CON``) of full adders (``FAx1``) in the FP32 adder of
        every lane, such as ``_076349_/CON``, and one sum output,
        ``_126309_/SN``
-     - 16 on release-1.2 (15 and one; 24 on release-1.1, 25 on release-1.0)
+     - 16 on release-1.3 (not split by kind); 16 on release-1.2 (15 and one), 24 on release-1.1, 25 on release-1.0
      - The adder takes only the sum (``SN``) of these cells. On release-1.0
        one of them, ``_082718_/CON`` in lane 1, lost its only load to timing
        repair in the clock-tree stage, so it had no net at all.
@@ -138,11 +139,11 @@ finds one with a load or one that ``sru_logic.v`` lacks.
        in func was 146.9 ps of setup at SS and 35.1 ps of hold at FF,
        against the block's 63.5 and 9.2 ps; it was not measured again.
    * - the clock buffer ``clkbuf_6_0__f_clk``
-     - 1 (release-1.2)
-     - It has no load from the clock-tree stage on, because the macro clock
+     - 1 on release-1.2, none on release-1.3
+     - It had no load from the clock-tree stage on, because the macro clock
        step moved the clock buffer of ingress queue macro 2, its only load,
        up the tree (runs/unloaded_clock_buffer.rst). It stays in release
-       1.2's layout, unloaded. The flow after release 1.2 removes such
+       1.2's layout, unloaded. From release 1.3 the flow removes such
        buffers.
      - It drives no sink, so it times nothing. It adds its input pin to its
        driving net and its leakage.
@@ -227,15 +228,15 @@ The core tree starts at the ``clk`` pin in the southwest corner, runs a trunk
 on M6 and M7 to the middle of the bank array and is balanced from there. Its
 sinks are every register clock pin and the ``rclk`` and ``wclk`` pins of the
 36 register files. The table gives the arrival at those sinks on the final
-extraction of release 1.2 (run release-1.2), measured by scripts/clock_tree.tcl
+extraction of release 1.3 (run release-1.3), measured by scripts/clock_tree.tcl
 at each sink midway between its early and late arrival under 5% OCV. Skew is
 the latest sink's arrival less the earliest's. Release 1.2 clocks the register
 files about 45 ps ahead of the latest register (doc/flow.rst, Hold repair and
-the macro clocks): they are the earliest sinks, 256.3 ps at SS against
-271.8 ps in release 1.1, so the skew with them counted rose from 26.3 to
-43.3 ps at SS. The mean and latest ``clk`` arrivals moved by less than 3 ps
-(mean 284.3 against 282.2 ps at SS), and ``hclk`` arrives about 8 ps later
-(71.9 against 63.9 ps at SS).
+the macro clocks): they are the earliest sinks, 257.4 ps at SS against
+271.8 ps in release 1.1, so the skew with them counted rose from 26.3 ps in
+release 1.1 to 43.3 ps in release 1.2 and 43.5 ps in release 1.3 at SS. The
+mean ``clk`` arrival is 285.2 ps at SS (284.3 ps in release 1.2, 282.2 ps in
+release 1.1), and ``hclk`` arrives at 71.9 ps, as in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -251,27 +252,27 @@ the macro clocks): they are the earliest sinks, 256.3 ps at SS against
    * - ``clk``
      - SS
      - 21,064
-     - 256.3 ps
-     - 284.3 ps
-     - 299.7 ps
-     - 43.3 ps
-     - 284.3 ps
+     - 257.4 ps
+     - 285.2 ps
+     - 300.8 ps
+     - 43.5 ps
+     - 285.2 ps
    * - ``clk``
      - TT
      - 21,064
-     - 191.5 ps
-     - 214.7 ps
-     - 226.9 ps
+     - 192.4 ps
+     - 215.5 ps
+     - 227.8 ps
      - 35.5 ps
-     - 214.7 ps
+     - 215.5 ps
    * - ``clk``
      - FF
      - 21,064
-     - 155.6 ps
-     - 176.1 ps
-     - 187.8 ps
+     - 156.3 ps
+     - 176.8 ps
+     - 188.5 ps
      - 32.2 ps
-     - 176.1 ps
+     - 176.8 ps
    * - ``hclk``
      - SS
      - 90
@@ -285,7 +286,7 @@ the macro clocks): they are the earliest sinks, 256.3 ps at SS against
      - 90
      - 51.7 ps
      - 52.2 ps
-     - 52.5 ps
+     - 52.6 ps
      - 0.9 ps
      - 52.2 ps
    * - ``hclk``
@@ -297,16 +298,16 @@ the macro clocks): they are the earliest sinks, 256.3 ps at SS against
      - 1.1 ps
      - 41.8 ps
 
-The insertion delay of ``clk`` is thus 299.7, 226.9 and 187.8 ps at SS, TT and
-FF (release 1.1: 298.0, 224.2 and 184.4 ps), within the 380 ps limit, and its
+The insertion delay of ``clk`` is thus 300.8, 227.8 and 188.5 ps at SS, TT and
+FF (release 1.2: 299.7, 226.9 and 187.8 ps), within the 380 ps limit, and its
 skew within the 60 ps limit at every corner. With the late derate the latest
-``clk`` sink sees 326.5 ps at SS.
+``clk`` sink sees 327.7 ps at SS.
 
 Balance the compute unit's spine to the mean arrival, because the port budgets
-below are counted from it. The sign-off's own measure of that arrival is 284.3
-ps at SS, 214.7 ps at TT and 176.1 ps at FF (release-1.2), the mean of the
-table at each corner, and it gives the block's clock skew as 31.5 ps and the
-skew at the port registers at SS as 15.5 ps in func and 16.3 ps in shift.
+below are counted from it. The sign-off's own measure of that arrival is 285.2
+ps at SS, 215.5 ps at TT and 176.8 ps at FF (release-1.3), the mean of the
+table at each corner, and it gives the block's clock skew as 31.8 ps and the
+skew at the port registers at SS as 15.5 ps in func and 16.2 ps in shift.
 
 Port budgets
 ------------
@@ -375,7 +376,7 @@ timed as unrelated to the core clock, so give ``hclk`` no edge for 10 ns after
 the core clock edge on which ``scan_en`` switches. The block bounds the
 enable's way to chain 16 by that period.
 
-.. list-table:: Chains (release-1.2, placed stage; the same in release-1.1 and release-1.0)
+.. list-table:: Chains (release-1.3, placed stage; the same in every release)
    :header-rows: 1
 
    * - chains
@@ -409,7 +410,7 @@ A test runs as follows:
 In shift the scan ports are budgeted like the core streams, 45% of the period
 for ``scan_in`` and 50% for ``scan_out``, and ``test_mode`` and ``scan_en``
 come from the tester with the core clock. ``make scan-flush`` shifted a pattern
-through all 17 chains of the release-1.2 ECO netlist (184 s).
+through all 17 chains of the release-1.3 ECO netlist (208 s).
 
 Power
 -----
@@ -419,8 +420,8 @@ every 21.6 um. The grid below them has straps on every layer from M5 to M9
 (specification, Floorplan). Feed both nets over the whole length of their M9
 straps, as the static drop analysis assumed. That analysis read 1.76% on
 ``VDD`` and 1.72% on ``VSS`` at 148.5 mW on release-1.0, and 1.45% and 1.50%
-at 148.4 mW on release-1.1, and 1.69% and 1.63% at 146.8 mW on release-1.2; it
-is an estimate,
+at 148.4 mW on release-1.1, and 1.69% and 1.63% at 146.8 mW on release-1.2 and
+release-1.3; it is an estimate,
 since the register-file views are typical only and their power is the
 specification's figure for each macro.
 
@@ -428,7 +429,7 @@ Each net has ten straps, from y = 1.071 to 172.809 um, centred at
 x = 6.28 + 21.6k um for ``VDD`` and x = 3.08 + 21.6k um for ``VSS``
 (k = 0 to 9, route-3 DEF; the grid script is unchanged since).
 
-.. list-table:: Static IR drop at TT, 0.70 V (release-1.2, estimate)
+.. list-table:: Static IR drop at TT, 0.70 V (release-1.3, the same as release-1.2, estimate)
    :header-rows: 1
 
    * - rail
@@ -447,7 +448,7 @@ The sign-off limit for the block is 2% on each rail, so the block uses 85% of
 its limit (75% on release-1.1 at 1.50%, 88% on release-1.0 at 1.76%). The
 worst cells moved, and the drop rose although the power fell. The worst
 points lie on the last 5 um of the rows beside the outer bank macros, which
-hang from a single via, and release 1.2 places larger buffers there
+hang from a single via, and from release 1.2 larger buffers stand there
 (runs/ir_drop.rst). The drops of the levels add, so the compute unit's grid from
 the chip supply to these pins must stay within what the chip's budget leaves
 after the block's 1.69%.
@@ -465,7 +466,7 @@ from its west edge, or the pin access of the block must be redone.
 Known weaknesses and estimates
 ------------------------------
 
-The sign-off command passes on release-1.0, release-1.1 and release-1.2, but the block is
+The sign-off command passes on release-1.0 to release-1.3, but the block is
 not signed off while the correlation miss below stands. The other items limit what the figures on
 this page prove.
 
@@ -479,20 +480,20 @@ this page prove.
      - Paths through the 36 macros are timed from typical tables at every
        corner with a 10% derate, and the timing views inherit them. Power and
        IR drop use the specification's power for each macro.
-     - 86.3 mW of 146.8 mW, IR drop 1.69% (release-1.2, estimates)
+     - 86.3 mW of 146.8 mW, IR drop 1.69% (release-1.3, estimates)
    * - power activity
      - The activity comes from a simulation without cell delays, so glitch
        power is left out.
-     - 146.8 mW at TT (release-1.2)
+     - 146.8 mW at TT (release-1.3)
    * - sampled DRC
      - The deck runs on 76 of the die's 378 windows of 10 um in each run. On
        route-3 a second draw of 76 (which may repeat some) was also clean. The
        windows that no draw took were not checked.
-     - 0 markers (release-1.2, release-1.1, release-1.0; route-3, both draws)
+     - 0 markers (release-1.0 to release-1.3; route-3, both draws)
    * - LVS without devices
      - The kit has no LVS deck, so the GDS's metal and vias were traced to the
        cells' pins, and the register files were taken as their LEF pins.
-     - clean (release-1.2)
+     - clean (release-1.3)
    * - antennas
      - The kit has no antenna rules, so antennas are not checked.
      -
@@ -512,7 +513,7 @@ this page prove.
      - The flow's power recovery keeps 10 ps of setup at SS and spends the
        rest, so the block's own paths leave a top little room for an ECO of
        the block or for a later clock than the views give.
-     - func setup +9.2 ps at SS, hold +2.2 ps at FF (release-1.2)
+     - func setup +8.7 ps at SS, hold +2.0 ps at FF (release-1.3)
    * - equivalence
      - The proof holds ``scan_en`` and ``test_mode`` at 0 and leaves glitches
        on clocks and resets unchecked. The chains are shown by the scan shift
@@ -522,9 +523,9 @@ this page prove.
      - The global-route estimate misses the extracted slack, so an ECO timed
        on it must be checked on extraction. The figures on this page are
        extracted and do not rest on it. Against sign-off's extraction its
-       signal capacitance holds (all nets 0.999) and its clock nets read
-       1.122.
-     - 34 of 200 endpoints over 10 ps, up to 37.3 ps (release-1.2)
+       capacitance holds at the route stage in every class (all nets 0.999,
+       clock nets 1.011).
+     - 45 of 200 endpoints over 10 ps, up to 49.9 ps (release-1.3)
    * - lanes
      - Only the 16-lane block is written. The 8-lane variant is not.
      -
