@@ -754,7 +754,7 @@ more (R^2 0.995, 5.8%). A layer is judged on nets with at least 60% of their
 length on it (50% for the trunk) and needs 20 such nets for the leaves and 3
 for the trunk, where the signal table needs 50.
 
-``make rc-fit`` on layout B, after the release run, gave leaf values within 2%
+``make rc-fit`` on layout B, after the release run, gave leaf values within 3%
 of layout A's on every layer (M4 0.1149, M5 0.1320, M6 0.1295, M7 0.1429) and
 trunk values of 0.1278 on M6 (-1.7%) and 0.1245 on M7 (+7.7%, from 4 own
 nets). The committed tables stay layout A's, so that layout B judges them.
