@@ -857,7 +857,7 @@ routing uses off the macros (the global route planned 78.8 mm of M6 there,
 212 tracks of overflow at cuts of 0.5, 0.7 and 0.85 on the gaps between the
 macros, where the grid's via stacks leave M6 one or two tracks a gcell.
 
-.. list-table:: Attempts against release 1.2, flow figures (power from sign-off, release only)
+.. list-table:: Attempts against release 1.2, flow figures (power from sign-off's power check at TT, an estimate)
    :header-rows: 1
 
    * - run
@@ -881,7 +881,7 @@ macros, where the grid's via stacks leave M6 one or two tracks a gcell.
      - +1.5 ps
      - 83,514
      - 1,992
-     - not measured
+     - 60.47 mW
      - 17, 30.7 ps
      - 29, 24.4 ps
    * - r13-a2
@@ -889,7 +889,7 @@ macros, where the grid's via stacks leave M6 one or two tracks a gcell.
      - +2.0 ps
      - 83,671
      - 2,171
-     - not measured
+     - as release-1.3
      - 45, 49.9 ps
      - 19, 53.6 ps
    * - r13-a3, release-1.3
@@ -900,6 +900,10 @@ macros, where the grid's via stacks leave M6 one or two tracks a gcell.
      - 60.50 mW
      - 45, 49.9 ps
      - 19, 53.6 ps
+
+r13-a1's power comes from ``signoff run --only power`` on its layout (60.47
+mW of standard cells and clock, 0.29 mW of it in 1,992 hold buffers, against
+0.35 mW in 2,171 on the release).
 
 The worst endpoints
 ~~~~~~~~~~~~~~~~~~~
