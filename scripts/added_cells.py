@@ -53,11 +53,12 @@ def def_name(text):
 
 
 def read_def(path):
-    """Read the design name, die area and components (name to master) of a DEF."""
+    """Read the design name, die area, components (name to master) and their places of a DEF."""
     if not path.is_file():
         fail(f"missing DEF {path}")
     design = die = None
     components = {}
+    places = {}
     declared = None
     statement = []
     with path.open() as handle:
@@ -81,6 +82,9 @@ def read_def(path):
             if statement[0] != "-" or len(statement) < 4:
                 fail(f"{path}:{number}: unreadable component: {' '.join(statement)}")
             components[def_name(statement[1])] = statement[2]
+            for index, word in enumerate(statement[:-4]):
+                if word in ("PLACED", "FIXED") and statement[index + 1] == "(":
+                    places[def_name(statement[1])] = (int(statement[index + 2]), int(statement[index + 3]))
             statement = []
         else:
             fail(f"{path}: no COMPONENTS section" if declared is None else f"{path}: COMPONENTS without END")
@@ -91,7 +95,7 @@ def read_def(path):
     if len(components) != declared:
         fail(f"{path}: COMPONENTS declares {declared}, {len(components)} read")
     progress(f"read {path}: design {design}, {len(components)} components")
-    return {"path": path, "design": design, "die": die, "components": components}
+    return {"path": path, "design": design, "die": die, "components": components, "places": places}
 
 
 def read_lefs(paths):
