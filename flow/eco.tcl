@@ -1,6 +1,7 @@
 # Routed ECO stage
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] load_delay.tcl]
 set stage 7_eco
 set report_dir [file join $flow_dir $stage]
 

@@ -37,14 +37,14 @@ ASYNC_INPUTS = rst_n hresetn
 
 SDC_FILES = $(filter-out constraints/abstract.sdc,$(wildcard constraints/*.sdc))
 # The router's own hooks count as scripts of every stage
-COMMON_SCRIPTS = flow/common.tcl flow/units.tcl $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
+COMMON_SCRIPTS = flow/common.tcl flow/load_delay.tcl flow/units.tcl $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 SETUP_OUTPUTS = $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/rc_clock.tcl $(SETUP_DIR)/rc_trunk.tcl $(SETUP_DIR)/tracks.tcl
 
 export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco extraction-compare ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco sensitivity sensitivity-route extraction-compare ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -246,6 +246,32 @@ correlation-paths: eco
 correlation-eco: eco
 	$(call correlate,7_eco,7_eco)
 
+# Driver slew, delay per fF and load delay of the data nets on the estimate and on the extraction,
+# with the misses that the estimate's scatter predicts as laid out and under the load delay bound.
+# sensitivity-route judges the route stage before detailed routing, drawing on the scatter of an
+# earlier layout's table in SCATTER_TABLE.
+LOAD_DELAY_BOUND = $(shell sed -n 's/^set load_delay_bound //p' flow/load_delay.tcl)
+SCATTER_TABLE ?=
+
+define sensitivity
+	mkdir -p $(FLOW_DIR)/$(2)/rc
+	FLOW_CORNERS=ss CORRELATION_STAGE=$(1) CORRELATION_SPEF=$(3) CORRELATION_OUT=$(FLOW_DIR)/$(2)/rc \
+		$(RUN_LAYOUT) scripts/sensitivity.tcl > $(FLOW_DIR)/$(2)/rc/sensitivity.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(2)/rc/sensitivity.log; exit 1; }
+	python3 scripts/sensitivity.py --table $(FLOW_DIR)/$(2)/rc/sensitivity.txt \
+		--estimate-paths $(FLOW_DIR)/$(2)/rc/sensitivity_estimate_paths.txt \
+		$(if $(3),--paths $(FLOW_DIR)/$(2)/rc/sensitivity_paths.txt,--scatter $(SCATTER_TABLE)) \
+		--bound-ps $(LOAD_DELAY_BOUND) --out $(FLOW_DIR)/$(2)/sensitivity.rpt
+endef
+
+sensitivity: eco
+	$(call sensitivity,5_route,6_droute,$(DROUTE_DIR)/$(DESIGN_TOP).spef)
+	$(call sensitivity,7_eco,7_eco,$(ECO_DIR)/$(DESIGN_TOP).spef)
+
+sensitivity-route: route
+	@test -n "$(SCATTER_TABLE)" || { echo "flow: give SCATTER_TABLE, the sensitivity.txt of a layout with its extraction"; exit 1; }
+	$(call sensitivity,5_route,5_route,)
+
 # The router's own extraction of the final layout against the flow's, net by net
 ROUTER_EXTRACT_ARGS ?=
 
@@ -270,6 +296,7 @@ signoff: gds
 	$(MAKE) --no-print-directory correlation-droute || status=1; \
 	$(MAKE) --no-print-directory correlation-eco || status=1; \
 	$(MAKE) --no-print-directory correlation-paths || status=1; \
+	$(MAKE) --no-print-directory sensitivity || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \

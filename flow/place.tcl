@@ -1,6 +1,7 @@
 # Placement stage
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] load_delay.tcl]
 set stage 3_place
 open_stage 2_floorplan
 source [file join $flow_scripts scan_stitch.tcl]
@@ -31,6 +32,7 @@ flow_hook place_repair
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_load_delay [file join $flow_dir $stage load_delay.rpt] load_buffer_place
 detailed_placement
 check_placement -verbose
 

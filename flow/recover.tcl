@@ -47,6 +47,20 @@ proc recover_fits {pins slack} {
         && [sta::max_fanout_violation_count] <= $fanout}
 }
 
+# Check the load delay bound at outputs that end within its window of the slack that the
+# recovery keeps
+proc recover_keeps_load_delay {pins} {
+    global load_delay_bound load_delay_window recover_setup_limit
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack <= $recover_setup_limit + $load_delay_window
+                && [load_delay $pin] > $load_delay_bound} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Find the outputs of a cell
 proc recover_outputs {inst} {
     get_pins -of_objects $inst -filter "direction == output"
@@ -77,7 +91,12 @@ proc recover_swap {changes rerouted} {
         replace_cell $inst $to
         lappend pins {*}[expr {$rerouted ? [recover_drivers $inst] : [recover_outputs $inst]}]
     }
-    if {[recover_fits $pins [expr {$recover_setup_margin + ($rerouted ? $recover_reroute_margin : 0)}]]} {
+    set outputs {}
+    foreach change $changes {
+        lappend outputs {*}[recover_outputs [lindex $change 0]]
+    }
+    if {[recover_fits $pins [expr {$recover_setup_margin + ($rerouted ? $recover_reroute_margin : 0)}]]
+            && [recover_keeps_load_delay $outputs]} {
         return $changes
     }
     foreach change $changes {
@@ -105,21 +124,6 @@ proc recover_groups {changes rerouted} {
         set size [expr {[llength $passed] == [llength $group] ? min(2 * $size, 1024) : max($size / 2, 4)}]
     }
     return $kept
-}
-
-# Split an ASAP7 cell name into function, drive and flavour
-proc recover_cell_parts {name} {
-    if {![regexp {^(.+?)x(p?)(\d+)(?:p(\d+))?f?_ASAP7_75t_(R|L|SL)$} $name -> base point whole fraction flavour]} {
-        return {}
-    }
-    if {$point eq "p"} {
-        set drive "0.$whole"
-    } elseif {$fraction ne ""} {
-        set drive "$whole.$fraction"
-    } else {
-        set drive $whole
-    }
-    list $base $drive $flavour
 }
 
 # Collect the timed cells and the clock network. The clock network keeps its
@@ -154,7 +158,7 @@ proc recover_open_cells {} {
         if {[lsearch -exact [lmap pattern $synchronizer_stages {string match $pattern $name}] 1] >= 0} {
             continue
         }
-        if {[dict exists $timed_cells $cell] && [recover_cell_parts $cell] ne ""} {
+        if {[dict exists $timed_cells $cell] && [cell_name_parts $cell] ne ""} {
             lappend cells $inst
         }
     }
@@ -180,21 +184,10 @@ set barred [dict create]
 foreach cell $dont_use {
     dict set barred $cell 1
 }
-set family_cells [dict create]
-foreach lib_cell [get_lib_cells *] {
-    set name [get_name $lib_cell]
-    set parts [recover_cell_parts $name]
-    if {$parts eq "" || [dict exists $barred $name]} {
-        continue
-    }
-    lassign $parts base drive flavour
-    dict set family_cells "$base $flavour" $name [list $drive [get_property $lib_cell area]]
-}
 set smaller [dict create]
-dict for {family members} $family_cells {
-    set order [lsort -real -index 1 [lsort -real -index 2 [lmap {name size} $members {list $name {*}$size}]]]
+foreach order [dict values [cell_families]] {
     for {set index 1} {$index < [llength $order]} {incr index} {
-        dict set smaller [lindex $order $index 0] [lindex $order $index-1 0]
+        dict set smaller [lindex $order $index] [lindex $order $index-1]
     }
 }
 set recover_started [clock seconds]

@@ -1,6 +1,7 @@
 # Global routing stage
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] load_delay.tcl]
 set stage 5_route
 set report_dir [file join $flow_dir $stage]
 
@@ -41,6 +42,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+
+# Size up near-critical drivers past the load delay bound, then mend what their inputs cost
+repair_load_delay [file join $report_dir load_delay.rpt] load_buffer_route
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
@@ -56,6 +61,7 @@ report_worst_slack -min -digits 1 >> [file join $report_dir slack.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir electrical.rpt]
 report_cell_usage > [file join $report_dir cell_usage.rpt]
 puts "flow: setup slack [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, hold slack [format %.1f [sta::worst_slack -min]] ps"
+puts "flow: [count_load_delay] drivers over the load delay bound on the routed estimate"
 
 write_supply_report [file join $report_dir supply.rpt]
 save_stage $stage
