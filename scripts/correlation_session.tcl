@@ -2,7 +2,7 @@
 
 # Sourced by correlation.tcl and correlation_paths.tcl, which name themselves in `script`. Run in the
 # router with FLOW_CORNERS=ss, the stage whose global routes give the estimate in CORRELATION_STAGE,
-# the extraction in CORRELATION_SPEF and a folder of your own in CORRELATION_OUT; CORRELATION_RC may
+# the extraction in CORRELATION_SPEF (which only the sensitivity script may leave empty) and a folder of your own in CORRELATION_OUT; CORRELATION_RC may
 # name an RC table to use in place of the flow's own, CORRELATION_CLOCK_RC and CORRELATION_TRUNK_RC
 # those of the clock nets, and CORRELATION_PATHS the number of paths.
 # Opens the stage with the flow's constraints and table, and routes it again with the route stage's
@@ -19,7 +19,9 @@ if {[info exists env(CORRELATION_PATHS)]} {
     set path_count $env(CORRELATION_PATHS)
 }
 file mkdir $out_dir
-if {![file exists $spef]} {
+if {$spef eq "" && $script ne "sensitivity"} {
+    error "$script: no extraction given"
+} elseif {$spef ne "" && ![file exists $spef]} {
     error "$script: no extraction at $spef"
 }
 
