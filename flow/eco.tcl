@@ -90,6 +90,28 @@ if {$touched > 0} {
 }
 flow_hook eco
 
+# Plan every net's global route afresh, as the route stage does, because the stage's estimate is
+# priced on the saved routes. The incremental sessions above routed the changed nets around the
+# fixed routes of all others, longer and more on M7 than a whole route plans them. The router
+# leaves nets with wires unrouted, so the wires are detached for the route and attached unchanged.
+set wires {}
+foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+        $wire detach
+        lappend wires $wire $net
+    }
+}
+set congestion [file join $report_dir congestion_final.rpt]
+global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
+foreach {wire net} $wires {
+    $wire attach $net
+}
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "flow: the final global routes overflow, see $congestion"
+}
+puts "flow: global routes planned afresh for [expr {[llength $wires] / 2}] wired nets"
+
 # Check and save the repaired layout
 source [file join $flow_scripts route_checks.tcl]
 finish_routed_stage $stage
