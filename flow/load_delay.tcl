@@ -8,8 +8,13 @@
 set load_delay_bound 17.0
 set load_delay_window 150.0
 
-# Slack that a buffer may cost a path, in ps
+# Sizing aims lower where a stronger drive alone reaches it. On r14-a2 one net at 17 ps of load
+# delay carried 12.4 ps of error, 0.73 of its load delay, so 12 ps keeps such a net under 10 ps.
+set load_delay_aim 12.0
+
+# Slack that a buffer may cost a path, in ps, unless the path keeps this much above the worst
 set load_delay_cost 2.0
+set load_delay_room 50.0
 
 # Split an ASAP7 cell name into function, drive and flavour
 proc cell_name_parts {name} {
@@ -124,17 +129,19 @@ proc sizable_drivers {} {
     return $drivers
 }
 
-# Size up the drivers within the window of the worst slack whose load delay passes the bound.
-# Each takes the weakest drive of its function and flavour that meets the bound, or where none
-# does, a buffer of the weakest drive that meets it takes over the wire. Nets under this wire
-# capacitance cannot pass the bound with any usable cell.
+# Size up the drivers within the window of the worst slack whose load delay passes the aim.
+# Each takes the weakest drive of its function and flavour that meets the aim, or else the
+# weakest that meets the bound. Where no drive of its own meets the bound, a buffer of the
+# weakest drive that meets it takes over the wire. Nets under this wire capacitance cannot
+# pass the aim with any usable cell.
 proc repair_load_delay {report prefix} {
-    global load_delay_bound load_delay_window load_delay_cost
-    set least_wire [expr {$load_delay_bound / 40.0}]
+    global load_delay_bound load_delay_aim load_delay_window load_delay_cost load_delay_room
+    set least_wire [expr {$load_delay_aim / 40.0}]
     set families [cell_families]
     set buffers [dict get $families "BUF R"]
     set buffered 0
-    set limit [expr {[sta::worst_slack -max] + $load_delay_window}]
+    set worst [sta::worst_slack -max]
+    set limit [expr {$worst + $load_delay_window}]
     set over 0
     set sized 0
     set left {}
@@ -147,10 +154,9 @@ proc repair_load_delay {report prefix} {
             continue
         }
         set delay [load_delay $pin]
-        if {$delay <= $load_delay_bound} {
+        if {$delay <= $load_delay_aim} {
             continue
         }
-        incr over
         set inst [get_property $pin instance]
         set cell [get_property $inst ref_name]
         set parts [cell_name_parts $cell]
@@ -161,21 +167,33 @@ proc repair_load_delay {report prefix} {
             set stronger [lrange $order [expr {[lsearch -exact $order $cell] + 1}] end]
         }
         set best [list $delay $cell]
+        set bounded [expr {$delay <= $load_delay_bound ? $cell : ""}]
         foreach candidate $stronger {
             replace_cell $inst $candidate
             set delay [load_delay $pin]
             if {$delay < [lindex $best 0]} {
                 set best [list $delay $candidate]
             }
-            if {$delay <= $load_delay_bound} {
+            if {$bounded eq "" && $delay <= $load_delay_bound} {
+                set bounded $candidate
+            }
+            if {$delay <= $load_delay_aim} {
                 break
             }
         }
-        if {[lindex $best 0] <= $load_delay_bound} {
+        if {[lindex $best 0] <= $load_delay_aim} {
             replace_cell $inst [lindex $best 1]
             incr sized
             continue
         }
+        if {$bounded ne ""} {
+            replace_cell $inst $bounded
+            if {$bounded ne $cell} {
+                incr sized
+            }
+            continue
+        }
+        incr over
 
         # Drive the wire from a buffer beside the driver where no drive of its own meets the bound.
         # The driver keeps its cell, since it then drives only the buffer's input. A buffer that
@@ -196,7 +214,8 @@ proc repair_load_delay {report prefix} {
                 break
             }
         }
-        if {[get_property $pin slack_max] < $slack - $load_delay_cost} {
+        set after [get_property $pin slack_max]
+        if {$after < $slack - $load_delay_cost && $after < $worst + $load_delay_room} {
             remove_buffers $buffer
             incr buffered -1
             replace_cell $inst [lindex $best 1]
@@ -208,7 +227,8 @@ proc repair_load_delay {report prefix} {
     }
     set handle [open $report w]
     puts $handle "bound $load_delay_bound ps, window $load_delay_window ps above setup slack [format %.1f [expr {$limit - $load_delay_window}]] ps"
-    puts $handle "drivers over the bound $over"
+    puts $handle "aim $load_delay_aim ps"
+    puts $handle "drivers that no drive of their own holds to the bound $over"
     puts $handle "drivers sized up $sized"
     puts $handle "wires given a buffer $buffered"
     puts $handle "drivers left over the bound [llength $left]"
@@ -216,8 +236,8 @@ proc repair_load_delay {report prefix} {
         puts $handle "  $entry"
     }
     close $handle
-    puts "flow: load delay bound, $over drivers over $load_delay_bound ps within $load_delay_window ps of the worst slack,\
-        $sized sized up, $buffered buffered, [llength $left] left over"
+    puts "flow: load delay, $sized drivers within $load_delay_window ps of the worst slack sized up towards $load_delay_aim ps,\
+        $over over $load_delay_bound ps at every drive of their own, $buffered of them buffered, [llength $left] left over"
 }
 
 # Count the drivers within the window whose load delay passes the bound

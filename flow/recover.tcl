@@ -47,14 +47,14 @@ proc recover_fits {pins slack} {
         && [sta::max_fanout_violation_count] <= $fanout}
 }
 
-# Check the load delay bound at outputs that end within its window of the slack that the
+# Check the load delay aim at outputs that end within its window of the slack that the
 # recovery keeps
 proc recover_keeps_load_delay {pins} {
-    global load_delay_bound load_delay_window recover_setup_limit
+    global load_delay_aim load_delay_window recover_setup_limit
     foreach pin $pins {
         set slack [get_property $pin slack_max]
         if {[string is double -strict $slack] && $slack <= $recover_setup_limit + $load_delay_window
-                && [load_delay $pin] > $load_delay_bound} {
+                && [load_delay $pin] > $load_delay_aim} {
             return 0
         }
     }

@@ -41,11 +41,12 @@ set hold_margin 2
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
-# Size up near-critical drivers past the load delay bound, then mend what their inputs cost
+# Size up near-critical drivers past the load delay aim and mend what their inputs cost, ahead
+# of hold repair, which would otherwise see paths that the sizing then speeds up
 repair_load_delay [file join $report_dir load_delay.rpt] load_buffer_route
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
