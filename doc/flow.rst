@@ -725,6 +725,78 @@ predicts which nets those are. Expect the capacitance of every class within a
 few percent and the slack of the worst paths up to about 50 ps off, and keep
 the stage margins for that.
 
+Load delay bound
+~~~~~~~~~~~~~~~~
+
+A global-route estimate prices each wire with a scatter that no fact of the
+global route predicts. On release-1.3's route stage, the extracted wire of the
+nets of 1.5 fF and more reads 0.841 to 1.163 of the estimate from the 10th to
+the 90th percentile, and 0.794 to 1.220 from the 5th to the 95th. A stage's
+delay moves with its wire by the driver's delay per fF, so the error that a
+net passes to an endpoint is its load delay (delay per fF on the critical arc
+times the estimated wire capacitance) times its ratio less one. Summed over
+the 200 worst endpoints of release 1.3, those terms follow the endpoints'
+slack differences with a gain of 1.19 (correlation 0.92): the rest is the
+load error's effect on the next stage's slew. The bound is therefore set on
+the design's side, on the load delay of the drivers that can reach the worst
+paths, rather than on the estimate.
+
+The paths to the worst endpoints carry up to five nets of 1.5 fF and more (the
+90th percentile of release 1.3), whose errors add in quadrature. The worst 200
+endpoints are taken from some 3,200 that the estimate puts within reach, so
+their nets sit in the scatter's upper tail, and the half-width of the 5th to
+95th percentile band, 0.213, applies rather than the 10th to 90th's 0.161. The
+bound is then
+
+    B = 10 ps / (1.19 x 0.213 x sqrt(5)) = 17.6 ps, taken as 17 ps.
+
+With the 10th to 90th band the same sum gives 23 ps, which r14-a1 used. Where
+a stronger drive of the driver's own function reaches it, sizing aims at
+12 ps: on r14-a2 one net at 17 ps of load delay, read at 0.575 of its
+estimate, carried 12.4 ps to ten endpoints, that is 0.73 of its load delay,
+and 12 ps keeps such a net under 10 ps.
+
+flow/load_delay.tcl holds the bound, the aim and the window in which they
+apply. It reads a driver's delay per fF from ``report_dcalc`` on the arc from
+its input of least setup slack (a register's clock pin for a register) at the
+slow corner, as the slope of the delay table between the two loads around
+its own, the larger of the two edges. The window is 150 ps above the worst
+setup slack: on r14-a1 the estimate put the 200 worst extracted endpoints up
+to 103 ps above its worst.
+
+* Placement (``3_place``, on the placement estimate) and the route stage
+  (``5_route``, on the global routes, after setup repair and ahead of hold
+  repair) size up each driver in the window whose load delay passes the aim,
+  to the weakest drive of its function and threshold flavour that meets the
+  aim, or else the bound. Where no drive of its own meets the bound, a
+  buffer beside the driver takes over the wire, at the weakest drive that
+  meets the bound. A buffer that costs its path more than 2 ps is taken out
+  again, unless the path keeps 50 ps above the worst.
+* The power recovery takes back any downsizing or swap to a slower flavour
+  that leaves an output within the window of its kept slack above the aim.
+
+A design-wide transition limit in the constraints would not serve. The load
+delay is about half the load part of a stage's transition, so holding 17 ps
+would take some 55 ps of transition at SS, where half of all data nets of
+release 1.3 switch slower than 48 ps and the slowest tenth at 109 ps or more,
+most of them far from the worst paths. The constraints keep the Liberty limits
+(320 ps) and the clock network its own, and sign-off's electrical check holds
+the layout to both.
+
+``make sensitivity`` writes, for both stages, the distribution of driver
+slew, delay per fF and load delay over all data nets and over the nets to the
+200 worst extracted endpoints, on the estimate and on the extraction, into
+``6_droute/sensitivity.rpt`` and ``7_eco/sensitivity.rpt``. It also draws
+each net's extracted wire from the measured scatter, takes the worst 200
+endpoints of each draw as the extraction would, and counts those past 10 ps,
+as laid out and with every load delay held to the bound. The count ranks
+changes but is not calibrated. It read 2 to 6 times low at the route stage
+of release 1.3, r14-a1 and r14-a2, because the errors of nets in one region
+and of nets shared by many endpoints go the same way, and 2 to 6 times high
+at the ECO stage. ``make sensitivity-route SCATTER_TABLE=...`` makes the same
+report at the route stage alone, from an earlier layout's scatter, to judge a
+change before detailed routing.
+
 What a new block refits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -745,6 +817,18 @@ flow/rc_fit_trunk.tcl prices nothing, so keep any table there. Then judge the
 clock class and the launch and capture terms of ``make correlation-paths``
 at both stages on the second layout. If your macros leave M6 free, revisit the M6 capacity that flow/route.tcl
 keeps for global routing, since it decides how much wire is planned there.
+
+Then measure the load delay bound on that second layout before you trust it.
+Run ``make sensitivity`` and take from ``6_droute/sensitivity.rpt`` the
+scatter (the 5th and 95th percentiles of the extracted over estimated wire of
+nets of 1.5 fF and more, which the report gives at the 10th and 90th; rerun
+scripts/sensitivity.py with your own cut if needed) and the 90th percentile
+of long nets on a worst path. Check the gain by the path split: the load
+terms of ``make correlation-paths`` should carry most of the misses, as they
+do here. Recompute B from the formula above, set it, the aim and the window
+in flow/load_delay.tcl, and check that the nets to the 200 worst endpoints
+then keep their load delay under B at the 99th percentile. Count the buffers
+that the bound adds (``load_buffer_*``) against your instance limit.
 
 Commands
 --------
