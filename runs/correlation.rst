@@ -952,3 +952,367 @@ What stays open:
 
 Both stand in signoff/pending under the stop rule, with the release-1.3
 figures.
+
+Release 1.4: the load delay of the worst paths
+----------------------------------------------
+
+Release 1.3's path split put 42 of its 45 route-stage misses on cell delay
+through the load of nets that the estimate prices off by its usual scatter.
+Release 1.4 keeps the estimate as it was (the RC and clock tables, the RTL,
+the outline and the testbench are unchanged) and holds the drivers of the
+near-critical paths strong enough that the scatter stays inside 10 ps
+(doc/flow.rst, Load delay bound). ``make sensitivity`` measures the drivers,
+and scripts/sensitivity.tcl reads each driver's delay per fF from the slow
+corner's delay table on its critical arc.
+
+Sensitivity of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release-1.3's route stage, the model sum over each of the 200 worst
+endpoints of its nets' load delay times their ratio less one follows the
+endpoints' slack differences with a gain of 1.19 and a correlation of 0.92.
+The nets to the worst endpoints are mostly light, but their slowest
+hundredth carries 47 ps of load delay, where a 20% error moves a stage by
+about 10 ps.
+
+.. list-table:: Driver figures on each stage's estimate, release 1.3 against r14-a3 (10th, 50th, 90th and 99th percentile; the nets to the 200 worst extracted endpoints of that stage)
+   :header-rows: 1
+
+   * - nets
+     - figure
+     - route stage, release-1.3
+     - route stage, r14-a3
+     - ECO stage, release-1.3
+     - ECO stage, r14-a3
+   * - all data nets
+     - slew, ps
+     - 24.2, 48.6, 109.1, 174.0
+     - 23.6, 47.4, 103.0, 169.7
+     - 24.9, 51.6, 128.8, 234.6
+     - 24.1, 50.1, 115.3, 234.0
+   * - all data nets
+     - delay per fF, ps
+     - 3.3, 10.0, 18.6, 25.4
+     - 3.2, 9.9, 18.3, 25.3
+     - 4.1, 11.0, 19.7, 28.4
+     - 3.4, 10.9, 19.3, 27.4
+   * - all data nets
+     - load delay, ps
+     - 0.7, 3.0, 17.6, 45.7
+     - 0.7, 3.0, 14.3, 43.3
+     - 0.8, 3.2, 20.4, 57.6
+     - 0.7, 3.1, 15.8, 51.5
+   * - to the 200 worst
+     - slew, ps
+     - 20.6, 46.5, 87.7, 151.4
+     - 20.4, 43.1, 74.5, 117.2
+     - 23.1, 51.1, 91.4, 167.9
+     - 22.6, 49.6, 84.1, 126.7
+   * - to the 200 worst
+     - delay per fF, ps
+     - 3.1, 9.2, 15.2, 21.6
+     - 2.9, 9.2, 15.1, 20.7
+     - 3.3, 9.9, 16.8, 24.7
+     - 3.2, 10.0, 17.5, 23.5
+   * - to the 200 worst
+     - load delay, ps
+     - 0.5, 1.6, 8.3, 46.8
+     - 0.5, 1.5, 5.9, 14.9
+     - 0.6, 1.9, 7.7, 45.3
+     - 0.6, 1.7, 6.6, 11.8
+
+The bound and the attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each attempt is a whole run from synthesis at 8 threads, measured with
+``make correlation-droute``, ``correlation-eco``, ``correlation-paths`` and
+``sensitivity``. Power is sign-off's power check on the attempt's layout
+(``signoff run --only power``), with the macros' 86.28 mW taken off.
+
+r14-a1 (``abc3f20`` with a bound of 23 ps and a window of 100 ps, sizing
+only) took the bound from the scatter's 10th to 90th percentile band. It
+sized 415 drivers at placement and 626 at the route stage, and left 135 over
+the bound where no drive of their own reached it. Its two worst route-stage
+misses, ``u_xbar_l2b.entry_element[391]`` (+40.6 ps) and
+``u_drain.u_xbar.lane_data[92]`` (+39.0 ps), ran through ``net5037`` and
+``_051155_``, whose drivers the estimate put 103 and 106 ps above its worst
+slack, outside the window.
+
+r14-a2 (``abc3f20``) took the 5th to 95th band (17 ps), a window of 150 ps,
+and a buffer beside the driver where no drive of its own meets the bound and
+the buffer costs the path no more than 2 ps. It sized 1,957 and 1,852 drivers
+and buffered 407 and 588 wires at placement and at the route stage. Ten of
+its 25 route-stage misses ran through one net, ``_005204_`` (an SDFHx3
+output with 16.97 ps of load delay, inside the bound), which the estimate
+priced at 5.34 fF and the extraction at 3.07 fF. It carried 12.4 ps to each
+of them. The sizing came after hold repair at the route stage and left
+-6.4 ps of hold there, which the ECO mended with 504 cells.
+
+r14-a3 (``d2a596f``) is the release flow. Sizing aims at 12 ps where a
+stronger drive alone reaches it, and the recovery keeps that aim in the
+window. The bound of 17 ps stays for buffers, a buffer may cost a path more
+than 2 ps where the path keeps 50 ps above the worst, and hold repair at the
+route stage follows the sizing. The ECO stage's saved routes are planned
+afresh (The ECO stage's routes, below).
+
+.. list-table:: Attempts of release 1.4 against release 1.3 (flow's extracted slack at SS and FF; instances are cells without fill, decap and taps, plus macros)
+   :header-rows: 1
+
+   * - run
+     - route stage, endpoints over 10 ps
+     - ECO stage, endpoints over 10 ps
+     - setup, hold
+     - instances
+     - hold cells
+     - cells and clock
+   * - release-1.3
+     - 45, up to 49.9 ps
+     - 19, up to 53.6 ps
+     - +8.5, +2.0 ps
+     - 83,671
+     - 2,171
+     - 60.50 mW
+   * - r14-a1
+     - 28, up to 40.6 ps
+     - 17, up to 30.8 ps
+     - +9.1, +1.5 ps
+     - 83,387
+     - 1,499
+     - 60.98 mW
+   * - r14-a2
+     - 25, up to 35.5 ps
+     - 3, up to 20.3 ps
+     - +9.5, +2.2 ps
+     - 84,133
+     - 1,771
+     - 61.15 mW
+   * - r14-a2 with the ECO routes planned afresh
+     - as r14-a2
+     - 14, up to 12.7 ps
+     - as r14-a2
+     - as r14-a2
+     - as r14-a2
+     - as r14-a2
+   * - r14-a3
+     - 3, up to 11.3 ps
+     - 17, up to 19.3 ps
+     - +9.9, +1.6 ps
+     - 84,820
+     - 2,635
+     - see release-1.4
+
+.. list-table:: Capacitance, estimated over extracted, median (limit 0.95 to 1.05)
+   :header-rows: 1
+
+   * - class
+     - release-1.3 route
+     - r14-a1 route
+     - r14-a2 route
+     - r14-a3 route
+     - release-1.3 ECO
+     - r14-a1 ECO
+     - r14-a2 ECO
+     - r14-a3 ECO
+   * - clock
+     - 1.011
+     - 1.008
+     - 1.006
+     - 1.009
+     - 1.014
+     - 1.013
+     - 1.009
+     - 1.010
+   * - signal under 10 um
+     - 0.998
+     - 0.996
+     - 0.997
+     - 0.997
+     - 1.004
+     - 1.000
+     - 1.003
+     - 0.999
+   * - signal 10 to 50 um
+     - 1.003
+     - 1.003
+     - 1.000
+     - 1.000
+     - 1.030
+     - 1.027
+     - 1.025
+     - 1.014
+   * - signal 50 to 200 um
+     - 1.002
+     - 0.999
+     - 1.000
+     - 0.998
+     - 1.051 (fails)
+     - 1.040
+     - 1.035
+     - 1.019
+   * - all
+     - 0.999
+     - 0.998
+     - 0.998
+     - 0.998
+     - 1.012
+     - 1.007
+     - 1.009
+     - 1.003
+
+The cells and clock of r14-a1 and r14-a2 rose by 0.8% and 1.1% over
+release 1.3, inside the 2% that needs a reason. r14-a3's hold cells rose to
+2,635, within the limit of 2,778. The clock-tree stage's hold repair added
+1,472 of them, against 981 in release 1.3, 921 of those on scan inputs. Sizing
+at placement made registers' outputs stronger, so their scan hops to the next
+register's scan input got faster. This was read from scripts/hold_cells.py's
+report, not traced cell by cell. r14-a3 has 84,820 instances, 180 under the
+limit, of which 861 are the bound's buffers from both stages.
+
+The ECO stage's routes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage's estimate is priced on the global routes that the ECO stage
+saves with its database. Up to release 1.3 these were the routes of the power
+recovery's routing session. That session opens on the detailed-routed
+database, takes its guides (the route stage's) as its routes and routes
+nothing anew. When it closes, it routes the 8,888 nets that the recovery
+changed around the fixed routes of all others, which leaves 11 tracks of
+overflow, and then reroutes them with the nets around the congestion in up to
+three passes. The route stage routes every net at once with 100 congestion
+iterations. The ECO repair's own session changed the route of one more net of
+the class, and detailed routing changed none.
+
+The steps were measured on the release-1.3 layout with a copy of the ECO
+stage that writes the global route segments after each step, at 4 threads.
+Its layout came out byte-identical to the release's. The lengths are those
+of the 2,082 signal nets of 50 to 200 um at the ECO stage.
+
+.. list-table:: Global route length of the 50 to 200 um class in mm, by step of the ECO stage
+   :header-rows: 1
+
+   * - routes
+     - nets differing from the route stage
+     - total
+     - M5
+     - M7
+   * - route stage (and the detailed-routed database)
+     -
+     - 147.96
+     - 33.23
+     - 29.13
+   * - recovery, session opened
+     - 0
+     - 147.96
+     - 33.23
+     - 29.13
+   * - recovery, session closed
+     - 1,287
+     - 150.51
+     - 29.31
+     - 33.97
+   * - ECO repair closed, detailed routing, saved (release 1.3)
+     - 1,288
+     - 150.51
+     - 29.25
+     - 33.99
+   * - whole route after detailed routing (``359f1e8``)
+     - 2,049
+     - 150.01
+     - 30.58
+     - 32.29
+
+The 1,314 nets of the class that the ECO drew again took routes 2.7% longer
+(97.2 mm against 94.7 mm), with 4.8 mm more on M7 and 4.0 mm less on M5,
+while detailed routing drew them with 4.2 mm less on M7 than at ``6_droute``.
+Fillers do not move these routes: a copy that fills the rows after the
+recovery's route gave the same routes. The release-1.3 record gave 156.0 mm
+against 151.3 mm from another count, which these segment files did not
+reproduce.
+
+The ECO stage now routes every net afresh after its detailed routing, with the
+route stage's command and settings, and saves those routes (``359f1e8``). The
+router leaves nets with wires unrouted, so the wires are detached for that
+route and attached again, and the layout is unchanged: on release 1.3 and on
+r14-a2 the ECO stage's DEF came out byte-identical with and without it. The
+same whole route of the route stage's own layout gives its class 1.002, as its
+own routes do.
+
+.. list-table:: ``correlation-eco`` on one layout each, with the recovery's routes and with routes planned afresh
+   :header-rows: 1
+
+   * - figure
+     - release-1.3
+     - release-1.3, afresh (4 threads)
+     - r14-a2
+     - r14-a2, afresh
+   * - clock
+     - 1.014
+     - 1.007
+     - 1.009
+     - 1.004
+   * - signal 10 to 50 um
+     - 1.030
+     - 1.017
+     - 1.025
+     - 1.015
+   * - signal 50 to 200 um
+     - 1.051 (fails)
+     - 1.033
+     - 1.035
+     - 1.022
+   * - all
+     - 1.012
+     - 1.008
+     - 1.009
+     - 1.004
+   * - endpoints over 10 ps, of 200
+     - 19, up to 53.6 ps
+     - 35, up to 35.0 ps
+     - 3, up to 20.3 ps
+     - 14, up to 12.7 ps
+
+The class now lies inside the band on both layouts, and the largest endpoint
+difference fell on both. The count past 10 ps rose on both, because the
+recovery's longer routes had priced the downsized drivers' nets high, which
+partly offset the scatter's selection of heavy nets among the worst endpoints
+(the median endpoint difference moved from +1.6 to +3.8 ps on r14-a2, with
+the cell delay through the load from +0.9 to +2.3 ps). The rest of the
+class's gap to the route stage is on the extraction side: on release 1.3 the
+765 class nets whose wiring the ECO left byte-identical lost 2.8% of their
+extracted capacitance, most of it coupling to the nets redrawn beside them.
+
+The misses left
+~~~~~~~~~~~~~~~
+
+r14-a3's route stage has 3 endpoints past 10 ps, up to 11.3 ps. Two of them
+(``g_slice[1].u_lane.u_add.s2_small[4]`` and ``[8]``, +11.3 and +10.9 ps) are
+carried by wire delay (+4.4 and +4.5 ps) with some load and capture clock
+each, and the third (``u_xbar_l2b.entry_element[72]``, -10.7 ps) by the
+launch clock (-5.3 ps) and load (-5.2 ps).
+
+Its ECO stage has 17, up to 19.3 ps, every one optimistic and every one in the
+adder lanes' second stage (``u_add.s2_*`` and ``write_sum``). Cell delay
+through the load carries 10 of the 16 that the split lists past 10.0 ps and
+the capture clock 6. The launch clock runs 2 to 7 ps late on the estimate and
+the capture clock 4 to 8 ps late, so the clock terms leave 1 to 3 ps each,
+and the nets behind them are nets of 1 to 20 um in the lanes that the
+extraction reads 24 to 86% heavier than the estimate (``_028518_`` 0.22
+against 0.41 fF, ``_025373_`` 2.86 against 4.81 fF). Their load delay is
+2.5 to 14.1 ps on the estimate, under the bound. The 200
+worst endpoints of the ECO stage lie within 5 ps of each other (9.9 to
+14.9 ps), because the recovery spends every path's slack down to the 10 ps
+that it keeps, so the worst 200 are chosen from thousands of endpoints in that
+band and are those whose nets came out heaviest. At the route stage they
+spread over 67 ps (49.2 to 116.3 ps).
+
+What stays open:
+
+- The slack limit at both stages: r14-a3 has 3 endpoints past 10 ps at the
+  route stage, up to 11.3 ps, and 17 at the ECO stage, up to 19.3 ps. The best
+  ECO figure of the three attempts is r14-a2's 3, up to 20.3 ps, on the
+  recovery's routes, whose 50 to 200 um class read 1.035.
+- The clock terms of the ECO stage's misses (launch and capture both late on
+  the estimate by 2 to 8 ps in the adder lanes) were not traced.
+- Why one 4-pin net (``_005204_`` on r14-a2, 22.2 um on M6) was estimated at
+  0.234 fF/um, above every layer's value in the table, was not found. The
+  estimate's RC tree gives its M6 segment 4.6 fF for 18.2 um by resistance.

@@ -330,6 +330,39 @@ clock tree.
      - 83,671
      - 12,953 um2
      - signoff_release_1_3.txt, signoff_release_1_3_bars.txt, correlation.rst, added_cells_release_1_3.txt
+   * - r14-a1
+     - e2041af; flow of ``abc3f20`` with a load delay bound of 23 ps in a 100 ps window, sizing only
+     - ECO, correlation, path split and sensitivity at both stages, power
+     - +9.1 ps flow SS
+     - 0
+     - +1.5 ps flow FF
+     - 0
+     - 0 router
+     - 83,387
+     - 12,974 um2
+     - correlation.rst
+   * - r14-a2
+     - e2041af; flow of ``abc3f20`` (bound 17 ps, window 150 ps, buffers where sizing falls short)
+     - ECO, correlation, path split and sensitivity at both stages, power
+     - +9.5 ps flow SS
+     - 0
+     - +2.2 ps flow FF
+     - 0
+     - 0 router
+     - 84,133
+     - 13,062 um2
+     - correlation.rst
+   * - r14-a3
+     - e2041af; flow of ``d2a596f`` (sizing aim 12 ps, hold repair after the sizing, ECO routes planned afresh)
+     - ECO, correlation, path split and sensitivity at both stages
+     - +9.9 ps flow SS
+     - 0
+     - +1.6 ps flow FF
+     - 0
+     - 0 router
+     - 84,820
+     - 13,154 um2
+     - correlation.rst
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
@@ -431,6 +464,30 @@ figures by layer are in correlation.rst.
      - 0.999
      - 45
      - 49.9 ps
+   * - r14-a1
+     - 1.008
+     - 0.996
+     - 1.003
+     - 0.999
+     - 0.998
+     - 28
+     - 40.6 ps
+   * - r14-a2
+     - 1.006
+     - 0.997
+     - 1.000
+     - 1.000
+     - 0.998
+     - 25
+     - 35.5 ps
+   * - r14-a3
+     - 1.009
+     - 0.997
+     - 1.000
+     - 0.998
+     - 0.998
+     - 3
+     - 11.3 ps
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
