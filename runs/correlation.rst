@@ -1055,6 +1055,17 @@ than 2 ps where the path keeps 50 ps above the worst, and hold repair at the
 route stage follows the sizing. The ECO stage's saved routes are planned
 afresh (The ECO stage's routes, below).
 
+Each change was first tried in a session on the previous layout's global
+routes. With ``make sensitivity``'s model, holding every load delay of
+release 1.3's route stage to 23, 17 and 12 ps predicted 10.5, 6.2 and 3.0
+misses, where the model reads 20.2 as laid out. On r14-a1's route stage, the
+17 ps bound with buffers but no check of their cost took the setup slack from
+51.7 to 32.8 ps, and with the 2 ps check it stayed at 52.4 ps with 345
+buffers and 338 drivers still over the bound. On r14-a2's route stage, the
+12 ps aim sized 1,511 more drivers, buffered 112 wires and took the setup
+slack from 42.0 to 36.2 ps after repair. No session's global routes
+overflowed.
+
 .. list-table:: Attempts of release 1.4 against release 1.3 (flow's extracted slack at SS and FF; instances are cells without fill, decap and taps, plus macros)
    :header-rows: 1
 
