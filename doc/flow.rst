@@ -202,7 +202,7 @@ Stages
      - place.tcl, scan_stitch.tcl
      - global placement at density 0.62, chains stitched by location, ports
        buffered with ``BUFx2``, timing-driven placement, repair to the
-       placement margin
+       placement margin, load delay bound on the placement estimate
      - +109.3 ps
    * - ``cts``
      - ``4_cts``
@@ -216,9 +216,10 @@ Stages
      - ``5_route``
      - route.tcl
      - clock leaves held to M4 to M7, global routing, estimates by the RC
-       table with the clock nets from the router's rule forecast
-       (``estimate_global_routes``), repair on the routes (hold misses to
-       2 ps) and incremental reroute, stopping on any gcell edge over capacity
+       tables of the signal, clock and trunk nets
+       (``estimate_global_routes``), setup repair on the routes, the load
+       delay bound, hold repair (misses to 2 ps) and incremental reroute,
+       stopping on any gcell edge over capacity
      - +51.1 ps, no overflow
    * - ``droute``
      - ``6_droute``
@@ -231,7 +232,8 @@ Stages
      - ``7_eco``
      - eco.tcl, recover.tcl
      - power recovery and then repair on the extracted timing (hold misses to
-       3 ps), delay cells, reroute of the changed nets, the same checks,
+       3 ps), delay cells, reroute of the changed nets, global routes of every
+       net planned afresh for the stage's estimate, the same checks,
        extraction and timing
      - +9.2 / +2.3 ps; 1,346 hold cells before it and 1,869 after it
    * - ``gds``
@@ -401,7 +403,11 @@ extraction. The clock network, synchronizer stages and don't-touch cells are
 left alone. The step refuses a session without an extraction, and stops if
 its global routes overflow. On release-1.2 it swapped 9,172 cells, downsized
 5,765, removed 303 delay cells and put back 92, and routed 9,253 nets again,
-in 96 s.
+in 96 s. From release 1.4 it also takes back any change that leaves an
+output within 150 ps of its kept setup slack above the load delay aim of
+12 ps (Load delay bound). On release-1.4 it swapped 7,704 cells, downsized
+6,167, removed 476 delay cells and put back 31, and routed 10,598 nets again,
+in 178 s.
 
 RC table and correlation
 ------------------------
@@ -649,7 +655,7 @@ wire, cell delay through load and slew) and names the nets that carry it, and
 the correlation target writes scripts/correlation_terms.py's terms into
 ``6_droute/rc/terms.rpt``.
 
-.. list-table:: ``correlation-droute`` and ``correlation-eco``: release-1.0 and release-1.1 against the router's extraction, releases 1.2 and 1.3 against sign-off's
+.. list-table:: ``correlation-droute`` and ``correlation-eco``: release-1.0 and release-1.1 against the router's extraction, releases 1.2 to 1.4 against sign-off's
    :header-rows: 1
 
    * - class
@@ -659,6 +665,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - release-1.2 ECO
      - release-1.3 route
      - release-1.3 ECO
+     - release-1.4 route
+     - release-1.4 ECO
    * - clock
      - 1.003
      - 0.995
@@ -666,6 +674,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 1.123 (fails)
      - 1.011
      - 1.014
+     - 1.009
+     - 1.010
    * - signal under 10 um
      - 0.932 (fails)
      - 0.986
@@ -673,6 +683,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 1.003
      - 0.998
      - 1.004
+     - 0.997
+     - 0.999
    * - signal 10 to 50 um
      - 0.965
      - 1.008
@@ -680,6 +692,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 1.031
      - 1.003
      - 1.030
+     - 1.000
+     - 1.014
    * - signal 50 to 200 um
      - 0.983
      - 1.014
@@ -687,6 +701,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 1.055 (fails)
      - 1.002
      - 1.051 (fails)
+     - 0.998
+     - 1.019
    * - all
      - 0.942 (fails)
      - 0.992
@@ -694,6 +710,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 1.013
      - 0.999
      - 1.012
+     - 0.998
+     - 1.003
    * - endpoints over 10 ps, of 200
      - 32 (fails)
      - 43 (fails)
@@ -701,6 +719,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 15 (fails)
      - 45 (fails)
      - 19 (fails)
+     - 3 (fails)
+     - 17 (fails)
    * - largest slack difference
      - 51.8 ps
      - 50.7 ps
@@ -708,22 +728,24 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 31.4 ps
      - 49.9 ps
      - 53.6 ps
+     - 11.3 ps
+     - 19.3 ps
 
 Releases 1.0 and 1.1 were judged against the router's extraction. From
 release 1.2 the reference is the extraction that sign-off times, and the
 signal table is fitted to it (Extraction, above). From release 1.3 the clock
 nets take their own tables and hold at both stages, on the layout they were
 fitted on and on the release layout, which they were not (runs/correlation.rst
-gives both by layer). Two figures stay in signoff/pending. The ECO stage's
-50 to 200 um class reads 1.051, because the routes that the ECO session
-leaves in the database are 3% longer than the route stage's. The slack limit
-misses at both stages. ``make correlation-paths`` puts 42 of the 45 misses at
-the route stage and 13 of the 19 at the ECO stage on cell delay through the
-load of nets that the estimate prices low, mostly 13 to 60 um nets on M5 and
-M6 behind weak complex gates, and no fact of the global routes that was tried
-predicts which nets those are. Expect the capacitance of every class within a
-few percent and the slack of the worst paths up to about 50 ps off, and keep
-the stage margins for that.
+gives both by layer). Release 1.4 plans the ECO stage's saved global routes
+afresh, where the recovery's incremental routing had drawn its changed nets
+2.7% longer, and its 50 to 200 um class reads 1.019. It holds the drivers of
+the near-critical paths to a load delay bound (Load delay bound, below), and
+the route stage's slack misses fell from 45 to 3 endpoints, up to 11.3 ps.
+The slack limit still misses at both stages and stays in signoff/pending: 3
+endpoints at the route stage and 17 at the ECO stage, up to 19.3 ps, where
+the recovery leaves the 200 worst endpoints within 5 ps of each other.
+Expect the capacitance of every class within a few percent and the slack of
+the worst paths up to about 20 ps off, and keep the stage margins for that.
 
 Load delay bound
 ~~~~~~~~~~~~~~~~
@@ -1044,6 +1066,11 @@ and the scripts that encode this block's floorplan.
      - the 10 ps of setup and 4 ps of hold that it keeps, and the 20 ps more
        at the drivers of rerouted nets, from your own rerouted nets' change
        at extraction
+   * - load delay bound
+     - flow/load_delay.tcl
+     - the bound, the sizing aim and the window, from your own scatter, gain
+       and long nets on a worst path (Load delay bound, What a new block
+       refits), and the instances that its buffers may take
    * - scan
      - flow/scan_stitch.tcl, flow/scan_swap.tcl
      - the chain count, the clock ports that chains follow and the pattern
