@@ -4,7 +4,9 @@
 # nine wires in ten within about 21% of their extraction (5th to 95th percentile), a scatter
 # that no global-route fact predicts. Drivers on paths near the worst slack therefore keep
 # their load delay (delay per fF times wire capacitance) under a bound that holds that scatter
-# inside the slack limit of 10 ps. doc/flow.rst (Load delay bound) derives both figures.
+# inside the slack limit of 10 ps. doc/flow.rst (Load delay bound) derives the bound. The
+# window reaches every driver that can end among the 200 worst endpoints: on r14-a1 the
+# estimate put them up to 103 ps above its worst slack.
 set load_delay_bound 17.0
 set load_delay_window 150.0
 
@@ -12,7 +14,9 @@ set load_delay_window 150.0
 # delay carried 12.4 ps of error, 0.73 of its load delay, so 12 ps keeps such a net under 10 ps.
 set load_delay_aim 12.0
 
-# Slack that a buffer may cost a path, in ps, unless the path keeps this much above the worst
+# Slack that a buffer may cost a path, in ps, unless the path keeps this much above the worst.
+# The power recovery spends every path's slack above 10 ps later, so a path with that room
+# loses nothing to the buffer that the recovery would have kept.
 set load_delay_cost 2.0
 set load_delay_room 50.0
 
