@@ -200,3 +200,218 @@ Nothing needs to change at the 10 ns test period. As on route-3, the scan
 enable's tree is built by repair for slew and hold only. If the tester's
 input delay grew, a buffer tree for ``scan_en`` timed at the test clock would
 take out most of the 19 levels.
+
+Release 1.4
+-----------
+
+worst_paths_release_1_4.txt lists the same paths for the release-1.4 run, the
+whole sign-off of the layout of ``b7dff62`` (recorded in ``f7bd669``), in both
+modes. It is written by scripts/worst_paths.py, and the stages below were read
+in full in ``timing/MODE/SS/setup.rpt`` and ``timing/MODE/FF/hold.rpt`` of that
+run, with release 1.3's conventions for delays, clock arrivals and the skew
+term. The wire into the end pin is under 3 ps on all twenty paths. Release 1.4
+changed the flow only: drivers near the worst slack are sized up, or buffered,
+to the load delay bound (doc/flow.rst, Load delay bound). None of the twenty
+paths contains one of the bound's ``load_buffer_*`` cells. Where a cell on a
+path has a larger drive than in release 1.3's final netlist, the table says so.
+The flow's load delay report counts the drivers that it sized (2,641 at
+placement, 2,427 at the route stage) but does not name them, and timing repair
+and the power recovery also change drives, so which step made each change was
+not told apart.
+
+.. list-table:: Setup at SS, ``func`` (ps)
+   :header-rows: 1
+
+   * - slack
+     - start, end (unit)
+     - launch / capture clock, credit, skew
+     - largest stages
+     - next step if the margin went
+   * - +10.0
+     - ``s3_magnitude[19]`` to ``write_sum[28]`` (adder lane 4, normalize
+       and round into the write register)
+     - 295.5 / 252.9, 23.1, 19.5
+     - launch clock to Q 122.6 (SDFHx1, 6 loads, 4.7 fF), ``_084738_`` FAx1
+       sum 98.3, ``_119493_`` AOI21xp5 77.8 (net ``_067591_``, 8 loads, 129 ps
+       slew); 14 gates,
+       805.9 of data; no cell changed from release 1.3
+     - upsize ``_119493_``, whose delay comes from its 8 pin loads rather than
+       its wire, then clock lane 4's write gate (``u_write_gate``) from a later
+       leaf
+   * - +10.0
+     - ``s3_magnitude[11]`` to ``write_sum[10]`` (adder lane 5, normalize and
+       round)
+     - 296.6 / 256.6, 17.1, 22.9
+     - launch clock to Q 130.8 (SDFHx2, SDFHx1 in release 1.3, 6 loads,
+       6.0 fF), ``_106597_`` FAx1 carry 80.0 (7 loads), ``_106610_`` OR5x1
+       78.6; 14 gates, 823.2 of data
+     - the launch register is already upsized, so the skew at lane 5's write
+       gate comes first, then a faster form of the OR5x1
+   * - +10.1
+     - ``s1_a[23]`` to ``s2_small[2]`` (adder lane 14, align)
+     - 296.1 / 251.3, 17.1, 27.7
+     - a ripple of six FAx1 carries (``_101934_`` to ``_120208_``, 325.8
+       together, the last sum 89.5), launch clock to Q 87.1, ``_125174_``
+       AND4x2 84.5 (10 loads, 7.4 fF); 15 gates, 800.8 of data; the end
+       register is SDFHx2 (SDFHx1 in release 1.3)
+     - clock ``s2_small`` of lane 14 from a later leaf than
+       ``clkbuf_leaf_301_clk``; the ripple itself needs a netlist change, as
+       in lanes 12 and 13 of release 1.3
+   * - +10.1
+     - ``s3_magnitude[7]`` to ``write_sum[19]`` (adder lane 11, normalize and
+       round)
+     - 300.0 / 248.3, 17.1, 34.6
+     - launch clock to Q 97.9 (SDFHx3, SDFHx1 in release 1.3, 8 loads,
+       8.4 fF), ``_084774_`` AND4x1 63.0, ``_100633_`` FAx1 sum 62.0,
+       ``_084778_`` NAND4xp25 62.0 (103 ps slew); 17 gates, 792.4 of data
+     - the skew, the largest of the four lane paths, since no stage is above
+       100 ps: clock lane 11's write gate from a later leaf
+   * - +10.1
+     - ``u_queue.head_tag[13]`` to ``dropped_count[15]`` (ingress, the drop
+       counter)
+     - 308.2 / 246.9, 17.1, 44.2
+     - launch clock to Q 79.6 (SDFHx4, 20 loads, 14.0 fF), ``rebuffer2135``
+       INVx1 72.3 (net ``net2118``, 8 loads, 99 ps slew; INVx2 in
+       release 1.3), then the
+       carry of the 16-bit increment through 15 small gates (``_114696_`` to
+       ``_114718_``, 12.0 to 40.4 each); 24 gates, 780.5 of data;
+       ``_075858_`` is AND4x2 (AND4x1 in release 1.3)
+     - upsize ``rebuffer2135`` again, then take out the 44 ps of skew: the
+       launch sits three buffer levels below the queue's head gate
+       (``u_head_gate``)
+
+The two worst setup paths run at +10.0 ps and four of the five are adder-lane
+paths, three of them from the normalize stage into the write register, which
+route-3 showed before. The fifth (+10.1 ps) is the ingress drop counter. As in
+release 1.3, the power recovery spent the slack above 10 ps. In every lane path
+the write register or ``s2_small`` is clocked 19 to 35 ps earlier than the
+launch after the credit. The driver of each stage on the five paths has an
+extracted load delay of 11.8 ps or less (the ECO stage's table from ``make
+sensitivity``), within the 12 ps aim of the bound. The bound has done what it
+can here, and sizing beyond it would act on pin loads, not wire. If a later
+change took this margin, useful skew at the capture branch would give the most.
+
+.. list-table:: Hold at FF, ``func`` and ``shift`` (ps)
+   :header-rows: 1
+
+   * - slack
+     - start, end pin (unit)
+     - launch / capture clock, credit
+     - data path
+     - next step if the margin went
+   * - +1.0, estimate
+     - ``g_slice[14].u_lane.slice_word[0]`` to
+       ``g_slice[14].u_bank.u_buffer_a.u_macro`` ``raddr_in[0]`` (adder
+       lane 14's read address into its bank macro)
+     - 150.3 / 174.4, 10.3
+     - clock to Q 46.7, ``_087458_`` OAI22xp5 25.5 (net ``_035604_``,
+       5.4 fF, 5.0 of it the macro pin), no hold cell, against the macro's
+       50.0 hold time
+     - find the real macro's hold time first; if it stands, a delay cell on
+       each read-address net of this macro, whose pins have +195 ps or more
+       of setup at SS
+   * - +1.7
+     - ``u_xbar_l2b.entry_element[334]`` to
+       ``g_slice[8].u_lane.round_word[6]`` SI (lane-to-bank crossbar to adder
+       lane 8)
+     - 154.1 / 194.1, 10.3
+     - clock to Q 43.8, no hold cell
+     - a delay cell on the SI pin
+   * - +1.8, estimate
+     - ``u_ingress.input_data[283]`` to
+       ``u_ingress.u_queue.g_macro[0].u_ram.u_macro`` ``wdata_in[27]``
+       (ingress input register into queue macro 0)
+     - 151.3 / 182.2, 10.3
+     - clock to Q 49.6, ``_077717_`` INVxp67 30.4 (net ``_025929_``,
+       5.2 fF, 5.0 of it the macro pin), no hold cell, against the macro's
+       50.0 hold time
+     - as the first, on the queue macro's write data
+   * - +2.2
+     - ``g_slice[11].u_lane.operand_op`` to
+       ``g_slice[15].u_bank.bank_read_data[31]`` SI (scan hop from adder
+       lane 11 to bank 15)
+     - 153.0 / 183.6, 10.3
+     - clock to Q 38.4, no hold cell
+     - a delay cell on the SI pin, or a chain order that keeps the hop
+       inside one slice
+   * - +2.2, estimate
+     - ``g_slice[14].u_lane.slice_word[5]`` to the same macro's
+       ``raddr_in[5]``
+     - 150.3 / 174.4, 10.3
+     - clock to Q 47.8, ``_087463_`` OAI22xp5 25.8 (net ``_035609_``,
+       5.2 fF), no hold cell
+     - as the first
+
+The ``shift`` hold report is identical to the ``func`` one, byte for byte. The
+worst hold path now ends at a bank macro's read-address pin. The register-file
+views are typical only, so its 50.0 ps hold time and the slack of the first,
+third and fifth paths are estimates. Five of that macro's seven read-address
+pins lie within 2.4 ps (``raddr_in[0]``, ``[5]``, ``[6]``, ``[2]`` and
+``[4]``), where all seven had +10.7 to +13.9 ps in release 1.3. The data cells
+are the same as in release 1.3. In sign-off's clock arrivals at FF
+(``timing/func/FF/sta.tsv``), the launch register's clock pin comes 16.3 ps
+earlier than in release 1.3 (164.5 against 180.8 ps), more than the 9.7 ps that
+the path lost. The macro's clock pin was not compared. The ECO stage's own FF
+hold report does not list ``raddr_in[0]`` among its 20 worst ``clk`` ends,
+which reach +2.95 ps, so the flow saw more margin there than sign-off reads.
+That difference was not traced.
+
+The second and fourth paths are scan hops across clock-gate subtrees, like
+release 1.3's five. Each launch sits behind its own gate (``u_entry_gate`` of
+the crossbar, ``u_operand_gate`` of lane 11) and each capture behind another
+(``u_round_gate`` of lane 8, ``u_data_gate`` of bank 15, whose buffer drives 64
+loads), 30 to 40 ps later.
+
+.. list-table:: Setup at SS, ``shift`` (ps)
+   :header-rows: 1
+
+   * - slack
+     - end pin (unit)
+     - path
+   * - +2,960.5 to +2,960.7
+     - ``u_drain.slot[3][399]``, ``slot[2][409]``, ``slot[0][409]`` SE
+       (drain)
+     - ``scan_en``, 4,500.0 of input delay on the reference clock arrival of
+       302.5, the port's ``HB1xp67`` buffer, then 19 inverters and buffers
+       (INVxp67 to INVx5, BUFx2 and BUFx3) to ``rebuffer5329``, 2,394.4 ps
+       from the port with slews up to 302 ps (``rebuffer5314``, INVx1,
+       18 loads, 187.5)
+   * - +2,964.9 and +2,965.1
+     - ``g_slice[11].u_lane.u_add.s2_small[13]`` and ``s3_magnitude[13]`` SE
+       (adder lane 11)
+     - the same tree to ``rebuffer5329``
+
+The scan enable's tree is the same 19 cells as in release 1.3, one of them
+(``rebuffer5980``) now INVx2 for INVx1, and it is 82 ps faster from the port.
+What made it faster was not traced. Nothing needs to change at the 10 ns test
+period.
+
+.. list-table:: Against release 1.3 (sign-off slack, ps; the other release's figures read from its ``sta.tsv`` at the same mode and corner)
+   :header-rows: 1
+
+   * - paths
+     - release 1.3
+     - release 1.4
+   * - release 1.3's five worst setup ends, ``func`` at SS
+     - +8.7 to +10.0
+     - +12.9 to +114.3
+   * - release 1.4's five worst setup ends, ``func`` at SS
+     - +10.7 to +19.5
+     - +10.0 to +10.1
+   * - release 1.3's five worst hold ends at FF
+     - +2.0 to +2.2
+     - +3.8 to +16.5
+   * - release 1.4's five worst hold ends at FF
+     - +10.5 to +17.7
+     - +1.0 to +2.2
+   * - worst setup, ``shift`` at SS
+     - +2,881.5
+     - +2,960.5
+
+The align stage of lanes 12 and 13 no longer leads (lane 12's ``s2_small[10]``
+is at +17.2 ps). Release 1.3's drain path to ``out_data[6]`` is now at
++114.3 ps, and its launch register ``u_xbar.lane_data[26]``, whose clock to Q
+was that path's largest stage, is now SDFHx4 (SDFHx1 in release 1.3). Release
+1.3's ingress queue hops now hold +9.6 to +16.5 ps. At the ECO stage the
+flow's estimate puts lane 4's ``write_sum[28]`` at +16.5 ps against +10.0 ps
+extracted, within the correlation's 10 ps (runs/correlation.rst).
