@@ -4,14 +4,15 @@ Integrating Bielefeld-SRU
 The block is delivered flat, as one hard macro ``sru`` of 208.818 x
 173.880 um. This page tells you what the compute unit must provide at its
 boundary and what the block's figures rest on. The ports and registers are
-given in the interface description. Figures marked release-1.3 come from that
-release's ``make signoff`` on a clean checkout of ``9394169``, figures marked
+given in the interface description. Figures marked release-1.4 come from that
+release's ``make signoff`` on a clean checkout of ``b7dff62``, figures marked
+release-1.3 from the same on a clean checkout of ``9394169``, figures marked
 release-1.2 from the same on a clean checkout of ``afffa54`` (design and flow
 of ``cb1086a``), figures marked release-1.1 from the same on a clean checkout of
 ``5f1fcd4``, figures marked
 release-1.0 from the same on a clean checkout of ``e19e36e``, and figures
 marked route-3 from the earlier layout built with the flow of ``f8a395a``, all
-from the frozen RTL. The views are those of release-1.3.
+from the frozen RTL. The views are those of release-1.4.
 
 Views
 -----
@@ -56,11 +57,11 @@ block's own insertion delay.
 scripts/check_views.py finds the same 1,186 signal pins and bus widths in the
 LEF, both netlists, the SPEF and each timing view, a delay in each SDC at every
 port but the clocks and resets, and the clock-to-output delay of all 573
-registered outputs falling from SS to FF (medians 401.2, 293.6 and 232.8 ps in
-the release-1.3 run; 400.2, 292.6 and 232.1 ps in release-1.2's). It then times each mode in OpenSTA from ``sru_logic.v``,
+registered outputs falling from SS to FF (medians 391.8, 286.6 and 227.4 ps in
+the release-1.4 run; 401.2, 293.6 and 232.8 ps in release-1.3's). It then times each mode in OpenSTA from ``sru_logic.v``,
 ``sru.spef`` and the mode's SDC alone, and in OpenROAD from the final DEF with
 the project's constraints, both with the SPEF read before the constraints. In
-the release-1.3 run the two agree to the picosecond, with shift timed with
+the release-1.4 run the two agree to the picosecond, with shift timed with
 ``test_mode`` at 1 and ``scan_en`` free:
 
 .. list-table::
@@ -72,43 +73,48 @@ the release-1.3 run the two agree to the picosecond, with shift timed with
      - setup WNS, FF
      - hold WNS, FF
    * - func
-     - 8.733 ps
-     - 15.991 ps
-     - 227.363 ps
-     - 1.973 ps
+     - 10.002 ps
+     - 13.127 ps
+     - 230.341 ps
+     - 0.991 ps
    * - shift
-     - 2,880.586 ps
-     - 15.991 ps
-     - 4,236.467 ps
-     - 1.973 ps
+     - 2,958.760 ps
+     - 13.127 ps
+     - 4,267.018 ps
+     - 0.991 ps
 
 From release 1.2 the setup slack above 10 ps is spent on power (the power
-recovery of the flow), so func setup at SS is 8.7 ps where release 1.1 had
-65.1 ps, and hold at FF is 2.0 ps where it had 7.0 ps. Both are extracted and signed off,
+recovery of the flow), so func setup at SS is 10.0 ps where release 1.1 had
+65.1 ps, and hold at FF is 1.0 ps (2.0 ps in release 1.3) where it had
+7.0 ps. Sign-off's worst FF hold end is a read-address pin of bank 14's
+register file ``u_buffer_a`` (``raddr_in[0]``, +1.0 ps, an estimate on the
+typical-only view), and the next is a scan input on a hop from the crossbar
+into lane 8 (+1.7 ps) (runs/worst_paths.rst, Release 1.4). Both are extracted and signed off,
 but a top that reads these views has that much less room on the block's own
 paths.
 
 The SDC's reference registers are chosen once for SS and FF together, on the
 SPEF view: each clock's port budgets count from the register whose extracted
 arrival lies nearest the mean at both corners, named in the SDC's header
-(``g_slice[2].u_lane.write_sum[20]`` for ``clk`` and
-``u_cdc.fabric_dropped[4]`` for ``hclk`` in the func views of release-1.3). Chosen before any parasitics
+(``u_ingress.u_queue.g_entry[13].row[115]`` for ``clk`` and
+``u_cdc.fabric_drained[2]`` for ``hclk`` in the func views of release-1.4). Chosen before any parasitics
 were read, as release 1.0's views were, the register was one of many that tie
 on unloaded clock wires, and on the release-1.1 layout it lay 8.5 ps from the
 one that the same constraints chose in OpenSTA. Sign-off chooses one at each
-corner on the extracted layout. In the release-1.3 run it read the same hold
-and func setup at SS (8.7 ps), func setup at FF as 227.0 ps against the views'
-227.4 ps (226.981 against 227.363 ps), and shift setup at SS as 2,881.5 ps
-against 2,880.6 ps.
+corner on the extracted layout. In the release-1.4 run it read the same hold
+and func setup at SS (10.0 ps), func setup at FF as 229.8 ps against the
+views' 230.3 ps (229.777 against 230.341 ps), and shift setup at SS as
+2,960.5 ps against 2,958.8 ps.
 
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When you read ``sru.spef``, the timer finds 47 drivers without parasitics
+When you read ``sru.spef``, the timer finds 46 drivers without parasitics
 (``report_parasitic_annotation``), on the views and on the final DEF alike
-(release-1.3; 48 on release-1.2, 55 on release-1.1, 56 on release-1.0). None of them has a load, so their nets carry
+(release-1.4; 47 on release-1.3, 48 on release-1.2, 55 on release-1.1, 56 on
+release-1.0). None of them has a load, so their nets carry
 no wire and the extraction has nothing to write for them. The timer takes 0 fF
-on each, which is what the layout has. Expect the same 47 when your own timer
+on each, which is what the layout has. Expect the same 46 when your own timer
 reads the file.
 scripts/check_views.py names the drivers of each kind and fails if the timer
 finds one with a load or one that ``sru_logic.v`` lacks.
@@ -130,7 +136,7 @@ finds one with a load or one that ``sru_logic.v`` lacks.
    * - carry outputs (``CON``) of full adders (``FAx1``) in the FP32 adder of
        every lane, such as ``_076349_/CON``, and one sum output,
        ``_126309_/SN``
-     - 16 on release-1.3 (not split by kind); 16 on release-1.2 (15 and one), 24 on release-1.1, 25 on release-1.0
+     - 15 on release-1.4 and 16 on release-1.3 (not split by kind); 16 on release-1.2 (15 and one), 24 on release-1.1, 25 on release-1.0
      - The adder takes only the sum (``SN``) of these cells. On release-1.0
        one of them, ``_082718_/CON`` in lane 1, lost its only load to timing
        repair in the clock-tree stage, so it had no net at all.
@@ -139,7 +145,7 @@ finds one with a load or one that ``sru_logic.v`` lacks.
        in func was 146.9 ps of setup at SS and 35.1 ps of hold at FF,
        against the block's 63.5 and 9.2 ps; it was not measured again.
    * - the clock buffer ``clkbuf_6_0__f_clk``
-     - 1 on release-1.2, none on release-1.3
+     - 1 on release-1.2, none on release-1.3 and release-1.4
      - It had no load from the clock-tree stage on, because the macro clock
        step moved the clock buffer of ingress queue macro 2, its only load,
        up the tree (runs/unloaded_clock_buffer.rst). It stays in release
@@ -228,15 +234,15 @@ The core tree starts at the ``clk`` pin in the southwest corner, runs a trunk
 on M6 and M7 to the middle of the bank array and is balanced from there. Its
 sinks are every register clock pin and the ``rclk`` and ``wclk`` pins of the
 36 register files. The table gives the arrival at those sinks on the final
-extraction of release 1.3 (run release-1.3), measured by scripts/clock_tree.tcl
+extraction of release 1.4 (run release-1.4), measured by scripts/clock_tree.tcl
 at each sink midway between its early and late arrival under 5% OCV. Skew is
-the latest sink's arrival less the earliest's. Release 1.2 clocks the register
-files about 45 ps ahead of the latest register (doc/flow.rst, Hold repair and
-the macro clocks): they are the earliest sinks, 257.4 ps at SS against
-271.8 ps in release 1.1, so the skew with them counted rose from 26.3 ps in
-release 1.1 to 43.3 ps in release 1.2 and 43.5 ps in release 1.3 at SS. The
-mean ``clk`` arrival is 285.2 ps at SS (284.3 ps in release 1.2, 282.2 ps in
-release 1.1), and ``hclk`` arrives at 71.9 ps, as in release 1.2.
+the latest sink's arrival less the earliest's. From release 1.2 the register
+files are clocked about 45 ps ahead of the latest register (doc/flow.rst,
+Hold repair and the macro clocks): they are the earliest sinks, 243.9 ps at SS
+in release 1.4 against 257.4 ps in release 1.3, so the skew with them counted
+is 50.9 ps at SS (43.5 ps in release 1.3, 26.3 ps in release 1.1, before the
+macros were clocked ahead). The mean ``clk`` arrival is 277.9 ps at SS
+(285.2 ps in release 1.3), and ``hclk`` arrives at 72.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -252,43 +258,43 @@ release 1.1), and ``hclk`` arrives at 71.9 ps, as in release 1.2.
    * - ``clk``
      - SS
      - 21,064
-     - 257.4 ps
-     - 285.2 ps
-     - 300.8 ps
-     - 43.5 ps
-     - 285.2 ps
+     - 243.9 ps
+     - 277.9 ps
+     - 294.8 ps
+     - 50.9 ps
+     - 278.0 ps
    * - ``clk``
      - TT
      - 21,064
-     - 192.4 ps
-     - 215.5 ps
-     - 227.8 ps
-     - 35.5 ps
-     - 215.5 ps
+     - 180.7 ps
+     - 208.4 ps
+     - 222.8 ps
+     - 42.1 ps
+     - 208.4 ps
    * - ``clk``
      - FF
      - 21,064
-     - 156.3 ps
-     - 176.8 ps
-     - 188.5 ps
-     - 32.2 ps
-     - 176.8 ps
+     - 146.0 ps
+     - 170.3 ps
+     - 184.6 ps
+     - 38.7 ps
+     - 170.3 ps
    * - ``hclk``
      - SS
      - 90
-     - 71.5 ps
-     - 71.9 ps
-     - 72.2 ps
+     - 71.7 ps
+     - 72.1 ps
+     - 72.3 ps
      - 0.7 ps
-     - 71.9 ps
+     - 72.1 ps
    * - ``hclk``
      - TT
      - 90
-     - 51.7 ps
-     - 52.2 ps
+     - 51.8 ps
+     - 52.3 ps
      - 52.6 ps
      - 0.9 ps
-     - 52.2 ps
+     - 52.3 ps
    * - ``hclk``
      - FF
      - 90
@@ -296,18 +302,18 @@ release 1.1), and ``hclk`` arrives at 71.9 ps, as in release 1.2.
      - 41.8 ps
      - 42.3 ps
      - 1.1 ps
-     - 41.8 ps
+     - 41.9 ps
 
-The insertion delay of ``clk`` is thus 300.8, 227.8 and 188.5 ps at SS, TT and
-FF (release 1.2: 299.7, 226.9 and 187.8 ps), within the 380 ps limit, and its
+The insertion delay of ``clk`` is thus 294.8, 222.8 and 184.6 ps at SS, TT and
+FF (release 1.3: 300.8, 227.8 and 188.5 ps), within the 380 ps limit, and its
 skew within the 60 ps limit at every corner. With the late derate the latest
-``clk`` sink sees 327.7 ps at SS.
+``clk`` sink sees 322.6 ps at SS.
 
 Balance the compute unit's spine to the mean arrival, because the port budgets
-below are counted from it. The sign-off's own measure of that arrival is 285.2
-ps at SS, 215.5 ps at TT and 176.8 ps at FF (release-1.3), the mean of the
-table at each corner, and it gives the block's clock skew as 31.8 ps and the
-skew at the port registers at SS as 15.5 ps in func and 16.2 ps in shift.
+below are counted from it. The sign-off's own measure of that arrival is 278.0
+ps at SS, 208.4 ps at TT and 170.3 ps at FF (release-1.4), the mean of the
+table at each corner, and it gives the block's clock skew as 28.5 ps and the
+skew at the port registers as 16.7 ps.
 
 Port budgets
 ------------
@@ -410,7 +416,7 @@ A test runs as follows:
 In shift the scan ports are budgeted like the core streams, 45% of the period
 for ``scan_in`` and 50% for ``scan_out``, and ``test_mode`` and ``scan_en``
 come from the tester with the core clock. ``make scan-flush`` shifted a pattern
-through all 17 chains of the release-1.3 ECO netlist (208 s).
+through all 17 chains of the release-1.4 ECO netlist (181 s).
 
 Power
 -----
@@ -419,39 +425,38 @@ The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, 1.6 um wide
 every 21.6 um. The grid below them has straps on every layer from M5 to M9
 (specification, Floorplan). Feed both nets over the whole length of their M9
 straps, as the static drop analysis assumed. That analysis read 1.76% on
-``VDD`` and 1.72% on ``VSS`` at 148.5 mW on release-1.0, and 1.45% and 1.50%
-at 148.4 mW on release-1.1, and 1.69% and 1.63% at 146.8 mW on release-1.2 and
-release-1.3; it is an estimate,
-since the register-file views are typical only and their power is the
-specification's figure for each macro.
+``VDD`` and 1.72% on ``VSS`` at 148.5 mW on release-1.0, 1.45% and 1.50%
+at 148.4 mW on release-1.1, 1.69% and 1.63% at 146.8 mW on release-1.2 and
+release-1.3, and 1.68% and 1.83% at 147.8 mW on release-1.4. It is an
+estimate, since the register-file views are typical only and their power is
+the specification's figure for each macro.
 
 Each net has ten straps, from y = 1.071 to 172.809 um, centred at
 x = 6.28 + 21.6k um for ``VDD`` and x = 3.08 + 21.6k um for ``VSS``
 (k = 0 to 9, route-3 DEF; the grid script is unchanged since).
 
-.. list-table:: Static IR drop at TT, 0.70 V (release-1.3, the same as release-1.2, estimate)
+.. list-table:: Static IR drop at TT, 0.70 V (release-1.4, estimate)
    :header-rows: 1
 
    * - rail
      - drop
      - worst cell
    * - ``VDD``
-     - 1.69% (11.9 mV)
-     - ``rebuffer9170``, near (173.2, 42.4) um
+     - 1.68% (11.7 mV)
+     - ``clkbuf_leaf_112_clk``, near (51.2, 162.8) um
    * - ``VSS``
-     - 1.63% (11.4 mV)
-     - ``rebuffer9475``, near (102.3, 78.3) um
+     - 1.83% (12.8 mV)
+     - ``clkbuf_leaf_90_clk``, near (51.2, 47.0) um
 
 The analysis took the supplies as ideal at the M9 pins, with the workload's
-activity at 146.8 mW, of which 86.3 mW is the register files' specified power.
-The sign-off limit for the block is 2% on each rail, so the block uses 85% of
-its limit (75% on release-1.1 at 1.50%, 88% on release-1.0 at 1.76%). The
-worst cells moved, and the drop rose although the power fell. The worst
-points lie on the last 5 um of the rows beside the outer bank macros, which
-hang from a single via, and from release 1.2 larger buffers stand there
-(runs/ir_drop.rst). The drops of the levels add, so the compute unit's grid from
+activity at 147.8 mW, of which 86.3 mW is the register files' specified power.
+The sign-off limit for the block is 2% on each rail, so the block uses 92% of
+its limit on ``VSS`` (85% in release 1.3, 75% on release-1.1). The worst
+points lie at x = 51.2 um, on the row ends beside the west column of bank
+macros, which hang from a single via (runs/ir_drop.rst), where clock leaf
+buffers now stand. The drops of the levels add, so the compute unit's grid from
 the chip supply to these pins must stay within what the chip's budget leaves
-after the block's 1.69%.
+after the block's 1.83%.
 
 Register-file macros
 --------------------
@@ -466,7 +471,7 @@ from its west edge, or the pin access of the block must be redone.
 Known weaknesses and estimates
 ------------------------------
 
-The sign-off command passes on release-1.0 to release-1.3, but the block is
+The sign-off command passes on release-1.0 to release-1.4, but the block is
 not signed off while the correlation miss below stands. The other items limit what the figures on
 this page prove.
 
@@ -480,20 +485,20 @@ this page prove.
      - Paths through the 36 macros are timed from typical tables at every
        corner with a 10% derate, and the timing views inherit them. Power and
        IR drop use the specification's power for each macro.
-     - 86.3 mW of 146.8 mW, IR drop 1.69% (release-1.3, estimates)
+     - 86.3 mW of 147.8 mW, IR drop 1.83% (release-1.4, estimates)
    * - power activity
      - The activity comes from a simulation without cell delays, so glitch
        power is left out.
-     - 146.8 mW at TT (release-1.3)
+     - 147.8 mW at TT (release-1.4)
    * - sampled DRC
      - The deck runs on 76 of the die's 378 windows of 10 um in each run. On
        route-3 a second draw of 76 (which may repeat some) was also clean. The
        windows that no draw took were not checked.
-     - 0 markers (release-1.0 to release-1.3; route-3, both draws)
+     - 0 markers (release-1.0 to release-1.4; route-3, both draws)
    * - LVS without devices
      - The kit has no LVS deck, so the GDS's metal and vias were traced to the
        cells' pins, and the register files were taken as their LEF pins.
-     - clean (release-1.3)
+     - clean (release-1.4)
    * - antennas
      - The kit has no antenna rules, so antennas are not checked.
      -
@@ -513,7 +518,7 @@ this page prove.
      - The flow's power recovery keeps 10 ps of setup at SS and spends the
        rest, so the block's own paths leave a top little room for an ECO of
        the block or for a later clock than the views give.
-     - func setup +8.7 ps at SS, hold +2.0 ps at FF (release-1.3)
+     - func setup +10.0 ps at SS, hold +1.0 ps at FF (release-1.4)
    * - equivalence
      - The proof holds ``scan_en`` and ``test_mode`` at 0 and leaves glitches
        on clocks and resets unchecked. The chains are shown by the scan shift
@@ -523,9 +528,10 @@ this page prove.
      - The global-route estimate misses the extracted slack, so an ECO timed
        on it must be checked on extraction. The figures on this page are
        extracted and do not rest on it. Against sign-off's extraction its
-       capacitance holds at the route stage in every class (all nets 0.999,
-       clock nets 1.011).
-     - 45 of 200 endpoints over 10 ps, up to 49.9 ps (release-1.3)
+       capacitance holds at both stages in every class (all nets 0.998 and
+       1.003, clock nets 1.009 and 1.010).
+     - 3 of 200 endpoints over 10 ps at the route stage, up to 11.3 ps, and
+       17 at the ECO stage, up to 19.3 ps (release-1.4)
    * - lanes
      - Only the 16-lane block is written. The 8-lane variant is not.
      -
