@@ -363,6 +363,17 @@ clock tree.
      - 84,820
      - 13,154 um2
      - correlation.rst
+   * - release-1.4
+     - e2041af, frozen; flow of ``d2a596f`` (r14-a3's) at ``b7dff62``, clean checkout; ECO layout identical to r14-a3's
+     - ECO, GDS, whole sign-off (PASS, recorded), release run, own scripts, views
+     - +9.9 ps flow, +10.0 ps sign-off SS
+     - 0
+     - +1.6 ps flow, +1.0 ps sign-off FF
+     - 0
+     - 0 router, 0 DRC
+     - 84,820
+     - 13,154 um2
+     - signoff_release_1_4.txt, signoff_release_1_4_bars.txt, correlation.rst, added_cells_release_1_4.txt, hold_cells_release_1_4.txt, worst_paths_release_1_4.txt
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
@@ -480,7 +491,7 @@ figures by layer are in correlation.rst.
      - 0.998
      - 25
      - 35.5 ps
-   * - r14-a3
+   * - r14-a3 and release-1.4
      - 1.009
      - 0.997
      - 1.000
