@@ -1089,7 +1089,7 @@ overflowed.
      - +9.1, +1.5 ps
      - 83,387
      - 1,499
-     - 60.98 mW
+     - 60.99 mW
    * - r14-a2
      - 25, up to 35.5 ps
      - 3, up to 20.3 ps
