@@ -15,8 +15,7 @@ set load_delay_window 150.0
 set load_delay_aim 12.0
 
 # Slack that a buffer may cost a path, in ps, unless the path keeps this much above the worst.
-# The power recovery spends every path's slack above 10 ps later, so a path with that room
-# loses nothing to the buffer that the recovery would have kept.
+# A path with that room stays well clear of the worst slack after the buffer's cost.
 set load_delay_cost 2.0
 set load_delay_room 50.0
 

@@ -18,12 +18,33 @@ set recover_setup_margin 10.0
 set recover_hold_margin 4.0
 set recover_setup_before [sta::worst_slack -max]
 set recover_hold_before [sta::worst_slack -min]
-set recover_setup_limit [expr {min($recover_setup_margin, $recover_setup_before)}]
 set recover_hold_limit [expr {min($recover_hold_margin, $recover_hold_before)}]
 set recover_electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]]
 puts "flow: recovery from setup slack [format %.1f $recover_setup_before] ps and hold slack\
     [format %.1f $recover_hold_before] ps"
+
+# Find the setup floor: the slack of the 200th worst endpoint, plus 10 ps. A
+# recovery that spends every path down to one figure packs thousands of endpoints
+# into the band of the 200 worst, which the correlation compares, and the choice
+# then falls on the paths whose wires the estimate prices lowest. Above the floor
+# the 200 worst stay as the routed stage left them. The 10 ps covers the final
+# extraction's shift of the endpoints that the recovery brings to the floor: on
+# release 1.4, 2 of 1,602 such endpoints moved more than 5 ps down, none 10 ps.
+set recover_rank 200
+set recover_floor_margin 10.0
+set slacks {}
+foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < 1e6} {
+        lappend slacks $slack
+    }
+}
+set recover_rank_slack [lindex [lsort -real $slacks] [expr {min($recover_rank, [llength $slacks]) - 1}]]
+set recover_floor [expr {max($recover_setup_margin, $recover_rank_slack + $recover_floor_margin)}]
+set recover_setup_limit [expr {min($recover_floor, $recover_setup_before)}]
+puts "flow: setup floor [format %.1f $recover_floor] ps, endpoint $recover_rank of [llength $slacks] at\
+    [format %.1f $recover_rank_slack] ps"
 
 # Keep more setup slack at the driver of a net that is routed again. Such nets of
 # weak gates came out up to a fifth heavier, and 16 ps slower, than the wires that
@@ -84,7 +105,7 @@ proc recover_slack {pins} {
 # change of drive sends the cell's nets to the router again, so their drivers are
 # held to the larger margin.
 proc recover_swap {changes rerouted} {
-    global recover_setup_margin recover_reroute_margin
+    global recover_floor recover_reroute_margin
     set pins {}
     foreach change $changes {
         lassign $change inst from to
@@ -95,7 +116,7 @@ proc recover_swap {changes rerouted} {
     foreach change $changes {
         lappend outputs {*}[recover_outputs [lindex $change 0]]
     }
-    if {[recover_fits $pins [expr {$recover_setup_margin + ($rerouted ? $recover_reroute_margin : 0)}]]
+    if {[recover_fits $pins [expr {$recover_floor + ($rerouted ? $recover_reroute_margin : 0)}]]
             && [recover_keeps_load_delay $outputs]} {
         return $changes
     }
@@ -223,7 +244,7 @@ foreach inst [recover_open_cells] {
         continue
     }
     set slack [recover_slack [recover_drivers $inst]]
-    if {$slack >= $recover_setup_margin + $recover_reroute_margin} {
+    if {$slack >= $recover_floor + $recover_reroute_margin} {
         lappend changes [list $inst $cell [dict get $smaller $cell] $slack]
     }
 }
@@ -238,7 +259,8 @@ puts "flow: [llength $downsized] of [llength $changes] cells downsized, [expr {[
 # Remove delay cells, most hold slack first. A delay cell goes where the hold
 # slack through it, less its own delay, keeps the hold margin. A removal that
 # breaks a limit all the same is undone with the same cell in the same place, and
-# its new net is then timed on an estimate.
+# its new net is then timed on an estimate. A removal speeds up its own path and
+# changes only its driver's load, so the driver keeps the 10 ps margin, not the floor.
 set delay_cells [lsearch -all -inline $hold_cells HB*]
 set candidates {}
 foreach inst [recover_open_cells] {
@@ -317,6 +339,7 @@ puts $handle "removals undone $undone"
 puts $handle "nets routed again [dict size $reroute]"
 puts $handle "timing checks $recover_checks"
 puts $handle "cell area [format %.2f $area_before] [format %.2f $area_after]"
+puts $handle "setup floor [format %.2f $recover_floor]"
 puts $handle "setup slack [format %.2f $recover_setup_before] [format %.2f [sta::worst_slack -max]]"
 puts $handle "hold slack [format %.2f $recover_hold_before] [format %.2f [sta::worst_slack -min]]"
 close $handle
