@@ -78,7 +78,10 @@ foreach {name entry} [net_pins] {
 set cells_after [llength [[ord::get_db_block] getInsts]]
 puts "flow: [expr {$cells_after - $cells_before}] cells added, $touched nets to route again"
 
-# Refill the rows and route the changed nets
+# Refill the rows and route the changed nets. The saved global routes, which the stage's
+# estimate is priced on, stay those that the detailed router followed: the route stage's
+# for every net that no change touched. A whole new plan moved the estimate of unchanged
+# nets, and took the 200 worst endpoints past 10 ps from 3 to 6 on release 1.4's layout.
 fill_rows
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion.rpt]
 if {[file exists [file join $report_dir congestion.rpt]] && [file size [file join $report_dir congestion.rpt]] > 0} {
@@ -89,28 +92,6 @@ if {$touched > 0} {
         -output_drc [file join $report_dir route_drc.rpt] -verbose 1
 }
 flow_hook eco
-
-# Plan every net's global route afresh, as the route stage does, because the stage's estimate is
-# priced on the saved routes. The incremental sessions above routed the changed nets around the
-# fixed routes of all others, longer and more on M7 than a whole route plans them. The router
-# leaves nets with wires unrouted, so the wires are detached for the route and attached unchanged.
-set wires {}
-foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-        $wire detach
-        lappend wires $wire $net
-    }
-}
-set congestion [file join $report_dir congestion_final.rpt]
-global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
-foreach {wire net} $wires {
-    $wire attach $net
-}
-if {[file exists $congestion] && [file size $congestion] > 0} {
-    error "flow: the final global routes overflow, see $congestion"
-}
-puts "flow: global routes planned afresh for [expr {[llength $wires] / 2}] wired nets"
 
 # Check and save the repaired layout
 source [file join $flow_scripts route_checks.tcl]
