@@ -7,6 +7,17 @@ set clk_period 900.9
 set hclk_period 2000.0
 source [file join $sdc_dir clocks.sdc]
 
+# Repair hold into the register-file macros to 7 ps beyond their view's 50 ps.
+# The view is typical only, and the most that a kit flop's own hold rises from
+# TT to FF is 6.7 ps (doc/flow.rst, scripts/macro_hold_margin.py). OpenROAD's
+# timer takes a pin's uncertainty in place of the clock's for setup as well, so
+# the setup figure of clocks.sdc is given again.
+set macro_hold_margin 7
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile_*"] \
+    -filter "name == rclk || name == wclk"]
+set_clock_uncertainty -setup 27 $macro_clock_pins
+set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_clock_pins
+
 # Hold the reset synchronizers in use, as in the compute unit; the bypass only
 # serves the tester, whose resets the shift mode times at its own clock
 set_case_analysis 0 [get_ports test_mode]

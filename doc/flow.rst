@@ -360,7 +360,8 @@ Hold repair and the macro clocks
 Hold repair mends only the ends that miss its margin. Left to itself the
 router also pads ends that meet it narrowly, which on release 1.1 made most of
 its 11,113 hold buffers (runs/recovery.rst). The margins are 0 ps at the tree,
-2 ps on the global routes and 3 ps in the ECO.
+2 ps on the global routes and 3 ps in the ECO. The macro inputs get 7 ps more
+at every stage (Hold margin at the macros, below).
 
 The register-file macros want 50 ps of hold on every input. The tree builder
 clocks them with the registers, behind a buffer for each macro or pair of
@@ -385,6 +386,85 @@ Hold cells come from the set-up's hold list (``HB1xp67`` to ``HB4xp67`` and
 ``BUFx2``), one cell a pin where the repair can. Release-1.2 has
 1,869 hold and delay cells, most of them at the input-port registers, whose
 port budgets ask for them.
+
+Hold margin at the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register files have one timing view, at the kit's typical conditions
+(0.7 V, 25 C). It asks for 50 ps of hold on every input and gives the clock
+pins no delay of their own. flow/setup.py copies it for SS, TT and FF with
+only the library name changed and the power tables zeroed, and the 10% derate
+of constraints/clocks.sdc scales the macros' read delay but not their checks.
+Every corner therefore times the same 50 ps, and how that figure moves with
+process, voltage and temperature is not known. scripts/macro_hold_margin.py
+bounds it from the kit's own flops (``DFFHQN`` and ``SDFH`` of every drive, in
+RVT, LVT and SLVT, at clock and data transitions of 10 to 40 ps). It assumes
+that the macro's hold is an internal delay of the same devices, which scales
+with the flops' clock-to-output delay, plus a latch hold that moves as a
+flop's own hold does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - flops' clock-to-output against TT
+     - margin
+     - reason
+   * - FF
+     - 0.70 to 0.81
+     - 7 ps
+     - a flop's own hold rises by up to 6.7 ps (``SDFHx3`` RVT). The scaled
+       hold falls by 5.6 ps or more, but no credit is taken for that, because
+       the view does not say how much of the 50 ps is delay.
+   * - TT
+     - 1
+     - 0 ps
+     - the view's own conditions
+   * - SS
+     - 1.32 to 1.53
+     - 32 ps
+     - 50 ps scaled by a flop's ratio, with that flop's own hold move, rises by
+       up to 31.1 ps (``SDFHx3`` RVT)
+
+The margin does not cover the view's own error at TT, nor a macro whose
+internal clock and data paths use devices that scale differently. Neither can
+be bounded from the view, and every figure that rests on it is an estimate.
+
+constraints/flow.sdc gives the macros' clock pins 15 ps of hold uncertainty
+(the clocks' 8 ps and the 7 ps margin), so every hold repair of the flow mends
+the macro inputs to 7 ps beyond its own margin, and sign-off's constraints are
+left as they are. The same lines repeat the 27 ps of setup uncertainty,
+because OpenROAD's timer otherwise takes none for setup at those pins. SDC
+holds one uncertainty for all corners, so the flow repairs to the FF figure at
+SS as well. flow/extracted_timing.tcl writes ``macro_hold.rpt`` with the worst
+macro inputs at each corner, where the SS slack must be at least 25 ps (the
+32 ps less the 7 ps already taken). On release 1.4's layout the change moves
+exactly the 4,904 timed macro inputs' hold checks, by 7.0 ps at every corner,
+and no setup check or other hold end (runs/macro_hold_margin.rst).
+
+.. list-table:: Macro input hold on release 1.4, sign-off's timer and constraints
+   :header-rows: 1
+
+   * - corner
+     - worst slack
+     - inputs under the margin
+   * - FF
+     - +1.0 ps
+     - 42, on 42 nets
+   * - TT
+     - +28.6 ps
+     - none
+   * - SS
+     - +72.5 ps
+     - none
+
+Each of the 42 needs less than 7 ps, which one ``HB1xp67`` gives (23 ps at
+FF). They have at least 210 ps of setup slack at SS, against the cell's 45 ps
+there. The ECO repairs to its own 3 ps on top of the margin, which on release
+1.4 would take 111 inputs on 108 nets. Either figure is within the limits of
+85,000 instances and 2,778 hold cells, but the earlier stages' repairs on
+their estimates can add cells that the power recovery does not remove, so
+check the hold cell count after the first layout with the margin.
 
 Power recovery
 --------------

@@ -14,6 +14,20 @@ report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock
 foreach corner $corners {
     report_checks -path_delay min_max -corner $corner -group_path_count 5 -format end > [file join $report_dir ends_$corner.rpt]
 }
+
+# Report hold at the macro inputs at each corner. The constraints give them one margin for
+# every corner, the one that FF needs, so SS's larger one is read here (doc/flow.rst).
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile_*"] \
+    -filter "direction == input && name != rclk && name != wclk"]
+set macro_report [file join $report_dir macro_hold.rpt]
+file delete $macro_report
+foreach corner $corners {
+    report_checks -path_delay min -corner $corner -to $macro_inputs -group_path_count 10 \
+        -endpoint_path_count 1 -format end >> $macro_report
+    set macro_paths [find_timing_paths -path_delay min -corner $corner -to $macro_inputs]
+    puts "flow: hold at the macro inputs at $corner [format %.1f [get_property $macro_paths slack]] ps"
+}
+
 report_worst_slack -max -digits 1 > [file join $report_dir slack.rpt]
 report_tns -digits 1 >> [file join $report_dir slack.rpt]
 report_worst_slack -min -digits 1 >> [file join $report_dir slack.rpt]
