@@ -69,6 +69,28 @@ constraints/flow.sdc against the flow's constraints before the change.
      - 4,904 macro inputs, -7.0 ps
      - none
 
+At bank 14's macro in the router, with the flow's constraints before and
+after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - uncertainty before, after
+     - slack before, after
+   * - FF hold into ``raddr_in[0]``
+     - 8.0, 15.0 ps
+     - +3.0, -4.0 ps
+   * - SS setup into ``raddr_in[0]``
+     - 27.0, 27.0 ps
+     - +267.8, +267.8 ps
+   * - FF hold from ``rclk`` (read data into its register)
+     - 8.0, 8.0 ps
+     - +176.3, +176.3 ps
+   * - SS setup from ``rclk``
+     - 27.0, 27.0 ps
+     - +504.0, +504.0 ps
+
 The flow's constraints time 68,964 hold ends and 47,888 setup ends. No other
 end moved, including the registers that capture the macros' read data, which
 the macros launch. The other 272 macro inputs are tied (the queue macros'
