@@ -104,19 +104,19 @@ proc recover_slack {pins} {
 # Try changes of master, halving the list until the failing parts are found. A
 # change of drive sends the cell's nets to the router again, so their drivers are
 # held to the larger margin.
-proc recover_swap {changes rerouted} {
+proc recover_swap {changes} {
     global recover_floor recover_reroute_margin
     set pins {}
     foreach change $changes {
         lassign $change inst from to
         replace_cell $inst $to
-        lappend pins {*}[expr {$rerouted ? [recover_drivers $inst] : [recover_outputs $inst]}]
+        lappend pins {*}[recover_drivers $inst]
     }
     set outputs {}
     foreach change $changes {
         lappend outputs {*}[recover_outputs [lindex $change 0]]
     }
-    if {[recover_fits $pins [expr {$recover_floor + ($rerouted ? $recover_reroute_margin : 0)}]]
+    if {[recover_fits $pins [expr {$recover_floor + $recover_reroute_margin}]]
             && [recover_keeps_load_delay $outputs]} {
         return $changes
     }
@@ -128,19 +128,19 @@ proc recover_swap {changes rerouted} {
         return {}
     }
     set half [expr {[llength $changes] / 2}]
-    concat [recover_swap [lrange $changes 0 $half-1] $rerouted] [recover_swap [lrange $changes $half end] $rerouted]
+    concat [recover_swap [lrange $changes 0 $half-1]] [recover_swap [lrange $changes $half end]]
 }
 
 # Try changes in groups, most slack first. A group that is kept whole doubles the
 # next one, and a group with a change taken back halves it.
-proc recover_groups {changes rerouted} {
+proc recover_groups {changes} {
     set changes [lsort -real -decreasing -index 3 $changes]
     set kept {}
     set size 16
     while {[llength $changes] > 0} {
         set group [lrange $changes 0 $size-1]
         set changes [lrange $changes $size end]
-        set passed [recover_swap $group $rerouted]
+        set passed [recover_swap $group]
         lappend kept {*}$passed
         set size [expr {[llength $passed] == [llength $group] ? min(2 * $size, 1024) : max($size / 2, 4)}]
     }
@@ -200,11 +200,7 @@ proc recover_cell_area {} {
     expr {double($area) / $micron / $micron}
 }
 
-# Find the next smaller drive of each cell, without barred cells
-set barred [dict create]
-foreach cell $dont_use {
-    dict set barred $cell 1
-}
+# Find the next smaller drive of each cell; the families leave out barred cells
 set smaller [dict create]
 foreach order [dict values [cell_families]] {
     for {set index 1} {$index < [llength $order]} {incr index} {
@@ -216,20 +212,9 @@ set recover_checks 0
 set area_before [recover_cell_area]
 puts "flow: [llength [recover_open_cells]] cells open to recovery, [dict size $clock_network] clock cells kept"
 
-# Swap LVT and SLVT cells to RVT. The flavours share every pin shape, so no wire
-# changes, and the swaps come ahead of the routing session, which would remove the
-# wires of every net that they touch.
-set changes {}
-foreach inst [recover_open_cells] {
-    set cell [get_property $inst ref_name]
-    set target [regsub {_(L|SL)$} $cell _R]
-    if {$target ne $cell && ![dict exists $barred $target]} {
-        lappend changes [list $inst $cell $target [recover_slack [recover_outputs $inst]]]
-    }
-}
-set swapped [recover_groups $changes 0]
-puts "flow: [llength $swapped] of [llength $changes] LVT and SLVT cells swapped to RVT,\
-    [expr {[clock seconds] - $recover_started}] s"
+# Leave every cell's threshold flavour as it is. Swaps to RVT saved 0.21 mW of the
+# cells' 62 mW at TT on release 1.4, where leakage is 0.02 mW, and 0.04 mW above the
+# floor, where they took the slack that the downsizing would have used.
 
 # Remove the fillers and open a routing session
 remove_fillers
@@ -248,7 +233,7 @@ foreach inst [recover_open_cells] {
         lappend changes [list $inst $cell [dict get $smaller $cell] $slack]
     }
 }
-set downsized [recover_groups $changes 1]
+set downsized [recover_groups $changes]
 foreach change $downsized {
     foreach net [get_nets -of_objects [get_pins -of_objects [lindex $change 0]]] {
         dict set reroute [get_full_name $net] 1
@@ -332,7 +317,6 @@ if {[dict size $reroute] > 0} {
 # Report the recovery
 set area_after [recover_cell_area]
 set handle [open [file join $report_dir recover.rpt] w]
-puts $handle "cells swapped to RVT [llength $swapped]"
 puts $handle "cells downsized [llength $downsized]"
 puts $handle "delay cells removed $removed"
 puts $handle "removals undone $undone"
