@@ -49,6 +49,11 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
+# Leave the macro inputs' hold margin to the routed stages. The placement estimate reads their
+# hold 9.4 ps below the final extraction (median, release 1.4), more than the margin itself.
+set_clock_uncertainty -hold 8 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile_*"] \
+    -filter "name == rclk || name == wclk"]
+
 # Repair to the clock tree stage's margin, then hold at the fast corner. Hold repair keeps
 # the same setup margin, since a hold buffer at the root of a wide fan-out (the write mask
 # into the bank macros) otherwise took it down to 38.5 ps.
