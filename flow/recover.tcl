@@ -241,37 +241,33 @@ foreach change $downsized {
 }
 puts "flow: [llength $downsized] of [llength $changes] cells downsized, [expr {[clock seconds] - $recover_started}] s"
 
-# Remove delay cells and repair buffers, most hold slack first. A cell goes where
-# the hold slack through it, less its own delay, keeps the hold margin, and its
-# driver, whose net is routed again, keeps the floor and the reroute margin. A
-# removal that breaks a limit all the same is undone with the same cell in the same
-# place, and its new net is then timed on an estimate. The load delay bound's
-# buffers stay.
+# Remove delay cells, most hold slack first. A delay cell goes where the hold
+# slack through it, less its own delay, keeps the hold margin. A removal that
+# breaks a limit all the same is undone with the same cell in the same place, and
+# its new net is then timed on an estimate. The driver, whose net is routed again,
+# keeps the floor and the reroute margin, as a downsized cell's drivers do: with
+# 10 ps and that margin, removals on release 1.4's layout brought endpoints into the
+# band of the 200 worst and took the misses past 10 ps from 4 to 8.
 set delay_cells [lsearch -all -inline $hold_cells HB*]
 set candidates {}
 foreach inst [recover_open_cells] {
-    set cell [get_property $inst ref_name]
-    if {$cell in $delay_cells} {
-        set kind delay
-    } elseif {[string match BUFx* $cell] && ![string match load_buffer_* [get_full_name $inst]]} {
-        set kind buffer
-    } else {
+    if {[get_property $inst ref_name] ni $delay_cells} {
         continue
     }
     set nets [get_nets -of_objects [get_pins -of_objects $inst]]
     if {[llength $nets] == 2 && [llength [get_ports -quiet -of_objects $nets]] == 0} {
-        lappend candidates [list $inst [get_property [recover_outputs $inst] slack_min] $kind]
+        lappend candidates [list $inst [get_property [recover_outputs $inst] slack_min]]
     }
 }
-set removed [dict create delay 0 buffer 0]
+set removed 0
 set undone 0
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-    lassign $candidate inst - kind
+    set inst [lindex $candidate 0]
     set input [get_pins -of_objects $inst -filter "direction == input"]
     set output [recover_outputs $inst]
     set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-    if {[llength $driver] != 1 || [get_property $driver slack_max] < $recover_floor + $recover_reroute_margin} {
+    if {[get_property $driver slack_max] < $recover_floor + $recover_reroute_margin} {
         continue
     }
 
@@ -286,10 +282,9 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     set place [[[ord::get_db_block] findInst [get_full_name $inst]] getLocation]
     set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
     remove_buffers $inst
-    if {[recover_fits $driver [expr {$recover_floor + $recover_reroute_margin}]]
-            && [recover_keeps_load_delay $driver]} {
+    if {[recover_fits $driver [expr {$recover_floor + $recover_reroute_margin}]]} {
         dict set reroute [get_full_name [get_nets -of_objects $driver]] 1
-        dict incr removed $kind
+        incr removed
         continue
     }
     set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name recover_undo \
@@ -299,8 +294,7 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     }
     incr undone
 }
-puts "flow: [dict get $removed delay] delay cells and [dict get $removed buffer] buffers removed,\
-    $undone removals undone, [expr {[clock seconds] - $recover_started}] s"
+puts "flow: $removed delay cells removed, $undone removals undone, [expr {[clock seconds] - $recover_started}] s"
 
 # Place the changed cells and route their nets again
 detailed_placement
@@ -326,8 +320,7 @@ if {[dict size $reroute] > 0} {
 set area_after [recover_cell_area]
 set handle [open [file join $report_dir recover.rpt] w]
 puts $handle "cells downsized [llength $downsized]"
-puts $handle "delay cells removed [dict get $removed delay]"
-puts $handle "buffers removed [dict get $removed buffer]"
+puts $handle "delay cells removed $removed"
 puts $handle "removals undone $undone"
 puts $handle "nets routed again [dict size $reroute]"
 puts $handle "timing checks $recover_checks"
