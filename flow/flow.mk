@@ -44,7 +44,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco sensitivity sensitivity-route extraction-compare ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor sensitivity sensitivity-route extraction-compare ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -246,6 +246,13 @@ correlation-paths: eco
 correlation-eco: eco
 	$(call correlate,7_eco,7_eco)
 
+# The power recovery's setup floor: the worst endpoints' spread and the estimate's error by slack
+# band at the route stage, the final shift of the endpoints that the recovery brought near its
+# floor, and the spread at the ECO stage. Reads the tables of both correlation targets.
+recovery-floor: eco
+	python3 scripts/recovery_floor.py --route $(DROUTE_DIR)/rc/endpoints.txt --eco $(ECO_DIR)/rc/endpoints.txt \
+		--recovered $(ECO_DIR)/recover_endpoints.txt --out $(ECO_DIR)/recovery_floor.rpt
+
 # Driver slew, delay per fF and load delay of the data nets on the estimate and on the extraction,
 # with the misses that the estimate's scatter predicts as laid out and under the load delay bound.
 # sensitivity-route judges the route stage before detailed routing, drawing on the scatter of an
@@ -295,6 +302,7 @@ signoff: gds
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory correlation-droute || status=1; \
 	$(MAKE) --no-print-directory correlation-eco || status=1; \
+	$(MAKE) --no-print-directory recovery-floor || status=1; \
 	$(MAKE) --no-print-directory correlation-paths || status=1; \
 	$(MAKE) --no-print-directory sensitivity || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \

@@ -316,6 +316,14 @@ if {[dict size $reroute] > 0} {
         -output_drc [file join $report_dir recover_drc.rpt] -verbose 1
 }
 
+# Write each endpoint's setup slack as the recovery leaves it, for scripts/recovery_floor.py
+set handle [open [file join $report_dir recover_endpoints.txt] w]
+puts $handle "# setup slack in ps after the recovery, floor [format %.2f $recover_floor]"
+foreach pin [sta::endpoints] {
+    puts $handle "[get_full_name $pin] [get_property $pin slack_max]"
+}
+close $handle
+
 # Report the recovery
 set area_after [recover_cell_area]
 set handle [open [file join $report_dir recover.rpt] w]
