@@ -317,8 +317,8 @@ OCV already taken off.
      - +51.1 ps
    * - ECO, extracted
      - none
-     - the power recovery, keeping 10 ps of setup and 4 ps of hold, then
-       ``repair_timing -setup -setup_margin 0`` and hold to 3 ps
+     - the power recovery, keeping the setup floor (release 1.5) and 4 ps of
+       hold, then ``repair_timing -setup -setup_margin 0`` and hold to 3 ps
      - +9.2 ps (sign-off +9.2 ps)
 
 scripts/check_margin.py reads the ``worst slack max`` line of a stage's
@@ -470,24 +470,77 @@ Power recovery
 --------------
 
 flow/recover.tcl runs at the start of the ECO stage, on the routed stage's
-extraction, before the repair. In this order it swaps LVT and SLVT cells to
-RVT (the flavours have the same pins, so no net is routed again), takes cells
-down one drive step, and removes delay cells whose delay the hold slack
-covers. It tries the changes in groups, most slack first, and halves a group
-until the change that breaks a limit is found and taken back. A change stays
-while setup keeps 10 ps and hold 4 ps at SS and FF, or the worst slack before
-the recovery where that is lower, and while no slew, capacitance or fanout
-limit is newly broken. The driver of each net that is routed again keeps
-20 ps more setup slack, because its new wire is only priced at the next
-extraction. The clock network, synchronizer stages and don't-touch cells are
-left alone. The step refuses a session without an extraction, and stops if
-its global routes overflow. On release-1.2 it swapped 9,172 cells, downsized
-5,765, removed 303 delay cells and put back 92, and routed 9,253 nets again,
-in 96 s. From release 1.4 it also takes back any change that leaves an
-output within 150 ps of its kept setup slack above the load delay aim of
-12 ps (Load delay bound). On release-1.4 it swapped 7,704 cells, downsized
-6,167, removed 476 delay cells and put back 31, and routed 10,598 nets again,
-in 178 s.
+extraction, before the repair. It takes cells down one drive step and then
+removes delay cells whose delay the hold slack covers. It tries the changes
+in groups, most slack first, and halves a group until the change that breaks
+a limit is found and taken back. A change stays while the drivers of the
+nets that it sends to the router keep the setup floor (below) and 20 ps more,
+because their new wires are only priced at the next extraction, while the
+worst setup slack stays at the floor or where it was, hold keeps 4 ps at SS
+and FF (or the worst hold slack before the recovery where that is lower), no
+slew, capacitance or fanout limit is newly broken and no output within
+150 ps of the kept slack passes the load delay aim of 12 ps (Load delay
+bound). The clock network, synchronizer stages and don't-touch cells are left
+alone, and so is every cell's threshold flavour. The step refuses a session
+without an extraction, stops if its global routes overflow, and writes
+``recover.rpt`` and each endpoint's slack after it (``recover_endpoints.txt``).
+
+Until release 1.4 the recovery also swapped LVT and SLVT cells to RVT and
+kept 10 ps of setup everywhere. On release 1.4's layout the swaps saved
+0.21 mW of the 62.25 mW of cells and clock at TT, downsizing 0.85 mW and the
+delay-cell removals 0.04 mW (runs/recovery.rst). On release-1.5 it downsized
+6,418 cells, removed 336 delay cells and put back 22, and routed 10,665 nets
+again.
+
+Recovery floor
+~~~~~~~~~~~~~~
+
+The correlation compares the 200 worst extracted endpoints, so the spread of
+those endpoints decides how much of the estimate's error their choice picks
+up. The route stage leaves them spread: 49.2 to 116.3 ps on release 1.4,
+three endpoints a picosecond. A recovery that spends every path down to one
+margin packs thousands of endpoints into that band, and the 200 worst are
+then simply those whose paths carry the estimate's largest errors. Release
+1.4's recovery put its 200 worst within 9.9 to 14.9 ps, and 17 of them
+missed the 10 ps limit, against 3 at the route stage.
+
+The estimate's error is not the same for every endpoint. ``make
+recovery-floor`` sorts the route stage's endpoints by their extracted slack
+above the worst. On release 1.4, 1.5% of the 200 worst are off by more than
+10 ps, and 13.0% of the 7,208 endpoints in the 150 ps above them, whose
+drivers the load delay bound reaches less often. Each endpoint that the
+recovery brings among the 200 worst therefore adds about 0.115 of a miss,
+and no more than 4 may come in if the worst 200 are to gain less than half
+a miss.
+
+The recovery keeps every pin that it changes at the setup floor
+
+    F = S200 + m
+
+where S200 is the slack of the 200th worst endpoint on the routed stage's
+extraction and m covers the shift that the final extraction gives the
+endpoints brought down to F. An endpoint at F joins the 200 worst only if
+the final extraction reads it more than m below the recovery's own timing.
+On release 1.4's layout, of the 1,602 endpoints that the recovery brought
+within 20 ps of the floor, 2 ended more than 5 ps lower and none more than
+10 ps. With m = 5 ps the expected entrants would be about 2 of the 4 that
+are allowed, so m = 10 ps, and F was 126.3 ps there and 109.3 ps on
+release-1.5. Where F lies above the worst slack, no change may lower the
+worst slack either. The drivers of nets that are routed again keep F plus
+the reroute margin of 20 ps.
+
+On release 1.4's layout the floor left the 200 worst at 49.0 to 115.3 ps at
+the ECO stage, with 2 past the limit, for 0.42 mW of the power that the old
+recovery saved (0.7% of cells and clock). On release-1.5 they span 53.2 to
+98.6 ps at the ECO stage, against 52.0 to 99.3 ps at the route stage.
+
+The ECO stage's saved global routes, on which its estimate is priced, are
+those that the detailed router followed: the route stage's for every net
+that no change touched, and the incremental ones for the nets that the
+recovery and the repair sent to the router. Release 1.4 planned every net
+afresh, which moved the estimate of untouched nets. With no recovery at all
+that gave 6 endpoints past the limit, where the kept routes give the route
+stage's own 3.
 
 RC table and correlation
 ------------------------
@@ -874,8 +927,8 @@ to 103 ps above its worst.
   buffer beside the driver takes over the wire, at the weakest drive that
   meets the bound. A buffer that costs its path more than 2 ps is taken out
   again, unless the path keeps 50 ps above the worst.
-* The power recovery takes back any downsizing or swap to a slower flavour
-  that leaves an output within the window of its kept slack above the aim.
+* The power recovery takes back any downsizing that leaves an output within
+  the window of its kept slack above the aim.
 
 A design-wide transition limit in the constraints would not serve. The load
 delay is about half the load part of a stage's transition, so holding 17 ps
@@ -931,6 +984,18 @@ do here. Recompute B from the formula above, set it, the aim and the window
 in flow/load_delay.tcl, and check that the nets to the 200 worst endpoints
 then keep their load delay under B at the 99th percentile. Count the buffers
 that the bound adds (``load_buffer_*``) against your instance limit.
+
+Set the recovery floor last, on a layout built with the bound. Run ``make
+recovery-floor`` after both correlation targets. Its first table gives the
+estimate's error by slack band at the route stage. Take the share past the
+limit among the 200 worst and among the endpoints up to 150 ps above them:
+half a miss over their difference is the number of endpoints that the
+recovery may bring among the worst, about 4 here. Its second part counts the
+endpoints that the recovery brought within 20 ps of its floor and how many
+of them the final extraction read more than 5 and 10 ps lower. Choose the
+margin m in flow/recover.tcl so that the expected entrants stay within that
+number, and check that the last line, the ECO stage's 200 worst, spans about
+what the route stage's does.
 
 Commands
 --------
@@ -1143,7 +1208,8 @@ and the scripts that encode this block's floorplan.
        short paths, so judge it by ``make correlation-droute``
    * - power recovery
      - flow/recover.tcl
-     - the 10 ps of setup and 4 ps of hold that it keeps, and the 20 ps more
+     - the setup floor's rank (200, the correlation's) and margin (10 ps,
+       Recovery floor), the 4 ps of hold that it keeps, and the 20 ps more
        at the drivers of rerouted nets, from your own rerouted nets' change
        at extraction
    * - load delay bound

@@ -264,3 +264,198 @@ at, so the aim is missed. The hold cells gave 1.17 mW of it (1.45 to
   and output registers), and the 147 existing pipeline gates open 95.9% of
   the workload. Gating those enable flops changes the synthesized netlist,
   and was not among this release's three attempts.
+
+Release 1.5: what each kind buys, and the setup floor
+------------------------------------------------------
+
+Release 1.4's recovery spent every path down to its 10 ps margin, so its 200
+worst endpoints at the ECO stage lay within 5 ps of each other (9.9 to
+14.9 ps), where the route stage had left them over 67 ps (49.2 to 116.3 ps).
+The correlation compares exactly those 200, and 17 of them missed its 10 ps
+limit. Each kind of change was measured on release 1.4's routed database
+alone: the ECO stage (``flow/eco.tcl``) was run again from its ``6_droute``
+with the recovery limited to one kind, then extracted and compared as ``make
+correlation-eco`` does, 4 threads each (folders under ``eco-trials/``). Power is
+sign-off's power check at TT on the workload (``signoff run --only power`` on
+each layout), cells and clock, the macros' 86.28 mW taken off, and therefore
+an estimate. Setup is the flow's SS slack after the recovery and, in the span,
+the worst extracted endpoint of the final layout. The ECO stage's estimate in
+these runs is release 1.4's, on global routes planned afresh.
+
+.. list-table:: Each kind alone, and release 1.4's recovery, on release 1.4's layout
+   :header-rows: 1
+
+   * - run
+     - changes
+     - nets routed again
+     - cell area um2
+     - setup after recovery, ps
+     - cells and clock, mW
+     - 200 worst at the ECO stage, ps
+     - past 10 ps
+   * - none
+     - none
+     - 0
+     - 13,242.7
+     - 49.2
+     - 62.25
+     - 49.2 to 116.5
+     - 6, up to 15.8
+   * - swap
+     - 7,704 cells to RVT
+     - 0
+     - 13,242.7
+     - 10.1
+     - 62.04 (-0.21)
+     - 10.0 to 14.5
+     - 26, up to 20.4
+   * - down
+     - 8,673 cells one drive down
+     - 14,980
+     - 13,107.7
+     - 30.7
+     - 61.41 (-0.85)
+     - 31.6 to 67.1
+     - 4, up to 13.1
+   * - delay
+     - 331 delay cells removed, 6 put back
+     - 334
+     - 13,223.3
+     - 48.1
+     - 62.21 (-0.04)
+     - 49.2 to 114.4
+     - 14, up to 13.9
+   * - release-1.4
+     - all three at a 10 ps margin
+     - 10,598
+     - 13,125.6
+     - 10.0
+     - 61.49 (-0.76)
+     - 9.9 to 14.9
+     - 17, up to 19.3
+
+Leakage at TT is 0.036 mW in all, so the 7,704 swaps saved 0.21 mW, 0.3% of
+the cells and clock, and piled the worst endpoints at the margin. Downsizing
+bought four times as much. Together the kinds saved less than downsizing
+alone, because the swaps came first and spent the slack that downsizing
+would have used. The delay-cell removals bought 0.04 mW but take out about
+300 instances, which the instance limit needs.
+
+Setup floor
+~~~~~~~~~~~
+
+``flow/recover.tcl`` now keeps every changed cell's pins at or above a setup
+floor, the slack of the 200th worst endpoint plus 10 ps, with the reroute
+margin of 20 ps on top for the drivers of nets that are routed again. Where
+the floor lies above the worst slack, every change must also leave the worst
+slack where it was. doc/flow.rst (Recovery floor) derives the figure. On
+release 1.4's layout the floor was 126.3 ps:
+
+.. list-table:: The floor on release 1.4's layout (ECO stage alone)
+   :header-rows: 1
+
+   * - run
+     - recovery
+     - ECO estimate
+     - nets routed again
+     - cells and clock, mW
+     - 200 worst, ps
+     - past 10 ps
+     - class 50-200 um
+   * - r200m10
+     - all kinds above the floor (3,841 swaps, 5,196 downsized, 333 delay cells)
+     - planned afresh
+     - 8,561
+     - 61.79
+     - 49.6 to 115.3
+     - 7, up to 14.8
+     - 1.014
+   * - r200m10i
+     - the same
+     - routes kept
+     - 8,561
+     - 61.79
+     - 49.6 to 115.3
+     - 4, up to 13.1
+     - 1.028
+   * - r200nosw
+     - no swaps (6,067 downsized, 299 delay cells)
+     - routes kept
+     - 10,066
+     - 61.84
+     - 49.0 to 115.3
+     - 2, up to 12.7
+     - 1.021
+   * - r200dm
+     - all kinds, delay cells at a 10 ps margin (443 removed)
+     - routes kept
+     - 8,649
+     - not measured
+     - 49.5 to 108.0
+     - 8, up to 18.9
+     - 1.028
+   * - none, nonei
+     - none
+     - afresh, kept
+     - 0
+     - 62.25
+     - 49.2 to 116.5
+     - 6 and 3
+     - 0.998
+
+Above the floor the swaps saved 0.04 mW (r200m10 against r200nosw), so
+release 1.5 leaves the threshold flavours as the earlier stages set them.
+Delay cells keep the floor too: at the 10 ps margin their removals brought
+endpoints into the band of the worst and the misses rose from 4 to 8. The
+recovery then costs 0.42 mW of what release 1.4's saved, 0.7% of the cells
+and clock.
+
+A trial that also removed repair buffers (``main2`` to ``main4``) was
+dropped. Of about 2,400 buffers tried, most broke a slew, load or timing
+limit, and each removal that was put back left its nets timed on an
+estimate, which took the worst setup slack to 15.8 ps before extraction.
+
+Planning the ECO stage's saved global routes afresh (release 1.4) moved the
+estimate of nets that no change had touched: with no recovery at all, the
+misses were 6 on fresh plans and 3 on the kept routes, the route stage's own
+figure. Release 1.5 keeps the route stage's global routes for untouched nets
+again. Its 50 to 200 um class then reads 1.021 to 1.028, within the 5% limit,
+where release 1.3's incremental routes of 8,888 recovered nets had read 1.051.
+
+Power of the runs (``scripts/power_table.py`` on each run's power report, the
+folders under eco-trials/)::
+
+   Power by group, mW
+
+   none         report     eco-trials/none/power/report.json
+   swap         report     eco-trials/swap/power/report.json
+   down         report     eco-trials/down/power/report.json
+   delay        report     eco-trials/delay/power/report.json
+   floor        report     eco-trials/r200m10/power/report.json
+   floor-noswap report     eco-trials/r200nosw/power/report.json
+   none         instances  eco-trials/none/power/power/instances.tsv
+   swap         instances  eco-trials/swap/power/power/instances.tsv
+   down         instances  eco-trials/down/power/power/instances.tsv
+   delay        instances  eco-trials/delay/power/power/instances.tsv
+   floor        instances  eco-trials/r200m10/power/power/instances.tsv
+   floor-noswap instances  eco-trials/r200nosw/power/power/instances.tsv
+
+   mW                            none     swap  change mW  change %     down  change mW  change %    delay  change mW  change %    floor  change mW  change %  floor-noswap  change mW  change %
+   total                      148.529  148.318     -0.211      -0.1  147.683     -0.846      -0.6  148.489     -0.040      -0.0  148.066     -0.463      -0.3       148.113     -0.416      -0.3
+   macros                      86.276   86.276     +0.000      +0.0   86.276     -0.000      -0.0   86.276     -0.000      -0.0   86.276     -0.000      -0.0        86.276     -0.000      -0.0
+   standard cells and clock    62.253   62.042     -0.211      -0.3   61.408     -0.845      -1.4   62.214     -0.039      -0.1   61.790     -0.463      -0.7        61.837     -0.416      -0.7
+   clock network               11.599   11.596     -0.003      -0.0   11.575     -0.024      -0.2   11.598     -0.001      -0.0   11.595     -0.004      -0.0        11.596     -0.003      -0.0
+   sequential                  32.469   32.415     -0.054      -0.2   31.998     -0.471      -1.5   32.478     +0.009      +0.0   32.330     -0.139      -0.4        32.318     -0.152      -0.5
+   combinational               18.185   18.030     -0.154      -0.8   17.834     -0.351      -1.9   18.137     -0.048      -0.3   17.864     -0.320      -1.8        17.923     -0.262      -1.4
+   internal                    35.801   35.642     -0.160      -0.4   35.283     -0.518      -1.4   35.782     -0.019      -0.1   35.574     -0.227      -0.6        35.603     -0.198      -0.6
+   switching                   26.691   26.653     -0.038      -0.1   26.367     -0.325      -1.2   26.671     -0.021      -0.1   26.461     -0.230      -0.9        26.474     -0.217      -0.8
+   leakage                      0.036    0.023     -0.013     -36.6    0.033     -0.003      -8.9    0.036     -0.000      -0.0    0.031     -0.006     -16.0         0.035     -0.001      -2.5
+   hold buffers                 0.283    0.282     -0.000      -0.1    0.274     -0.009      -3.1    0.277     -0.005      -1.9    0.270     -0.013      -4.6         0.272     -0.011      -3.8
+   hold buffers, count          2,691    2,688         -3              2,685         -6              2,643        -48              2,637        -54                   2,639        -52
+   clock-tree buffers          11.323   11.321     -0.003      -0.0   11.300     -0.024      -0.2   11.322     -0.001      -0.0   11.320     -0.004      -0.0        11.321     -0.002      -0.0
+   clock-tree buffers, count      984      984         +0                984         +0                984         +0                984         +0                     984         +0
+   instance table              62.529   62.318     -0.211      -0.3   61.683     -0.846      -1.4   62.489     -0.040      -0.1   62.066     -0.463      -0.7        62.113     -0.416      -0.7
+   instance table, count      191,304  191,301         -3            194,399     +3,095            191,014       -290            192,777     +1,473                 193,128     +1,824
+
+   Standard cells and clock is the total less the macros.
+
