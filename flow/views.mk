@@ -16,7 +16,7 @@ views: $(ECO_DIR)/$(DESIGN_TOP).gds
 		|| { tail -20 $(VIEWS_WORK_DIR)/spef.log; exit 1; }
 	@grep '^flow:' $(VIEWS_WORK_DIR)/spef.log
 	for mode in $(VIEW_MODES); do \
-		VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_WORK_DIR)/$$mode.log 2>&1 \
+		VIEW_MODE=$$mode $(RUN_EXTRACT) flow/views.tcl > $(VIEWS_WORK_DIR)/$$mode.log 2>&1 \
 			|| { tail -20 $(VIEWS_WORK_DIR)/$$mode.log; exit 1; }; \
 		grep '^flow:' $(VIEWS_WORK_DIR)/$$mode.log; \
 	done

@@ -9,9 +9,15 @@ set def [file join $flow_dir 7_eco $design.def]
 # count from the register nearest the mean extracted clock arrival. Read before any parasitics,
 # the constraints chose that register on unloaded clock wires, where most registers tie; the
 # release-1.1 layout's views then counted from a register 8.5 ps later than the one that the
-# same constraints chose in the open timer.
+# same constraints chose in the open timer. The session runs in the open timer, on the final
+# DEF, for the same reason: on release 1.5's layout the router's timer chose a register whose
+# arrival at SS lay 1.3 ps from that of the open timer's choice.
 set ::clock_tree_built 1
-read_db [file join $flow_dir 7_eco $design.odb]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $def
 source [file join $setup_dir rc.tcl]
 foreach corner $corners {
     read_spef -corner $corner [file join $views_dir $design.spef]
