@@ -11,7 +11,9 @@ each step. The blocks that follow start from this flow, so this page tells you
 what it sets up, how it checks itself, and what you change for a block of your
 own.
 
-Every figure here names its run. Release-1.2 is the layout that one ``make
+Every figure here names its run. Release-1.5 is the layout that one ``make
+signoff`` built from a clean checkout of ``b4bd3cc``, and release-1.4 the
+one from ``b7dff62``. Release-1.2 is the layout that one ``make
 signoff`` built from a clean checkout of ``afffa54`` (the design and flow of ``cb1086a``) (this flow, the frozen RTL
 of ``e2041af``, 8 threads). Release-1.1 was built the same way from
 ``5f1fcd4``, release-1.0 from ``e19e36e``, and r12-extract is release 1.1's
@@ -788,7 +790,7 @@ wire, cell delay through load and slew) and names the nets that carry it, and
 the correlation target writes scripts/correlation_terms.py's terms into
 ``6_droute/rc/terms.rpt``.
 
-.. list-table:: ``correlation-droute`` and ``correlation-eco``: release-1.0 and release-1.1 against the router's extraction, releases 1.2 to 1.4 against sign-off's
+.. list-table:: ``correlation-droute`` and ``correlation-eco``: release-1.0 and release-1.1 against the router's extraction, releases 1.2 to 1.5 against sign-off's
    :header-rows: 1
 
    * - class
@@ -800,6 +802,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - release-1.3 ECO
      - release-1.4 route
      - release-1.4 ECO
+     - release-1.5 route
+     - release-1.5 ECO
    * - clock
      - 1.003
      - 0.995
@@ -808,6 +812,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 1.011
      - 1.014
      - 1.009
+     - 1.010
+     - 1.010
      - 1.010
    * - signal under 10 um
      - 0.932 (fails)
@@ -818,6 +824,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 1.004
      - 0.997
      - 0.999
+     - 1.000
+     - 1.003
    * - signal 10 to 50 um
      - 0.965
      - 1.008
@@ -827,6 +835,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 1.030
      - 1.000
      - 1.014
+     - 1.002
+     - 1.023
    * - signal 50 to 200 um
      - 0.983
      - 1.014
@@ -836,6 +846,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 1.051 (fails)
      - 0.998
      - 1.019
+     - 0.992
+     - 1.018
    * - all
      - 0.942 (fails)
      - 0.992
@@ -845,6 +857,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 1.012
      - 0.998
      - 1.003
+     - 1.001
+     - 1.008
    * - endpoints over 10 ps, of 200
      - 32 (fails)
      - 43 (fails)
@@ -854,6 +868,8 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 19 (fails)
      - 3 (fails)
      - 17 (fails)
+     - 3 (fails)
+     - 5 (fails)
    * - largest slack difference
      - 51.8 ps
      - 50.7 ps
@@ -863,22 +879,25 @@ the correlation target writes scripts/correlation_terms.py's terms into
      - 53.6 ps
      - 11.3 ps
      - 19.3 ps
+     - 27.3 ps
+     - 28.2 ps
 
 Releases 1.0 and 1.1 were judged against the router's extraction. From
 release 1.2 the reference is the extraction that sign-off times, and the
 signal table is fitted to it (Extraction, above). From release 1.3 the clock
 nets take their own tables and hold at both stages, on the layout they were
 fitted on and on the release layout, which they were not (runs/correlation.rst
-gives both by layer). Release 1.4 plans the ECO stage's saved global routes
-afresh, where the recovery's incremental routing had drawn its changed nets
-2.7% longer, and its 50 to 200 um class reads 1.019. It holds the drivers of
-the near-critical paths to a load delay bound (Load delay bound, below), and
-the route stage's slack misses fell from 45 to 3 endpoints, up to 11.3 ps.
-The slack limit still misses at both stages and stays in signoff/pending: 3
-endpoints at the route stage and 17 at the ECO stage, up to 19.3 ps, where
-the recovery leaves the 200 worst endpoints within 5 ps of each other.
+gives both by layer). Release 1.4 holds the drivers of the near-critical
+paths to a load delay bound (Load delay bound, below), and the route stage's
+slack misses fell from 45 to 3 endpoints, up to 11.3 ps. Release 1.5 keeps the
+power recovery above a setup floor (Recovery floor, above), so the ECO stage's
+200 worst endpoints span what the route stage's do, and its misses fell from
+17 to 5. The slack limit still misses at both stages and stays in
+signoff/pending: 3 endpoints at the route stage, up to 27.3 ps, and 5 at the
+ECO stage, up to 28.2 ps, all crossbar entry registers launched under the
+ingress head gate (runs/correlation.rst).
 Expect the capacitance of every class within a few percent and the slack of
-the worst paths up to about 20 ps off, and keep the stage margins for that.
+the worst paths up to about 30 ps off, and keep the stage margins for that.
 
 Load delay bound
 ~~~~~~~~~~~~~~~~
