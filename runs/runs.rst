@@ -374,6 +374,50 @@ clock tree.
      - 84,820
      - 13,154 um2
      - signoff_release_1_4.txt, signoff_release_1_4_bars.txt, correlation.rst, added_cells_release_1_4.txt, hold_cells_release_1_4.txt, worst_paths_release_1_4.txt
+   * - r15-a1
+     - e2041af; flow of ``d29f321``: recovery floor, no threshold swaps, repair buffers removed too, ECO routes kept, macro hold margin
+     - ECO, correlation, path split and sensitivity at both stages, layout checks (route check failed on hold)
+     - +53.1 ps flow SS
+     - 0
+     - -0.5 ps flow FF
+     - 0
+     - 0 router
+     - 85,257
+     - 13,145 um2
+     - correlation.rst, recovery.rst
+   * - r15-a2
+     - e2041af; flow of ``5ddd882`` (buffer removal taken out)
+     - ECO, correlation, path split and sensitivity at both stages, layout checks, power
+     - +53.2 ps flow SS
+     - 0
+     - +0.9 ps flow FF
+     - 0
+     - 0 router
+     - 84,928
+     - 13,126 um2
+     - correlation.rst, recovery.rst
+   * - release-1.5, first record run
+     - e2041af, frozen; flow of ``9570f92``, clean checkout; ECO layout identical to r15-a2's
+     - ECO, GDS, whole sign-off (PASS), own scripts; the views check failed (SS hold of views and layout 1.3 ps apart), so the run was not recorded
+     - +53.2 ps flow, +56.4 ps sign-off SS
+     - 0
+     - +0.9 ps flow, +0.9 ps sign-off FF
+     - 0
+     - 0 router, 0 DRC
+     - 84,928
+     - 13,153 um2
+     - correlation.rst; tools/README.rst (views)
+   * - release-1.5
+     - e2041af, frozen; flow of ``b4bd3cc`` (views' constraints written in the open timer), clean checkout; ECO layout identical to r15-a2's
+     - ECO, GDS, whole sign-off (PASS, recorded), release run, own scripts, views
+     - +53.2 ps flow, +56.4 ps sign-off SS
+     - 0
+     - +0.9 ps flow, +0.9 ps sign-off FF
+     - 0
+     - 0 router, 0 DRC
+     - 84,928
+     - 13,153 um2
+     - signoff_release_1_5.txt, signoff_release_1_5_bars.txt, correlation.rst, recovery.rst, added_cells_release_1_5.txt, hold_cells_release_1_5.txt, worst_paths_release_1_5.txt
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
@@ -499,6 +543,14 @@ figures by layer are in correlation.rst.
      - 0.998
      - 3
      - 11.3 ps
+   * - r15-a1, r15-a2 and release-1.5
+     - 1.010
+     - 1.000
+     - 1.002
+     - 0.992
+     - 1.001
+     - 3
+     - 27.3 ps
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
@@ -514,5 +566,5 @@ their M4 obstructions, the standard cells without fill, and only the clock
 tree's wiring on M4 to M7. The display controls set visibility but no
 transparency, so the signal wiring is left out.
 
-release_1_0.png, release_1_1.png, release_1_2.png and release_1_3.png are
-the release layouts drawn the same way, and the README shows release_1_3.png.
+release_1_0.png to release_1_5.png are the release layouts drawn the same
+way, and the README shows release_1_5.png.

@@ -415,3 +415,33 @@ was that path's largest stage, is now SDFHx4 (SDFHx1 in release 1.3). Release
 1.3's ingress queue hops now hold +9.6 to +16.5 ps. At the ECO stage the
 flow's estimate puts lane 4's ``write_sum[28]`` at +16.5 ps against +10.0 ps
 extracted, within the correlation's 10 ps (runs/correlation.rst).
+
+Release 1.5
+-----------
+
+worst_paths_release_1_5.txt lists the same paths for the release-1.5 run, the
+whole sign-off of the layout of ``b4bd3cc``, in both modes. It is written by
+scripts/worst_paths.py. The worst ``func`` setup path at SS was read in full in
+``timing/func/SS/setup.rpt``; the others are named from the excerpt only.
+Release 1.5 changed the power recovery, which now keeps a setup floor above
+the 200th worst endpoint (doc/flow.rst, Recovery floor), so setup at SS is
++56.4 ps where release 1.4's recovery had spent it down to +10.0 ps.
+
+- **Setup at SS, ``func``.** The five worst are the adder lanes' align stage,
+  ``u_add.s1_a`` to ``u_add.s2_small`` in lanes 0, 4, 3 and 5, at +56.4 to
+  +61.5 ps. The worst, lane 0's ``s1_a[23]`` to ``s2_small[0]``, launches and
+  captures on the same leaf (``clkbuf_leaf_167_clk``, 294.5 ps at the launch
+  pin, 44.4 ps of reconvergence credit) and spends 777.5 ps in 24 gates. Its
+  largest stages are the launch register's clock to output (81.2 ps, 4 loads),
+  ``_116374_`` AO32x1 (47.8 ps) and the shift select ``_081853_`` OA21x2 and
+  ``_081854_`` INVx2 (42.7 and 41.9 ps, 18 and 15 loads). No stage passes
+  48 ps, so the margin would next come from the select's fan-out or from a
+  later capture leaf.
+- **Hold at FF, both modes.** +0.9 ps on the ingress queue's hop from
+  ``g_entry[7].row[10]`` to ``g_entry[4].row[12]``, then the input-port
+  registers ``input_data[212]`` and ``[120]`` (+1.2 and +1.3 ps, port budget
+  paths), and two more queue hops (+1.8 and +2.1 ps). No register-file input
+  is among the five, where release 1.4's worst was bank 14's
+  ``raddr_in[0]`` at +1.0 ps.
+- **Setup at SS, ``shift``.** ``scan_en`` into the drain's slot registers at
+  +3,006.6 ps, the same tree as in release 1.4 (+2,960.5 ps).
