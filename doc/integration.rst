@@ -4,15 +4,16 @@ Integrating Bielefeld-SRU
 The block is delivered flat, as one hard macro ``sru`` of 208.818 x
 173.880 um. This page tells you what the compute unit must provide at its
 boundary and what the block's figures rest on. The ports and registers are
-given in the interface description. Figures marked release-1.4 come from that
-release's ``make signoff`` on a clean checkout of ``b7dff62``, figures marked
+given in the interface description. Figures marked release-1.5 come from that
+release's ``make signoff`` on a clean checkout of ``b4bd3cc``, figures marked
+release-1.4 from the same on a clean checkout of ``b7dff62``, figures marked
 release-1.3 from the same on a clean checkout of ``9394169``, figures marked
 release-1.2 from the same on a clean checkout of ``afffa54`` (design and flow
 of ``cb1086a``), figures marked release-1.1 from the same on a clean checkout of
 ``5f1fcd4``, figures marked
 release-1.0 from the same on a clean checkout of ``e19e36e``, and figures
 marked route-3 from the earlier layout built with the flow of ``f8a395a``, all
-from the frozen RTL. The views are those of release-1.4.
+from the frozen RTL. The views are those of release-1.5.
 
 Views
 -----
@@ -57,11 +58,11 @@ block's own insertion delay.
 scripts/check_views.py finds the same 1,186 signal pins and bus widths in the
 LEF, both netlists, the SPEF and each timing view, a delay in each SDC at every
 port but the clocks and resets, and the clock-to-output delay of all 573
-registered outputs falling from SS to FF (medians 391.8, 286.6 and 227.4 ps in
-the release-1.4 run; 401.2, 293.6 and 232.8 ps in release-1.3's). It then times each mode in OpenSTA from ``sru_logic.v``,
+registered outputs falling from SS to FF (medians 384.0, 282.6 and 225.7 ps in
+the release-1.5 run; 391.8, 286.6 and 227.4 ps in release-1.4's). It then times each mode in OpenSTA from ``sru_logic.v``,
 ``sru.spef`` and the mode's SDC alone, and in OpenROAD from the final DEF with
 the project's constraints, both with the SPEF read before the constraints. In
-the release-1.4 run the two agree to the picosecond, with shift timed with
+the release-1.5 run the two agree to the picosecond, with shift timed with
 ``test_mode`` at 1 and ``scan_en`` free:
 
 .. list-table::
@@ -73,48 +74,51 @@ the release-1.4 run the two agree to the picosecond, with shift timed with
      - setup WNS, FF
      - hold WNS, FF
    * - func
-     - 10.002 ps
-     - 13.127 ps
-     - 230.341 ps
-     - 0.991 ps
+     - 56.392 ps
+     - 9.689 ps
+     - 263.763 ps
+     - 0.404 ps
    * - shift
-     - 2,958.760 ps
-     - 13.127 ps
-     - 4,267.018 ps
-     - 0.991 ps
+     - 3,005.063 ps
+     - 9.689 ps
+     - 4,289.198 ps
+     - 0.404 ps
 
-From release 1.2 the setup slack above 10 ps is spent on power (the power
-recovery of the flow), so func setup at SS is 10.0 ps where release 1.1 had
-65.1 ps, and hold at FF is 1.0 ps (2.0 ps in release 1.3) where it had
-7.0 ps. Sign-off's worst FF hold end is a read-address pin of bank 14's
-register file ``u_buffer_a`` (``raddr_in[0]``, +1.0 ps, an estimate on the
-typical-only view), and the next is a scan input on a hop from the crossbar
-into lane 8 (+1.7 ps) (runs/worst_paths.rst, Release 1.4). Both are extracted and signed off,
-but a top that reads these views has that much less room on the block's own
-paths.
+From release 1.2 the setup slack above a floor is spent on power (the power
+recovery of the flow). Up to release 1.4 that floor was 10 ps, and func setup
+at SS read 10.0 ps; from release 1.5 it lies 10 ps above the 200th worst
+endpoint (doc/flow.rst, Recovery floor), and func setup at SS is 56.4 ps.
+Hold at FF is 0.9 ps (1.0 ps in release 1.4), on a hop between two ingress
+queue entries, with the input-port registers ``input_data[212]`` and ``[120]``
+next (+1.2 and +1.3 ps) (runs/worst_paths.rst, Release 1.5). The register
+files' inputs keep 7 ps of hold beyond their view's 50 ps in the flow (doc/flow.rst,
+Hold margin at the macros). All are extracted and signed off, but a top that
+reads these views has that much less room on the block's own paths.
 
 The SDC's reference registers are chosen once for SS and FF together, on the
 SPEF view: each clock's port budgets count from the register whose extracted
 arrival lies nearest the mean at both corners, named in the SDC's header
-(``u_ingress.u_queue.g_entry[13].row[115]`` for ``clk`` and
-``u_cdc.fabric_drained[2]`` for ``hclk`` in the func views of release-1.4). Chosen before any parasitics
+(``u_ingress.u_queue.g_entry[11].row[229]`` for ``clk`` and
+``u_cdc.fabric_error[2]`` for ``hclk`` in the func views of release-1.5). Chosen before any parasitics
 were read, as release 1.0's views were, the register was one of many that tie
 on unloaded clock wires, and on the release-1.1 layout it lay 8.5 ps from the
-one that the same constraints chose in OpenSTA. Sign-off chooses one at each
-corner on the extracted layout. In the release-1.4 run it read the same hold
-and func setup at SS (10.0 ps), func setup at FF as 229.8 ps against the
-views' 230.3 ps (229.777 against 230.341 ps), and shift setup at SS as
-2,960.5 ps against 2,958.8 ps.
+one that the same constraints chose in OpenSTA. From release 1.5 the SDC is
+written in OpenROAD: the router's own timer chose another register on the
+release-1.5 layout, whose arrival at SS lay 1.3 ps off, and the views' hold at
+SS read 1.3 ps from the layout's. Sign-off chooses one at each corner on the
+extracted layout, and reads the worst hold of the functional mode at FF as
+0.9 ps where the open timer's session above reads 0.4 ps; its setup at SS,
+56.4 ps, is the same.
 
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When you read ``sru.spef``, the timer finds 46 drivers without parasitics
+When you read ``sru.spef``, the timer finds 47 drivers without parasitics
 (``report_parasitic_annotation``), on the views and on the final DEF alike
-(release-1.4; 47 on release-1.3, 48 on release-1.2, 55 on release-1.1, 56 on
+(release-1.5; 46 on release-1.4, 47 on release-1.3, 48 on release-1.2, 55 on release-1.1, 56 on
 release-1.0). None of them has a load, so their nets carry
 no wire and the extraction has nothing to write for them. The timer takes 0 fF
-on each, which is what the layout has. Expect the same 46 when your own timer
+on each, which is what the layout has. Expect the same 47 when your own timer
 reads the file.
 scripts/check_views.py names the drivers of each kind and fails if the timer
 finds one with a load or one that ``sru_logic.v`` lacks.
@@ -136,7 +140,7 @@ finds one with a load or one that ``sru_logic.v`` lacks.
    * - carry outputs (``CON``) of full adders (``FAx1``) in the FP32 adder of
        every lane, such as ``_076349_/CON``, and one sum output,
        ``_126309_/SN``
-     - 15 on release-1.4 and 16 on release-1.3 (not split by kind); 16 on release-1.2 (15 and one), 24 on release-1.1, 25 on release-1.0
+     - 16 on release-1.5, 15 on release-1.4 and 16 on release-1.3 (not split by kind); 16 on release-1.2 (15 and one), 24 on release-1.1, 25 on release-1.0
      - The adder takes only the sum (``SN``) of these cells. On release-1.0
        one of them, ``_082718_/CON`` in lane 1, lost its only load to timing
        repair in the clock-tree stage, so it had no net at all.
@@ -145,7 +149,7 @@ finds one with a load or one that ``sru_logic.v`` lacks.
        in func was 146.9 ps of setup at SS and 35.1 ps of hold at FF,
        against the block's 63.5 and 9.2 ps; it was not measured again.
    * - the clock buffer ``clkbuf_6_0__f_clk``
-     - 1 on release-1.2, none on release-1.3 and release-1.4
+     - 1 on release-1.2, none from release-1.3 on
      - It had no load from the clock-tree stage on, because the macro clock
        step moved the clock buffer of ingress queue macro 2, its only load,
        up the tree (runs/unloaded_clock_buffer.rst). It stays in release
@@ -234,15 +238,15 @@ The core tree starts at the ``clk`` pin in the southwest corner, runs a trunk
 on M6 and M7 to the middle of the bank array and is balanced from there. Its
 sinks are every register clock pin and the ``rclk`` and ``wclk`` pins of the
 36 register files. The table gives the arrival at those sinks on the final
-extraction of release 1.4 (run release-1.4), measured by scripts/clock_tree.tcl
+extraction of release 1.5 (run release-1.5), measured by scripts/clock_tree.tcl
 at each sink midway between its early and late arrival under 5% OCV. Skew is
 the latest sink's arrival less the earliest's. From release 1.2 the register
 files are clocked about 45 ps ahead of the latest register (doc/flow.rst,
-Hold repair and the macro clocks): they are the earliest sinks, 243.9 ps at SS
-in release 1.4 against 257.4 ps in release 1.3, so the skew with them counted
-is 50.9 ps at SS (43.5 ps in release 1.3, 26.3 ps in release 1.1, before the
-macros were clocked ahead). The mean ``clk`` arrival is 277.9 ps at SS
-(285.2 ps in release 1.3), and ``hclk`` arrives at 72.1 ps.
+Hold repair and the macro clocks): they are the earliest sinks, 242.0 ps at SS
+in release 1.5 against 243.9 ps in release 1.4, so the skew with them counted
+is 46.2 ps at SS (50.9 ps in release 1.4, 26.3 ps in release 1.1, before the
+macros were clocked ahead). The mean ``clk`` arrival is 272.2 ps at SS
+(277.9 ps in release 1.4), and ``hclk`` arrives at 72.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -258,62 +262,62 @@ macros were clocked ahead). The mean ``clk`` arrival is 277.9 ps at SS
    * - ``clk``
      - SS
      - 21,064
-     - 243.9 ps
-     - 277.9 ps
-     - 294.8 ps
-     - 50.9 ps
-     - 278.0 ps
+     - 242.0 ps
+     - 272.2 ps
+     - 288.2 ps
+     - 46.2 ps
+     - 272.2 ps
    * - ``clk``
      - TT
      - 21,064
-     - 180.7 ps
-     - 208.4 ps
-     - 222.8 ps
-     - 42.1 ps
-     - 208.4 ps
+     - 184.1 ps
+     - 205.1 ps
+     - 215.3 ps
+     - 31.2 ps
+     - 205.2 ps
    * - ``clk``
      - FF
      - 21,064
-     - 146.0 ps
-     - 170.3 ps
-     - 184.6 ps
-     - 38.7 ps
-     - 170.3 ps
+     - 151.2 ps
+     - 167.6 ps
+     - 179.6 ps
+     - 28.4 ps
+     - 167.6 ps
    * - ``hclk``
      - SS
      - 90
-     - 71.7 ps
-     - 72.1 ps
+     - 71.8 ps
      - 72.3 ps
-     - 0.7 ps
-     - 72.1 ps
+     - 73.0 ps
+     - 1.1 ps
+     - 72.4 ps
    * - ``hclk``
      - TT
      - 90
-     - 51.8 ps
-     - 52.3 ps
-     - 52.6 ps
-     - 0.9 ps
-     - 52.3 ps
+     - 51.7 ps
+     - 52.4 ps
+     - 52.9 ps
+     - 1.2 ps
+     - 52.4 ps
    * - ``hclk``
      - FF
      - 90
-     - 41.2 ps
+     - 41.0 ps
      - 41.8 ps
-     - 42.3 ps
-     - 1.1 ps
-     - 41.9 ps
+     - 42.2 ps
+     - 1.2 ps
+     - 41.8 ps
 
-The insertion delay of ``clk`` is thus 294.8, 222.8 and 184.6 ps at SS, TT and
-FF (release 1.3: 300.8, 227.8 and 188.5 ps), within the 380 ps limit, and its
+The insertion delay of ``clk`` is thus 288.2, 215.3 and 179.6 ps at SS, TT and
+FF (release 1.4: 294.8, 222.8 and 184.6 ps), within the 380 ps limit, and its
 skew within the 60 ps limit at every corner. With the late derate the latest
-``clk`` sink sees 322.6 ps at SS.
+``clk`` sink sees 311.7 ps at SS.
 
 Balance the compute unit's spine to the mean arrival, because the port budgets
-below are counted from it. The sign-off's own measure of that arrival is 278.0
-ps at SS, 208.4 ps at TT and 170.3 ps at FF (release-1.4), the mean of the
-table at each corner, and it gives the block's clock skew as 28.5 ps and the
-skew at the port registers as 16.7 ps.
+below are counted from it. The sign-off's own measure of that arrival is 272.2
+ps at SS, 205.2 ps at TT and 167.6 ps at FF (release-1.5), the mean of the
+table at each corner, and it gives the block's clock skew as 28.2 ps and the
+skew at the port registers as 15.9 ps.
 
 Port budgets
 ------------
