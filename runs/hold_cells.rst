@@ -233,3 +233,41 @@ The count in the README and in the added-cells report takes every
 at placement under another name. 216 of release 1.3's 2,171 are such
 placement buffers, so the figure moves with what the recovery happens to put
 back. The release-1.3 figure against the limit of 2,778 holds either way.
+
+Release 1.5
+-----------
+
+hold_cells_release_1_5.txt counts 2,287 hold cells on release 1.5's final
+layout, against 2,635 on release 1.4's, by the same script.
+
+.. list-table:: Hold cells by the stage that added them and by the pin that they end at, release 1.4 against release 1.5
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - added at the clock tree stage (still in the layout)
+     - 1,472 (1,428)
+     - 1,017 (951)
+   * - added at the route stage (still in the layout)
+     - 711 (683)
+     - 888 (853)
+   * - added at the ECO stage
+     - 489
+     - 451
+   * - ending at scan inputs
+     - 1,973
+     - 1,571
+   * - ending at data inputs
+     - 520
+     - 473
+   * - ending at register-file inputs
+     - 119
+     - 223
+
+The register-file inputs took 104 more, from the 7 ps hold margin that the
+routed stages now keep there (doc/flow.rst, Hold margin at the macros); 165
+of them came at the route stage, where the margin first applies. The clock
+tree stage added 455 fewer, most of them on scan inputs. That stage's
+constraints and scripts did not change for other pins, so the drop follows
+from a different placement and tree, and was not traced cell by cell.
