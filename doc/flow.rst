@@ -1065,7 +1065,13 @@ Commands
      - CI: passes on the RTL and the ECO netlist
    * - ``make correlation-droute``, ``make correlation-eco``
      - the correlation above
-     - release-1.2: signal capacitance passes, clock capacitance and slack fail, listed as pending
+     - release-1.5: every capacitance class passes at both stages, slack fails, listed as pending
+   * - ``make recovery-floor``
+     - the estimate's error by slack band at the route stage, the final shift
+       of the endpoints that the recovery brought near its floor, and the
+       200 worst endpoints' spread at both stages, into ``7_eco/recovery_floor.rpt``
+     - part of ``make signoff`` from release 1.5; reads the tables of both
+       correlation targets
    * - ``make correlation-paths``
      - the slack difference of the worst endpoints by stage, with the nets
        that carry it, at the route stage and at the ECO stage
