@@ -44,7 +44,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor sensitivity sensitivity-route extraction-compare ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor sensitivity sensitivity-route extraction-compare clock-gating ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -289,6 +289,23 @@ extraction-compare: eco
 		|| { tail -20 $(ECO_DIR)/rc/router_extraction.log; exit 1; }
 	python3 scripts/extraction_compare.py --nets $(ECO_DIR)/rc/nets.txt --reference $(ECO_DIR)/$(DESIGN_TOP).spef \
 		--candidate $(ECO_DIR)/rc/router.spef --out $(ECO_DIR)/extraction_compare.rpt
+
+# Registers by clock source with their clock-pin and feedback-cell power at TT, and the groups
+# of enable registers that pay for a clock gate. Reads a whole sign-off run's layout, its TT
+# extraction and its workload activity.
+SIGNOFF_OUT ?= build/signoff/sru
+GATING_DIR = $(FLOW_DIR)/gating
+GATING_INPUTS = $(SIGNOFF_OUT)/layout/final.def $(SIGNOFF_OUT)/parasitics/TT.spef $(SIGNOFF_OUT)/activity/activity.tcl
+
+clock-gating: $(SETUP_DIR)/setup.tcl
+	@for file in $(GATING_INPUTS); do test -f $$file || { echo "clock gating: FAIL: no $$file"; exit 1; }; done
+	mkdir -p $(GATING_DIR)
+	FLOW_SETUP_DIR=$(SETUP_DIR) GATING_DEF=$(word 1,$(GATING_INPUTS)) GATING_SPEF=$(word 2,$(GATING_INPUTS)) \
+		GATING_ACTIVITY=$(word 3,$(GATING_INPUTS)) GATING_TABLE=$(GATING_DIR)/registers.tsv GATING_GATES=$(GATING_DIR)/gates.tsv \
+		openroad -exit -no_init -threads 4 scripts/clock_gating.tcl > $(GATING_DIR)/clock_gating.log 2>&1 \
+		|| { tail -20 $(GATING_DIR)/clock_gating.log; exit 1; }
+	python3 scripts/clock_gating.py --registers $(GATING_DIR)/registers.tsv --gates $(GATING_DIR)/gates.tsv \
+		--report $(GATING_DIR)/clock_gating.rpt
 
 # Whole sign-off of the final layout, then the project's own checks of it.
 # Every check runs even after one fails, so that a run lists all misses.
