@@ -27,10 +27,14 @@ source [file join $sdc_dir clocks.sdc]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
 
-# Annotate the activity, a Tcl file of per-pin settings that keeps its table in
-# a namespace of its own
-namespace eval ::so {}
-source $env(GATING_ACTIVITY)
+# Annotate the activity: a simulation dump, or a Tcl file of per-pin settings
+# that keeps its table in a namespace of its own
+if {[info exists env(GATING_VCD)]} {
+    read_vcd -scope $env(GATING_VCD_SCOPE) $env(GATING_VCD)
+} else {
+    namespace eval ::so {}
+    source $env(GATING_ACTIVITY)
+}
 
 # Follow a clock pin back through buffers and inverters to a gate or a port
 proc clock_source {pin} {
