@@ -349,6 +349,7 @@ module sru #(
   sru_drain u_drain (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .cfg_egress_enable   (cfg_egress_enable && cfg_valid),
     .drain_open          (drain_open),
     .drain_closed        (drain_closed),

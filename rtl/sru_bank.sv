@@ -39,11 +39,18 @@ module sru_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bank_read) begin
-      drain_buffer <= bank_read_buffer;
-      drain_word   <= bank_read_word;
-    end
+  logic request_clk;
+
+  sru_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (bank_read),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    drain_buffer <= bank_read_buffer;
+    drain_word   <= bank_read_word;
   end
 
   // remember which macro each port read

@@ -3,6 +3,7 @@
 module sru_drain (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          cfg_egress_enable,
   input  logic [1:0]    drain_open,
   input  logic [1:0]    drain_closed,
@@ -105,24 +106,43 @@ module sru_drain (
     if (!rst_n) begin
       active  <= 1'b0;
       buffer  <= 1'b0;
-      row     <= 6'd0;
       segment <= 2'd0;
       format  <= 1'b0;
     end else if (choose && choice_valid) begin
       active  <= 1'b1;
       buffer  <= choice_buffer;
-      row     <= {next_group[choice_buffer][1:0], 4'd0};
       segment <= 2'd0;
       format  <= drain_format[choice_buffer];
     end else if (abort_current || (grant && last_in_group)) begin
       active  <= 1'b0;
     end else if (grant) begin
       if (last_in_row) begin
-        row     <= row + 6'd1;
         segment <= 2'd0;
       end else begin
         segment <= segment + (format ? 2'd2 : 2'd1);
       end
+    end
+  end
+
+  // step the row on its own clock
+  // The last grant of a row group either chooses the next group or stops the
+  // drain, so only the other row ends count the row on.
+  logic row_clk;
+
+  sru_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      ((choose && choice_valid) || (grant && last_in_row && !last_in_group) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (!rst_n) begin
+      row <= 6'd0;
+    end else if (choose && choice_valid) begin
+      row <= {next_group[choice_buffer][1:0], 4'd0};
+    end else begin
+      row <= row + 6'd1;
     end
   end
 
@@ -193,11 +213,18 @@ module sru_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      bank_read_buffer <= buffer;
-      bank_read_word   <= {16{row, segment[1]}};
-    end
+  logic request_clk;
+
+  sru_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    bank_read_buffer <= buffer;
+    bank_read_word   <= {16{row, segment[1]}};
   end
 
   // carry the beat address beside the read
@@ -234,6 +261,7 @@ module sru_drain (
 
   sru_xbar_b2l u_xbar (
     .clk       (clk),
+    .scan_en   (scan_en),
     .load      (read_valid[3]),
     .rotation  (read_rotation[3]),
     .bank_data (bank_read_data),
@@ -276,10 +304,17 @@ module sru_drain (
   assign slots_empty = (slot_count == 3'd0);
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (lane_valid && write_index == 3'(i)) begin
-        slot[i] <= {lane_addr, packed_data};
-      end
+    logic slot_clk;
+
+    sru_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (lane_valid && write_index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot[i] <= {lane_addr, packed_data};
     end
   end
 
@@ -341,10 +376,17 @@ module sru_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      {out_addr, out_data} <= slots_empty ? {lane_addr, packed_data} : head;
-    end
+  logic output_clk;
+
+  sru_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_free),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    {out_addr, out_data} <= slots_empty ? {lane_addr, packed_data} : head;
   end
 
   // track credits
@@ -370,16 +412,28 @@ module sru_drain (
   // The count takes the last beat a cycle after it is sent, to keep the
   // increment off the out_ready path.
   logic sent_last;
+  logic count_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sent_last     <= 1'b0;
-      drained_count <= 16'd0;
+      sent_last <= 1'b0;
     end else begin
       sent_last <= sent && out_addr[14];
-      if (sent_last) begin
-        drained_count <= drained_count + 16'd1;
-      end
+    end
+  end
+
+  sru_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (sent_last || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      drained_count <= 16'd0;
+    end else begin
+      drained_count <= drained_count + 16'd1;
     end
   end
 

@@ -2,6 +2,7 @@
 
 module sru_xbar_b2l (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          load,
   input  logic [3:0]    rotation,
   input  logic [1023:0] bank_data,
@@ -19,10 +20,17 @@ module sru_xbar_b2l (
   end
 
   // register the lane words
-  always_ff @(posedge clk) begin
-    if (load) begin
-      lane_data <= rotated;
-    end
+  logic lane_clk;
+
+  sru_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_data <= rotated;
   end
 
 endmodule
