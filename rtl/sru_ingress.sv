@@ -280,25 +280,19 @@ module sru_ingress (
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 2; buffer++) begin
       if (!rst_n || abort_fire[buffer]) begin
-        fill_open[buffer]   <= 1'b0;
-        slice_count[buffer] <= '0;
+        fill_open[buffer] <= 1'b0;
       end else if (issue_here[buffer]) begin
         if (!fill_open[buffer]) begin
           fill_open[buffer] <= 1'b1;
         end else if (tile_close[buffer]) begin
           fill_open[buffer] <= 1'b0;
         end
-        slice_count[buffer] <= slice_count[buffer] + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 2; buffer++) begin
-      if (issue_here[buffer] && !fill_open[buffer]) begin
-        fill_tile[buffer]   <= head_tile;
-        fill_format[buffer] <= head_format;
-      end
       if (issue_here[buffer] && slice_count[buffer] == 8'd0) begin
         slice_op[buffer]   <= head_op;
         slice_last[buffer] <= head_last;
@@ -306,17 +300,49 @@ module sru_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int buffer = 0; buffer < 2; buffer++) begin
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_fill
+    logic slice_clk;
+    logic tile_clk;
+
+    // A slice ends only on an issue, so the slice gate opens for the map's
+    // clear at the slice end as well as for the set of an issued beat.
+    sru_clock_gate u_slice_gate (
+      .clk         (clk),
+      .enable      (issue_here[buffer] || abort_fire[buffer] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      if (!rst_n || abort_fire[buffer]) begin
+        slice_count[buffer] <= '0;
+      end else begin
+        slice_count[buffer] <= slice_count[buffer] + 8'd1;
+      end
+    end
+
+    always_ff @(posedge slice_clk) begin
       if (!rst_n || abort_fire[buffer] || slice_end[buffer]) begin
         slice_map[buffer] <= '0;
       end else begin
         for (int beat = 0; beat < 256; beat++) begin
-          if (issue_here[buffer] && head_beat_high[beat / 16] && head_beat_low[beat % 16]) begin
+          if (head_beat_high[beat / 16] && head_beat_low[beat % 16]) begin
             slice_map[buffer][beat] <= 1'b1;
           end
         end
       end
+    end
+
+    sru_clock_gate u_tile_gate (
+      .clk         (clk),
+      .enable      (issue_here[buffer] && !fill_open[buffer]),
+      .test_enable (scan_en),
+      .gated_clk   (tile_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
+      fill_tile[buffer]   <= head_tile;
+      fill_format[buffer] <= head_format;
     end
   end
 
@@ -344,25 +370,47 @@ module sru_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      if (context_open[buffer]) begin
-        drain_tile[buffer]   <= fill_tile[buffer];
-        drain_format[buffer] <= fill_format[buffer];
-        drain_spill[buffer]  <= !slice_op[buffer];
-      end
+  // copy the fill context into a new drain context
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_drain
+    logic context_clk;
+
+    sru_clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (context_open[buffer]),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      drain_tile[buffer]   <= fill_tile[buffer];
+      drain_format[buffer] <= fill_format[buffer];
+      drain_spill[buffer]  <= !slice_op[buffer];
     end
   end
 
   // count landed last-slice writes per row group
   // A row group's count restarts when the drain releases it, since the next
   // tile's writes to that group land only after the release.
-  always_ff @(posedge clk) begin
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      for (int group = 0; group < 4; group++) begin
-        if (!rst_n || abort_fire[buffer] || release_group[buffer][group]) begin
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_landed
+    for (genvar group = 0; group < 4; group++) begin : g_group
+      logic count_clk;
+      logic count_clear;
+      logic count_step;
+
+      assign count_clear = !rst_n || abort_fire[buffer] || release_group[buffer][group];
+      assign count_step  = landed_here[buffer] && landed_last && landed_group == 2'(group);
+
+      sru_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_clear || count_step),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
+        if (count_clear) begin
           landed[buffer][group] <= '0;
-        end else if (landed_here[buffer] && landed_last && landed_group == 2'(group)) begin
+        end else begin
           landed[buffer][group] <= landed[buffer][group] + 7'd1;
         end
       end
@@ -386,13 +434,30 @@ module sru_ingress (
   end
 
   // track operations in flight for the abort
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_flight
+    logic flight_clk;
+
+    sru_clock_gate u_flight_gate (
+      .clk         (clk),
+      .enable      (issue_here[buffer] || landed_here[buffer] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (flight_clk)
+    );
+
+    always_ff @(posedge flight_clk) begin
+      if (!rst_n) begin
+        in_flight[buffer] <= '0;
+      end else begin
+        in_flight[buffer] <= in_flight[buffer] + 4'(issue_here[buffer]) - 4'(landed_here[buffer]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 2; buffer++) begin
       if (!rst_n) begin
-        in_flight[buffer]     <= '0;
         abort_pending[buffer] <= 1'b0;
       end else begin
-        in_flight[buffer] <= in_flight[buffer] + 4'(issue_here[buffer]) - 4'(landed_here[buffer]);
         if (cmd_abort[buffer]) begin
           abort_pending[buffer] <= 1'b1;
         end else if (abort_fire[buffer]) begin
@@ -436,17 +501,40 @@ module sru_ingress (
     if (!rst_n) begin
       error_flags     <= '0;
       error_tag_valid <= 1'b0;
-      dropped_count   <= '0;
     end else begin
       error_flags     <= error_kept | error_set;
       error_tag_valid <= tag_kept || drop;
-      dropped_count   <= dropped_count + 16'(drop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drop && !tag_kept) begin
-      error_tag <= head_tag;
+  // hold the tag of the first drop
+  logic tag_clk;
+  logic dropped_clk;
+
+  sru_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (drop && !tag_kept),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    error_tag <= head_tag;
+  end
+
+  // count dropped beats
+  sru_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (drop || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk) begin
+    if (!rst_n) begin
+      dropped_count <= '0;
+    end else begin
+      dropped_count <= dropped_count + 16'd1;
     end
   end
 

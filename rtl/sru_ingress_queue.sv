@@ -69,7 +69,6 @@ module sru_ingress_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count         <= '0;
-      write_pointer <= '0;
       head_pointer  <= '0;
       fetch_pointer <= '0;
       fetch         <= 1'b0;
@@ -78,7 +77,6 @@ module sru_ingress_queue (
       head_valid    <= 1'b0;
     end else begin
       count         <= count_next;
-      write_pointer <= write_pointer + 4'(store);
       head_pointer  <= head_pointer + 4'(load_stored);
       fetch_pointer <= fetch_pointer + 4'(fetch_next);
       fetch         <= fetch_next;
@@ -87,6 +85,24 @@ module sru_ingress_queue (
       if (head_free) begin
         head_valid <= head_load;
       end
+    end
+  end
+
+  // advance the write pointer on each store
+  logic write_clk;
+
+  sru_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (store || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 4'd1;
     end
   end
 
