@@ -133,6 +133,7 @@ module sru #(
   logic [15:0] drained_count;
 
   sru_cdc u_cdc (
+    .scan_en                (scan_en),
     .hclk                   (hclk),
     .fabric_link_rst_n      (fabric_link_rst_n),
     .core_rst_hclk_n        (core_rst_hclk_n),

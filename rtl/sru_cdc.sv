@@ -1,6 +1,8 @@
 // Control and status crossings
 
 module sru_cdc (
+  input  logic        scan_en,
+
   // Fabric side
   input  logic        hclk,
   input  logic        fabric_link_rst_n,
@@ -79,10 +81,17 @@ module sru_cdc (
   assign command_ready = fabric_link_rst_n & (command_request == command_ack_sync);
   assign command_send = command_ready & (command_write | ctrl_resend);
 
-  always_ff @(posedge hclk) begin
-    if (command_send) begin
-      command_hold <= {~command_request, command_ctrl, command_abort, command_error_clear};
-    end
+  logic command_hold_clk;
+
+  sru_clock_gate u_command_hold_gate (
+    .clk         (hclk),
+    .enable      (command_send),
+    .test_enable (scan_en),
+    .gated_clk   (command_hold_clk)
+  );
+
+  always_ff @(posedge command_hold_clk) begin
+    command_hold <= {~command_request, command_ctrl, command_abort, command_error_clear};
   end
 
   always_ff @(posedge hclk) begin
@@ -122,11 +131,18 @@ module sru_cdc (
 
   assign command_take = core_link_rst_n & (command_request_sync != command_ack);
 
-  always_ff @(posedge clk) begin
-    if (command_take) begin
-      command_capture <= command_hold;
-      capture_phase <= command_request_sync;
-    end
+  logic command_capture_clk;
+
+  sru_clock_gate u_command_capture_gate (
+    .clk         (clk),
+    .enable      (command_take),
+    .test_enable (scan_en),
+    .gated_clk   (command_capture_clk)
+  );
+
+  always_ff @(posedge command_capture_clk) begin
+    command_capture <= command_hold;
+    capture_phase <= command_request_sync;
   end
 
   always_ff @(posedge clk) begin
@@ -192,10 +208,17 @@ module sru_cdc (
   // Sample the status each time the previous word has been taken
   assign status_sample = core_link_rst_n & (status_request == status_ack_sync);
 
-  always_ff @(posedge clk) begin
-    if (status_sample) begin
-      status_hold <= status_word;
-    end
+  logic status_hold_clk;
+
+  sru_clock_gate u_status_hold_gate (
+    .clk         (clk),
+    .enable      (status_sample),
+    .test_enable (scan_en),
+    .gated_clk   (status_hold_clk)
+  );
+
+  always_ff @(posedge status_hold_clk) begin
+    status_hold <= status_word;
   end
 
   always_ff @(posedge clk) begin
@@ -222,7 +245,16 @@ module sru_cdc (
   assign status_take = fabric_link_rst_n & (status_request_sync != status_ack);
 
   // Show the core's reset state until a word arrives
-  always_ff @(posedge hclk) begin
+  logic fabric_status_clk;
+
+  sru_clock_gate u_fabric_status_gate (
+    .clk         (hclk),
+    .enable      (status_take || !fabric_link_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fabric_status_clk)
+  );
+
+  always_ff @(posedge fabric_status_clk) begin
     if (!fabric_link_rst_n) begin
       fabric_status_valid <= 1'b0;
       fabric_a_fill <= 1'b0;
@@ -235,7 +267,7 @@ module sru_cdc (
       fabric_error_tag_valid <= 1'b0;
       fabric_drained <= 16'h0000;
       fabric_dropped <= 16'h0000;
-    end else if (status_take) begin
+    end else begin
       fabric_status_valid <= 1'b1;
       fabric_a_fill <= status_hold[0];
       fabric_a_drain <= status_hold[1];
