@@ -467,8 +467,7 @@ held in registers without reset, and no handshake starts until both halves have
 left reset.
 
 ``in_ready`` and ``out_valid`` are gated by the asynchronously asserted core
-reset, so they fall as soon as ``rst_n`` does. Clock-gate enables are forced on
-while the domain's reset is asserted, so that gated flip-flops see their reset.
+reset, so they fall as soon as ``rst_n`` does.
 
 The AHB-Lite address phase is captured in registers cleared by ``hresetn``
 itself, whose release the fabric times to ``hclk``, and not by the synchronized
@@ -504,6 +503,128 @@ reset synchronizers are bypassed. In ``func`` mode both are 0.
 
 The block is flat: it has no hardened partition and so no hierarchy to time
 across. Flat timing is the only timing.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``sru_clock_gate`` placed beside the registers that it
+clocks, with ``scan_en`` on its test enable, so the gate is held open in
+``shift`` and its registers shift on their chains. A gate's enable is the load
+condition of its registers, and a gated register loads in exactly the cycles in
+which an enable register would. Where the registers have a synchronous reset,
+the enable is also forced on while that reset is asserted, so that they see it.
+The gates that replace the hold path of a datapath register without reset have
+no reset term, so those registers hold during reset. The pipeline gates of the
+adder lanes, the banks' read data, the crossbar entry and the fragment queue
+also open during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 36 44
+
+   * - module
+     - gates
+     - registers
+     - enable
+   * - ``sru_add_lane``
+     - 144
+     - each pipeline stage from the slice register to the second history
+       register (9 a lane)
+     - valid of the stage before, or reset
+   * - ``sru_bank``
+     - 16
+     - ``bank_read_data``
+     - ``drain_fetch``, or reset
+   * - ``sru_xbar_l2b``
+     - 1
+     - array entry register
+     - ``issue_valid``, or reset
+   * - ``sru_ingress_queue``
+     - 16
+     - each row of the register file
+     - ``store`` at that row's ``write_pointer``, or reset
+   * - ``sru_ingress_queue``
+     - 2
+     - ``skid``; ``head_tag`` and ``head_data``
+     - ``macro_to_skid``; ``head_load``; each or reset
+   * - ``sru_ingress``
+     - 1
+     - ``input_data``, ``input_tag``
+     - ``take``, or reset
+   * - ``sru_bank``
+     - 16
+     - ``drain_buffer``, ``drain_word``
+     - ``bank_read``
+   * - ``sru_ingress_queue``
+     - 1
+     - ``write_pointer``
+     - ``store``, or reset
+   * - ``sru_ingress``
+     - 2
+     - ``slice_count[b]`` and ``slice_map[b]``
+     - ``issue_here[b]`` or ``abort_fire[b]``, or reset; the map's per-beat
+       set and its clear at the slice end stay inside
+   * - ``sru_ingress``
+     - 2
+     - ``fill_tile[b]``, ``fill_format[b]``
+     - ``issue_here[b]`` while ``fill_open[b]`` is 0
+   * - ``sru_ingress``
+     - 2
+     - ``drain_tile[b]``, ``drain_format[b]``, ``drain_spill[b]``
+     - ``context_open[b]``
+   * - ``sru_ingress``
+     - 8
+     - ``landed[b][g]``
+     - a landed last-slice write of row group ``g``, its release or
+       ``abort_fire[b]``, or reset
+   * - ``sru_ingress``
+     - 2
+     - ``in_flight[b]``
+     - ``issue_here[b]`` or ``landed_here[b]``, or reset
+   * - ``sru_ingress``
+     - 2
+     - ``error_tag``; ``dropped_count``
+     - ``drop`` with no tag kept; ``drop``, or reset
+   * - ``sru_drain``
+     - 6
+     - ``slot[i]``
+     - ``lane_valid`` with ``write_index`` at ``i``
+   * - ``sru_drain``
+     - 1
+     - ``out_addr``, ``out_data``
+     - ``output_free``
+   * - ``sru_drain``
+     - 1
+     - ``bank_read_buffer``, ``bank_read_word``
+     - ``grant``
+   * - ``sru_drain``
+     - 1
+     - ``row``
+     - a row-group choice, a grant at a row end that does not end the row
+       group, or reset
+   * - ``sru_drain``
+     - 1
+     - ``drained_count``
+     - ``sent_last``, or reset
+   * - ``sru_xbar_b2l``
+     - 1
+     - ``lane_data``
+     - ``load`` (``read_valid[3]`` of the drain)
+   * - ``sru_cdc``, ``clk``
+     - 2
+     - ``status_hold``; ``command_capture`` and ``capture_phase``
+     - ``status_sample``; ``command_take``
+   * - ``sru_cdc``, ``hclk``
+     - 2
+     - ``command_hold``; the fabric status registers
+     - ``command_send``; ``status_take``, or the fabric link reset
+
+The block has 230 gates, 228 on ``clk`` and 2 on ``hclk``. The 50 gates from
+``drain_buffer`` on were added after RTL freeze, for the clock power of enable
+registers whose enables are low for most of the workload
+(runs/clock_gating.rst). ``out_ready`` reaches the enable of the
+output register's gate through ``output_free`` alone, because it is a late
+input.
 
 Unit interfaces
 ---------------
