@@ -20,3 +20,6 @@ RUN_EQUIVALENCE = python3 tools/equivalence.py
 
 # Four-state simulation from X without cell delays or timing checks: file list, top, seed
 RUN_FOUR_STATE = poppy sim -nospecify --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3)
+
+# Two-state netlist simulation from Verilator's options, for the activity of the power reports
+RUN_VERILATE = poppy verilate
