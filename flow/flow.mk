@@ -44,7 +44,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor sensitivity sensitivity-route extraction-compare clock-gating ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor power-idle sensitivity sensitivity-route extraction-compare clock-gating ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -253,6 +253,24 @@ recovery-floor: eco
 	python3 scripts/recovery_floor.py --route $(DROUTE_DIR)/rc/endpoints.txt --eco $(ECO_DIR)/rc/endpoints.txt \
 		--recovered $(ECO_DIR)/recover_endpoints.txt --out $(ECO_DIR)/recovery_floor.rpt
 
+# Power of the final layout at TT with both clocks running and no traffic, from a simulation of
+# POWER_NETLIST. It reads the ECO stage as it stands and builds none of it, so that it also runs on a
+# copied stage; a missing input fails it.
+POWER_NETLIST ?= $(ECO_DIR)/$(DESIGN_TOP).v
+POWER_DIR = $(FLOW_DIR)/power
+RUN_POWER = openroad -exit -no_init -threads 1
+
+power-idle:
+	@for file in $(POWER_NETLIST) $(ECO_DIR)/$(DESIGN_TOP).def $(ECO_DIR)/$(DESIGN_TOP).spef $(SETUP_DIR)/setup.tcl; do \
+		test -f $$file || { echo "power-idle: FAIL: no file $$file"; exit 1; }; done
+	python3 scripts/power_activity.py --activity idle --netlist $(POWER_NETLIST) --out $(POWER_DIR) \
+		--liberty $(KIT)/lib/NLDM --verilator "$(RUN_VERILATE)" --threads 4
+	POWER_DEF=$(ECO_DIR)/$(DESIGN_TOP).def POWER_SPEF=$(ECO_DIR)/$(DESIGN_TOP).spef POWER_SDC=constraints/func.sdc \
+		POWER_DUMP=$(POWER_DIR)/idle/idle.vcd POWER_SCOPE=$$(sed -n 's/^scope //p' $(POWER_DIR)/idle/window.txt) \
+		$(RUN_POWER) scripts/power.tcl > $(POWER_DIR)/idle/power.log 2>&1 || { tail -20 $(POWER_DIR)/idle/power.log; exit 1; }
+	python3 scripts/power_report.py --log $(POWER_DIR)/idle/power.log --window $(POWER_DIR)/idle/window.txt \
+		--limits signoff/sru.limits.toml --out $(ECO_DIR)/power_idle.rpt
+
 # Driver slew, delay per fF and load delay of the data nets on the estimate and on the extraction,
 # with the misses that the estimate's scatter predicts as laid out and under the load delay bound.
 # sensitivity-route judges the route stage before detailed routing, drawing on the scatter of an
@@ -322,6 +340,7 @@ signoff: gds
 	$(MAKE) --no-print-directory recovery-floor || status=1; \
 	$(MAKE) --no-print-directory correlation-paths || status=1; \
 	$(MAKE) --no-print-directory sensitivity || status=1; \
+	$(MAKE) --no-print-directory power-idle || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
