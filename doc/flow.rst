@@ -544,6 +544,63 @@ afresh, which moved the estimate of untouched nets. With no recovery at all
 that gave 6 endpoints past the limit, where the kept routes give the route
 stage's own 3.
 
+Idle power
+----------
+
+Sign-off gives the block's power on the testbench's workload. ``make
+power-idle`` gives it for a block that is idle, with both clocks running and
+no traffic, on the ECO stage as it stands. It builds nothing, so you run it
+after ``make eco`` or on a copied stage, and it fails on a missing input.
+
+The testbench tb/power_idle_tb.sv asserts both resets for 16 cycles of their
+own clocks, then holds ``in_valid`` at 0, ``out_ready`` at 1, ``ahb_hsel`` at
+0 with IDLE transfers, and ``scan_en`` and ``test_mode`` at 0. ``clk`` runs at
+900.9 ps and ``hclk`` at 2.0 ns. scripts/power_activity.py simulates the ECO
+netlist (or ``POWER_NETLIST``) with cell models written from the TT Liberty
+files and the macros' behavioural models, waits 400 clk cycles after reset,
+and dumps a VCD of every cell pin over 2,000 clk cycles. It fails when the
+egress raises ``out_valid``, when ``in_ready`` is low at the end, or when the
+dump does not span exactly the window.
+
+scripts/power.tcl reads the final DEF with the flow's LEFs, the TT libraries
+of the cells and the macro copies, the stage's own extraction
+(``7_eco/sru.spef``), constraints/func.sdc with propagated clocks, and the
+VCD. scripts/power_report.py writes ``7_eco/power_idle.rpt`` from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - what it gives
+   * - activity
+     - the activity's name and its window in clk cycles and ns
+   * - pins annotated by the simulation, left to propagation
+     - pin counts of ``report_activity_annotation``
+   * - clock pins
+     - register clock pins and clock-gate outputs, toggling or still, by where
+       their activity comes from
+   * - report_power
+     - internal, switching, leakage and total power of each group, in mW
+   * - total, macros, standard cells and clock
+     - the groups' total with the specified macro power added (2.5 mW a
+       128x64 macro and 1.5 mW a 64x64 macro, from signoff/sru.limits.toml),
+       and the total less the ``fakeregfile_*`` instances
+   * - clock network, sequential, combinational
+     - the groups of ``report_power``
+
+A register whose clock no gate closes takes the clock's own activity (2 / 900.9 ps
+at a duty of 0.5), whatever the dump says. A register behind a gate takes the
+dump's, so a gate that stays closed in the window saves its registers'
+clock power. The report fails on any line of the log that it cannot read, on
+an annotation without VCD pins and on a macro whose power is not specified.
+Every figure is an estimate, because the macro views are typical only and
+carry no power of their own.
+
+On release 1.5's layout (run power-idle-1, runs/power_idle.rst) the report
+read the cells and clock at 19.55 mW idle, against 61.88 mW on sign-off's
+workload. Given sign-off's own workload annotation of release 1.5 in place of
+the VCD, the same session read 61.72 mW.
+
 RC table and correlation
 ------------------------
 
@@ -1040,7 +1097,7 @@ Commands
      - release-1.2: all pass
    * - ``make signoff``
      - the flow to GDS, the whole sign-off, ``layout-checks``, both
-       correlations, the scan shift and four-state reset simulations of the
+       correlations, the idle power, the scan shift and four-state reset simulations of the
        ECO netlist and ``views``, each running even after another fails
      - release-1.2: 45 min from a clean checkout, SIGNOFF PASS
    * - ``make views``
@@ -1072,6 +1129,11 @@ Commands
        200 worst endpoints' spread at both stages, into ``7_eco/recovery_floor.rpt``
      - part of ``make signoff`` from release 1.5; reads the tables of both
        correlation targets
+   * - ``make power-idle``
+     - the idle power of the ECO stage at TT from a simulation of
+       ``POWER_NETLIST`` (default the ECO netlist), into
+       ``7_eco/power_idle.rpt`` (Idle power)
+     - part of ``make signoff``; 150 s on release 1.5's layout
    * - ``make correlation-paths``
      - the slack difference of the worst endpoints by stage, with the nets
        that carry it, at the route stage and at the ECO stage
