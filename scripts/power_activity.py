@@ -13,7 +13,7 @@ from pathlib import Path
 
 from scan_flush import cell_masters, read_ports, write_cell_models
 
-BENCHES = {"idle": Path("tb/power_idle_tb.sv")}
+BENCHES = {"idle": Path("sim/power_idle_tb.sv")}
 SETTLE_CYCLES = 400
 WINDOW_CYCLES = 2000
 
