@@ -552,7 +552,7 @@ power-idle`` gives it for a block that is idle, with both clocks running and
 no traffic, on the ECO stage as it stands. It builds nothing, so you run it
 after ``make eco`` or on a copied stage, and it fails on a missing input.
 
-The testbench tb/power_idle_tb.sv asserts both resets for 16 cycles of their
+The testbench sim/power_idle_tb.sv asserts both resets for 16 cycles of their
 own clocks, then holds ``in_valid`` at 0, ``out_ready`` at 1, ``ahb_hsel`` at
 0 with IDLE transfers, and ``scan_en`` and ``test_mode`` at 0. ``clk`` runs at
 900.9 ps and ``hclk`` at 2.0 ns. scripts/power_activity.py simulates the ECO
