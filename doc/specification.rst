@@ -626,6 +626,31 @@ registers whose enables are low for most of the workload
 output register's gate through ``output_free`` alone, because it is a late
 input.
 
+A group of registers that share one load condition gets a gate when the clock
+power that the gate saves exceeds the gate's own. At TT on the workload a free
+core register's clock pin and its share of the leaf buffer draw c = 1.54 uW,
+and its feedback cell m, which the gate removes, draws almost nothing. A gate
+draws g = 4.24 - 0.28 d uW for its own clock pin, its share of the buffer that
+drives it and its enable cell, where d is its enable's duty, and the 180 gates
+of release 1.5 scatter by s = 1.17 uW about that figure. A group of n registers
+saves n((1 - d)c + m) - g, and pays when that exceeds s. The smallest group
+that pays is therefore
+
+   n = floor((g + s) / ((1 - d)c + m)) + 1
+
+which is 4 registers at a duty up to 0.13, 5 at 0.28 and 7 at 0.52. A group
+whose enable is high nearly all the time pays only by its feedback cells, as
+the output register does. Every group of enable registers at or above its
+smallest size has a gate. The groups left without one, with their reasons, are
+in runs/clock_gating.rst.
+
+The new gates change the clock plan in three figures. The clock reaches 230
+gates at the leaf level instead of 180, 17,825 of the 21,082 registers sit
+behind a gate instead of 12,056, and the largest new gated groups (the
+crossbar's 1,024 lane words and each 528-bit slot) need a subtree of their own
+below the gate, so that such a gate stands above the leaf level. The skew and
+insertion limits hold for their registers as for every other.
+
 Unit interfaces
 ---------------
 
