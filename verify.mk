@@ -69,3 +69,35 @@ reset-x:
 	test $$status -eq 0 || tail -5 $(RESET_X_WORK)/simulate.log; \
 	echo "reset-x: simulation exit $$status after $$(( $$(date +%s) - started )) s, log $(RESET_X_WORK)/simulate.log"; \
 	test $$status -eq 0 && grep -q '^reset-x: PASS' $(RESET_X_WORK)/simulate.log
+
+# Lockstep simulation of the RTL against the frozen RTL, four-state
+# The frozen copy's modules take a frozen_ prefix so that both designs share
+# one simulation. LOCKSTEP_RTL can name another copy of the RTL to compare.
+LOCKSTEP_FROZEN ?= e2041af
+LOCKSTEP_RTL ?= $(RTL_FILES)
+LOCKSTEP_WORK = $(VERIFY_DIR)/gating-lockstep
+LOCKSTEP_SEED ?= 1
+LOCKSTEP_CYCLES ?= 100000
+LOCKSTEP_TIMEOUT_S ?= 1800
+
+.PHONY: gating-lockstep
+
+gating-lockstep:
+	rm -rf $(LOCKSTEP_WORK) && mkdir -p $(LOCKSTEP_WORK)/frozen
+	@echo "gating-lockstep: taking the frozen RTL from $(LOCKSTEP_FROZEN)"
+	@for file in $(RTL_FILES); do \
+		git show $(LOCKSTEP_FROZEN):$$file > $(LOCKSTEP_WORK)/frozen/$$(basename $$file) \
+			|| { echo "gating-lockstep: FAIL: no $$file in $(LOCKSTEP_FROZEN)"; exit 1; }; \
+		sed -i -E 's/\bsru(_[a-z0-9_]+)?\b/frozen_&/g' $(LOCKSTEP_WORK)/frozen/$$(basename $$file); \
+	done
+	@printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(LOCKSTEP_RTL)) \
+		$(foreach file,$(RTL_FILES),$(abspath $(LOCKSTEP_WORK)/frozen/$(notdir $(file)))) \
+		$(abspath sim/gating_lockstep_tb.sv) > $(LOCKSTEP_WORK)/files.f
+	@echo "gating-lockstep: simulating with seed $(LOCKSTEP_SEED)"
+	@started=$$(date +%s); \
+	timeout $(LOCKSTEP_TIMEOUT_S) $(call RUN_FOUR_STATE,$(LOCKSTEP_WORK)/files.f -GCYCLES=$(LOCKSTEP_CYCLES),gating_lockstep_tb,$(LOCKSTEP_SEED)) \
+		> $(LOCKSTEP_WORK)/simulate.log 2>&1; status=$$?; \
+	grep '^gating-lockstep:' $(LOCKSTEP_WORK)/simulate.log; \
+	test $$status -eq 0 || tail -5 $(LOCKSTEP_WORK)/simulate.log; \
+	echo "gating-lockstep: simulation exit $$status after $$(( $$(date +%s) - started )) s, log $(LOCKSTEP_WORK)/simulate.log"; \
+	test $$status -eq 0 && grep -q '^gating-lockstep: PASS' $(LOCKSTEP_WORK)/simulate.log

@@ -1120,6 +1120,12 @@ Commands
    * - ``make reset-x``
      - four-state simulation from X of the RTL, or of ``NETLIST``
      - CI: passes on the RTL and the ECO netlist
+   * - ``make gating-lockstep``
+     - four-state simulation of the RTL beside the frozen RTL of ``e2041af``
+       under random traffic, back-pressure, bus transfers and resets of
+       either domain at any phase, failing on the first output that differs
+       (``LOCKSTEP_RTL`` names another copy of the RTL)
+     - 100,000 ``clk`` cycles in 7 s; not part of CI
    * - ``make correlation-droute``, ``make correlation-eco``
      - the correlation above
      - release-1.5: every capacitance class passes at both stages, slack fails, listed as pending
