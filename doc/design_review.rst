@@ -278,3 +278,191 @@ Found during design
        synthesis keeps.
      - sign-off crossings (passes on the trial tree's netlist);
        runs/reset_bypass.rst
+
+Clock gating change after freeze
+--------------------------------
+
+This review covers the 50 clock gates that were put on enable registers after
+RTL freeze for their clock power (runs/clock_gating.rst): the RTL change of
+commits ``0914cd2``, ``ee62642`` and ``093eee0``, and the Clock gates part of
+the specification from ``42fc053``. Each gate's enable was compared with the
+load condition of its registers in the frozen RTL of ``e2041af``, and the
+cases below were worked through the RTL in ``func`` and ``shift`` mode. The
+testbench passes all twelve runs, and ``make reset-x`` passes on the RTL and
+on the synthesized netlist of the gated RTL (68,882 cells, 230
+``ICGx1_ASAP7_75t_R``). ``make gating-lockstep`` simulates the gated and the
+frozen RTL side by side and finds no output that differs in 100,000 ``clk``
+cycles with seeds 1 and 2, while two bad copies fail it.
+
+Nothing has yet been laid out from the gated RTL, so the clock tree, the
+gating checks, port skew, the scan shift simulation and the crossing check
+have not seen it. The mutant and coverage checks were not run, and the
+equivalence proof against the frozen RTL (``make equivalence-frozen``) is not
+yet in the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D10
+     - none
+     - ``rst_n`` asserts at any phase of a cycle in which a gated register
+       loads, or releases in such a cycle. A gate with a reset term opens
+       while the reset is asserted, and the latch passes the new enable in
+       the low phase, so the register is reset at the next edge as before.
+       A gate without one has the frozen load condition as its enable, so
+       its registers load in reset in exactly the cycles in which they loaded
+       before (``lane_data`` while ``read_valid[3]`` is still high at the
+       first reset edge) and hold otherwise. Nothing reads such a register
+       before it loads again: ``fill_tile`` is read under ``fill_open``, the
+       drain context under ``drain_open``, ``error_tag`` under
+       ``error_tag_valid``, the slots and output register under
+       ``slot_count`` and ``out_valid``, the bank request under
+       ``drain_read``, and the held words only after a toggle. In the release
+       cycle no load condition can be high, because ``in_ready``,
+       ``head_valid``, ``lane_valid`` and ``grant`` are still 0.
+     - None.
+     - ``make gating-lockstep`` (seed 1: 32 core and 7 fabric resets at
+       random phases; seed 2: 26 and 12); ``core_reset``; ``fabric_reset``;
+       ``make reset-x`` on the RTL and the synthesized netlist
+   * - D11
+     - none
+     - ``scan_en`` switches while a gate's enable is low or high. Every gate
+       takes ``scan_en`` as its test enable, so in shift all 230 are open and
+       each register shifts on its chain. When ``scan_en`` falls for capture,
+       the latch takes the functional enable in the low phase before the
+       capture edge, so a register with a low enable holds, as the feedback
+       of its ungated form did, and one with a high enable captures. When it
+       rises, the gate opens at the same edge at which a scan flip-flop would
+       select its scan input. The test enable is timed in ``shift`` against
+       each gate's clock pin: by the 45% input delay on ``clk``, and by the
+       one-period bound into ``hclk`` for the two fabric gates. Stitching
+       follows clock pins back through gates, so those gates' registers stay
+       on chain 16.
+     - None.
+     - ``make scan-flush`` and sign-off timing in ``shift`` on the first
+       layout of the gated RTL (not run); capture with ``scan_en`` at 0 is
+       the ``func`` behaviour of ``make gating-lockstep``
+   * - D12
+     - none
+     - A beat reaches the egress queue while the slots are empty. With
+       ``output_free`` at 1 it goes straight to the output register, it is
+       also written into ``slot[write_index]``, and ``read_index`` steps past
+       that slot in the same cycle, so the ring stays aligned. With
+       ``out_ready`` low it waits in the slot and is read from it in a later
+       cycle. A slot is never written while it still holds a beat, because
+       seven credits cover the output register and six slots. The slot gates
+       do not see ``out_ready``. The output register's gate sees it only
+       through ``output_free``, which is the frozen load condition.
+     - None.
+     - ``make gating-lockstep`` (3,391 cycles of seed 1 with ``out_valid``
+       high and ``out_ready`` low; a copy that gates the output register on
+       ``out_ready`` alone fails at its first beat); ``backpressure``
+   * - D13
+     - medium
+     - The plan gives 50 ps at SS to the leaf level and clock gates and puts
+       the gates at the leaves. A gate that clocks a large group cannot sit
+       at a leaf. ``ICGx1`` alone takes 38 to 61 ps at SS (20 to 40 ps input
+       slew into 2.9 to 5.8 fF, from the kit's table), and its group needs its
+       own buffers below it. On release 1.5 the 528 input registers behind
+       ``u_input_gate`` were three buffer levels down. The change adds seven
+       groups of 528 bits (six slots and the output register), which follow
+       the egress pins along the east edge, and a gate of 1,024 lane words,
+       all at the far end of the tree from the southwest corner. There a gate
+       and its subtree take about 100 to 150 ps, two to three times the leaf
+       budget. The 380 ps cap holds (288.2 ps at SS on release 1.5) only if
+       these gates are driven from higher in the tree, and skew then depends
+       on balancing their subtrees against ungated leaves, with 13.8 ps left
+       below 60 ps on release 1.5.
+     - In the specification, count a gate and its subtree within the 250 ps
+       of the tree, and place large gates above the leaf level. In the flow,
+       the clock tree step must build a subtree below every gate and balance
+       gated against ungated branches. If skew grows, split the lane word and
+       slot gates by egress lane group, so that each gate sits beside its
+       registers (an RTL change). The output registers behind
+       ``u_output_gate`` must also stay within sign-off's window for
+       registers on port paths.
+     - The project's clock tree script at every corner, and sign-off timing
+       (``clocks``, ``port_skew_ns``), on the first layout of the gated RTL
+       (not run)
+   * - D14
+     - low
+     - An enable from a port or from deep logic now ends at a gate, whose
+       clock pin leads its registers by the gate and its subtree (about
+       100 ps, D13). ``out_ready`` arrives 405.4 ps after the mean clock
+       arrival and reaches ``u_output_gate`` through one OR, which leaves
+       an estimated 900.9 - 27 - 100 - 40 (gate setup) - 405 - 60 (input
+       buffer, gate and wire), about +270 ps. ``issue_here`` comes from the whole
+       issue decision at the queue head and now ends at the slice, tile and
+       in-flight gates instead of at 264 feedback cells, so the load moves
+       from the decision's fan-out to the gates' earlier clock. The same
+       structure (``in_valid`` into ``u_input_gate``) passed release 1.5's
+       sign-off timing.
+     - None in the RTL. The gating endpoints must be read among the placed
+       and routed setup paths, because their required time comes from an
+       earlier clock pin than the registers'.
+     - Sign-off timing, item ``gating`` at SS and FF, and placed timing of
+       the gated RTL (not run)
+   * - D15
+     - none
+     - The fabric reads ``status_hold`` while the core might load it again.
+       Its gate opens on ``status_sample``, which needs
+       ``status_request == status_ack_sync`` and toggles the request at the
+       same edge, so the enable stays 0 until the acknowledge has come back
+       through ``u_status_ack_sync``, after the fabric has taken the word on
+       ``status_take``. ``command_hold`` opens on ``command_send``, which
+       needs ``command_request == command_ack_sync``, so it holds until the
+       core's acknowledge returns, and the core takes it two flip-flops after
+       the toggle. The fabric status registers open on ``status_take`` or the
+       fabric link reset. Each enable equals the frozen multiplexer select.
+       The crossing check accepts a clock gate as the qualifier of a held
+       word when its enable follows from a listed synchronizer, and the
+       maximum delays of ``constraints/crossings.sdc`` still match, because a
+       gated clock belongs to its master.
+     - None.
+     - ``make gating-lockstep`` (reads of every register through the status
+       handshake and writes of ``CTRL``, ``ERROR`` and ``ABORT`` through the
+       command handshake, across resets of both domains); ``core_reset``;
+       ``fabric_reset``; sign-off crossings in both modes (not run on the
+       gated netlist)
+   * - D16
+     - none
+     - A gate's enable differs from its register's frozen load condition.
+       All 50 match. Three were rewritten rather than moved: the beat map's
+       per-beat set drops its ``issue_here`` term, which the gate supplies,
+       and its clear at the slice end comes only with an issue; ``row`` steps
+       only at a row end that does not end the row group, which matches the
+       frozen priority because ``grant`` excludes ``abort_current``;
+       ``in_flight`` loads only on an issue or a landing, where the frozen
+       register added zero.
+     - None.
+     - ``make gating-lockstep``; ``make equivalence-frozen`` (not yet in the
+       project)
+   * - D17
+     - low
+     - A gate that loses its reset term leaves its counter at its power-up
+       value. ``make reset-x`` reads only ``ID`` and ``STATUS``, so it passes
+       on a copy whose ``drained_count`` gate has no reset term. No enable of
+       the gated RTL is unknown after reset, in the RTL or in the synthesized
+       netlist, because each reset-term gate is forced open and every other
+       enable is gated by a reset flag (``fill_open``, ``drain_open``,
+       ``head_valid``, ``lane_valid``, ``grant``, ``read_valid``,
+       ``bank_read``, the handshake toggles).
+     - None in the RTL. ``make gating-lockstep`` compares every register
+       read from power-up in four states, and fails on that copy.
+     - ``make gating-lockstep``; ``core_reset`` (fails on the same copy:
+       ``DRAINED`` reads 4 after the second reset, expected 1)
+   * - D18
+     - low
+     - The mutant check has not seen the gated RTL. A stuck enable that only
+       reloads a held value (the bank request, the drain context) is proved
+       harmless by the check, but a lost reset term or an enable that loses a
+       term must be caught by a run.
+     - Run ``make mutants`` on the gated RTL before the change lands, and
+       answer a survivor with a test.
+     - ``make mutants`` (not run; about 1,950 s on release 1.5)
