@@ -166,6 +166,14 @@ def main():
             log(line.split("[eqcheck] ", 1)[-1])
     if not verdict_lines:
         fail(f"the checker gave no verdict (exit {status}), see {work / 'run.log'}")
+
+    # Tell whether the hints carried the proof
+    try:
+        hints_result = json.loads(report.read_text()).get("hints")
+    except (OSError, ValueError):
+        hints_result = None
+    if hints_result:
+        log(f"hints: {hints_result[:160]}")
     if status != 0:
         fail(f"{VERDICTS.get(status, 'unknown exit')} (exit {status}) after {elapsed:.0f} s, see {work / 'run.log'}")
 
