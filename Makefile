@@ -15,8 +15,9 @@ SIGNOFF_THREADS ?= 8
 # Run every check that a landing must pass
 ci: model-tests bench mutants coverage reset-x ci-flow
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
+	$(MAKE) --no-print-directory equivalence-frozen
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
-	@echo "ci: model tests, bench, mutants, coverage, reset, the flow through the ECO and its equivalence passed"
+	@echo "ci: model tests, bench, mutants, coverage, reset, the flow through the ECO, its equivalence and the synthesis against the frozen RTL passed"
 
 # Test the reference model
 model-tests:

@@ -1,6 +1,6 @@
 # Equivalence and four-state reset checks
 
-.PHONY: equivalence reset-x
+.PHONY: equivalence equivalence-frozen reset-x
 
 VERIFY_DIR ?= build/verify
 VERIFY_THREADS ?= 4
@@ -38,6 +38,44 @@ equivalence: $(VERIFY_SETUP)
 		--setup $(VERIFY_SETUP) --rtl $(RTL_FILES) $(if $(RTL_INCLUDES),--include $(RTL_INCLUDES)) \
 		--clock $(EQ_CLOCKS) --hold $(EQ_HELD) --remove-output $(EQ_REMOVED) \
 		--hints $(EQ_HINTS) --threads $(VERIFY_THREADS) --budget $(EQ_BUDGET_S)
+
+# Equivalence of a synthesized netlist to the frozen RTL
+# The frozen RTL is read from git, so the checkout needs its history back to
+# the freeze. With scan_en at 0 a clock gate added after the freeze has to act
+# as the enable of the frozen register that it replaced.
+FROZEN_COMMIT = e2041af
+FROZEN_WORK = $(VERIFY_DIR)/frozen
+FROZEN_REFERENCE = $(FROZEN_WORK)/reference
+FROZEN_BUDGET_S ?= 300
+
+# Synthesize FROZEN_CANDIDATE, a folder with a design.json and the RTL it
+# lists, in place of the flow's synthesis
+FROZEN_CANDIDATE ?=
+FROZEN_SYNTH = $(if $(FROZEN_CANDIDATE),$(VERIFY_DIR)/frozen-synth,$(SYNTH_DIR))
+DESIGN_LIST = python3 -c 'import json, sys; folder, key = sys.argv[1:]; print(" ".join(folder + "/" + name for name in json.load(open(folder + "/design.json"))[key] or []))'
+
+$(VERIFY_DIR)/frozen-synth/$(DESIGN_TOP).v: FORCE | $(SETUP_DIR)/setup.tcl
+	@test -f $(FROZEN_CANDIDATE)/design.json || { echo "equivalence-frozen: FAIL: no design.json in $(FROZEN_CANDIDATE)"; exit 1; }
+	@echo "equivalence-frozen: synthesizing the RTL of $(FROZEN_CANDIDATE)"
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	SYNTH_OUT_DIR=$(dir $@) SYNTH_RTL="$$($(DESIGN_LIST) $(FROZEN_CANDIDATE) files)" SYNTH_INCLUDES="$$($(DESIGN_LIST) $(FROZEN_CANDIDATE) inc)" \
+		SYNTH_SDC=constraints/func.sdc SYNTH_ASYNC_INPUTS="$(ASYNC_INPUTS)" \
+		$(RUN_SYNTH) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+
+equivalence-frozen: $(VERIFY_SETUP) $(FROZEN_SYNTH)/$(DESIGN_TOP).v
+	@echo "equivalence-frozen: reading the RTL of $(FROZEN_COMMIT) from git"
+	@rm -rf $(FROZEN_WORK) && mkdir -p $(FROZEN_REFERENCE)
+	@git show $(FROZEN_COMMIT):design.json > $(FROZEN_REFERENCE)/design.json 2> $(FROZEN_WORK)/git.log || { \
+		sed 's/^/equivalence-frozen: git: /' $(FROZEN_WORK)/git.log; \
+		echo "equivalence-frozen: FAIL: git cannot show the frozen commit $(FROZEN_COMMIT); the check needs a git checkout with its history back to that commit (git fetch --unshallow)"; \
+		exit 1; }
+	git archive $(FROZEN_COMMIT) $$(cd $(FROZEN_REFERENCE) && $(DESIGN_LIST) . files) $$(cd $(FROZEN_REFERENCE) && $(DESIGN_LIST) . inc) \
+		| tar -x -C $(FROZEN_REFERENCE)
+	mkdir -p $(FROZEN_WORK)/proof/inputs
+	python3 scripts/equivalence_netlist.py --netlist $(FROZEN_SYNTH)/$(DESIGN_TOP).v --out $(FROZEN_WORK)/proof/inputs/netlist.v $(if $(BREAK),--break)
+	$(RUN_EQUIVALENCE) --top $(DESIGN_TOP) --work $(FROZEN_WORK)/proof --netlist $(FROZEN_WORK)/proof/inputs/netlist.v \
+		--setup $(VERIFY_SETUP) --rtl $$($(DESIGN_LIST) $(FROZEN_REFERENCE) files) --include $$($(DESIGN_LIST) $(FROZEN_REFERENCE) inc) \
+		--clock $(EQ_CLOCKS) --hold $(EQ_HELD) --hints $(FROZEN_SYNTH)/stages --threads $(VERIFY_THREADS) --budget $(FROZEN_BUDGET_S)
 
 # Four-state reset simulation of the RTL, or of NETLIST with the kit's cell models
 RESET_X_WORK = $(VERIFY_DIR)/reset-x/$(if $(NETLIST),$(notdir $(patsubst %/,%,$(dir $(NETLIST)))),rtl)
