@@ -815,7 +815,9 @@ The core clock tree starts at the southwest corner with a trunk on M7 to the
 middle of the bank array and is balanced from there. Its insertion is budgeted
 at SS as 70 ps for the trunk, 250 ps for the tree and 50 ps for the leaf level
 and clock gates, within the 380 ps that the compute unit balances its blocks
-to. Skew is at most 60 ps. Clock cells are LVT and RVT buffers and inverters.
+to. A gate that clocks more registers than one leaf buffer drives stands above
+the leaf level, and the gate and the subtree below it count within the tree's
+250 ps. Skew is at most 60 ps. Clock cells are LVT and RVT buffers and inverters.
 The ``hclk`` tree is small and lies in the south.
 
 What the models leave out
