@@ -16,6 +16,7 @@ SIGNOFF_THREADS ?= 8
 ci: model-tests bench mutants coverage reset-x ci-flow
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	$(MAKE) --no-print-directory equivalence-frozen
+	$(MAKE) --no-print-directory gating-lockstep
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	@echo "ci: model tests, bench, mutants, coverage, reset, the flow through the ECO, its equivalence and the synthesis against the frozen RTL passed"
 
