@@ -9,7 +9,14 @@ from pathlib import Path
 
 from pending import exit_with
 
-UTILIZATION = (62.5, 63.5)
+# The outline was frozen with the RTL, sized so that the frozen scan netlist filled its core to 63%.
+# From then on the outline is held by its dimensions, and utilization only has a ceiling: a netlist
+# with fewer cells, such as one whose clock gates replace enable multiplexers, fills the same core
+# less, and moving the outline to restore 63% would break the freeze.
+FROZEN_DIE_UM = (208.818, 173.880)
+FROZEN_CORE_UM = (206.658, 171.720)
+OUTLINE_TOLERANCE_UM = 0.0005
+UTILIZATION_MAX = 63.5
 ASPECT = (1.19, 1.21)
 HALO_UM = 1.0
 TAP_ROW_UM = 14.0
@@ -26,11 +33,15 @@ class Layout:
         self.units = int(self.need(r"^UNITS DISTANCE MICRONS (\d+) ;", text, path).group(1))
         die = self.need(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, path)
         self.die = [int(value) for value in die.groups()]
-        rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) ", text, re.M)
+        rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) ", text, re.M)
         if not rows:
             raise SystemExit(f"floorplan: no rows in {path}")
-        self.core_x0 = min(int(x) for x, _ in rows)
-        self.core_y0 = min(int(y) for _, y in rows)
+        self.core_x0 = min(int(x) for x, *_ in rows)
+        self.core_y0 = min(int(y) for _, y, *_ in rows)
+        self.core_x1 = max(int(x) + int(count) * int(step) for x, _, count, step in rows)
+        heights = sorted({int(y) for _, y, *_ in rows})
+        row_height = min((b - a for a, b in zip(heights, heights[1:])), default=0)
+        self.core_y1 = heights[-1] + row_height
         self.components = {}
         for name, master, status, x, y, orient in re.findall(
                 r"^\s*- (\S+) (\S+)(?: \+ SOURCE \S+)? \+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+) ;",
@@ -98,15 +109,34 @@ def read_report(path, keys):
     return values
 
 
-def check_outline(flow_dir, failures, checked):
-    outline = read_report(flow_dir / "2_floorplan" / "outline.rpt", ["die_um", "utilization_pct"])
+def check_outline(outline_report, layout, failures, checked):
+    outline = read_report(outline_report, ["die_um", "core_um", "utilization_pct"])
     width, height = outline["die_um"]
     utilization = outline["utilization_pct"][0]
-    checked.append(f"outline {width:.3f} x {height:.3f} um ({width / height:.3f}:1), utilization {utilization:.2f}%")
+    print(f"floorplan: outline {width:.3f} x {height:.3f} um, utilization {utilization:.2f}%")
+    placed = {
+        "die": (layout.um(layout.die[2] - layout.die[0]), layout.um(layout.die[3] - layout.die[1])),
+        "core": (layout.um(layout.core_x1 - layout.core_x0), layout.um(layout.core_y1 - layout.core_y0)),
+    }
+    for name, frozen, measured in [("die", FROZEN_DIE_UM, outline["die_um"]),
+                                   ("core", FROZEN_CORE_UM, outline["core_um"]),
+                                   ("placed die", FROZEN_DIE_UM, placed["die"]),
+                                   ("placed core", FROZEN_CORE_UM, placed["core"])]:
+        if any(abs(a - b) > OUTLINE_TOLERANCE_UM for a, b in zip(frozen, measured)):
+            failures.append(f"{name} is {measured[0]:.3f} x {measured[1]:.3f} um, "
+                            f"not the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    margin = (FROZEN_DIE_UM[0] - FROZEN_CORE_UM[0]) / 2
+    if abs(layout.um(layout.core_x0 - layout.die[0]) - margin) > OUTLINE_TOLERANCE_UM \
+            or abs(layout.um(layout.core_y0 - layout.die[1]) - margin) > OUTLINE_TOLERANCE_UM:
+        failures.append(f"core starts at ({layout.um(layout.core_x0):.3f}, {layout.um(layout.core_y0):.3f}) um, "
+                        f"not {margin:.3f} um inside the die")
     if not ASPECT[0] <= width / height <= ASPECT[1]:
         failures.append(f"outline is {width / height:.3f}:1, not 1.2:1")
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        failures.append(f"utilization {utilization:.2f}% is off 63%")
+    if utilization > UTILIZATION_MAX:
+        failures.append(f"utilization {utilization:.2f}% is over the {UTILIZATION_MAX}% that the frozen outline allows")
+    checked.append(f"outline {width:.3f} x {height:.3f} um ({width / height:.3f}:1), core "
+                   f"{outline['core_um'][0]:.3f} x {outline['core_um'][1]:.3f} um, as frozen in the floorplan and "
+                   f"the placed layout; utilization {utilization:.2f}%, at most {UTILIZATION_MAX}%")
 
 
 def check_macros(layout, sizes, failures, checked):
@@ -381,7 +411,7 @@ def main():
     sizes = lef_sizes(args.flow_dir / "0_setup" / "setup.tcl")
     failures = []
     checked = []
-    check_outline(args.flow_dir, failures, checked)
+    check_outline(args.flow_dir / "2_floorplan" / "outline.rpt", layout, failures, checked)
     boxes = check_macros(layout, sizes, failures, checked)
     check_keepouts(layout, sizes, boxes, failures, checked)
     check_pins(layout, failures, checked)
