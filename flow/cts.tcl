@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 set stage 4_cts
 open_stage 3_place
 set report_dir [file join $flow_dir $stage]
@@ -49,6 +50,10 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
+# Keep the placement's fan-out limit in the repairs below. It is set only once the tree is
+# built, so that the tree builder clusters the registers as before.
+hold_fanout_limit
+
 # Leave the macro inputs' hold margin to the routed stages. The placement estimate reads their
 # hold 9.4 ps below the final extraction (median, release 1.4), more than the margin itself.
 set_clock_uncertainty -hold 8 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile_*"] \
@@ -60,6 +65,7 @@ set_clock_uncertainty -hold 8 [get_pins -of_objects [get_cells -filter "ref_name
 set setup_margin [expr {0.05 * 900.9}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0 -setup_margin $setup_margin {*}$hold_repair_options
+repair_fanout "the clock tree stage's repair"
 detailed_placement
 check_placement -verbose
 
@@ -74,4 +80,5 @@ report_clock_latency -digits 1 >> [file join $report_dir skew.rpt]
 report_cell_usage > [file join $report_dir cell_usage.rpt]
 puts "flow: setup slack [format %.1f [sta::worst_slack -max]] ps, hold slack [format %.1f [sta::worst_slack -min]] ps"
 write_supply_report [file join $report_dir supply.rpt]
+write_fanout_report [file join $report_dir fanout.rpt]
 save_stage $stage

@@ -1,6 +1,7 @@
 # Detailed routing stage
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 set stage 6_droute
 set report_dir [file join $flow_dir $stage]
 
@@ -21,5 +22,6 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 flow_hook droute
 
 # Check and save the routed layout
+write_fanout_report [file join $report_dir fanout.rpt]
 source [file join $flow_scripts route_checks.tcl]
 finish_routed_stage $stage

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] load_delay.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 set stage 7_eco
 set report_dir [file join $flow_dir $stage]
 
@@ -9,6 +10,7 @@ set report_dir [file join $flow_dir $stage]
 set ::clock_tree_built 1
 open_stage 6_droute [file join $flow_dir 6_droute $design.spef]
 set_propagated_clock [all_clocks]
+hold_fanout_limit
 global_routing_setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir electrical_before.rpt]
 set setup_before [sta::worst_slack -max]
@@ -59,6 +61,7 @@ foreach line [split $hold_ends "\n"] {
     incr added
 }
 puts "flow: $added delay cells put in front of hold endpoints"
+repair_fanout "the ECO's repair"
 detailed_placement
 check_placement -verbose
 
@@ -94,5 +97,6 @@ if {$touched > 0} {
 flow_hook eco
 
 # Check and save the repaired layout
+write_fanout_report [file join $report_dir fanout.rpt]
 source [file join $flow_scripts route_checks.tcl]
 finish_routed_stage $stage

@@ -37,7 +37,7 @@ ASYNC_INPUTS = rst_n hresetn
 
 SDC_FILES = $(filter-out constraints/abstract.sdc,$(wildcard constraints/*.sdc))
 # The router's own hooks count as scripts of every stage
-COMMON_SCRIPTS = flow/common.tcl flow/load_delay.tcl flow/units.tcl $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
+COMMON_SCRIPTS = flow/common.tcl flow/fanout.tcl flow/load_delay.tcl flow/units.tcl $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 SETUP_OUTPUTS = $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/rc_clock.tcl $(SETUP_DIR)/rc_trunk.tcl $(SETUP_DIR)/tracks.tcl
 
 export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
@@ -355,6 +355,7 @@ layout-checks: eco
 	python3 scripts/check_margin.py --stage cts --period $(CORE_PERIOD_PS) $(CTS_DIR)/slack.rpt || status=1; \
 	python3 scripts/check_margin.py --stage route --period $(CORE_PERIOD_PS) $(ECO_DIR)/slack.rpt || status=1; \
 	python3 scripts/check_route.py $(ECO_DIR)/eco.log $(ECO_DIR)/slack.rpt || status=1; \
+	python3 scripts/fanout_table.py --flow-dir $(FLOW_DIR) --out $(ECO_DIR)/fanout_table.rpt || status=1; \
 	python3 scripts/clock_tree.py $(CTS_DIR)/clock_tree.rpt || status=1; \
 	FLOW_CORNERS="ss tt ff" CLOCK_STAGE=7_eco $(RUN_LAYOUT) scripts/clock_tree.tcl > $(ECO_DIR)/clock_tree.log 2>&1 \
 		&& python3 scripts/clock_tree.py --extracted $(ECO_DIR)/clock_tree.rpt || status=1; \

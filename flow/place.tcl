@@ -2,12 +2,13 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] load_delay.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 set stage 3_place
 open_stage 2_floorplan
 source [file join $flow_scripts scan_stitch.tcl]
 
 # Keep fan-out low enough that the scan enable and other wide nets get buffer trees
-set_max_fanout 24 [current_design]
+hold_fanout_limit
 set place_density 0.62
 set setup_margin [expr {0.10 * 900.9}]
 
@@ -51,5 +52,6 @@ puts "flow: setup slack [format %.1f [sta::worst_slack -max]] ps, tns [format %.
 
 source [file join $flow_scripts units.tcl]
 write_unit_report [file join $report_dir units.rpt]
+write_fanout_report [file join $report_dir fanout.rpt]
 write_supply_report [file join $report_dir supply.rpt]
 save_stage $stage

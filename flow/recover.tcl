@@ -19,6 +19,9 @@ set recover_hold_margin 4.0
 set recover_setup_before [sta::worst_slack -max]
 set recover_hold_before [sta::worst_slack -min]
 set recover_hold_limit [expr {min($recover_hold_margin, $recover_hold_before)}]
+
+# Keep the fan-out limit as well, which a removed delay cell breaks where it joins two wide nets
+hold_fanout_limit
 set recover_electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]]
 puts "flow: recovery from setup slack [format %.1f $recover_setup_before] ps and hold slack\

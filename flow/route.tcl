@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] load_delay.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 set stage 5_route
 set report_dir [file join $flow_dir $stage]
 
@@ -9,6 +10,7 @@ set report_dir [file join $flow_dir $stage]
 set ::clock_tree_built 1
 open_stage 4_cts
 set_propagated_clock [all_clocks]
+hold_fanout_limit
 
 # Plan global routes with the layers and capacities that every later stage shares
 global_routing_setup
@@ -47,6 +49,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_load_delay [file join $report_dir load_delay.rpt] load_buffer_route
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_fanout "the route stage's repair"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
@@ -65,4 +68,5 @@ puts "flow: setup slack [format %.1f [sta::worst_slack -max]] ps, tns [format %.
 puts "flow: [count_load_delay] drivers over the load delay bound on the routed estimate"
 
 write_supply_report [file join $report_dir supply.rpt]
+write_fanout_report [file join $report_dir fanout.rpt]
 save_stage $stage

@@ -177,3 +177,14 @@ def test_view_check_sorts_unannotated_drivers(unannotated, status, message, tmp_
     result = view_check(tmp_path, timing=timing, env=env)
     assert result.returncode == status, result.stdout + result.stderr
     assert message in result.stdout, result.stdout
+
+
+@pytest.mark.parametrize("case, status, message", [
+    ("held", 0, "fanout: passed"),
+    ("wide", 1, "net4598 has 35 pins from rebuffer4615/Y (BUFx4_ASAP7_75t_L) and no reason to stay over 25"),
+    ("missing", 1, "7_eco wrote no fan-out report"),
+])
+def test_fanout_table(case, status, message):
+    result = run("fanout_table.py", "--flow-dir", CASES / "fanout" / case, "--stage", "7_eco")
+    assert result.returncode == status, result.stdout + result.stderr
+    assert message in result.stdout, result.stdout
