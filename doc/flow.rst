@@ -118,7 +118,7 @@ The set-up builds four lists from the SS libraries and writes them into
      - cells (route-3)
      - read by
    * - ``dont_use``, barred in layout
-     - 171
+     - 171 (179 from h27-a2 on)
      - ``set_dont_use`` in the floorplan and in every stage that opens a
        checkpoint (``open_stage`` in flow/common.tcl)
    * - ``synth_dont_use``, barred in synthesis
@@ -162,9 +162,10 @@ The set-up builds four lists from the SS libraries and writes them into
    * - ``SDFH*`` (synthesis only)
      - 12
      - scan flip-flops are put in after the floorplan
-   * - ``HB*`` (synthesis only)
-     - 12
-     - delay cells serve hold repair only
+   * - ``HB*``
+     - 12 in synthesis, 8 in layout
+     - delay cells serve hold repair only, and the layout keeps the RVT
+       drives of the hold list open to it
 
 Synthesis warns about the ``ICGx1`` cells that the wrapper instantiates (180
 on route-3) and keeps them, which is intended.
@@ -176,6 +177,15 @@ specification asks, and so are drives below x4. The hold cells are
 ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``, all RVT. The ECO stage puts an
 ``HB4xp67`` in front of every hold endpoint that repair has left (none on
 route-3).
+
+The delay cells of the hold list are reserved for hold repair (hook
+``dont_use``, tools/README.rst), so that no other repair sizes a cell into
+them or out of them. Until release 1.5 the repairs took them as the smallest
+buffers. On the release-1.5 layout the clock tree stage's setup repair turned
+304 buffers into ``HB1xp67`` (RVT, LVT and SLVT), and 11 of them were among
+the 67 drivers over the load delay bound at the route stage, up to 52.3 ps.
+With the reservation (h27-a2) none of the 62 drivers over the bound there is
+a delay cell (runs/fanout_and_gates.rst).
 
 Stages
 ------

@@ -51,6 +51,7 @@ proc open_stage {stage {spef ""}} {
     read_sdc $flow_sdc
     source $rc_table
     set_dont_use $dont_use
+    flow_hook dont_use
 }
 
 # Nets of the clock network: those that the tree builder marked, and those on a register's clock pin

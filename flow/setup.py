@@ -38,13 +38,13 @@ DONT_USE = [
     ("TAPCELL*", "physical only"),
     ("FILLER*", "physical only"),
     ("DECAP*", "physical only"),
+    ("HB*", "delay cells serve hold repair only, in the RVT drives of the hold list"),
 ]
 # Scan flops are barred in synthesis only, since the scan swap brings them in later
 SYNTH_ONLY_DONT_USE = [
     ("SDFH*", "scan flops are put in after the floorplan"),
-    ("HB*", "delay cells serve hold repair only"),
 ]
-# Hold buffers need the HB delay cells, which the fractional rule above would bar
+# Hold buffers need the HB delay cells, which the rules above would bar
 HOLD_CELLS = ["HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67", "BUFx2"]
 CLOCK_BUFFERS = re.compile(r"^(BUFx(4|6f|8|10|12|12f|16f|24)|CKINVDCx\d+|INVx(4|5|6|8|11|13))_ASAP7_75t_(R|L)$")
 
