@@ -347,6 +347,51 @@ The power recovery spends the setup slack that the ECO stage finds above its
 10 ps, so the final setup slack is no longer a measure of what the layout
 could do: before the recovery release-1.2 read +53.5 ps.
 
+Fan-out limit
+-------------
+
+Every session that repairs holds data nets to 24 loads, 25 pins with the
+driver (``set_max_fanout 24``, set by ``hold_fanout_limit`` in
+flow/fanout.tcl): placement, the clock tree stage once its tree is built, the
+route stage, and the ECO stage with its power recovery. The detailed router
+draws a wider net as a chain through its loads, which the global route's
+estimate cannot foresee (runs/route_misses_release_1_4.rst). Until release
+1.5 only the placement held the limit, and the clock tree stage's setup
+repair merged buffered nets beyond it.
+
+After its repairs each of these stages counts the data nets that are still
+over the limit and runs ``repair_design`` if there are any. The recovery
+keeps a delay cell whose removal would join two nets beyond the limit. Every
+stage from placement on writes ``fanout.rpt`` with each data net over 25 pins
+(clock nets and supplies left out), its driver, pin count and the reason why
+it may stay, where the flow knows one (a ``dont_touch`` net, or a net held
+constant by case analysis, which repair leaves whole). ``make layout-checks``
+runs scripts/fanout_table.py, which puts the stages into one table
+(``7_eco/fanout_table.rpt``) and fails on any net over the limit without a
+reason.
+
+.. list-table:: Data nets over 25 pins
+   :header-rows: 1
+
+   * - stage
+     - release 1.5 (release-1.5's flow, rebuilt)
+     - h27-a1
+   * - placement
+     - 0
+     - 0
+   * - clock tree
+     - 193, up to 64 pins
+     - 0
+   * - global route and detailed route
+     - 193, up to 64 pins
+     - 0
+   * - ECO
+     - 228, up to 64 pins
+     - 0
+
+On h27-a1 the repairs kept the limit themselves, and no ``repair_design``
+was needed after them.
+
 Extraction
 ----------
 
@@ -1102,8 +1147,9 @@ Commands
        ``layout-checks``
      -
    * - ``make layout-checks``
-     - floorplan and scan, SLVT share, the three stage margins, routing, and
-       the clock tree on the trial tree and on the extracted ECO stage
+     - floorplan and scan, SLVT share, the three stage margins, routing, the
+       data nets over the fan-out limit at every stage, and the clock tree on
+       the trial tree and on the extracted ECO stage
      - release-1.2: all pass
    * - ``make signoff``
      - the flow to GDS, the whole sign-off, ``layout-checks``, both
@@ -1199,6 +1245,14 @@ Route-3's floorplan report gives the same areas.
    * - die
      - core plus 1.08 um (four rows) on each side
      - 208.818 x 173.880 um, 1.201:1
+
+scripts/check_floorplan.py holds the floorplan report and the placed layout
+to exactly this die and core, 1.08 um apart, and the utilization to at most
+63.5%. It has no lower bound, because the outline is frozen: a netlist with
+fewer cells, such as one whose clock gates take the place of enable
+multiplexers, fills the same core less, and the check reports its figure.
+tests/test_floorplan.py shows a 1.2:1 outline shrunk to 62.6% for such a
+netlist failing, where the earlier rule (62.5% to 63.5%) passed it.
 
 Placement runs at a density of 0.62, just under the outline's utilization.
 Route-3 ended with 92,576 instances, 10,086 hold buffers and 1,142 clock
@@ -1327,10 +1381,15 @@ and the scripts that encode this block's floorplan.
    * - sign-off
      - signoff/
      - the configuration and the limits of your block
+   * - fan-out limit
+     - flow/fanout.tcl
+     - the loads that a data net may have, from your own detailed router's
+       chains (Fan-out limit)
    * - targets
      - scripts/check_floorplan.py, scripts/clock_tree.py,
        scripts/check_slvt.py
-     - utilization, aspect, pin sides, insertion, skew and SLVT limits
+     - the frozen die and core, utilization ceiling, aspect, pin sides,
+       insertion, skew and SLVT limits
 
 You keep the set-up (with your macros named), the cell lists, the RC table,
 the margins as shares of your period, flow/common.tcl, the extraction, the
