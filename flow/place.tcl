@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] load_delay.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 set stage 3_place
 open_stage 2_floorplan
 source [file join $flow_scripts scan_stitch.tcl]
@@ -25,8 +26,13 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set_dont_touch [insert_buffer -net test_mode -buffer_cell $port_buffer \
     -buffer_name test_mode_buffer -net_name test_mode_buffered]
 
-# Place again with timing, then repair wires and timing
+# Place again with timing
 global_placement -incremental -timing_driven -density $place_density
+
+# Put each clock gate among its registers, so that the gated subtree starts where its sinks are
+set clock_gates [place_clock_gates]
+
+# Repair wires and timing
 estimate_parasitics -placement
 repair_design
 flow_hook place_repair
@@ -36,6 +42,7 @@ repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap
 repair_load_delay [file join $flow_dir $stage load_delay.rpt] load_buffer_place
 detailed_placement
 check_placement -verbose
+write_clock_gate_report $clock_gates [file join $flow_dir $stage clock_gates.rpt]
 
 # Report the placed timing at the slow corner
 estimate_parasitics -placement
