@@ -41,6 +41,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_load_delay [file join $flow_dir $stage load_delay.rpt] load_buffer_place
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+detailed_placement
 check_placement -verbose
 write_clock_gate_report $clock_gates [file join $flow_dir $stage clock_gates.rpt]
 
