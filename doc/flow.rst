@@ -185,7 +185,7 @@ buffers. On the release-1.5 layout the clock tree stage's setup repair turned
 304 buffers into ``HB1xp67`` (RVT, LVT and SLVT), and 11 of them were among
 the 67 drivers over the load delay bound at the route stage, up to 52.3 ps.
 With the reservation (h27-a2) none of the 62 drivers over the bound there is
-a delay cell (runs/fanout_and_gates.rst).
+a delay cell.
 
 Stages
 ------
