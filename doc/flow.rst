@@ -118,7 +118,7 @@ The set-up builds four lists from the SS libraries and writes them into
      - cells (route-3)
      - read by
    * - ``dont_use``, barred in layout
-     - 171 (179 from h27-a2 on)
+     - 171 (179 from flow-trial-2 on)
      - ``set_dont_use`` in the floorplan and in every stage that opens a
        checkpoint (``open_stage`` in flow/common.tcl)
    * - ``synth_dont_use``, barred in synthesis
@@ -184,7 +184,7 @@ them or out of them. Until release 1.5 the repairs took them as the smallest
 buffers. On the release-1.5 layout the clock tree stage's setup repair turned
 304 buffers into ``HB1xp67`` (RVT, LVT and SLVT), and 11 of them were among
 the 67 drivers over the load delay bound at the route stage, up to 52.3 ps.
-With the reservation (h27-a2) none of the 62 drivers over the bound there is
+With the reservation (flow-trial-2) none of the 62 drivers over the bound there is
 a delay cell.
 
 Stages
@@ -375,7 +375,7 @@ reason.
 
    * - stage
      - release 1.5 (release-1.5's flow, rebuilt)
-     - h27-a1
+     - flow-trial-1
    * - placement
      - 0
      - 0
@@ -389,7 +389,7 @@ reason.
      - 228, up to 64 pins
      - 0
 
-On h27-a1 the repairs kept the limit themselves, and no ``repair_design``
+On flow-trial-1 the repairs kept the limit themselves, and no ``repair_design``
 was needed after them.
 
 Extraction
