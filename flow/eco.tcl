@@ -46,7 +46,17 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold into the register-file macros to 6 ps more than elsewhere. On r16-a2 a queue
+# macro input that the estimate read above the margin ended 0.2 ps inside the macros' hold
+# margin on the final extraction, and 2 ps more left it unrepaired. With 6 ps more, the same
+# ECO on that run's routed layout left every macro input 5.4 ps clear of the margin.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile_*"] \
+    -filter "name == rclk || name == wclk"]
+set macro_hold_uncertainty [expr {8 + $macro_hold_margin}]
+set_clock_uncertainty -hold [expr {$macro_hold_uncertainty + 6}] $macro_clock_pins
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 
 # Put a delay cell in front of each hold endpoint that the repair left behind
 set hold_cell [lindex $hold_cells 3]
