@@ -375,3 +375,124 @@ workload, from 61.88 mW to 55.4 mW for the standard cells and clock, just
 under the aim of 55.7 mW (10% under release 1.5). The estimate leaves out
 the clock tree that the gated branches need below each gate, the gates'
 place in the tree and the hold cells that the new clock arrivals move.
+
+Attempts
+--------
+
+Three whole runs of the gated RTL were made, 8 threads each, from synthesis
+to the ECO, with the layout checks, both correlations, the path split, the
+sensitivity report, the idle power and sign-off's slack, electrical,
+crossings, clocks and power checks on the result (the third stopped after its
+layout checks, because the release run that followed it repeats every
+measurement on the same layout). Each run kept the fan-out limit of 24 at
+every stage that repairs, reserved the delay cells for hold repair and placed
+every gate at the centroid of its registers (doc/flow.rst).
+
+.. list-table:: Attempts on the clock-gated RTL, against release 1.5
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - r16-a1 (``1760ee8``)
+     - r16-a2 (``4bd3d4e``)
+     - r16-a3 (``94e912d``)
+   * - change
+     - 
+     - the gated RTL and the flow's fan-out limit, delay-cell reservation and gate placement
+     - a second setup repair after the placement's load delay step
+     - 6 ps more hold margin at the macro inputs in the ECO's repair
+   * - clock gates
+     - 180
+     - 230
+     - 230
+     - 230
+   * - instances, routed
+     - 84,928
+     - 80,316
+     - 80,044
+     - 80,084
+   * - hold cells
+     - 2,287
+     - 2,269
+     - 2,235
+     - 2,275
+   * - data nets over 25 pins, placement / tree / route / ECO
+     - 0 / 193 / 193 / 228
+     - 0 / 0 / 0 / 0
+     - 0 / 0 / 0 / 0
+     - 0 / 0 / 0 / 0
+   * - setup margin after placement (90.1 ps)
+     - +106.5 ps
+     - +76.7 ps (fails)
+     - +102.1 ps
+     - +102.1 ps
+   * - setup at SS and hold at FF after the ECO, flow
+     - +53.2 / +0.9 ps
+     - +51.3 / +2.0 ps
+     - +57.6 / -0.2 ps (fails)
+     - +57.6 / +1.7 ps
+   * - extracted skew, SS / TT / FF
+     - 46.2 / 31.2 / 28.4 ps
+     - 41.9 / 34.3 / 32.6 ps
+     - 46.4 / 33.5 / 29.5 ps
+     - 46.4 / 33.5 / 29.5 ps
+   * - extracted insertion, SS / TT / FF
+     - 288.2 / 215.3 / 179.6 ps
+     - 331.1 / 247.9 / 202.4 ps
+     - 319.1 / 236.4 / 192.0 ps
+     - 319.1 / 236.4 / 192.0 ps
+   * - cells and clock on the workload, sign-off's power check at TT
+     - 61.88 mW
+     - 55.28 mW
+     - 55.63 mW
+     - not run
+   * - cells and clock idle, ``make power-idle``
+     - 19.55 mW
+     - 10.17 mW
+     - 10.26 mW
+     - not run
+   * - capacitance classes, route stage: clock, under 10, 10 to 50, 50 to 200 um
+     - 1.010, 1.000, 1.002, 0.992
+     - 1.009, 1.000, 1.005, 0.992
+     - 1.010, 1.001, 1.008, 0.997
+     - not run
+   * - capacitance classes, ECO stage
+     - 1.010, 1.003, 1.023, 1.018
+     - 1.009, 1.003, 1.024, 1.023
+     - 1.013, 1.003, 1.026, 1.026
+     - not run
+   * - 200 worst endpoints past 10 ps, route / ECO stage
+     - 3 (27.3 ps) / 5 (28.2 ps)
+     - 22 (22.0 ps) / 14 (31.3 ps)
+     - 8 (19.8 ps) / 9 (20.9 ps)
+     - not run
+   * - sign-off slack, electrical, crossings, clocks
+     - pass
+     - pass
+     - pass
+     - not run
+
+Power is an estimate throughout, because the register files' views are
+typical only. All three runs moved the 230 gates 8.8 um at the median and
+124.7 um at most, and left them 0.3 um from their registers' centroid at the
+median.
+
+r16-a1 missed the setup margin after placement. Its first repair ended at
+97.2 ps, but the load delay step's upsizing and the legalization after it
+left the issue decision's path from ``head_pointer`` to ``head_repeat`` at
+76.7 ps, through 24 cells, where release 1.5 had the same path at 106.5 ps. A
+second repair after that step gave 102.1 ps on a copy of the run's
+placement, and r16-a2 took it. Its worst miss of the correlation was the
+ingress queue entry gate 0's enable, read 31.3 ps pessimistic on 110 um of
+M7 wire that the gate's move to its registers lengthened. The other misses
+lay in adder lanes 11 and 13, optimistic by 4.7 to 6.3 ps of launch clock and
+by the cells' load.
+
+r16-a2 kept every margin but hold after the ECO: the queue macro input
+``u_ingress.input_data[273]`` into ``g_macro[0]``'s ``wdata_in[17]`` ended
+0.2 ps inside the register files' 7 ps hold margin on the final extraction,
+where the ECO's estimate had seen no need to repair it. Running its ECO again
+on its routed layout with 2 ps more margin at the macro inputs left the path
+as it was, and with 6 ps more it gave +5.4 ps at the macro inputs and +1.7 ps
+in all, setup unchanged, for 33 more cells. r16-a3 took that, and its layout
+equals the release's.

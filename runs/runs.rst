@@ -418,6 +418,39 @@ clock tree.
      - 84,928
      - 13,153 um2
      - signoff_release_1_5.txt, signoff_release_1_5_bars.txt, correlation.rst, recovery.rst, added_cells_release_1_5.txt, hold_cells_release_1_5.txt, worst_paths_release_1_5.txt
+   * - r16-a1
+     - clock-gated RTL of ``1760ee8`` (50 gates after freeze); fan-out limit at every repairing stage, delay cells reserved for hold repair, gates placed at their registers
+     - ECO, layout checks (placement margin failed at 76.7 ps), correlation, path split and sensitivity at both stages, idle power, sign-off slack, electrical, crossings, clocks and power
+     - +51.3 ps flow SS
+     - 0
+     - +2.0 ps flow FF
+     - 0
+     - 0 router
+     - 80,316
+     - 12,737 um2 after the recovery
+     - clock_gating.rst
+   * - r16-a2
+     - clock-gated RTL; flow of ``4bd3d4e`` (a second setup repair after the placement's load delay step)
+     - ECO, layout checks (route check failed on hold), correlation, path split and sensitivity at both stages, idle power, sign-off slack, electrical, crossings, clocks and power
+     - +57.6 ps flow SS
+     - 0
+     - -0.2 ps flow FF
+     - 0
+     - 0 router
+     - 80,044
+     - 12,747 um2 after the recovery
+     - clock_gating.rst
+   * - r16-a3
+     - clock-gated RTL; flow of ``94e912d`` (6 ps more hold margin at the macro inputs in the ECO's repair)
+     - ECO, layout checks (pass)
+     - +57.6 ps flow SS
+     - 0
+     - +1.7 ps flow FF
+     - 0
+     - 0 router
+     - 80,084
+     - not recorded
+     - clock_gating.rst
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
