@@ -523,6 +523,40 @@ there. The ECO repairs to its own 3 ps on top of the margin, which on release
 their estimates can add cells that the power recovery does not remove, so
 check the hold cell count after the first layout with the margin.
 
+From release 1.6 on the ECO repairs the macro inputs to 6 ps more (flow/eco.tcl),
+and puts the pins' uncertainty back before it reports. On r16-a2 its estimate
+saw no need to repair ``u_ingress.input_data[273]`` into a queue macro, whose
+final extraction then read it 0.2 ps inside the margin. The same ECO with 2 ps
+more left that path as it was, and with 6 ps more it left every macro input
+5.4 ps clear of the margin at FF, for 33 more cells (runs/clock_gating.rst).
+
+Clock gates
+-----------
+
+After the timing-driven placement, ``place_clock_gates`` (flow/clock_gates.tcl)
+finds every cell whose master is an ICG, follows its gated clock net through
+buffers and inverters to the registers that it clocks, and moves the gate to
+their centroid, snapped to a site of the nearest row. The placement's own
+repairs and detailed placement then legalize it with the rest, and
+``3_place/clock_gates.rpt`` gives each gate's sinks, its move and where it
+ended against the centroid. The tree builder then starts each gated subtree
+among its registers. On r16-a3 the 230 gates moved 8.8 um at the median and
+124.7 um at most, and ended 0.3 um from their centroid at the median and 9.9 um
+at most. Legalizing straight after the move, instead of in the stage's own
+detailed placement, gave 85,191 instances on a trial of release 1.5's RTL,
+over the limit, and moving the gates after the repairs gave 10 ps less setup
+slack after the ECO.
+
+A gate's move lengthens its enable net where the enable logic lies away from
+the registers. On r16-a1 the ingress queue's entry gate 0 took its enable over
+110 um of M7, which the estimate read 31.3 ps pessimistic at the route stage.
+
+The placement repairs setup twice: once after the timing-driven placement, and
+once more after the load delay step and its legalization, whose upsizing took
+the issue decision's path from ``head_pointer`` to ``head_repeat`` from
+97.2 ps to 76.7 ps on r16-a1, under the 90.1 ps margin. The second repair
+brought it to 102.1 ps.
+
 Power recovery
 --------------
 
