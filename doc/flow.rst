@@ -544,8 +544,8 @@ among its registers. On r16-a3 the 230 gates moved 8.8 um at the median and
 124.7 um at most, and ended 0.3 um from their centroid at the median and 9.9 um
 at most. Legalizing straight after the move, instead of in the stage's own
 detailed placement, gave 85,191 instances on a trial of release 1.5's RTL,
-over the limit, and moving the gates after the repairs gave 10 ps less setup
-slack after the ECO.
+over the limit, and moving the gates after the repairs gave +42.8 ps of setup
+after the ECO on that RTL, against +61.4 ps with the move before them.
 
 A gate's move lengthens its enable net where the enable logic lies away from
 the registers. On r16-a1 the ingress queue's entry gate 0 took its enable over
