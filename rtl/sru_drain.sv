@@ -295,7 +295,7 @@ module sru_drain (
   // moves the read index past its slot in the same cycle, so out_ready never
   // reaches the write index or the slot enables.
   logic         slots_empty;
-  logic [527:0] slot [SLOTS];
+  logic [SLOTS-1:0][527:0] slot;
   logic [527:0] head;
   logic [2:0]   write_index;
   logic [2:0]   read_index;

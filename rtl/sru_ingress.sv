@@ -128,21 +128,21 @@ module sru_ingress (
 
   // fill context of each buffer
   logic [1:0]   fill_open;
-  logic [3:0]   fill_tile [2];
+  logic [1:0][3:0]   fill_tile;
   logic [1:0]   fill_format;
   logic [1:0]   slice_op;
   logic [1:0]   slice_last;
-  logic [7:0]   slice_count [2];
-  logic [255:0] slice_map [2];
+  logic [1:0][7:0]   slice_count;
+  logic [1:0][255:0] slice_map;
 
   // drain context of each buffer
   logic [1:0]   drain_spill;
   logic [1:0]   drain_current;
   logic [1:0]   drain_complete;
-  logic [6:0]   landed [2][4];
+  logic [1:0][3:0][6:0] landed;
   logic [1:0]   read_stale;
   logic [2:0]   groups_read_last [2];
-  logic [3:0]   in_flight [2];
+  logic [1:0][3:0]   in_flight;
   logic [1:0]   abort_pending;
 
   // row groups released by the drain
