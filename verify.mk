@@ -43,6 +43,11 @@ equivalence: $(VERIFY_SETUP)
 # The frozen RTL is read from git, so the checkout needs its history back to
 # the freeze. With scan_en at 0 a clock gate added after the freeze has to act
 # as the enable of the frozen register that it replaced.
+# The six arrays that the gates write under different clocks are declared
+# packed since, so that the RTL's reader maps them to flip-flops. The frozen
+# copy is read with the same declarations, so that their bits are named alike
+# on both sides. The packing changes no behaviour, and make gating-lockstep
+# compares the frozen RTL as it stands.
 FROZEN_COMMIT = e2041af
 FROZEN_WORK = $(VERIFY_DIR)/frozen
 FROZEN_REFERENCE = $(FROZEN_WORK)/reference
@@ -71,6 +76,7 @@ equivalence-frozen: $(VERIFY_SETUP) $(FROZEN_SYNTH)/$(DESIGN_TOP).v
 		exit 1; }
 	git archive $(FROZEN_COMMIT) $$(cd $(FROZEN_REFERENCE) && $(DESIGN_LIST) . files) $$(cd $(FROZEN_REFERENCE) && $(DESIGN_LIST) . inc) \
 		| tar -x -C $(FROZEN_REFERENCE)
+	python3 scripts/frozen_declarations.py $(FROZEN_REFERENCE)
 	mkdir -p $(FROZEN_WORK)/proof/inputs
 	python3 scripts/equivalence_netlist.py --netlist $(FROZEN_SYNTH)/$(DESIGN_TOP).v --out $(FROZEN_WORK)/proof/inputs/netlist.v $(if $(BREAK),--break)
 	$(RUN_EQUIVALENCE) --top $(DESIGN_TOP) --work $(FROZEN_WORK)/proof --netlist $(FROZEN_WORK)/proof/inputs/netlist.v \
