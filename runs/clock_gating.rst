@@ -496,3 +496,50 @@ on its routed layout with 2 ps more margin at the macro inputs left the path
 as it was, and with 6 ps more it gave +5.4 ps at the macro inputs and +1.7 ps
 in all, setup unchanged, for 33 more cells. r16-a3 took that, and its layout
 equals the release's.
+
+Release 1.6
+-----------
+
+The release run (``make signoff`` of ``3521f04``) is r16-a3's flow on the
+gated RTL with six register arrays declared packed (design review, D19), so
+its synthesis, and with it the layout, differ from r16-a3's. The first record
+run, of r16-a3's own commit, stopped at sign-off's rtl check on those arrays.
+
+.. list-table:: Release 1.6 against the expectation and release 1.5
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - expected
+     - release 1.6
+   * - cells and clock on the workload, TT
+     - 61.88 mW
+     - 55.4 mW
+     - 55.52 mW (-10.3%)
+   * - cells and clock idle, TT
+     - 19.55 mW
+     - 
+     - 10.29 mW
+   * - clock network on the workload
+     - 11.72 mW
+     - 
+     - 10.19 mW
+   * - registers behind a gate
+     - 12,056
+     - 17,825
+     - 17,825
+   * - instances, routed
+     - 84,928
+     - 
+     - 79,892
+   * - synthesized cells
+     - 73,151
+     - 
+     - 68,846
+   * - hold cells
+     - 2,287
+     - 
+     - 2,119
+
+The saving came to 6.36 mW against the 6.50 mW expected. Every figure of
+power is an estimate, because the register files' views are typical only.

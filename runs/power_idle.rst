@@ -1,7 +1,7 @@
 Idle power of release 1.5
 =========================
 
-The first run of ``make power-idle`` (run power-idle-1, at ``c77eec9``) read
+The first run of ``make power-idle`` (run power-idle-1, at ``f4cc9b7``) read
 release 1.5's setup and ECO stage, copied from that release's build folder.
 The simulation annotated all 363,635 connected pins of the layout from the
 VCD and left none to propagation. Every one of the 180 clock gates stayed

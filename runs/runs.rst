@@ -451,6 +451,28 @@ clock tree.
      - 80,084
      - not recorded
      - clock_gating.rst
+   * - release-1.6, first record run
+     - clock-gated RTL of ``94e912d`` (r16-a3's), clean checkout
+     - ECO, GDS, whole sign-off stopped after sign-off's rtl check failed: its reader kept six gated arrays as memories (design review, D19)
+     - +57.6 ps flow SS (r16-a3's layout)
+     - 0
+     - +1.7 ps flow FF
+     - 0
+     - 0 router
+     - not counted
+     - not counted
+     - clock_gating.rst
+   * - release-1.6
+     - clock-gated RTL with the gated arrays declared packed; flow of ``3521f04`` (r16-a3's), clean checkout
+     - ECO, GDS, whole sign-off (PASS, recorded), release run, own scripts, views
+     - +43.5 ps flow, +50.5 ps sign-off SS
+     - 0
+     - +1.1 ps flow, +1.1 ps sign-off FF
+     - 0
+     - 0 router, 0 DRC
+     - 79,892
+     - 12,749 um2
+     - signoff_release_1_6.txt, signoff_release_1_6_bars.txt, clock_gating.rst, correlation.rst, added_cells_release_1_6.txt, hold_cells_release_1_6.txt, worst_paths_release_1_6.txt
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
@@ -584,6 +606,30 @@ figures by layer are in correlation.rst.
      - 1.001
      - 3
      - 27.3 ps
+   * - r16-a1
+     - 1.009
+     - 1.000
+     - 1.005
+     - 0.992
+     - 1.001
+     - 22
+     - 22.0 ps
+   * - r16-a2
+     - 1.010
+     - 1.001
+     - 1.008
+     - 0.997
+     - 1.002
+     - 8
+     - 19.8 ps
+   * - release-1.6
+     - 1.012
+     - 0.999
+     - 1.003
+     - 0.995
+     - 1.000
+     - 13
+     - 24.1 ps
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
@@ -599,5 +645,5 @@ their M4 obstructions, the standard cells without fill, and only the clock
 tree's wiring on M4 to M7. The display controls set visibility but no
 transparency, so the signal wiring is left out.
 
-release_1_0.png to release_1_5.png are the release layouts drawn the same
-way, and the README shows release_1_5.png.
+release_1_0.png to release_1_6.png are the release layouts drawn the same
+way, and the README shows release_1_6.png.
