@@ -445,3 +445,26 @@ the 200th worst endpoint (doc/flow.rst, Recovery floor), so setup at SS is
   ``raddr_in[0]`` at +1.0 ps.
 - **Setup at SS, ``shift``.** ``scan_en`` into the drain's slot registers at
   +3,006.6 ps, the same tree as in release 1.4 (+2,960.5 ps).
+
+Release 1.6
+-----------
+
+worst_paths_release_1_6.txt lists the same paths for the release-1.6 run, the
+whole sign-off of the layout of ``3521f04``, in both modes, written by
+scripts/worst_paths.py. The worst ``func`` setup path at SS was read in full
+in ``timing/func/SS/setup.rpt``; the others are named from the excerpt only.
+
+- **Setup at SS, ``func``.** The worst is lane 15's align stage, ``u_add.s1_b[24]``
+  to ``u_add.s2_small[0]``, at +50.5 ps, then lanes 0, 2 and 4 (+61.2 to
+  +65.3 ps) and a crossbar entry register from the ingress head
+  (``entry_element[76]``, +65.5 ps). Lane 15's launch register hangs one
+  buffer level deeper than its capture register (``clkbuf_leaf_38_clk`` and
+  ``clkbuf_6_6__f_clk`` above ``clkbuf_leaf_157_clk``, 312.5 ps at the leaf,
+  against 261.6 ps at the capture leaf), so the capture clock comes about
+  50 ps early and the path loses 6 ps against release 1.5's worst.
+- **Hold at FF, both modes.** +1.1 ps on the ingress queue's hop from
+  ``g_entry[9].row[185]`` to ``g_entry[5].row[185]``, then two more queue hops
+  and the input register ``input_data[28]`` (+1.5 to +2.3 ps). No
+  register-file input is among the five.
+- **Setup at SS, ``shift``.** ``scan_en`` into the drain's output and slot
+  registers at +3,062.0 ps.
