@@ -294,11 +294,12 @@ on the synthesized netlist of the gated RTL (68,882 cells, 230
 frozen RTL side by side and finds no output that differs in 100,000 ``clk``
 cycles with seeds 1 and 2, while two bad copies fail it.
 
-Nothing has yet been laid out from the gated RTL, so the clock tree, the
-gating checks, port skew, the scan shift simulation and the crossing check
-have not seen it. The mutant and coverage checks were not run, and the
-equivalence proof against the frozen RTL (``make equivalence-frozen``) is not
-yet in the project.
+The gated RTL was then laid out in three attempts and the release-1.6 run
+(runs/clock_gating.rst). In the release-1.6 run sign-off's clocks, slack
+(with the clock-gating checks), crossings, mutants and coverage checks
+passed, the scan shift simulation shifted all 17 chains and the proof against
+the frozen RTL (``make equivalence-frozen``) passed. The first record run
+found D19.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +346,8 @@ yet in the project.
        follows clock pins back through gates, so those gates' registers stay
        on chain 16.
      - None.
-     - ``make scan-flush`` and sign-off timing in ``shift`` on the first
-       layout of the gated RTL (not run); capture with ``scan_en`` at 0 is
+     - ``make scan-flush`` on the release-1.6 netlist (17 of 17 chains) and
+       sign-off timing in ``shift`` (pass); capture with ``scan_en`` at 0 is
        the ``func`` behaviour of ``make gating-lockstep``
    * - D12
      - none
@@ -387,9 +388,10 @@ yet in the project.
        registers (an RTL change). The output registers behind
        ``u_output_gate`` must also stay within sign-off's window for
        registers on port paths.
-     - The project's clock tree script at every corner, and sign-off timing
-       (``clocks``, ``port_skew_ns``), on the first layout of the gated RTL
-       (not run)
+     - The project's clock tree script at every corner and sign-off's
+       ``clocks`` check in the release-1.6 run: extracted insertion 300.8 ps
+       and skew 47.3 ps at SS, port skew 17.3 ps; the specification counts a
+       large gate and its subtree in the tree's budget
    * - D14
      - low
      - An enable from a port or from deep logic now ends at a gate, whose
@@ -406,8 +408,8 @@ yet in the project.
      - None in the RTL. The gating endpoints must be read among the placed
        and routed setup paths, because their required time comes from an
        earlier clock pin than the registers'.
-     - Sign-off timing, item ``gating`` at SS and FF, and placed timing of
-       the gated RTL (not run)
+     - Sign-off's ``slack`` check in the release-1.6 run (pass, clock-gating
+       checks included) and the placed timing of r16-a1 to r16-a3
    * - D15
      - none
      - The fabric reads ``status_hold`` while the core might load it again.
@@ -428,8 +430,8 @@ yet in the project.
      - ``make gating-lockstep`` (reads of every register through the status
        handshake and writes of ``CTRL``, ``ERROR`` and ``ABORT`` through the
        command handshake, across resets of both domains); ``core_reset``;
-       ``fabric_reset``; sign-off crossings in both modes (not run on the
-       gated netlist)
+       ``fabric_reset``; sign-off's ``crossings`` check in the release-1.6 run
+       (pass)
    * - D16
      - none
      - A gate's enable differs from its register's frozen load condition.
