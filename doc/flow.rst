@@ -240,7 +240,7 @@ Stages
        extraction of the DEF as sign-off runs it, and timing on it at SS and
        FF in a session of its own
      - +53.5 ps extracted, 0 violations
-   * - ``eco``
+   * - ``timing-eco``
      - ``7_eco``
      - eco.tcl, recover.tcl
      - power recovery and then repair on the extracted timing (hold misses to
@@ -280,7 +280,7 @@ checkpoint, its scripts, flow/common.tcl, the SDC files and the set-up
 outputs) and the tool versions. It is rewritten only when that content
 changes, and only then does the stage run again, from the checkpoint before
 it. A file that is rebuilt with the same bytes therefore reruns nothing, and
-``make eco`` after an edit of flow/route.tcl reruns the route, detailed-route
+``make timing-eco`` after an edit of flow/route.tcl reruns the route, detailed-route
 and ECO stages only. Note that the set-up's stamp hashes flow/setup.py and the
 kit's path, not the kit's files, so after a change to the kit in place you
 must run ``make flow-clean``.
@@ -1241,7 +1241,7 @@ Commands
        the release-1.2 layout's, fitted by the same script to sign-off's
        extraction
 
-The stage targets (``setup`` to ``eco``, ``gds``, ``views``) build up to
+The stage targets (``setup`` to ``timing-eco``, ``gds``, ``views``) build up to
 that stage, and ``make flow-clean`` removes the flow folder.
 
 Sizes of this block

@@ -44,7 +44,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor power-idle sensitivity sensitivity-route extraction-compare clock-gating ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute timing-eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor power-idle sensitivity sensitivity-route extraction-compare clock-gating ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -174,7 +174,7 @@ $(ECO_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/7_eco.sha
 	@grep '^flow:' $(ECO_DIR)/eco.log
 	$(call extract_and_time,7_eco)
 
-eco: $(ECO_DIR)/$(DESIGN_TOP).odb
+timing-eco: $(ECO_DIR)/$(DESIGN_TOP).odb
 
 # GDS of the final layout, merged with the cells' own layouts
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -239,17 +239,17 @@ define path_split
 	python3 scripts/correlation_paths.py --dump $(FLOW_DIR)/$(2)/rc --nets $(FLOW_DIR)/$(2)/rc/nets.txt --out $(FLOW_DIR)/$(2)
 endef
 
-correlation-paths: eco
+correlation-paths: timing-eco
 	$(call path_split,5_route,6_droute)
 	$(call path_split,7_eco,7_eco)
 
-correlation-eco: eco
+correlation-eco: timing-eco
 	$(call correlate,7_eco,7_eco)
 
 # The power recovery's setup floor: the worst endpoints' spread and the estimate's error by slack
 # band at the route stage, the final shift of the endpoints that the recovery brought near its
 # floor, and the spread at the ECO stage. Reads the tables of both correlation targets.
-recovery-floor: eco
+recovery-floor: timing-eco
 	python3 scripts/recovery_floor.py --route $(DROUTE_DIR)/rc/endpoints.txt --eco $(ECO_DIR)/rc/endpoints.txt \
 		--recovered $(ECO_DIR)/recover_endpoints.txt --out $(ECO_DIR)/recovery_floor.rpt
 
@@ -289,7 +289,7 @@ define sensitivity
 		--bound-ps $(LOAD_DELAY_BOUND) --out $(FLOW_DIR)/$(2)/sensitivity.rpt
 endef
 
-sensitivity: eco
+sensitivity: timing-eco
 	$(call sensitivity,5_route,6_droute,$(DROUTE_DIR)/$(DESIGN_TOP).spef)
 	$(call sensitivity,7_eco,7_eco,$(ECO_DIR)/$(DESIGN_TOP).spef)
 
@@ -300,7 +300,7 @@ sensitivity-route: route
 # The router's own extraction of the final layout against the flow's, net by net
 ROUTER_EXTRACT_ARGS ?=
 
-extraction-compare: eco
+extraction-compare: timing-eco
 	$(call wire_dump,7_eco)
 	FLOW_CORNERS=ss EXTRACT_STAGE=7_eco EXTRACT_SPEF=$(ECO_DIR)/rc/router.spef EXTRACT_ARGS="$(ROUTER_EXTRACT_ARGS)" \
 		$(RUN_LAYOUT) scripts/router_extraction.tcl > $(ECO_DIR)/rc/router_extraction.log 2>&1 \
@@ -347,7 +347,7 @@ signoff: gds
 	exit $$status
 
 # The project's own checks of the placed, clock-tree and final layouts
-layout-checks: eco
+layout-checks: timing-eco
 	@status=0; \
 	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --stage 3_place --limits signoff/sru.limits.toml || status=1; \
 	python3 scripts/check_slvt.py $(ECO_DIR)/$(DESIGN_TOP).def || status=1; \
@@ -362,7 +362,7 @@ layout-checks: eco
 	exit $$status
 
 # Flow at full size through the ECO with its own checks, as continuous integration runs it
-ci-flow: eco
+ci-flow: timing-eco
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_TOP).def --out $(EARLY_DIR) -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory layout-checks
 
