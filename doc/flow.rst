@@ -639,7 +639,7 @@ Idle power
 Sign-off gives the block's power on the testbench's workload. ``make
 power-idle`` gives it for a block that is idle, with both clocks running and
 no traffic, on the ECO stage as it stands. It builds nothing, so you run it
-after ``make eco`` or on a copied stage, and it fails on a missing input.
+after ``make timing-eco`` or on a copied stage, and it fails on a missing input.
 
 The testbench sim/power_idle_tb.sv asserts both resets for 16 cycles of their
 own clocks, then holds ``in_valid`` at 0, ``out_ready`` at 1, ``ahb_hsel`` at
