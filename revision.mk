@@ -34,3 +34,10 @@ REVISION_MODEL_TESTS = $(notdir $(shell grep -l '^from model\|^import model' tes
 
 revision-model-tests: $(REVISION_DESIGN)
 	cd $(REVISION_SRC)/tests && python3 -m pytest -q -p no:cacheprovider $(REVISION_MODEL_TESTS)
+
+# Run the patched testbench on the base RTL, where each of its named checks must fail
+REVISION_THREADS ?= 4
+
+revision-bench-base: $(REVISION_DESIGN)
+	python3 scripts/revision_bench_base.py --base design.json --revision $(REVISION_DESIGN) \
+		--work $(REVISION_SRC)/bench-base --flow $(FLOW_DIR) --threads $(REVISION_THREADS)
