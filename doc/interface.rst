@@ -4,6 +4,12 @@ Bielefeld-SRU interface
 This is what you see at the ports and registers of ``sru``. It is written so
 that a testbench can be built from it alone.
 
+Release 1.7 comes as a base and as an ECO revision of it. The two differ in
+``DROPPED``, which the revision holds at 0xFFFF, and in a write to a read-only
+register, which the revision refuses with the ``ERROR`` response. Both
+behaviours are given below where they differ, and everything else applies to
+both.
+
 Ports
 -----
 
@@ -288,6 +294,11 @@ Requests that meet
        the last of them does not carry ``last``
    * - two AHB writes
      - applied to the core in the order written
+   * - in the revision, a write to a read-only register behind a write that is
+       held with ``ahb_hreadyout`` low
+     - the held write completes with ``OKAY`` and its command is sent as
+       usual; the read-only write's address phase is taken when the held write
+       ends, and it gets the two-cycle ``ERROR`` response in its own data phase
 
 Registers
 ---------
@@ -295,7 +306,8 @@ Registers
 AHB-Lite subordinate, word registers at byte offsets in ``ahb_haddr[11:0]``.
 Transfers are zero wait state unless stated. A transfer with ``ahb_hsize`` other
 than word, or to an offset of 0x020 or above, gets the two-cycle ``ERROR``
-response and changes nothing.
+response and changes nothing. In the revision so does a write to a read-only
+register (RO in the table).
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +360,8 @@ response and changes nothing.
      - ``DROPPED``
      - RO
      - 0
-     - [15:0] beats dropped, modulo 2^16
+     - [15:0] beats dropped; modulo 2^16 in the base, held at 0xFFFF in the
+       revision
 
 ``A_FILL`` is 1 while buffer A has an open tile and ``A_DRAIN`` while it has a
 tile ready or being drained; ``B_FILL`` and ``B_DRAIN`` likewise.
@@ -366,8 +379,30 @@ reads 0 while the core is in reset, since no command is sent then. A read of
 ``ERROR`` soon after a write that clears bits can still return them, until the
 next status word arrives.
 
-Address bits 1:0 are ignored. A write to a read-only register gets the
-``OKAY`` response and changes nothing.
+Address bits 1:0 are ignored.
+
+In the revision ``DROPPED`` stops at 0xFFFF and stays there until a core reset
+clears it, while beats are still dropped, flagged in ``ERROR`` and recorded in
+``ERROR_TAG`` as before. After ``hresetn`` alone it reads 0 until the first
+status word arrives, as the other status registers do, and 0xFFFF again after
+that. ``DRAINED`` counts modulo 2^16 in
+both, since you read it as a difference.
+
+A write to a read-only register changes nothing in either version. The base
+gives it the ``OKAY`` response. The revision gives it the two-cycle ``ERROR``
+response, decided in the address phase as for a bad size or offset, so it
+takes no wait state for the command handshake and does not depend on the core
+being out of reset. Writes to ``CTRL``, ``ERROR`` and ``ABORT``, and every read,
+are answered as in the base.
+
+A write that is held keeps ``ahb_hreadyout`` low, so the address phase of the
+transfer behind it is only sampled in the cycle in which the held write ends.
+In the revision a read-only write behind it therefore gets its ``ERROR``
+response in its own data phase, after the held write has completed with
+``OKAY``. A write to ``CTRL``, ``ERROR`` or ``ABORT`` behind the read-only write
+is held as usual while the previous command is still in the crossing. If the
+manager cancels the transfer behind an ``ERROR`` response, as AHB-Lite allows in
+the response's second cycle, no transfer is taken.
 
 Resets
 ------
@@ -409,7 +444,9 @@ An ingress beat offered in the first cycle after ``rst_n`` rises is taken as
 soon as ``in_ready`` is high; ``in_ready`` rises once the core has left reset
 and has the configuration. An AHB transfer whose address phase ends at the first
 ``hclk`` edge after ``hresetn`` rises is completed normally, with wait states
-until the fabric side has left reset.
+until the fabric side has left reset. In the revision a read-only write there
+gets those wait states with ``ahb_hresp`` low, and then the two-cycle ``ERROR``
+response.
 
 Scan
 ----
