@@ -826,3 +826,93 @@ What the models leave out
 The two Murphi models check tile-buffer ownership and the read-add-write
 pipeline at the smallest size at which requests collide. Their scope and what
 writing them decided are given in formal/README.rst.
+
+ECO revision
+------------
+
+Release 1.7's ECO revision changes two behaviours of the base, and the
+interface description gives both versions. It is made on the base's final
+layout on the metal and via masks alone, by connecting spare cells, so both
+changes are kept to a few gates:
+
+- ``DROPPED`` holds at 0xFFFF until a core reset clears it. A count that wraps
+  reads 0 after 65,536 drops and hides a fault. ``DRAINED`` keeps counting
+  modulo 2^16, because it is read as a difference.
+- A write to ``ID``, ``STATUS``, ``ERROR_TAG``, ``DRAINED`` or ``DROPPED`` gets
+  the ``ERROR`` response and changes nothing, so that software that writes a
+  wrong offset sees it. The base answers such a write with ``OKAY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - base
+     - revision
+   * - ``sru_ingress``
+     - ``u_dropped_gate`` enable ``drop || !rst_n``
+     - ``(drop && !(&dropped_count)) || !rst_n``; the adder and the count
+       register are unchanged
+   * - ``sru_ahb_regs``
+     - ``data_error`` loads ``address_error`` when ``ahb_hready`` is high
+     - loads ``address_error`` or a write (``ahb_hwrite``) to one of the five
+       read-only offsets of ``ahb_haddr[4:2]``
+
+The count stops by closing its clock gate. Note that this makes the enable of
+``u_dropped_gate`` differ from the load condition of ``dropped_count`` in the
+frozen RTL, which is ``drop`` alone, so the rule of the clock gates section does
+not hold for this gate in the revision. The revision's netlist is proved equal
+to its own patched RTL, not to the frozen one. The read-only decode feeds the
+flag that a bad size or offset already sets, so the data phase, the two-cycle
+response and the held write are the base's logic.
+
+The changes stand as patches in eco/: ``rtl.patch``, ``tb.patch`` and
+``model.patch``. ``make revision-sources`` copies rtl/, tb/, model/, sim/ and
+tests/ into the build folder's ``revision`` folder, applies the patches there
+and writes a design.json that lists the copy. The base's sources stay as
+frozen. ``make revision-model-tests`` runs the patched model's tests, and
+``make revision-bench-base`` runs the patched testbench on the base RTL. The
+sign-off configuration of the revision is signoff/sru_eco.toml.
+
+The testbench's new checks carry names, and each must fail on the base RTL.
+With ``+keep_going`` a failed named check is reported and the run goes on, so
+that ``make revision-bench-base`` sees every one of them fail there, and passes
+only if each does and every other check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+     - case
+   * - ``dropped_saturates``
+     - ``beat_errors``
+     - 65,538 drops back to back, one a cycle, then REPEAT, TILE and EMPTY
+       drops after an ``ERROR`` clear; ``DROPPED`` reads 0xFFFF, ``ERROR`` and
+       ``ERROR_TAG`` as before
+   * - ``dropped_fabric_reset``
+     - ``beat_errors``
+     - ``hresetn`` alone while beats are dropped at 0xFFFF; ``DROPPED`` reads
+       0xFFFF once status arrives
+   * - ``dropped_core_reset``
+     - ``beat_errors``
+     - ``rst_n`` alone in mid-traffic at 0xFFFF; 0 after it, then 37 after 37
+       drops
+   * - ``read_only_write``
+     - ``ahb_regs``
+     - a write to each read-only register, idle
+   * - ``read_only_write_traffic``
+     - ``ahb_regs``
+     - a write to each read-only register while tiles and drops go on
+   * - ``read_only_write_held``
+     - ``ahb_regs``
+     - read-only writes behind held ``CTRL`` writes, back to back
+   * - ``read_only_write_core_reset``
+     - ``core_reset``
+     - a write to each read-only register in the first ``hclk`` cycle after
+       ``rst_n`` rises, five resets in mid-traffic
+   * - ``read_only_write_fabric_reset``
+     - ``fabric_reset``
+     - the same after ``hresetn`` rises, with wait states before ``ERROR``
+
+The drops run at the fastest rate that the ingress takes them, because the
+gate-level runs repeat the bench and the count must pass 65,536.
