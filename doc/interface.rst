@@ -401,8 +401,8 @@ In the revision a read-only write behind it therefore gets its ``ERROR``
 response in its own data phase, after the held write has completed with
 ``OKAY``. A write to ``CTRL``, ``ERROR`` or ``ABORT`` behind the read-only write
 is held as usual while the previous command is still in the crossing. If the
-manager cancels the transfer behind an ``ERROR`` response, as AHB-Lite allows in
-the response's second cycle, no transfer is taken.
+manager cancels the transfer behind an ``ERROR`` response by driving IDLE
+during the response, as AHB-Lite allows, no transfer is taken.
 
 Resets
 ------
