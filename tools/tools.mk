@@ -23,3 +23,6 @@ RUN_FOUR_STATE = poppy sim -nospecify --timescale 1ns/1ps -f $(1) --top $(2) --s
 
 # Two-state netlist simulation from Verilator's options, for the activity of the power reports
 RUN_VERILATE = poppy verilate
+
+# Mapping of the ECO logic onto the spare cells' masters, those in ECO_MAP_CELLS
+RUN_ECO_MAP = gatesyn tools/eco_map.tcl
