@@ -1,0 +1,33 @@
+// Base layout's netlist: a scan flop, a gated register, a macro and spares
+module top (clk, scan_en, scan_in, a, b, c, y, scan_out);
+  input clk;
+  input scan_en;
+  input scan_in;
+  input a;
+  input b;
+  input c;
+  output y;
+  output scan_out;
+  wire n1;
+  wire n2;
+  wire qn1;
+  wire q2;
+  wire q2n;
+  wire gclk;
+  wire tie0;
+  wire [3:0] rdata;
+  NAND2xp5_TEST g1 (.A(a), .B(b), .Y(n1));
+  INVx1_TEST g2 (.A(c), .Y(n2));
+  SDFHx1_TEST \r1$_DFF_P_  (.CLK(clk), .D(n1), .SE(scan_en), .SI(scan_in), .QN(qn1));
+  ICGx1_TEST u_gate (.CLK(clk), .ENA(a), .SE(scan_en), .GCLK(gclk));
+  DFFx1_TEST r2 (.CLK(gclk), .D(n2), .Q(q2));
+  INVx1_TEST g5 (.A(q2), .Y(q2n));
+  NOR2xp5_TEST g3 (.A(qn1), .B(q2n), .Y(y));
+  INVx1_TEST g6 (.A(q2), .Y(scan_out));
+  RAM4_TEST u_ram (.clk(clk), .wdata({q2, n2, a, b}), .rdata(rdata));
+  TIELOx1_TEST spare_tie_0 (.L(tie0));
+  NOR2xp5_TEST spare_0 (.A(tie0), .B(tie0));
+  NAND2xp5_TESTL spare_1 (.A(tie0), .B(tie0));
+  DFFx1_TEST spare_2 (.CLK(clk), .D(tie0));
+  FILLER_TEST fill_0 ();
+endmodule

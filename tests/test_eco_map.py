@@ -1,0 +1,47 @@
+# ECO logic, mapping and spare assignment on a hand-written block
+
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "eco_map"
+LIBERTY = CASES / "cells.lib"
+
+
+def run(script, *arguments):
+    command = [sys.executable, ROOT / "scripts" / script, *arguments]
+    result = subprocess.run([str(each) for each in command], capture_output=True, text=True, cwd=ROOT)
+    print(result.stdout + result.stderr)
+    return result
+
+
+def compare(out, revision=CASES / "revision.v", base=CASES / "base.v"):
+    return run("eco_diff.py", "--base", base, "--revision", revision, "--liberty", LIBERTY,
+               "--hold", "scan_en=0", "--ignore", "scan_out*", "spare_*", "--out", out)
+
+
+def test_changed_register_and_its_new_logic(tmp_path):
+    result = compare(tmp_path)
+    assert result.returncode == 0
+    assert "changed: r1$_DFF_P_ (differs on" in result.stdout
+    changes = json.loads((tmp_path / "changes.json").read_text())
+    assert [item["name"] for item in changes["endpoints"]] == ["r1$_DFF_P_"]
+    assert changes["endpoints"][0]["endpoint"] == "r1$_DFF_P_/D"
+    assert [item["master"] for item in changes["cells"]] == ["NOR2xp5_TEST"]
+    assert [(item["base"], item["inverted"]) for item in changes["inputs"]] == [(["n1"], False), (["n2"], False)]
+    assert "net\tn1" in (tmp_path / "query.txt").read_text().splitlines()
+
+
+def test_comparison_fails_when_nothing_changed(tmp_path):
+    result = compare(tmp_path, revision=CASES / "base.v")
+    assert result.returncode == 1
+    assert "FAIL: no endpoint changed" in result.stdout
+
+
+def test_comparison_fails_on_a_register_of_one_side(tmp_path):
+    result = compare(tmp_path, revision=CASES / "extra_register.v")
+    assert result.returncode == 1
+    assert "only in the revision: r3" in result.stdout
+    assert "FAIL: 0 endpoints only in the base and 1 only in the revision" in result.stdout
