@@ -22,6 +22,11 @@ def compare(out, revision=CASES / "revision.v", base=CASES / "base.v"):
                "--hold", "scan_en=0", "--ignore", "scan_out*", "spare_*", "--out", out)
 
 
+def assign(out, changes, mapped=CASES / "mapped.v", spares=CASES / "spares.tsv"):
+    return run("eco_assign.py", "--changes", changes / "changes.json", "--mapped", mapped, "--liberty", LIBERTY,
+               "--spares", spares, "--pins", CASES / "pins.tsv", "--distance", "45", "--out", out)
+
+
 def test_changed_register_and_its_new_logic(tmp_path):
     result = compare(tmp_path)
     assert result.returncode == 0
@@ -45,3 +50,31 @@ def test_comparison_fails_on_a_register_of_one_side(tmp_path):
     assert result.returncode == 1
     assert "only in the revision: r3" in result.stdout
     assert "FAIL: 0 endpoints only in the base and 1 only in the revision" in result.stdout
+
+
+def test_spare_nearest_the_pins_is_taken(tmp_path):
+    assert compare(tmp_path).returncode == 0
+    result = assign(tmp_path, tmp_path)
+    assert result.returncode == 0
+    assert "equals the new logic on all 4 input values" in result.stdout
+    edits = (tmp_path / "edits.tsv").read_text().splitlines()
+    assert edits == ["create\teco_o0", "connect\tspare_0\tA\tn1", "connect\tspare_0\tB\tn2",
+                     "connect\tspare_0\tY\teco_o0", "connect\tr1$_DFF_P_\tD\teco_o0"]
+    used = (tmp_path / "spares_used.tsv").read_text().splitlines()
+    assert used[1].split("\t")[:4] == ["spare_0", "NOR2xp5_TEST", "NOR2", "_1_"]
+
+
+def test_assignment_fails_without_a_spare_in_reach(tmp_path):
+    assert compare(tmp_path).returncode == 0
+    result = assign(tmp_path, tmp_path, spares=CASES / "spares_far.tsv")
+    assert result.returncode == 1
+    assert "FAIL: no free spare of type NOR2 within 45 um of _1_ (NOR2xp5_TEST) at (" in result.stdout
+    assert "the nearest, spare_3, is " in result.stdout
+    assert not (tmp_path / "edits.tsv").exists()
+
+
+def test_assignment_fails_on_a_wrong_mapping(tmp_path):
+    assert compare(tmp_path).returncode == 0
+    result = assign(tmp_path, tmp_path, mapped=CASES / "mapped_wrong.v")
+    assert result.returncode == 1
+    assert "FAIL: the mapped logic differs from the new logic at o0" in result.stdout
