@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/views.mk
 -include formal/model.mk
 include verify.mk
+include flow/eco.mk
 
 SIGNOFF_THREADS ?= 8
 

@@ -1,6 +1,7 @@
 # ECO logic, mapping and spare assignment on a hand-written block
 
 import json
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -78,3 +79,43 @@ def test_assignment_fails_on_a_wrong_mapping(tmp_path):
     result = assign(tmp_path, tmp_path, mapped=CASES / "mapped_wrong.v")
     assert result.returncode == 1
     assert "FAIL: the mapped logic differs from the new logic at o0" in result.stdout
+
+
+def record(tmp_path, bound, verdict="EQUIVALENT"):
+    assert compare(tmp_path).returncode == 0
+    assert assign(tmp_path, tmp_path).returncode == 0
+    shutil.copy(CASES / "mapped.v", tmp_path / "mapped.v")
+    nets = ["net\tchange\ttie\tadded\tremoved",
+            "eco_o0\tnew\t0\tspare_0/Y r1$_DFF_P_/D\t-",
+            "n1\tmoved\t0\tspare_0/A\tr1$_DFF_P_/D",
+            "n2\tgained\t0\tspare_0/B\t-",
+            "tie0\tlost\t1\t-\tspare_0/A spare_0/B"]
+    (tmp_path / "changed_nets.tsv").write_text("\n".join(nets) + "\n")
+    (tmp_path / "report.json").write_text(json.dumps({"verdict": verdict}))
+    config = tmp_path / "eco.toml"
+    config.write_text("" if bound is None else f'[[goal]]\nfigure = "nets_rerouted"\nmax = {bound}\n')
+    return run("eco_report.py", "--changes", tmp_path, "--changed-nets", tmp_path / "changed_nets.tsv",
+               "--proof", tmp_path / "report.json", "--config", config, "--distance", "45", "--out", tmp_path / "eco.rpt")
+
+
+def test_record_counts_the_nets_against_the_bound(tmp_path):
+    result = record(tmp_path, 4)
+    assert result.returncode == 0
+    text = (tmp_path / "eco.rpt").read_text()
+    assert "The bound on nets rerouted is 4" in text and "the edits change 4" in text
+    assert "spare_0  NOR2  NOR2xp5_TEST  20.0" in text
+
+
+def test_record_fails_over_the_bound(tmp_path):
+    result = record(tmp_path, 3)
+    assert result.returncode == 1
+    assert "FAIL: 4 nets changed, over the bound of 3" in result.stdout
+
+
+def test_record_fails_without_a_bound_or_a_proof(tmp_path):
+    result = record(tmp_path, None)
+    assert result.returncode == 1
+    assert "FAIL: no nets_rerouted goal" in result.stdout
+    result = record(tmp_path, 4, verdict="NOT EQUIVALENT")
+    assert result.returncode == 1
+    assert "FAIL: the proof says NOT EQUIVALENT" in result.stdout
