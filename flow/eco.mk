@@ -80,7 +80,7 @@ ECO_LIMITS = signoff/sru_eco.toml
 eco-report: eco-equivalence
 	python3 scripts/eco_report.py --changes $(REVISION_CHANGES) --changed-nets $(REVISION_CHANGED_NETS) \
 		--proof $(VERIFY_DIR)/equivalence/$(notdir $(REVISION_DIR))/report.json --config $(ECO_LIMITS) \
-		--distance $(ECO_SPARE_DISTANCE) --out $(REVISION_DIR)/eco.rpt
+		--distance $(ECO_SPARE_DISTANCE) --out $(REVISION_DIR)/eco_logic.rpt
 
 # Routing of the changed nets, where the checkout has it
 -include flow/eco_route.mk

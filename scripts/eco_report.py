@@ -113,8 +113,8 @@ def main():
     ties = sum(row["tie"] == "1" for row in nets)
     rows = [(kind, changes_by_kind.get(kind, 0)) for kind in ("new", "gained", "lost", "moved")]
     lines += table(rows + [("all", len(nets))], ("change", "nets"))
-    lines += ["", f"{ties} of the nets that lost pins are tie nets. The bound on nets rerouted is {bound} "
-              f"({bound_file}), and the edits change {len(nets)}."]
+    lines += ["", f"Among them are {ties} tie nets that lost spare inputs. The edits change {len(nets)} nets, and the "
+              f"bound on nets rerouted is {bound} ({bound_file})."]
     lines += ["", "Equivalence", "-----------", "", f"The netlist of the edited database against the revised RTL: {verdict}."]
     args.out.write_text("\n".join(lines) + "\n")
     log(f"wrote {args.out}: {len(changes['endpoints'])} endpoints, {len(spares)} spares, {len(nets)} nets changed (bound {bound}), proof {verdict}")

@@ -102,7 +102,7 @@ def test_record_counts_the_nets_against_the_bound(tmp_path):
     result = record(tmp_path, 4)
     assert result.returncode == 0
     text = (tmp_path / "eco.rpt").read_text()
-    assert "The bound on nets rerouted is 4" in text and "the edits change 4" in text
+    assert "The edits change 4 nets, and the bound on nets rerouted is 4" in text
     assert "spare_0  NOR2  NOR2xp5_TEST  20.0" in text
 
 
