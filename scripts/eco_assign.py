@@ -240,6 +240,32 @@ def main():
             reached[name] = found
         return reached[name]
 
+    # Leave out an inverter of an input whose complement the base carries near the inverter's endpoints
+    complements = {item["port"]: item.get("complement", []) for item in changes["inputs"]}
+    dropped = []
+    for name in sorted(cells):
+        instance, cell = cells[name]
+        if len(cell.inputs) != 1 or netlist_sim.truth_table(cell.functions[cell.outputs[0]], cell.inputs) != 1:
+            continue
+        source = instance.pins[cell.inputs[0]]
+        if not complements.get(source) or not feeds(name):
+            continue
+        anchor = centroid([pin_place[pin] for pin in feeds(name)])
+        net = output_net(name)
+        candidates[net] = complements[source]
+        base_net, place = port_point(net, anchor)
+        if distance(place, anchor) > args.distance:
+            del candidates[net]
+            continue
+        del cells[name]
+        del drivers[net]
+        loads[source].remove(name)
+        dropped.append(name)
+        log(f"{name} ({type_name(cell.name)}) is left out: {base_net} of the base carries the complement of {source}, "
+            f"{distance(place, anchor):.1f} um from the endpoints it feeds")
+    if dropped:
+        how += f", with {len(dropped)} inverters left out for nets of the base that carry the complement"
+
     position = {name: centroid([pin_place[pin] for pin in feeds(name)]) for name in cells if feeds(name)}
     for name in cells:
         if name not in position:

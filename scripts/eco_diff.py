@@ -160,7 +160,7 @@ def main():
             boundary[net] = {"constant": int(net[-1])}
             return
         if net in held:
-            boundary[net] = {"base": [net], "inverted": False}
+            boundary[net] = {"base": [net], "inverted": False, "complement": []}
             return
         value = values.get(net)
         if value is None:
@@ -168,7 +168,10 @@ def main():
         for inverted, signature in ((False, value), (True, ~value)):
             found = index.get(signature.tobytes())
             if found:
-                boundary[net] = {"base": sorted(found, key=lambda name: (name != net, name)), "inverted": inverted}
+                # The base nets of the other polarity let the mapping drop an inverter
+                other = index.get((~signature).tobytes(), [])
+                boundary[net] = {"base": sorted(found, key=lambda name: (name != net, name)), "inverted": inverted,
+                                 "complement": sorted(other)}
                 return
         driver = revision_sim.drivers.get(net)
         if driver is None or driver[0] in ("port", "assign"):
@@ -239,7 +242,7 @@ def main():
     changes = {
         "endpoints": [{"name": name, **item, "output": output_names[item["revision_net"]]} for name, item in outputs.items()],
         "inputs": [{"port": input_names[net], "revision_net": net, "base": boundary[net]["base"],
-                    "inverted": boundary[net]["inverted"]} for net in inputs],
+                    "inverted": boundary[net]["inverted"], "complement": boundary[net]["complement"]} for net in inputs],
         "cells": new_cells,
         "constants": {net: item["constant"] for net, item in boundary.items() if "constant" in item},
         "patterns": patterns,
@@ -247,7 +250,7 @@ def main():
     (args.out / "changes.json").write_text(json.dumps(changes, indent=1) + "\n")
 
     # Ask the layout for the pins of every net the new logic may start from, and of each moved pin
-    asked = [f"net\t{name}" for net in inputs for name in boundary[net]["base"]]
+    asked = [f"net\t{name}" for net in inputs for name in boundary[net]["base"] + boundary[net]["complement"]]
     asked += ["pin\t" + "\t".join(item["endpoint"].rsplit("/", 1)) for item in outputs.values()]
     (args.out / "query.txt").write_text("\n".join(sorted(set(asked))) + "\n")
 
@@ -263,7 +266,8 @@ def main():
         item = boundary[net]
         polarity = "the complement of " if item["inverted"] else ""
         others = f" and {len(item['base']) - 1} equal nets" if len(item["base"]) > 1 else ""
-        report.append(f"  {input_names[net]}: {polarity}{item['base'][0]}{others} (the revision's {net})")
+        complement = f", {len(item['complement'])} of its complement" if item["complement"] else ""
+        report.append(f"  {input_names[net]}: {polarity}{item['base'][0]}{others}{complement} (the revision's {net})")
     (args.out / "eco_diff.rpt").write_text("\n".join(report) + "\n")
     for line in report:
         if line:

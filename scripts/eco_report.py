@@ -97,10 +97,10 @@ def main():
                  f"({sum(item['inverted'] for item in changes['inputs'])} of them in the complement).")
     lines.append("")
     lines += table([(item["instance"], item["master"]) for item in changes["cells"]], ("revision cell", "master"))
-    lines += ["", "Its mapping onto the spare types has "
-              + ", ".join(f"{count} {name}" for name, count in sorted(mapped.items()))
-              + f" ({sum(mapped.values())} cells), and it equals the new logic "
-              + args.changes.joinpath("mapping.txt").read_text().strip() + "."]
+    taken = Counter(row["type"] for row in spares)
+    lines += ["", f"Its mapping onto the spare types has {sum(mapped.values())} cells, and it equals the new logic "
+              + args.changes.joinpath("mapping.txt").read_text().strip() + ". The spares taken are "
+              + ", ".join(f"{count} {name}" for name, count in sorted(taken.items())) + f" ({len(spares)} cells)."]
     lines += ["", "Spares used", "-----------", ""]
     rows = [(row["instance"], row["type"], row["master"], f"{float(row['x_um']):.1f}", f"{float(row['y_um']):.1f}",
              row["centroid_um"], row["farthest_load_um"]) for row in spares]

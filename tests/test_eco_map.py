@@ -65,6 +65,18 @@ def test_spare_nearest_the_pins_is_taken(tmp_path):
     assert used[1].split("\t")[:4] == ["spare_0", "NOR2xp5_TEST", "NOR2", "_1_"]
 
 
+def test_inverter_of_an_input_gives_way_to_its_complement(tmp_path):
+    assert compare(tmp_path).returncode == 0
+    changes = json.loads((tmp_path / "changes.json").read_text())
+    assert changes["inputs"][1]["complement"] == ["c"]
+    result = assign(tmp_path, tmp_path, mapped=CASES / "mapped_inverters.v")
+    assert result.returncode == 0
+    assert "_1_ (INV) is left out: c of the base carries the complement of i1" in result.stdout
+    edits = (tmp_path / "edits.tsv").read_text().splitlines()
+    assert "connect\tspare_4\tA\tc" in edits
+    assert not any(edit.startswith("create\teco_01") for edit in edits)
+
+
 def test_assignment_fails_without_a_spare_in_reach(tmp_path):
     assert compare(tmp_path).returncode == 0
     result = assign(tmp_path, tmp_path, spares=CASES / "spares_far.tsv")
