@@ -264,7 +264,8 @@ def main():
         log(f"{name} ({type_name(cell.name)}) is left out: {base_net} of the base carries the complement of {source}, "
             f"{distance(place, anchor):.1f} um from the endpoints it feeds")
     if dropped:
-        how += f", with {len(dropped)} inverters left out for nets of the base that carry the complement"
+        how += (f"; {len(dropped)} inverter{'s' if len(dropped) > 1 else ''} of its inputs then gave way to nets of the base "
+                "that carry the complement")
 
     position = {name: centroid([pin_place[pin] for pin in feeds(name)]) for name in cells if feeds(name)}
     for name in cells:
