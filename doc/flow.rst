@@ -690,6 +690,140 @@ read the cells and clock at 19.55 mW idle, against 61.88 mW on sign-off's
 workload. Given sign-off's own workload annotation of release 1.5 in place of
 the VCD, the same session read 61.72 mW.
 
+Metal-only ECO
+--------------
+
+A change that must go in on the metal and via masks alone is made by ``make
+eco`` on the base's final database, ``7_eco/sru.odb``, whose spare cells
+(``spare_*``, flow/spares.tcl) stand free with their inputs tied low and their
+outputs open. The revised RTL is the copy that ``make revision-sources``
+patches from eco/ into ``build/flow/revision``. The target takes these steps,
+and each writes into ``build/flow/8_revision`` (``changes/`` for the
+intermediate files):
+
+#. It synthesizes the revised RTL with tools/synth.tcl and the base's
+   constraints and settings into ``revision/1_synth``. That netlist is the
+   revision's ``files.synth``.
+#. scripts/eco_diff.py compares it with the base's final netlist by register
+   name. Both netlists are simulated bit-parallel on 8,192 patterns from the
+   same free inputs: the input ports, the state of each register (in the
+   polarity of the data it stores, so that a scan flop with QN pairs with a
+   plain one), each clock gate's output and each macro output, with
+   ``scan_en`` and ``test_mode`` held at 0. A quarter of the patterns is
+   plain random. In the others each bus (the bits of one port or of one
+   register vector) takes one probability of a 1 per word, out of 1/64, 1/4,
+   1/2, 3/4 and 63/64, so that a full count or a zero address field turns up.
+   The endpoints are each register's next state, each clock gate's enable,
+   each macro input and each output port, compared by name. ``scan_out`` and
+   the spares are left out.
+#. From each changed endpoint the script walks back through the revised
+   netlist and stops at every net whose values, or their complement, a net of
+   the base carries on every pattern. Such a net must be 1 and 0 on at least
+   16 patterns each, so that a nearly constant net is never taken. The cells
+   passed on the way are the new logic, written as ``new_logic.v`` with the
+   base nets as its inputs.
+#. flow/eco_query.tcl lists every spare of the base database with its place
+   and whether it is free, and the pins of each base net that the new logic
+   may start from.
+#. Synthesis maps the new logic onto the masters of the free spares
+   (tools/eco_map.tcl). scripts/eco_assign.py proves the mapping equal to the
+   new logic on every input value (up to 22 inputs; beyond that only on the
+   patterns, and the proof below decides). A mapped inverter of an input is
+   left out where the base carries the complement of that input within the
+   spare distance of the endpoints it feeds.
+#. Each mapped cell, from the endpoints back, takes the nearest free spare of
+   the same function, of any drive or threshold flavour, to the centroid of
+   the pins it connects to. Where several base nets carry an input, the one
+   with a pin nearest the cell is taken. The distance is Manhattan, between
+   centres, and may not pass the plan's 45 um (``spare_distance`` in
+   flow/spares.tcl).
+#. flow/eco_edit.tcl opens the base database in the router, takes the used
+   spares' inputs off their tie nets, connects them, creates a net
+   ``eco_*`` for each new signal and moves each changed endpoint pin (a
+   register's D, a clock gate's ENA) onto the new logic. It fails if any cell
+   changed its master, place or orientation. No wire is touched.
+#. ``make equivalence`` proves the netlist written from the edited database
+   equal to the revised RTL, with the revision's synthesis stages as hints.
+#. scripts/eco_report.py writes the logic part of the ECO record and counts
+   the changed nets against the ``nets_rerouted`` goal of
+   signoff/sru_eco.toml.
+
+flow/eco_route.mk then routes the changed nets with every other wire held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``8_revision``
+     - content
+   * - ``edited.odb``, ``edited.def``, ``edited.v``
+     - the base with the edits, as the router's database, DEF and netlist
+   * - ``changed_nets.tsv``
+     - every net whose pins changed: ``new``, ``gained``, ``lost`` or
+       ``moved`` (both), whether it is a tie net, and the pins added and
+       removed
+   * - ``spares_used.tsv``
+     - each spare taken, with its type, the mapped cell, its place, its
+       distance to the centroid of its pins and to its farthest load
+   * - ``eco_logic.rpt``
+     - the changed endpoints, the new logic, the spares and the changed nets
+       against their bound, and the proof's verdict
+   * - ``changes/``
+     - ``new_logic.v``, ``changes.json``, the query's tables, ``mapped.v`` and
+       the edit list ``edits.tsv``
+
+``ECO_BASE_DIR`` names another folder with a final ``sru.odb`` and ``sru.v``
+to start from, for example a copy of a spares run, so that you need not
+rebuild the base.
+
+The target stops, with a message that says why, when:
+
+- no endpoint changed, or an endpoint is in one netlist only (other than the
+  scan outputs and the spares), since a metal-only change keeps every
+  register, clock gate, macro pin and port;
+- an output port changed, or the new logic passes 400 cells;
+- the mapping differs from the new logic, or uses a master that no free spare
+  has;
+- a mapped cell has no free spare of its type within 45 um. The message names
+  the cell, its type, the centroid of its pins and the nearest free spare with
+  its distance, for example ``no free spare of type NOR2 within 45 um of _1_
+  (NOR2xp5_TEST) at (13.3, 11.3) um; the nearest, spare_3, is 77.3 um away``
+  (tests/test_eco_map.py);
+- the edit would change a cell, finds a used spare's output driving a net, or
+  names a net that exists;
+- the proof gives any answer but equivalent, or the changed nets pass the
+  bound, or signoff/sru_eco.toml sets none;
+- flow/eco_route.mk is missing, so the nets cannot be routed.
+
+On the spares base r17-a1 (run eco-r17-a1, 4 threads) the comparison found
+two endpoints changed, ``u_ingress.u_dropped_gate.u_icg/ENA`` (the DROPPED
+count's gate enable, differing on 106 of the 8,192 patterns) and
+``u_regs.data_error$_DFFE_PP_`` (differing on 16), and no other. Five cells
+of the revised netlist stand between them and 19 base nets, three of which
+the base carries only in the complement. The mapping gave 11 cells, one
+inverter of which gave way to a complement net, so 10 spares were taken: five
+in cluster ``south_0`` and five in ``west_3``, each 1.0 to 15.6 um from the
+centroid of its pins. The edit changed 39 nets: 10 new, 19 that gained a
+spare input, 2 old endpoint nets and 8 tie nets that lost pins. The edited
+netlist was proved equal to the revised RTL in 20 s, while the unedited base
+against the same RTL ended not equivalent after 223 s (``Found difference for
+PO: ahb_hreadyout``). Synthesis took 13 s, the comparison 21 s and the query,
+mapping, assignment and edit 8 s together.
+
+The method has limits that you should know:
+
+- A change that shows only on very rare input values can pass the
+  simulation unseen. Its endpoint then keeps its old logic, and the proof
+  fails. Equally, a base net that matches a revised net on every pattern but
+  not in every state is taken as equal, and the proof fails too. Neither can
+  give a wrong layout that passes.
+- The mapping does not know how many spares of each type a cluster holds. A
+  cluster has two NAND2, and eco-r17-a1 takes both in each of its two
+  clusters, so a third NAND2 near the same registers would come from a
+  farther cluster or stop the target. Barring that master in a second mapping
+  is left to you.
+- The assignment places by distance alone. The paths through the new logic
+  are timed after routing.
+
 RC table and correlation
 ------------------------
 
@@ -1234,6 +1368,13 @@ Commands
      - the slack difference of the worst endpoints by stage, with the nets
        that carry it, at the route stage and at the ECO stage
      - part of ``make signoff`` from release 1.3; runs/correlation.rst
+   * - ``make eco``
+     - the metal-only ECO of the final layout (Metal-only ECO):
+       synthesis of the revised RTL, the changed logic, its spares, the
+       edited database, its proof and record, and the routing of the changed
+       nets
+     - eco-r17-a1: 10 spares, 39 nets changed, proved equal, 57 s before
+       routing with synthesis reused
    * - ``make rc-fit``
      - fits a new signal table with a pin term, and the two clock tables, on
        the detailed-routed stage into the build folder
