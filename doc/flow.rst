@@ -734,7 +734,8 @@ intermediate files):
 #. Each mapped cell, from the endpoints back, takes the nearest free spare of
    the same function, of any drive or threshold flavour, to the centroid of
    the pins it connects to. Where several base nets carry an input, the one
-   with a pin nearest the cell is taken. The distance is Manhattan, between
+   with a pin nearest the cell is taken, passing over any net that one more
+   load would take past the fan-out limit of 24 loads (flow/fanout.tcl). The distance is Manhattan, between
    centres, and may not pass the plan's 45 um (``spare_distance`` in
    flow/spares.tcl).
 #. flow/eco_edit.tcl opens the base database in the router, takes the used
@@ -783,6 +784,8 @@ The target stops, with a message that says why, when:
 - an output port changed, or the new logic passes 400 cells;
 - the mapping differs from the new logic, or uses a master that no free spare
   has;
+- every base net that carries an input of the new logic is at the fan-out
+  limit;
 - a mapped cell has no free spare of its type within 45 um. The message names
   the cell, its type, the centroid of its pins and the nearest free spare with
   its distance, for example ``no free spare of type NOR2 within 45 um of _1_
@@ -807,7 +810,12 @@ spare input, 2 old endpoint nets and 8 tie nets that lost pins. The edited
 netlist was proved equal to the revised RTL in 20 s, while the unedited base
 against the same RTL ended not equivalent after 223 s (``Found difference for
 PO: ahb_hreadyout``). Synthesis took 13 s, the comparison 21 s and the query,
-mapping, assignment and edit 8 s together.
+mapping, assignment and edit 8 s together. The reset net ``net8009``, one of
+20 equal copies, first took the enable's OAI21 as its 26th pin, and the
+routing's check stopped on it. The assignment now passes over a full net, and
+took ``net8008`` there. With the routing of the changed nets, ``make eco``
+ran in 2 min 15 s with the revision's synthesis reused, and the routed
+revision timed at +52.0 ps of setup and +1.5 ps of hold.
 
 The method has limits that you should know:
 
@@ -1373,8 +1381,8 @@ Commands
        synthesis of the revised RTL, the changed logic, its spares, the
        edited database, its proof and record, and the routing of the changed
        nets
-     - eco-r17-a1: 10 spares, 39 nets changed, proved equal, 57 s before
-       routing with synthesis reused
+     - eco-r17-a1: 10 spares, 39 nets changed, proved equal, 2 min 15 s
+       with routing and the synthesis reused
    * - ``make rc-fit``
      - fits a new signal table with a pin term, and the two clock tables, on
        the detailed-routed stage into the build folder

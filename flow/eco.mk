@@ -22,13 +22,16 @@ ECO_BASE_NETLIST = $(ECO_BASE_DIR)/$(DESIGN_TOP).v
 ECO_SPARE_PATTERN = spare_*
 ECO_SPARE_DISTANCE ?= $(shell sed -n 's/^set spare_distance //p' flow/spares.tcl 2>/dev/null)
 
+# Loads that a data net may drive, as every stage holds them
+ECO_FANOUT = $(shell sed -n 's/^set fanout_limit //p' flow/fanout.tcl)
+
 # Endpoints that the comparison leaves out, and inputs held as in the equivalence proof
 ECO_IGNORED = scan_out* $(ECO_SPARE_PATTERN)
 ECO_HELD = scan_en=0 test_mode=0
 
 REVISION_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVISION_DESIGN) 2>/dev/null)
 REVISION_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(REVISION_DESIGN) 2>/dev/null)
-ECO_SCRIPTS = scripts/netlist_sim.py scripts/eco_diff.py scripts/eco_assign.py flow/eco_query.tcl flow/eco_edit.tcl tools/eco_map.tcl
+ECO_SCRIPTS = flow/fanout.tcl scripts/netlist_sim.py scripts/eco_diff.py scripts/eco_assign.py flow/eco_query.tcl flow/eco_edit.tcl tools/eco_map.tcl
 
 .PHONY: eco eco-synth eco-edit eco-equivalence eco-report
 
@@ -61,7 +64,7 @@ $(REVISION_EDIT_ODB): $(REVISION_SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_BASE_ODB) $(EC
 		$(RUN_ECO_MAP) > $(REVISION_CHANGES)/map.log 2>&1 || { tail -20 $(REVISION_CHANGES)/map.log; exit 1; }
 	python3 scripts/eco_assign.py --changes $(REVISION_CHANGES)/changes.json --mapped $(REVISION_CHANGES)/mapped.v \
 		--setup $(SETUP_DIR)/setup.tcl --spares $(REVISION_CHANGES)/spares.tsv --pins $(REVISION_CHANGES)/pins.tsv \
-		--distance $(ECO_SPARE_DISTANCE) --out $(REVISION_CHANGES)
+		--distance $(ECO_SPARE_DISTANCE) --fanout $(ECO_FANOUT) --out $(REVISION_CHANGES)
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_EDITS=$(REVISION_CHANGES)/edits.tsv ECO_EDIT_OUT=$(REVISION_DIR) \
 		$(RUN_LAYOUT) flow/eco_edit.tcl > $(REVISION_DIR)/edit.log 2>&1 || { tail -20 $(REVISION_DIR)/edit.log; exit 1; }
 	@grep '^eco edit:' $(REVISION_DIR)/edit.log

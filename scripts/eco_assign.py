@@ -6,6 +6,7 @@ import csv
 import json
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import numpy as np
@@ -119,6 +120,7 @@ def main():
     parser.add_argument("--spares", type=Path, required=True, help="spares.tsv of the layout query")
     parser.add_argument("--pins", type=Path, required=True, help="pins.tsv of the layout query")
     parser.add_argument("--distance", type=float, required=True, help="largest distance in um from a cell's pins' centroid to its spare")
+    parser.add_argument("--fanout", type=int, required=True, help="most loads that a data net may drive")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -198,18 +200,26 @@ def main():
         return instance.pins[cell.outputs[0]]
 
     moved = {pin for pins_moved in endpoints.values() for pin in pins_moved}
+    pin_count = {net: len({pin for pin, _ in rows if pin not in moved}) for net, rows in net_pins.items()}
+    gained = Counter()
 
-    def port_point(port, near):
-        # The nearest pin of any base net that carries the input, other than a pin that moves off it
+    def port_point(port, near, take=False):
+        # The nearest pin of any base net that carries the input, other than a pin that moves off it.
+        # A net that one more pin would take past the fan-out limit is passed over.
         best = None
         for net in candidates[port]:
+            if pin_count.get(net, 0) + gained[net] + 1 > args.fanout + 1:
+                continue
             for pin, place in net_pins.get(net, []):
                 if pin in moved:
                     continue
                 if best is None or distance(place, near) < best[0]:
                     best = (distance(place, near), net, place)
         if best is None:
-            fail(f"the layout query gave no pins for {' '.join(candidates[port])}")
+            fail(f"every base net that carries {port} ({' '.join(candidates[port][:5])}) is at the fan-out limit of "
+                 f"{args.fanout} loads or has no pins in the layout query")
+        if take:
+            gained[best[1]] += 1
         return best[1], best[2]
 
     def connected_points(name, position):
@@ -324,7 +334,7 @@ def main():
         for pin in cell.inputs:
             net = instance.pins[pin]
             if net in candidates:
-                base_net, _ = port_point(net, place)
+                base_net, _ = port_point(net, place, take=True)
                 inputs_used[(spare, pin)] = base_net
                 edits.append(("connect", spare, pin, base_net))
             else:
@@ -336,7 +346,7 @@ def main():
             if net in new_nets:
                 target = new_nets[net]
             elif net in candidates:
-                target, _ = port_point(net, pin_place[pin])
+                target, _ = port_point(net, pin_place[pin], take=True)
             else:
                 fail(f"the mapped net {net} is neither driven by a cell nor an input")
             edits.append(("connect", instance_name, pin_name, target))

@@ -23,9 +23,9 @@ def compare(out, revision=CASES / "revision.v", base=CASES / "base.v"):
                "--hold", "scan_en=0", "--ignore", "scan_out*", "spare_*", "--out", out)
 
 
-def assign(out, changes, mapped=CASES / "mapped.v", spares=CASES / "spares.tsv"):
+def assign(out, changes, mapped=CASES / "mapped.v", spares=CASES / "spares.tsv", fanout=24):
     return run("eco_assign.py", "--changes", changes / "changes.json", "--mapped", mapped, "--liberty", LIBERTY,
-               "--spares", spares, "--pins", CASES / "pins.tsv", "--distance", "45", "--out", out)
+               "--spares", spares, "--pins", CASES / "pins.tsv", "--distance", "45", "--fanout", fanout, "--out", out)
 
 
 def test_changed_register_and_its_new_logic(tmp_path):
@@ -84,6 +84,13 @@ def test_assignment_fails_without_a_spare_in_reach(tmp_path):
     assert "FAIL: no free spare of type NOR2 within 45 um of _1_ (NOR2xp5_TEST) at (" in result.stdout
     assert "the nearest, spare_3, is " in result.stdout
     assert not (tmp_path / "edits.tsv").exists()
+
+
+def test_assignment_fails_when_every_input_net_is_full(tmp_path):
+    assert compare(tmp_path).returncode == 0
+    result = assign(tmp_path, tmp_path, fanout=1)
+    assert result.returncode == 1
+    assert "FAIL: every base net that carries i1 (n2) is at the fan-out limit of 1 loads" in result.stdout
 
 
 def test_assignment_fails_on_a_wrong_mapping(tmp_path):
