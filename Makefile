@@ -6,6 +6,7 @@ include flow/views.mk
 -include formal/model.mk
 include verify.mk
 include revision.mk
+include flow/eco.mk
 
 SIGNOFF_THREADS ?= 8
 
