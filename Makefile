@@ -12,7 +12,7 @@ SIGNOFF_THREADS ?= 8
 
 .DEFAULT_GOAL := ci
 
-.PHONY: ci model-tests bench mutants coverage picture scan-flush
+.PHONY: ci ci-revision model-tests bench mutants coverage picture scan-flush
 
 # Run every check that a landing must pass
 ci: model-tests bench mutants coverage reset-x ci-flow
@@ -20,7 +20,16 @@ ci: model-tests bench mutants coverage reset-x ci-flow
 	$(MAKE) --no-print-directory equivalence-frozen
 	$(MAKE) --no-print-directory gating-lockstep
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
-	@echo "ci: model tests, bench, mutants, coverage, reset, the flow through the ECO, its equivalence and the synthesis against the frozen RTL passed"
+	$(MAKE) --no-print-directory ci-revision
+	@echo "ci: model tests, bench, mutants, coverage, reset, the flow through the ECO, its equivalence, the synthesis against the frozen RTL and the metal-only ECO revision passed"
+
+# The ECO revision: its model and bench, its new tests against the base RTL, the metal-only ECO through
+# detailed routing with its proof against the revised RTL, and its lock, design, bench and frozen checks
+ci-revision:
+	$(MAKE) --no-print-directory revision-model-tests
+	$(MAKE) --no-print-directory revision-bench-base
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/sru_eco.toml --only lock,design,bench,frozen --out build/signoff/eco-ci -j $(SIGNOFF_THREADS)
 
 # Test the reference model
 model-tests:
@@ -48,7 +57,8 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN_TOP).odb
 
 # Shift a pattern through every scan chain of a netlist, the placed one unless SCAN_NETLIST names another
 SCAN_NETLIST ?= $(PLACE_DIR)/$(DESIGN_TOP).v
+SCAN_FLUSH_DIR ?= $(FLOW_DIR)/scan-flush
 
 scan-flush: $(PLACE_DIR)/$(DESIGN_TOP).odb
-	python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --report $(PLACE_DIR)/scan_chains.rpt --out $(FLOW_DIR)/scan-flush \
+	python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --report $(PLACE_DIR)/scan_chains.rpt --out $(SCAN_FLUSH_DIR) \
 		--liberty $(KIT)/lib/NLDM --threads 4

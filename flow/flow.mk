@@ -44,7 +44,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute timing-eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor power-idle sensitivity sensitivity-route extraction-compare clock-gating ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute timing-eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor power-idle sensitivity sensitivity-route extraction-compare clock-gating ci-flow eco-signoff flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -344,6 +344,21 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# The metal-only ECO revision on the final layout, its whole sign-off, then the project's own checks of it
+ECO_SIGNOFF_CONFIG = signoff/sru_eco.toml
+
+eco-signoff: gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco eco-gds || exit 1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
+	$(MAKE) --no-print-directory eco-timing || status=1; \
+	$(MAKE) --no-print-directory eco-views eco-views-check || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(REVISION_DIR)/$(DESIGN_TOP).v SCAN_FLUSH_DIR=$(REVISION_DIR)/scan-flush || status=1; \
+	$(MAKE) --no-print-directory reset-x NETLIST=$(REVISION_DIR)/$(DESIGN_TOP).v || status=1; \
 	exit $$status
 
 # The project's own checks of the placed, clock-tree and final layouts
