@@ -29,6 +29,8 @@ ci-revision:
 	$(MAKE) --no-print-directory revision-model-tests
 	$(MAKE) --no-print-directory revision-bench-base
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory equivalence NETLIST=$(REVISION_DIR)/$(DESIGN_TOP).v DESIGN_JSON=$(REVISION_DESIGN) \
+		EQ_HINTS=$(REVISION_SYNTH_DIR)/stages
 	signoff run signoff/sru_eco.toml --only lock,design,bench,frozen --out build/signoff/eco-ci -j $(SIGNOFF_THREADS)
 
 # Test the reference model
