@@ -3,8 +3,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set stage 4_cts
 open_stage 3_place
+set spares [spare_inventory]
 set report_dir [file join $flow_dir $stage]
 
 # Upper levels of the tree run on M6 and M7 at twice the spacing. The width tables of M5 to M7
@@ -43,6 +45,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "flow: $trunk_nets clock nets on the trunk rule"
 flow_hook cts
+hold_spare_flops
 set_propagated_clock [all_clocks]
 
 # Count port budgets from the built tree from here on
@@ -81,4 +84,5 @@ report_cell_usage > [file join $report_dir cell_usage.rpt]
 puts "flow: setup slack [format %.1f [sta::worst_slack -max]] ps, hold slack [format %.1f [sta::worst_slack -min]] ps"
 write_supply_report [file join $report_dir supply.rpt]
 write_fanout_report [file join $report_dir fanout.rpt]
+check_spares $spares
 save_stage $stage

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] load_delay.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set stage 7_eco
 set report_dir [file join $flow_dir $stage]
 
@@ -10,6 +11,7 @@ set report_dir [file join $flow_dir $stage]
 set ::clock_tree_built 1
 open_stage 6_droute [file join $flow_dir 6_droute $design.spef]
 set_propagated_clock [all_clocks]
+set spares [spare_inventory]
 hold_fanout_limit
 global_routing_setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir electrical_before.rpt]
@@ -108,5 +110,6 @@ flow_hook eco
 
 # Check and save the repaired layout
 write_fanout_report [file join $report_dir fanout.rpt]
+check_spares $spares
 source [file join $flow_scripts route_checks.tcl]
 finish_routed_stage $stage

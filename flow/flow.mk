@@ -44,7 +44,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute timing-eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor power-idle sensitivity sensitivity-route extraction-compare clock-gating ci-flow flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute timing-eco gds signoff layout-checks spare-cells rc-fit correlation-droute correlation-paths correlation-eco recovery-floor power-idle sensitivity sensitivity-route extraction-compare clock-gating ci-flow flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -96,7 +96,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/2_floorplan.sha
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 
 # Placement, scan chains and timing repair
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/spares.tcl
 
 $(STAMP_DIR)/3_place.sha: FORCE | $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb $(PLACE_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
@@ -109,7 +109,7 @@ $(PLACE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/3_place.sha
 place: $(PLACE_DIR)/$(DESIGN_TOP).odb
 
 # Trial clock tree and its measurement at every corner
-CTS_SCRIPTS = flow/cts.tcl flow/macro_clock.tcl scripts/clock_tree.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/macro_clock.tcl flow/spares.tcl scripts/clock_tree.tcl
 
 $(STAMP_DIR)/4_cts.sha: FORCE | $(PLACE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP).odb $(CTS_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
@@ -126,7 +126,7 @@ cts: $(CTS_DIR)/$(DESIGN_TOP).odb
 
 # Global routing with repair on the routes
 $(STAMP_DIR)/5_route.sha: FORCE | $(CTS_DIR)/$(DESIGN_TOP).odb
-	$(call stamp,$(CTS_DIR)/$(DESIGN_TOP).odb flow/route.tcl $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
+	$(call stamp,$(CTS_DIR)/$(DESIGN_TOP).odb flow/route.tcl flow/spares.tcl $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
 
 $(ROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/5_route.sha
 	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
@@ -149,7 +149,7 @@ define extract_and_time
 endef
 
 # Fill and detailed routing, with the extracted timing of the result
-DROUTE_SCRIPTS = flow/detail_route.tcl $(ROUTED_SCRIPTS)
+DROUTE_SCRIPTS = flow/detail_route.tcl flow/spares.tcl $(ROUTED_SCRIPTS)
 
 $(STAMP_DIR)/6_droute.sha: FORCE | $(ROUTE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP).odb $(DROUTE_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
@@ -163,7 +163,7 @@ $(DROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/6_droute.sha
 droute: $(DROUTE_DIR)/$(DESIGN_TOP).odb
 
 # Repair of the last violations on the routed layout
-ECO_SCRIPTS = flow/eco.tcl flow/recover.tcl $(ROUTED_SCRIPTS)
+ECO_SCRIPTS = flow/eco.tcl flow/recover.tcl flow/spares.tcl $(ROUTED_SCRIPTS)
 
 $(STAMP_DIR)/7_eco.sha: FORCE | $(DROUTE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(ECO_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))

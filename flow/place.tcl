@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] load_delay.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set stage 3_place
 open_stage 2_floorplan
 source [file join $flow_scripts scan_stitch.tcl]
@@ -32,6 +33,10 @@ global_placement -incremental -timing_driven -density $place_density
 # Put each clock gate among its registers, so that the gated subtree starts where its sinks are
 set clock_gates [place_clock_gates]
 
+# Put the spare cells among the registers of each region, after the chains are stitched
+place_spare_cells [file join $flow_dir $stage spares.rpt]
+set spares [spare_inventory]
+
 # Repair wires and timing
 estimate_parasitics -placement
 repair_design
@@ -46,6 +51,7 @@ repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap
 detailed_placement
 check_placement -verbose
 write_clock_gate_report $clock_gates [file join $flow_dir $stage clock_gates.rpt]
+check_spares $spares
 
 # Report the placed timing at the slow corner
 estimate_parasitics -placement

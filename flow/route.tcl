@@ -3,12 +3,14 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] load_delay.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set stage 5_route
 set report_dir [file join $flow_dir $stage]
 
 # Count port budgets from the built tree
 set ::clock_tree_built 1
 open_stage 4_cts
+set spares [spare_inventory]
 set_propagated_clock [all_clocks]
 hold_fanout_limit
 
@@ -69,4 +71,5 @@ puts "flow: [count_load_delay] drivers over the load delay bound on the routed e
 
 write_supply_report [file join $report_dir supply.rpt]
 write_fanout_report [file join $report_dir fanout.rpt]
+check_spares $spares
 save_stage $stage
