@@ -335,6 +335,7 @@ signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory spare-cells || status=1; \
 	$(MAKE) --no-print-directory correlation-droute || status=1; \
 	$(MAKE) --no-print-directory correlation-eco || status=1; \
 	$(MAKE) --no-print-directory recovery-floor || status=1; \
@@ -360,6 +361,17 @@ layout-checks: timing-eco
 	FLOW_CORNERS="ss tt ff" CLOCK_STAGE=7_eco $(RUN_LAYOUT) scripts/clock_tree.tcl > $(ECO_DIR)/clock_tree.log 2>&1 \
 		&& python3 scripts/clock_tree.py --extracted $(ECO_DIR)/clock_tree.rpt || status=1; \
 	exit $$status
+
+# Spare cells of a layout by type and region, and the distance from each unit's registers to the
+# nearest free spare of each type. It reads the final layout, or the one that SPARE_DEF names.
+SPARE_DEF ?= $(ECO_DIR)/$(DESIGN_TOP).def
+SPARE_TABLE = $(dir $(SPARE_DEF))spare_cells.txt
+
+spare-cells: $(SETUP_DIR)/setup.tcl
+	@test -f $(SPARE_DEF) || { echo "spare cells: FAIL: no layout $(SPARE_DEF)"; exit 1; }
+	SPARE_DEF=$(SPARE_DEF) SPARE_TABLE=$(SPARE_TABLE) $(RUN_LAYOUT) scripts/spare_cells.tcl > $(dir $(SPARE_DEF))spare_cells.log 2>&1 \
+		|| { tail -20 $(dir $(SPARE_DEF))spare_cells.log; exit 1; }
+	python3 scripts/spare_cells.py --table $(SPARE_TABLE) --out $(dir $(SPARE_DEF))spare_cells.rpt
 
 # Flow at full size through the ECO with its own checks, as continuous integration runs it
 ci-flow: timing-eco
