@@ -1,11 +1,19 @@
 # Power recovery on the routed layout
 
 # Refuse estimated wires. A full extraction leaves only the drivers without a
-# load unannotated, 55 of them on release 1.1.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 100} {
-    error "flow: recovery needs the extracted parasitics of the layout: $annotation"
+# load unannotated, 55 of them on release 1.1. The open outputs of the spare
+# cells are such drivers too, about 1,600 of them, so they are left out of the count.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> pin] && ![string match spare_* $pin]} {
+        incr unannotated
+    }
 }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] || $unannotated > 100} {
+    error "flow: recovery needs the extracted parasitics of the layout: $unannotated unannotated drivers besides the spares'"
+}
+puts "flow: $listed unannotated drivers, $unannotated of them outside the spare cells"
 
 # Keep these margins at every corner. The caller has read the extraction of the
 # routed stage, and each change is timed on it, while the nets that are routed
