@@ -36,10 +36,13 @@ set spare_regions {
 }
 
 # The ECO mapping takes a spare within 45 um of its loads. The clusters are chosen to cover every
-# register within 40 um of their centre, so that the cluster's own spread and the legalizer's moves fit in the rest.
+# register within 40 um of their centre, and the rest holds the cluster's own spread over free sites.
 set spare_distance 45.0
 set spare_cover 40.0
 set spare_bin 4.0
+
+# Keep the macros' placement halo free, as the floorplan does
+set spare_halo 1.08
 
 # Inputs of the spares are tied low, at most 24 pins to a tie cell, as every data net is held
 set spare_tie TIELOx1_ASAP7_75t_R
@@ -158,34 +161,122 @@ proc spare_centres {points cover bin {existing {}}} {
     return $centres
 }
 
-# Make one spare instance, placed on a site of the row at the given place
-proc spare_instance {name master_name x y} {
-    set block [ord::get_db_block]
+# Make one spare instance, unplaced
+proc spare_instance {name master_name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
         error "spares: no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master $name]
-    set core [$block getCoreArea]
-    set row [lindex [$block getRows] 0]
-    set site_width [[$row getSite] getWidth]
-    set row_height [[$row getSite] getHeight]
-    set x [expr {[$core xMin] + min(max(round(($x - [$core xMin]) / double($site_width)), 0), ([$core dx] - [$master getWidth]) / $site_width) * $site_width}]
-    set row_index [expr {min(max(int(round(($y - [$core yMin]) / double($row_height))), 0), [$core dy] / $row_height - 1)}]
-    $inst setOrient [[lindex [$block getRows] $row_index] getOrient]
-    $inst setLocation [expr {int($x)}] [expr {int([$core yMin] + $row_index * $row_height)}]
-    $inst setPlacementStatus PLACED
-    return $inst
+    return [odb::dbInst_create [ord::get_db_block] $master $name]
 }
 
-# Make the spares of every region at their clusters, tie their inputs and leave their outputs open.
-# Return the spares and tie cells made, each with its region and cluster.
+# Map the free stretches of every row, by its index from the core's bottom edge, in database
+# units. The macros cut the rows into segments, and keep their halo free.
+proc spare_free_rows {halo} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set count [expr {[$core dy] / $height}]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set margin [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+        set first [expr {max(0, ([$box yMin] - $margin - [$core yMin]) / $height)}]
+        set last [expr {min($count - 1, ([$box yMax] + $margin - [$core yMin] - 1) / $height)}]
+        for {set index $first} {$index <= $last} {incr index} {
+            dict lappend taken $index [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        }
+    }
+    set free [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        set index [expr {($y - [$core yMin]) / $height}]
+        set end [expr {$x + [$row getSiteCount] * [[$row getSite] getWidth]}]
+        set stretches [expr {[dict exists $free $index] ? [dict get $free $index] : {}}]
+        set spans [expr {[dict exists $taken $index] ? [lsort -integer -index 0 [dict get $taken $index]] : {}}]
+        foreach span $spans {
+            lassign $span from to
+            if {$from >= $end} {
+                break
+            }
+            if {$from > $x} {
+                lappend stretches [list $x $from]
+            }
+            set x [expr {max($x, $to)}]
+        }
+        if {$x < $end} {
+            lappend stretches [list $x $end]
+        }
+        dict set free $index $stretches
+        dict set free orient,$index [$row getOrient]
+    }
+    return $free
+}
+
+# Put an instance on the free sites nearest a point, taking them from the map
+proc spare_place_near {inst cx cy free_name} {
+    upvar $free_name free
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set height [$site getHeight]
+    set count [expr {[$core dy] / $height}]
+    set width [[$inst getMaster] getWidth]
+    set centre_row [expr {int(($cy - [$core yMin]) / $height)}]
+    for {set reach 8} {$reach <= 256} {set reach [expr {2 * $reach}]} {
+        set best {}
+        for {set row [expr {max(0, $centre_row - $reach)}]} {$row <= min($count - 1, $centre_row + $reach)} {incr row} {
+            if {![dict exists $free $row]} {
+                continue
+            }
+            set row_cost [expr {abs([$core yMin] + ($row + 0.5) * $height - $cy)}]
+            set position 0
+            foreach stretch [dict get $free $row] {
+                lassign $stretch from to
+                set x [expr {int(min(max($cx - $width / 2, $from), $to - $width))}]
+                set x [expr {[$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+                if {$x >= $from && $x + $width <= $to} {
+                    set cost [expr {abs($x + $width / 2 - $cx) + $row_cost}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $row $position $x]
+                    }
+                }
+                incr position
+            }
+        }
+        if {$best ne ""} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "spares: no free sites for [$inst getName]"
+    }
+    lassign $best - row position x
+    set stretches [dict get $free $row]
+    lassign [lindex $stretches $position] from to
+    set pieces {}
+    if {$x > $from} {
+        lappend pieces [list $from $x]
+    }
+    if {$x + $width < $to} {
+        lappend pieces [list [expr {$x + $width}] $to]
+    }
+    dict set free $row [lreplace $stretches $position $position {*}$pieces]
+    $inst setOrient [dict get $free orient,$row]
+    $inst setLocation $x [expr {[$core yMin] + $row * $height}]
+    $inst setPlacementStatus PLACED
+}
+
+# Make the spares of every region at their clusters, tie their inputs and leave their outputs open
 proc place_spare_cells {report} {
     global spare_change_cells spare_flop spare_flops_per_change spare_changes_per_cluster spare_regions \
-        spare_cover spare_bin spare_tie spare_tie_pins
+        spare_cover spare_bin spare_tie spare_tie_pins spare_halo
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set points [spare_region_points]
     set handle [open $report w]
     puts $handle [format "%-6s %-8s %9s %9s %9s %7s %6s" region cluster x_um y_um registers spares ties]
@@ -193,6 +284,7 @@ proc place_spare_cells {report} {
     set ties 0
     set clusters 0
     set core_clock_centres {}
+    set free [spare_free_rows [expr {int($spare_halo * $dbu)}]]
 
     foreach {region units clocks} $spare_regions {
         if {![dict exists $points $region]} {
@@ -220,25 +312,14 @@ proc place_spare_cells {report} {
         foreach centre $centres {
             lassign $centre cx cy
 
-            # Lay the cluster out in four rows about its centre, for the legalizer to settle
-            set width 0
-            foreach cell $cells {
-                incr width [[[ord::get_db] findMaster [lindex $cell 0]] getWidth]
-            }
-            set row_width [expr {$width / 4 + 4 * 54}]
-            set x [expr {$cx - $row_width / 2}]
-            set y [expr {$cy - $row_height}]
+            # Take the free sites nearest the centre, so that no placed cell moves
             set inputs {}
             set gates {}
             set index 0
             foreach cell $cells {
                 lassign $cell master_name clock
-                set inst [spare_instance spare_${region}_${cluster}_$index $master_name $x $y]
-                set x [expr {$x + [[$inst getMaster] getWidth]}]
-                if {$x > $cx + $row_width / 2} {
-                    set x [expr {$cx - $row_width / 2}]
-                    set y [expr {$y + $row_height}]
-                }
+                set inst [spare_instance spare_${region}_${cluster}_$index $master_name]
+                spare_place_near $inst $cx $cy free
                 incr index
                 incr made
 
@@ -280,7 +361,8 @@ proc place_spare_cells {report} {
             set tie_index 0
             foreach group $groups {
                 set name spare_tie_${region}_${cluster}_$tie_index
-                set tie [spare_instance $name $spare_tie $cx [expr {$cy + ($tie_index % 3 - 1) * $row_height}]]
+                set tie [spare_instance $name $spare_tie]
+                spare_place_near $tie $cx $cy free
                 set net [odb::dbNet_create $block $name]
                 foreach iterm [$tie getITerms] {
                     if {[$iterm isOutputSignal]} {
@@ -314,6 +396,9 @@ proc place_spare_cells {report} {
         puts "spares: $region region, [llength $region_points] registers and macros, $cluster clusters of its own"
     }
     close $handle
+
+    # Join the new cells to the supplies
+    global_connect
     puts "flow: $made spare cells in $clusters clusters with $ties tie cells"
 }
 

@@ -23,6 +23,7 @@ TAP_ROW_UM = 14.0
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SPARE = re.compile(r"^spare_[a-z]+_\d+_\d+$")
 
 
 class Layout:
@@ -333,8 +334,18 @@ def check_chains(layout, scan_report, failures, checked):
             handle.write(f"{chain:<6} {clock:<5} {length:>7} {'yes' if inverted else 'no':<9} {last}\n")
     scan_flops = {name for name, item in layout.components.items() if item[0].startswith("SDFH")}
     off_chain = scan_flops - on_chain
+
+    # Spare flops are made after the chains are stitched and stay off them. One whose data input
+    # has left its tie net serves an ECO and is not scan-tested, which the count says.
+    spares = {name for name in off_chain if SPARE.match(name)}
+    off_chain -= spares
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops are on no chain, such as {sorted(off_chain)[0]}")
+    if spares:
+        tied = {inst for net, pins in layout.nets.items() if net.startswith("spare_tie_") for inst, pin in pins if pin == "D"}
+        used = sorted(spares - tied)
+        checked.append(f"{len(spares)} spare flops on no chain, {len(used)} of them in use and not scan-tested"
+                       + (f", such as {used[0]}" if used else ""))
     stages = [name for name, item in layout.components.items() if "first_stage" in name and item[0].startswith("SDFH")]
     if stages:
         failures.append(f"synchronizer first stages were swapped to scan flops: {stages[0]}")

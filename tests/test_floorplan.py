@@ -1,4 +1,4 @@
-# Outline rule of the floorplan check
+# Outline and chain rules of the floorplan check
 
 import sys
 from pathlib import Path
@@ -44,3 +44,13 @@ def test_fewer_cells_keep_the_outline():
 def test_a_shrunk_outline_at_63_percent_fails():
     failures, _ = judge("shrunk.rpt", "shrunk.def")
     assert len(failures) == 4, failures
+
+
+def test_spare_flops_stay_off_the_chains(tmp_path):
+    # The check writes the traced chains beside the scan report
+    report = tmp_path / "scan.rpt"
+    report.write_text((CASES / "spare_flops_scan.rpt").read_text())
+    failures, checked = [], []
+    check_floorplan.check_chains(check_floorplan.Layout(CASES / "spare_flops.def"), report, failures, checked)
+    assert "1 scan flops are on no chain, such as u_core.lost_reg" in failures, failures
+    assert "2 spare flops on no chain, 1 of them in use and not scan-tested, such as spare_core_0_21" in checked, checked
