@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] fanout.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 set stage 4_cts
 open_stage 3_place
-set spares [spare_inventory]
 set report_dir [file join $flow_dir $stage]
 
 # Upper levels of the tree run on M6 and M7 at twice the spacing. The width tables of M5 to M7
@@ -45,7 +44,6 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "flow: $trunk_nets clock nets on the trunk rule"
 flow_hook cts
-hold_spare_flops
 set_propagated_clock [all_clocks]
 
 # Count port budgets from the built tree from here on
@@ -70,6 +68,13 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0 -setup_margin $setup_margin {*}$hold_repair_options
 repair_fanout "the clock tree stage's repair"
 detailed_placement
+
+# Put the spare cells on free sites among each region's registers once the tree is built and
+# repaired, and hang the spare flops on its leaf nets. Made during placement, the spares moved
+# their neighbours, and their flops made the tree builder cluster every sink anew: r17-a1 ended
+# with 3,504 hold cells and r17-a2 with 3,766, 1,991 of them from this stage, against 2,119
+# and 1,077 on the same netlist without spares.
+place_spare_cells [file join $report_dir spares.rpt]
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -84,5 +89,4 @@ report_cell_usage > [file join $report_dir cell_usage.rpt]
 puts "flow: setup slack [format %.1f [sta::worst_slack -max]] ps, hold slack [format %.1f [sta::worst_slack -min]] ps"
 write_supply_report [file join $report_dir supply.rpt]
 write_fanout_report [file join $report_dir fanout.rpt]
-check_spares $spares
 save_stage $stage

@@ -96,7 +96,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/2_floorplan.sha
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 
 # Placement, scan chains and timing repair
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/spares.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl
 
 $(STAMP_DIR)/3_place.sha: FORCE | $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb $(PLACE_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] load_delay.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
-source [file join [file dirname [info script]] spares.tcl]
 set stage 3_place
 open_stage 2_floorplan
 source [file join $flow_scripts scan_stitch.tcl]
@@ -45,11 +44,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 detailed_placement
-
-# Put the spare cells on free sites among each region's registers, once every repair is done.
-# Made ahead of the repairs, they moved their neighbours, and the layout that followed took
-# 3,504 hold cells on r17-a1 against 2,119 without them.
-place_spare_cells [file join $flow_dir $stage spares.rpt]
 check_placement -verbose
 write_clock_gate_report $clock_gates [file join $flow_dir $stage clock_gates.rpt]
 

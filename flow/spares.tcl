@@ -284,6 +284,8 @@ proc place_spare_cells {report} {
     set ties 0
     set clusters 0
     set core_clock_centres {}
+    set kept {}
+    set flops {}
     set free [spare_free_rows [expr {int($spare_halo * $dbu)}]]
 
     foreach {region units clocks} $spare_regions {
@@ -314,7 +316,6 @@ proc place_spare_cells {report} {
 
             # Take the free sites nearest the centre, so that no placed cell moves
             set inputs {}
-            set gates {}
             set index 0
             foreach cell $cells {
                 lassign $cell master_name clock
@@ -323,27 +324,18 @@ proc place_spare_cells {report} {
                 incr index
                 incr made
 
-                # Clock flops from the domain's port net, ahead of the tree
                 set pins {}
                 foreach iterm [$inst getITerms] {
-                    if {![$iterm isInputSignal]} {
-                        continue
-                    }
-                    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                        set bterm [$block findBTerm $clock]
-                        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-                            error "spares: no net on the clock port $clock"
-                        }
-                        $iterm connect [$bterm getNet]
-                    } else {
+                    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
                         lappend pins $iterm
                     }
                 }
                 if {[llength $pins] > 0} {
                     lappend inputs $pins
                 }
-                if {$clock eq ""} {
-                    lappend gates $inst
+                lappend kept $inst
+                if {$clock ne ""} {
+                    lappend flops [list $inst $clock]
                 }
             }
 
@@ -372,13 +364,10 @@ proc place_spare_cells {report} {
                 foreach iterm $group {
                     $iterm connect $net
                 }
-                $tie setDoNotTouch 1
+                lappend kept $tie
                 $net setDoNotTouch 1
                 incr tie_index
                 incr ties
-            }
-            foreach inst $gates {
-                $inst setDoNotTouch 1
             }
 
             set covered 0
@@ -397,8 +386,12 @@ proc place_spare_cells {report} {
     }
     close $handle
 
-    # Join the new cells to the supplies
+    # Join the new cells to the supplies and the flops to their clocks, then keep them all
     global_connect
+    attach_spare_flops $flops
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
     puts "flow: $made spare cells in $clusters clusters with $ties tie cells"
 }
 
@@ -444,15 +437,66 @@ proc check_spares {before} {
     puts "flow: [dict size $after] spare and tie cells unchanged"
 }
 
-# Keep the spare flops from now on. The tree builder stops on a dont_touch flop, so they stay
-# free until it has hung them on its leaves.
-proc hold_spare_flops {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-            $inst setDoNotTouch 1
-            incr count
+# Follow a clock pin up through buffers and inverters to its port, or return nothing where a clock gate stands
+proc spare_clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set next [[$candidate getInst] findITerm A]
+            }
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set net [$next getNet]
+    }
+    return ""
+}
+
+# Hang each spare flop on the nearest leaf net of its clock: a net that a tree buffer drives and
+# whose registers the clock reaches through buffers alone, without a gate
+proc attach_spare_flops {flops} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver ""
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm D] ne "NULL"} {
+                set sink $iterm
+            }
+        }
+        if {$driver eq "" || $sink eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set root [spare_clock_root $sink]
+        if {$root ne ""} {
+            lappend leaves [list $root {*}[[$driver getInst] getLocation] $net]
         }
     }
-    puts "flow: $count spare flops set dont_touch"
+    foreach entry $flops {
+        lassign $entry inst clock
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 1e30
+        foreach leaf $leaves {
+            lassign $leaf root lx ly net
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$root eq $clock && $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "spares: no leaf net of $clock for [$inst getName]"
+        }
+        [$inst findITerm CLK] connect $best
+    }
+    puts "flow: [llength $flops] spare flops hung on the nearest leaf nets of their clocks"
 }
