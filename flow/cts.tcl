@@ -71,8 +71,8 @@ detailed_placement
 
 # Put the spare cells on free sites among each region's registers once the tree is built and
 # repaired, and hang the spare flops on its leaf nets. Made during placement, the spares moved
-# their neighbours, and their flops made the tree builder cluster every sink anew: r17-a1 ended
-# with 3,504 hold cells and r17-a2 with 3,766, 1,991 of them from this stage, against 2,119
+# their neighbours, and their flops made the tree builder cluster every sink anew: spares-1 ended
+# with 3,504 hold cells and spares-2 with 3,766, 1,991 of them from this stage, against 2,119
 # and 1,077 on the same netlist without spares.
 place_spare_cells [file join $report_dir spares.rpt]
 check_placement -verbose

@@ -44,6 +44,11 @@ set spare_bin 4.0
 # Keep the macros' placement halo free, as the floorplan does
 set spare_halo 1.08
 
+# Keep cluster centres 10 um from every macro, out of the bank slices' logic columns, which are
+# 18 um wide and carry every macro pin. On spares-3 the power recovery's reroutes overflowed a
+# gcell at a bank macro's pin edge 6 um from a cluster in such a column.
+set spare_macro_clearance 10.0
+
 # Inputs of the spares are tied low, at most 24 pins to a tie cell, as every data net is held
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_pins 24
@@ -91,9 +96,10 @@ proc spare_nearest {x y centres} {
 }
 
 # Choose cluster centres that bring every point within the cover radius. Points are gathered in
-# bins, each bin standing at the mean of its points, and the bin that covers most of the points
-# left is taken each time. A point that the bins' rounding leaves outside then gets a centre of its own.
-proc spare_centres {points cover bin {existing {}}} {
+# bins, each bin standing at the mean of its points, and the bin clear of the macros that covers
+# most of the points left is taken each time. A point that neither the bins' rounding nor the
+# clearance lets them reach gets a centre of its own.
+proc spare_centres {points cover bin macros clearance {existing {}}} {
     set bins [dict create]
     foreach point $points {
         lassign $point x y
@@ -124,6 +130,9 @@ proc spare_centres {points cover bin {existing {}}} {
         dict for {key value} $means {
             lassign $key kx ky
             lassign $value - cx cy
+            if {![spare_clear $cx $cy $macros $clearance]} {
+                continue
+            }
             set count 0
             for {set dx -$reach} {$dx <= $reach} {incr dx} {
                 for {set dy [expr {abs($dx) - $reach}]} {$dy <= $reach - abs($dx)} {incr dy} {
@@ -140,6 +149,9 @@ proc spare_centres {points cover bin {existing {}}} {
                 set best_count $count
                 set best [list $cx $cy]
             }
+        }
+        if {$best_count <= 0} {
+            break
         }
         lappend centres $best
         lassign $best cx cy
@@ -159,6 +171,17 @@ proc spare_centres {points cover bin {existing {}}} {
         }
     }
     return $centres
+}
+
+# Check that a point lies a given distance clear of every macro
+proc spare_clear {x y macros clearance} {
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Make one spare instance, unplaced
@@ -274,7 +297,7 @@ proc spare_place_near {inst cx cy free_name} {
 # Make the spares of every region at their clusters, tie their inputs and leave their outputs open
 proc place_spare_cells {report} {
     global spare_change_cells spare_flop spare_flops_per_change spare_changes_per_cluster spare_regions \
-        spare_cover spare_bin spare_tie spare_tie_pins spare_halo
+        spare_cover spare_bin spare_tie spare_tie_pins spare_halo spare_macro_clearance
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set points [spare_region_points]
@@ -286,6 +309,13 @@ proc place_spare_cells {report} {
     set core_clock_centres {}
     set kept {}
     set flops {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set free [spare_free_rows [expr {int($spare_halo * $dbu)}]]
 
     foreach {region units clocks} $spare_regions {
@@ -294,7 +324,8 @@ proc place_spare_cells {report} {
         }
         set region_points [dict get $points $region]
         set shared [expr {$clocks eq "clk" ? $core_clock_centres : {}}]
-        set centres [spare_centres $region_points [expr {$spare_cover * $dbu}] [expr {$spare_bin * $dbu}] $shared]
+        set centres [spare_centres $region_points [expr {$spare_cover * $dbu}] [expr {$spare_bin * $dbu}] \
+            $macros [expr {$spare_macro_clearance * $dbu}] $shared]
         if {$clocks eq "clk"} {
             lappend core_clock_centres {*}$centres
         }
