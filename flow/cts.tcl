@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set stage 4_cts
 open_stage 3_place
 set report_dir [file join $flow_dir $stage]
@@ -67,6 +68,13 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0 -setup_margin $setup_margin {*}$hold_repair_options
 repair_fanout "the clock tree stage's repair"
 detailed_placement
+
+# Put the spare cells on free sites among each region's registers once the tree is built and
+# repaired, and hang the spare flops on its leaf nets. Made during placement, the spares moved
+# their neighbours, and their flops made the tree builder cluster every sink anew: spares-1 ended
+# with 3,504 hold cells and spares-2 with 3,766, 1,991 of them from this stage, against 2,119
+# and 1,077 on the same netlist without spares.
+place_spare_cells [file join $report_dir spares.rpt]
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -44,7 +44,7 @@ export DESIGN_TOP FLOW_DIR FLOW_THREADS FLOW_HOOKS
 export FLOW_SETUP_DIR = $(SETUP_DIR)
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: setup synth floorplan place cts route droute timing-eco gds signoff layout-checks rc-fit correlation-droute correlation-paths correlation-eco recovery-floor power-idle sensitivity sensitivity-route extraction-compare clock-gating ci-flow eco-signoff flow-clean FORCE
+.PHONY: setup synth floorplan place cts route droute timing-eco gds signoff layout-checks spare-cells rc-fit correlation-droute correlation-paths correlation-eco recovery-floor power-idle sensitivity sensitivity-route extraction-compare clock-gating ci-flow eco-signoff flow-clean FORCE
 
 # Write a stage's stamp from its inputs, replacing it only when the content changed
 define stamp
@@ -109,7 +109,7 @@ $(PLACE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/3_place.sha
 place: $(PLACE_DIR)/$(DESIGN_TOP).odb
 
 # Trial clock tree and its measurement at every corner
-CTS_SCRIPTS = flow/cts.tcl flow/macro_clock.tcl scripts/clock_tree.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/macro_clock.tcl flow/spares.tcl scripts/clock_tree.tcl
 
 $(STAMP_DIR)/4_cts.sha: FORCE | $(PLACE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP).odb $(CTS_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
@@ -126,7 +126,7 @@ cts: $(CTS_DIR)/$(DESIGN_TOP).odb
 
 # Global routing with repair on the routes
 $(STAMP_DIR)/5_route.sha: FORCE | $(CTS_DIR)/$(DESIGN_TOP).odb
-	$(call stamp,$(CTS_DIR)/$(DESIGN_TOP).odb flow/route.tcl $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
+	$(call stamp,$(CTS_DIR)/$(DESIGN_TOP).odb flow/route.tcl flow/spares.tcl $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
 
 $(ROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/5_route.sha
 	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
@@ -149,7 +149,7 @@ define extract_and_time
 endef
 
 # Fill and detailed routing, with the extracted timing of the result
-DROUTE_SCRIPTS = flow/detail_route.tcl $(ROUTED_SCRIPTS)
+DROUTE_SCRIPTS = flow/detail_route.tcl flow/spares.tcl $(ROUTED_SCRIPTS)
 
 $(STAMP_DIR)/6_droute.sha: FORCE | $(ROUTE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP).odb $(DROUTE_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
@@ -163,7 +163,7 @@ $(DROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/6_droute.sha
 droute: $(DROUTE_DIR)/$(DESIGN_TOP).odb
 
 # Repair of the last violations on the routed layout
-ECO_SCRIPTS = flow/eco.tcl flow/recover.tcl $(ROUTED_SCRIPTS)
+ECO_SCRIPTS = flow/eco.tcl flow/recover.tcl flow/spares.tcl $(ROUTED_SCRIPTS)
 
 $(STAMP_DIR)/7_eco.sha: FORCE | $(DROUTE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(ECO_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
@@ -335,6 +335,7 @@ signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory spare-cells || status=1; \
 	$(MAKE) --no-print-directory correlation-droute || status=1; \
 	$(MAKE) --no-print-directory correlation-eco || status=1; \
 	$(MAKE) --no-print-directory recovery-floor || status=1; \
@@ -375,6 +376,17 @@ layout-checks: timing-eco
 	FLOW_CORNERS="ss tt ff" CLOCK_STAGE=7_eco $(RUN_LAYOUT) scripts/clock_tree.tcl > $(ECO_DIR)/clock_tree.log 2>&1 \
 		&& python3 scripts/clock_tree.py --extracted $(ECO_DIR)/clock_tree.rpt || status=1; \
 	exit $$status
+
+# Spare cells of a layout by type and region, and the distance from each unit's registers to the
+# nearest free spare of each type. It reads the final layout, or the one that SPARE_DEF names.
+SPARE_DEF ?= $(ECO_DIR)/$(DESIGN_TOP).def
+SPARE_TABLE = $(dir $(SPARE_DEF))spare_cells.txt
+
+spare-cells: $(SETUP_DIR)/setup.tcl
+	@test -f $(SPARE_DEF) || { echo "spare cells: FAIL: no layout $(SPARE_DEF)"; exit 1; }
+	SPARE_DEF=$(SPARE_DEF) SPARE_TABLE=$(SPARE_TABLE) $(RUN_LAYOUT) scripts/spare_cells.tcl > $(dir $(SPARE_DEF))spare_cells.log 2>&1 \
+		|| { tail -20 $(dir $(SPARE_DEF))spare_cells.log; exit 1; }
+	python3 scripts/spare_cells.py --table $(SPARE_TABLE) --out $(dir $(SPARE_DEF))spare_cells.rpt
 
 # Flow at full size through the ECO with its own checks, as continuous integration runs it
 ci-flow: timing-eco

@@ -1,0 +1,533 @@
+# Spare cells
+
+# Cells of one planned change, with their count
+set spare_change_cells {
+    INVx1_ASAP7_75t_R 2
+    NAND2xp5_ASAP7_75t_R 1
+    NAND3x1_ASAP7_75t_R 1
+    NAND4xp25_ASAP7_75t_R 4
+    NOR2xp67_ASAP7_75t_R 1
+    NOR3x1_ASAP7_75t_R 1
+    NOR4xp25_ASAP7_75t_R 1
+    AOI21xp5_ASAP7_75t_R 1
+    AOI22xp5_ASAP7_75t_R 1
+    OAI21xp5_ASAP7_75t_R 1
+    OAI22xp5_ASAP7_75t_R 1
+    XOR2xp5_ASAP7_75t_R 1
+    XNOR2xp5_ASAP7_75t_R 1
+    BUFx4f_ASAP7_75t_R 1
+    HB1xp67_ASAP7_75t_R 1
+    TIEHIx1_ASAP7_75t_R 1
+    TIELOx1_ASAP7_75t_R 1
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flops_per_change 2
+set spare_changes_per_cluster 2
+
+# Regions by the units whose registers and macros they serve, and the clocks of their flops.
+# The bank-to-lane crossbar is u_drain.u_xbar and belongs to the core, so the core comes ahead of
+# the drain. Registers of a core-clock region within reach of an earlier region's cluster are
+# served by it, so the core, which lies between the others, is covered first.
+set spare_regions {
+    core  {u_xbar_l2b g_slice u_drain.u_xbar}  {clk}
+    west  {u_ingress}                          {clk}
+    east  {u_drain}                            {clk}
+    south {u_regs u_cdc u_resets}              {hclk clk}
+}
+
+# The ECO mapping takes a spare within 45 um of its loads. The clusters are chosen to cover every
+# register within 40 um of their centre, and the rest holds the cluster's own spread over free sites.
+set spare_distance 45.0
+set spare_cover 40.0
+set spare_bin 4.0
+
+# Keep the macros' placement halo free, as the floorplan does
+set spare_halo 1.08
+
+# Keep cluster centres 10 um from every macro, out of the bank slices' logic columns, which are
+# 18 um wide and carry every macro pin. On spares-3 the power recovery's reroutes overflowed a
+# gcell at a bank macro's pin edge 6 um from a cluster in such a column.
+set spare_macro_clearance 10.0
+
+# Inputs of the spares are tied low, at most 24 pins to a tie cell, as every data net is held
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_pins 24
+
+# Find the spare region of an instance name, or none
+proc spare_region_of {name} {
+    global spare_regions
+    set name [string map {\\ ""} $name]
+    foreach {region units -} $spare_regions {
+        foreach unit $units {
+            if {[regexp "^[string map {. \\.} $unit](\\\[\\d+\\\])?\\." $name]} {
+                return $region
+            }
+        }
+    }
+    return ""
+}
+
+# Collect the centres of each region's registers and macros, in database units
+proc spare_region_points {} {
+    set points [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] && ![$master isBlock]} {
+            continue
+        }
+        set region [spare_region_of [$inst getName]]
+        if {$region eq ""} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend points $region [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+
+# Find the distance from a point to the nearest centre
+proc spare_nearest {x y centres} {
+    set best 1e30
+    foreach centre $centres {
+        lassign $centre cx cy
+        set best [expr {min($best, abs($x - $cx) + abs($y - $cy))}]
+    }
+    return $best
+}
+
+# Choose cluster centres that bring every point within the cover radius. Points are gathered in
+# bins, each bin standing at the mean of its points, and the bin clear of the macros that covers
+# most of the points left is taken each time. A point that neither the bins' rounding nor the
+# clearance lets them reach gets a centre of its own.
+proc spare_centres {points cover bin macros clearance {existing {}}} {
+    set bins [dict create]
+    foreach point $points {
+        lassign $point x y
+        if {[spare_nearest $x $y $existing] <= $cover} {
+            continue
+        }
+        set key [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]]
+        if {[dict exists $bins $key]} {
+            lassign [dict get $bins $key] count sum_x sum_y
+        } else {
+            lassign {0 0 0} count sum_x sum_y
+        }
+        dict set bins $key [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    }
+    set means [dict create]
+    dict for {key value} $bins {
+        lassign $value count sum_x sum_y
+        dict set means $key [list $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+
+    # Cover the bins greedily, most points first
+    set reach [expr {int(ceil($cover / $bin)) + 1}]
+    set left $means
+    set centres {}
+    while {[dict size $left] > 0} {
+        set best {}
+        set best_count -1
+        dict for {key value} $means {
+            lassign $key kx ky
+            lassign $value - cx cy
+            if {![spare_clear $cx $cy $macros $clearance]} {
+                continue
+            }
+            set count 0
+            for {set dx -$reach} {$dx <= $reach} {incr dx} {
+                for {set dy [expr {abs($dx) - $reach}]} {$dy <= $reach - abs($dx)} {incr dy} {
+                    set other [list [expr {$kx + $dx}] [expr {$ky + $dy}]]
+                    if {[dict exists $left $other]} {
+                        lassign [dict get $left $other] n ox oy
+                        if {abs($ox - $cx) + abs($oy - $cy) <= $cover} {
+                            incr count $n
+                        }
+                    }
+                }
+            }
+            if {$count > $best_count} {
+                set best_count $count
+                set best [list $cx $cy]
+            }
+        }
+        if {$best_count <= 0} {
+            break
+        }
+        lappend centres $best
+        lassign $best cx cy
+        dict for {key value} $left {
+            lassign $value - ox oy
+            if {abs($ox - $cx) + abs($oy - $cy) <= $cover} {
+                dict unset left $key
+            }
+        }
+    }
+
+    # Give each point that is still out of reach a centre of its own
+    foreach point $points {
+        lassign $point x y
+        if {[spare_nearest $x $y [concat $existing $centres]] > $cover} {
+            lappend centres [list $x $y]
+        }
+    }
+    return $centres
+}
+
+# Check that a point lies a given distance clear of every macro
+proc spare_clear {x y macros clearance} {
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Make one spare instance, unplaced
+proc spare_instance {name master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "spares: no master $master_name"
+    }
+    return [odb::dbInst_create [ord::get_db_block] $master $name]
+}
+
+# Map the free stretches of every row, by its index from the core's bottom edge, in database
+# units. The macros cut the rows into segments, and keep their halo free.
+proc spare_free_rows {halo} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set count [expr {[$core dy] / $height}]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set margin [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+        set first [expr {max(0, ([$box yMin] - $margin - [$core yMin]) / $height)}]
+        set last [expr {min($count - 1, ([$box yMax] + $margin - [$core yMin] - 1) / $height)}]
+        for {set index $first} {$index <= $last} {incr index} {
+            dict lappend taken $index [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        }
+    }
+    set free [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        set index [expr {($y - [$core yMin]) / $height}]
+        set end [expr {$x + [$row getSiteCount] * [[$row getSite] getWidth]}]
+        set stretches [expr {[dict exists $free $index] ? [dict get $free $index] : {}}]
+        set spans [expr {[dict exists $taken $index] ? [lsort -integer -index 0 [dict get $taken $index]] : {}}]
+        foreach span $spans {
+            lassign $span from to
+            if {$from >= $end} {
+                break
+            }
+            if {$from > $x} {
+                lappend stretches [list $x $from]
+            }
+            set x [expr {max($x, $to)}]
+        }
+        if {$x < $end} {
+            lappend stretches [list $x $end]
+        }
+        dict set free $index $stretches
+        dict set free orient,$index [$row getOrient]
+    }
+    return $free
+}
+
+# Put an instance on the free sites nearest a point, taking them from the map
+proc spare_place_near {inst cx cy free_name} {
+    upvar $free_name free
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set height [$site getHeight]
+    set count [expr {[$core dy] / $height}]
+    set width [[$inst getMaster] getWidth]
+    set centre_row [expr {int(($cy - [$core yMin]) / $height)}]
+    for {set reach 8} {$reach <= 256} {set reach [expr {2 * $reach}]} {
+        set best {}
+        for {set row [expr {max(0, $centre_row - $reach)}]} {$row <= min($count - 1, $centre_row + $reach)} {incr row} {
+            if {![dict exists $free $row]} {
+                continue
+            }
+            set row_cost [expr {abs([$core yMin] + ($row + 0.5) * $height - $cy)}]
+            set position 0
+            foreach stretch [dict get $free $row] {
+                lassign $stretch from to
+                set x [expr {int(min(max($cx - $width / 2, $from), $to - $width))}]
+                set x [expr {[$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+                if {$x >= $from && $x + $width <= $to} {
+                    set cost [expr {abs($x + $width / 2 - $cx) + $row_cost}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $row $position $x]
+                    }
+                }
+                incr position
+            }
+        }
+        if {$best ne ""} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "spares: no free sites for [$inst getName]"
+    }
+    lassign $best - row position x
+    set stretches [dict get $free $row]
+    lassign [lindex $stretches $position] from to
+    set pieces {}
+    if {$x > $from} {
+        lappend pieces [list $from $x]
+    }
+    if {$x + $width < $to} {
+        lappend pieces [list [expr {$x + $width}] $to]
+    }
+    dict set free $row [lreplace $stretches $position $position {*}$pieces]
+    $inst setOrient [dict get $free orient,$row]
+    $inst setLocation $x [expr {[$core yMin] + $row * $height}]
+    $inst setPlacementStatus PLACED
+}
+
+# Make the spares of every region at their clusters, tie their inputs and leave their outputs open
+proc place_spare_cells {report} {
+    global spare_change_cells spare_flop spare_flops_per_change spare_changes_per_cluster spare_regions \
+        spare_cover spare_bin spare_tie spare_tie_pins spare_halo spare_macro_clearance
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set points [spare_region_points]
+    set handle [open $report w]
+    puts $handle [format "%-6s %-8s %9s %9s %9s %7s %6s" region cluster x_um y_um registers spares ties]
+    set made 0
+    set ties 0
+    set clusters 0
+    set core_clock_centres {}
+    set kept {}
+    set flops {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set free [spare_free_rows [expr {int($spare_halo * $dbu)}]]
+
+    foreach {region units clocks} $spare_regions {
+        if {![dict exists $points $region]} {
+            error "spares: no registers or macros found for the $region region ($units)"
+        }
+        set region_points [dict get $points $region]
+        set shared [expr {$clocks eq "clk" ? $core_clock_centres : {}}]
+        set centres [spare_centres $region_points [expr {$spare_cover * $dbu}] [expr {$spare_bin * $dbu}] \
+            $macros [expr {$spare_macro_clearance * $dbu}] $shared]
+        if {$clocks eq "clk"} {
+            lappend core_clock_centres {*}$centres
+        }
+
+        # List the cells of one cluster, gates first and flops by clock
+        set cells {}
+        for {set change 0} {$change < $spare_changes_per_cluster} {incr change} {
+            foreach {master count} $spare_change_cells {
+                lappend cells {*}[lrepeat $count [list $master ""]]
+            }
+            foreach clock $clocks {
+                lappend cells {*}[lrepeat $spare_flops_per_change [list $spare_flop $clock]]
+            }
+        }
+
+        set cluster 0
+        foreach centre $centres {
+            lassign $centre cx cy
+
+            # Take the free sites nearest the centre, so that no placed cell moves
+            set inputs {}
+            set index 0
+            foreach cell $cells {
+                lassign $cell master_name clock
+                set inst [spare_instance spare_${region}_${cluster}_$index $master_name]
+                spare_place_near $inst $cx $cy free
+                incr index
+                incr made
+
+                set pins {}
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                        lappend pins $iterm
+                    }
+                }
+                if {[llength $pins] > 0} {
+                    lappend inputs $pins
+                }
+                lappend kept $inst
+                if {$clock ne ""} {
+                    lappend flops [list $inst $clock]
+                }
+            }
+
+            # Tie the inputs, keeping every spare's pins on one tie net
+            set groups {}
+            set group {}
+            foreach pins $inputs {
+                if {[llength $group] + [llength $pins] > $spare_tie_pins} {
+                    lappend groups $group
+                    set group {}
+                }
+                lappend group {*}$pins
+            }
+            lappend groups $group
+            set tie_index 0
+            foreach group $groups {
+                set name spare_tie_${region}_${cluster}_$tie_index
+                set tie [spare_instance $name $spare_tie]
+                spare_place_near $tie $cx $cy free
+                set net [odb::dbNet_create $block $name]
+                foreach iterm [$tie getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        $iterm connect $net
+                    }
+                }
+                foreach iterm $group {
+                    $iterm connect $net
+                }
+                lappend kept $tie
+                $net setDoNotTouch 1
+                incr tie_index
+                incr ties
+            }
+
+            set covered 0
+            foreach point $region_points {
+                lassign $point x y
+                if {abs($x - $cx) + abs($y - $cy) <= $spare_cover * $dbu} {
+                    incr covered
+                }
+            }
+            puts $handle [format "%-6s %-8d %9.2f %9.2f %9d %7d %6d" $region $cluster [expr {$cx / double($dbu)}] \
+                [expr {$cy / double($dbu)}] $covered [llength $cells] $tie_index]
+            incr cluster
+            incr clusters
+        }
+        puts "spares: $region region, [llength $region_points] registers and macros, $cluster clusters of its own"
+    }
+    close $handle
+
+    # Join the new cells to the supplies and the flops to their clocks, then keep them all
+    global_connect
+    attach_spare_flops $flops
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
+    puts "flow: $made spare cells in $clusters clusters with $ties tie cells"
+}
+
+# List every spare and tie cell with its master, and the nets on its pins other than the clock
+proc spare_inventory {} {
+    set inventory [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        }
+        dict set inventory [$inst getName] [list [[$inst getMaster] getName] $nets]
+    }
+    return $inventory
+}
+
+# Stop when a stage changed, removed or added a spare, its master or its connections
+proc check_spares {before} {
+    set after [spare_inventory]
+    set changed {}
+    dict for {name entry} $before {
+        if {![dict exists $after $name]} {
+            lappend changed "$name removed"
+        } elseif {[dict get $after $name] ne $entry} {
+            lappend changed "$name [lindex $entry 0] now [lindex [dict get $after $name] 0]"
+        }
+    }
+    foreach name [dict keys $after] {
+        if {![dict exists $before $name]} {
+            lappend changed "$name added"
+        }
+    }
+    if {[llength $changed] > 0} {
+        error "flow: the stage changed [llength $changed] spare cells: [join [lrange $changed 0 9] {, }]"
+    }
+    puts "flow: [dict size $after] spare and tie cells unchanged"
+}
+
+# Follow a clock pin up through buffers and inverters to its port, or return nothing where a clock gate stands
+proc spare_clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set next [[$candidate getInst] findITerm A]
+            }
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set net [$next getNet]
+    }
+    return ""
+}
+
+# Hang each spare flop on the nearest leaf net of its clock: a net that a tree buffer drives and
+# whose registers the clock reaches through buffers alone, without a gate
+proc attach_spare_flops {flops} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver ""
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm D] ne "NULL"} {
+                set sink $iterm
+            }
+        }
+        if {$driver eq "" || $sink eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set root [spare_clock_root $sink]
+        if {$root ne ""} {
+            lappend leaves [list $root {*}[[$driver getInst] getLocation] $net]
+        }
+    }
+    foreach entry $flops {
+        lassign $entry inst clock
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 1e30
+        foreach leaf $leaves {
+            lassign $leaf root lx ly net
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$root eq $clock && $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "spares: no leaf net of $clock for [$inst getName]"
+        }
+        [$inst findITerm CLK] connect $best
+    }
+    puts "flow: [llength $flops] spare flops hung on the nearest leaf nets of their clocks"
+}
