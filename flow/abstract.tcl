@@ -7,10 +7,10 @@ if {[llength $corners] != 1} {
     error "flow: the views need one corner a session, not $corners"
 }
 set corner [lindex $corners 0]
-set folder [file join $flow_dir views]
+set folder $env(VIEWS_DIR)
 
 # Read the final layout with the SPEF view
-read_db [file join $flow_dir 7_eco $design.odb]
+read_db [file join $flow_dir $env(VIEW_STAGE) $design.odb]
 read_sdc [file join [file dirname $flow_sdc] abstract.sdc]
 source [file join $setup_dir rc.tcl]
 read_spef -corner $corner [file join $folder $design.spef]

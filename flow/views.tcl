@@ -2,8 +2,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set mode $env(VIEW_MODE)
-set views_dir [file join $flow_dir views]
-set def [file join $flow_dir 7_eco $design.def]
+set stage $env(VIEW_STAGE)
+set views_dir $env(VIEWS_DIR)
+set def [file join $flow_dir $stage $design.def]
 
 # Read the mode's constraints on the built tree, after the SPEF view: the port budgets then
 # count from the register nearest the mean extracted clock arrival. Read before any parasitics,
@@ -38,7 +39,7 @@ if {$mode eq "func"} {
 }
 
 # Write the constraints as the timer holds them, with every value resolved
-set written [file join $flow_dir 8_views ${design}_$mode.written.sdc]
+set written [file join $env(VIEWS_WORK_DIR) ${design}_$mode.written.sdc]
 write_sdc -no_timestamp -digits 6 $written
 set handle [open $written]
 set lines [split [string trimright [read $handle]] \n]
@@ -77,7 +78,7 @@ set header [list "# $design constraints, mode $mode" \
     "#" \
     "# Written from constraints/$mode.sdc as it stood when the views were built, on the" \
     "# final layout of $flow_dir. The file sources nothing." \
-    "#   DEF: 7_eco/$design.def, SHA-256 $def_hash" \
+    "#   DEF: $stage/$design.def, SHA-256 $def_hash" \
     "#" \
     "# Port delays count from the extracted clock arrival at the register that the constraints" \
     "# found nearest the mean arrival at $corner_names, so one file serves every corner:"]
