@@ -50,3 +50,6 @@ SCAN_NETLIST ?= $(PLACE_DIR)/$(DESIGN_TOP).v
 scan-flush: $(PLACE_DIR)/$(DESIGN_TOP).odb
 	python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --report $(PLACE_DIR)/scan_chains.rpt --out $(FLOW_DIR)/scan-flush \
 		--liberty $(KIT)/lib/NLDM --threads 4
+
+# Routing of a metal-only ECO, which flow/eco.mk includes where the checkout has it
+-include flow/eco_route.mk
