@@ -23,7 +23,7 @@ ECO_ROUTE_SCRIPTS = flow/eco_route.tcl flow/eco_route_check.tcl flow/eco_splice.
 # Masks that a metal-only revision must leave as they are: the supply layers and their vias
 ECO_KEPT_MASKS = M8,M9,V7,V8
 
-.PHONY: eco-route eco-gds eco-masks eco-views eco-views-check eco-route-trial
+.PHONY: eco-route eco-gds eco-masks eco-views eco-views-check eco-timing eco-route-trial
 
 # Route the changed nets in a scratch session, splice them into the edited layout, check the
 # result against the base, then extract and time it as the base's final stage
@@ -69,6 +69,30 @@ eco-views: $(REVISION_DIR)/$(DESIGN_TOP).gds
 
 eco-views-check:
 	$(call check_views,$(REVISION_STAGE),$(REVISION_VIEWS_DIR),$(REVISION_VIEWS_WORK_DIR))
+
+# Setup and hold of every path through a changed or freed net at each corner and mode, one session
+# each on the revision's extraction, and the worst slack of the same endpoints on the base's. The
+# sessions run in OpenROAD, as the views' check does, so that the figures follow sign-off's timer.
+ECO_TIMING_DIR = $(REVISION_DIR)/timing
+ECO_TIMING_SESSIONS = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(corner)_$(mode)))
+RUN_TIMING = openroad -exit -no_init -threads 1
+
+define eco_timing_sessions
+	printf '%s\n' $(ECO_TIMING_SESSIONS) | xargs -P $(FLOW_THREADS) -I{} sh -c 'session=$$1; \
+		TIMING_CORNER=$${session%_*} TIMING_MODE=$${session#*_} TIMING_DEF=$(2) TIMING_SPEF=$(3) $(4) \
+		TIMING_CONSTRAINTS=constraints TIMING_OUT=$(ECO_TIMING_DIR)/$(1)_$$session.tsv \
+		$(RUN_TIMING) scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/$(1)_$$session.log 2>&1 \
+		|| { tail -20 $(ECO_TIMING_DIR)/$(1)_$$session.log; exit 255; }; grep "^eco timing:" $(ECO_TIMING_DIR)/$(1)_$$session.log' _ {}
+endef
+
+eco-timing: $(REVISION_DIR)/$(DESIGN_TOP).odb
+	rm -rf $(ECO_TIMING_DIR) && mkdir -p $(ECO_TIMING_DIR)
+	{ tail -n +2 $(REVISION_CHANGED_NETS) | cut -f1; cat $(ECO_ROUTE_DIR)/freed_nets.txt; echo; } | sed '/^$$/d' | sort -u \
+		> $(ECO_TIMING_DIR)/nets.txt
+	$(call eco_timing_sessions,revision,$(REVISION_DIR)/$(DESIGN_TOP).def,$(REVISION_DIR)/$(DESIGN_TOP).spef,TIMING_NETS=$(ECO_TIMING_DIR)/nets.txt)
+	python3 scripts/eco_timing.py endpoints --out $(ECO_TIMING_DIR)/endpoints.txt $(ECO_TIMING_DIR)/revision_*.tsv
+	$(call eco_timing_sessions,base,$(ECO_BASE_DEF),$(ECO_BASE_DIR)/$(DESIGN_TOP).spef,TIMING_ENDPOINTS=$(ECO_TIMING_DIR)/endpoints.txt)
+	python3 scripts/eco_timing.py table --dir $(ECO_TIMING_DIR) --out $(REVISION_DIR)/eco_timing.rpt
 
 # Route a trial edit of the base (pins moved and swapped between nearby nets, long and wide nets
 # among them) in a folder of its own, to try the route on a layout without spares
