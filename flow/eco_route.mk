@@ -17,7 +17,7 @@ ECO_ROUTE_DIR = $(REVISION_DIR)/route
 # Layers of the changed nets, the lowest that serve; ECO_ROUTE_WHOLE=1 routes each changed net anew
 ECO_ROUTE_LAYERS ?= M2 M4
 ECO_ROUTE_WHOLE ?= 0
-ECO_ROUTE_SCRIPTS = flow/eco_route.tcl flow/eco_route_check.tcl flow/eco_splice.py flow/def_nets.py \
+ECO_ROUTE_SCRIPTS = flow/eco_route.tcl flow/eco_route_check.tcl flow/eco_route_hooks.tcl flow/eco_splice.py flow/def_nets.py \
 	scripts/check_eco_route.py $(ROUTED_SCRIPTS) $(COMMON_SCRIPTS)
 
 # Masks that a metal-only revision must leave as they are: the supply layers and their vias

@@ -1,8 +1,8 @@
 # ECO route of the changed nets
 
-set setup_dir $env(FLOW_SETUP_DIR)
-source [file join $setup_dir setup.tcl]
-set_thread_count $env(FLOW_THREADS)
+set env(FLOW_CORNERS) ss
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_scripts eco_route_hooks.tcl]
 set out_dir $env(ECO_ROUTE_DIR)
 lassign $env(ECO_ROUTE_LAYERS) bottom_layer top_layer
 set reroute_whole $env(ECO_ROUTE_WHOLE)
@@ -113,7 +113,7 @@ dict for {name change} $changed {
         incr removed
     }
     set level [expr {max($top_level, [top_level $net])}]
-    set_net_routing -layers $bottom_layer-[[$tech findRoutingLayer $level] getName] [get_nets $name]
+    eco_net_layers [get_nets $name] $bottom_layer-[[$tech findRoutingLayer $level] getName]
     if {$level > $top_level} {
         lappend raised $name
     }
@@ -185,7 +185,7 @@ proc free_neighbours {boxes margin} {
     }
     set freed [lsort -unique $freed]
     if {[llength $freed]} {
-        set_net_routing -layers $bottom_layer-$top_layer $freed
+        eco_net_layers $freed $bottom_layer-$top_layer
     }
     return [lmap net $freed {$net getName}]
 }
@@ -195,7 +195,7 @@ proc free_neighbours {boxes margin} {
 set report [file join $out_dir route_drc.rpt]
 set freed {}
 for {set round 1} {$round <= 3} {incr round} {
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer M7 -bridge_antennas -no_timing \
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer M7 {*}$eco_route_options \
         -output_drc $report -verbose 1
     set boxes [route_violations $report]
     puts "flow: route round $round, [llength $boxes] violations"
@@ -218,6 +218,6 @@ set handle [open [file join $out_dir freed_nets.txt] w]
 puts -nonewline $handle [join $freed \n]
 close $handle
 
-puts "flow: wiring faults [check_wiring -verbose]"
+puts "flow: wiring faults [count_wiring_faults]"
 puts "flow: antenna violations [check_antennas -report_file [file join $out_dir antenna.rpt]]"
 write_def [file join $out_dir scratch.def]

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
 source [file join $flow_scripts route_checks.tcl]
+source [file join $flow_scripts eco_route_hooks.tcl]
 set stage $env(ECO_STAGE)
 set report_dir [file join $flow_dir $stage]
 
@@ -25,7 +26,7 @@ foreach name $held_nets {
 puts "flow: [llength $held_cells] cells and [llength $held_nets] nets marked dont_touch again"
 
 # Check the wiring by metal, by the router's rules and by the antenna rules
-set faults [check_wiring -verbose]
+set faults [count_wiring_faults]
 set violations [count_route_violations [file join $report_dir drc.rpt]]
 set antennas [check_antennas -report_file [file join $report_dir antenna.rpt]]
 set over [write_fanout_report [file join $report_dir fanout.rpt]]
