@@ -71,15 +71,18 @@ def table(args):
                 timed = [row for row in rows if slack(row["slack"]) is not None]
                 if timed:
                     worst = min(timed, key=lambda row: float(row["slack"]))
-                    summary.append((corner, mode, name, len(rows), float(worst["slack"]),
+                    summary.append((corner, mode, name, len(rows), float(worst["slack"]), slack(worst["endpoint_slack"]),
                                     base.get((check, worst["endpoint"])), worst["endpoint"], worst["net"]))
                 else:
-                    summary.append((corner, mode, name, len(rows), None, None, "-", "-"))
+                    summary.append((corner, mode, name, len(rows), None, None, None, "-", "-"))
 
-    lines = [f"paths through the changed nets of {folder}, revision against base, slack in ps", "",
-             f"{'corner':6s} {'mode':5s} {'check':5s} {'endpoints':>9s} {'revision':>9s} {'base':>9s}  endpoint (net)"]
-    for corner, mode, name, count, worst, before, endpoint, net in summary:
-        lines.append(f"{corner:6s} {mode:5s} {name:5s} {count:9d} {show(worst):>9s} {show(before):>9s}  {endpoint} ({net})")
+    lines = [f"paths through the changed nets of {folder}, slack in ps: the worst path through a changed net,",
+             "the worst path of any kind to the same endpoint in the revision, and in the base", "",
+             f"{'corner':6s} {'mode':5s} {'check':5s} {'endpoints':>9s} {'through':>9s} {'endpoint':>9s} {'base':>9s}"
+             "  endpoint (net)"]
+    for corner, mode, name, count, worst, endpoint_worst, before, endpoint, net in summary:
+        lines.append(f"{corner:6s} {mode:5s} {name:5s} {count:9d} {show(worst):>9s} {show(endpoint_worst):>9s} "
+                     f"{show(before):>9s}  {endpoint} ({net})")
     lines += ["", f"misses {len(misses)}"] + [f"  {miss}" for miss in misses]
     lines += ["", "every endpoint, revision / base at each corner and mode"]
     heading = "  ".join(f"{corner}_{mode}" for corner in CORNERS for mode in MODES)
@@ -96,7 +99,7 @@ def table(args):
     if not detail:
         print("eco timing: FAIL: no path through a changed net")
         return 1
-    for corner, mode, name, count, worst, before, endpoint, net in summary:
+    for corner, mode, name, count, worst, _, before, endpoint, net in summary:
         print(f"eco timing: {corner} {mode} {name}: {count} endpoints, worst {show(worst)} ps "
               f"(base {show(before)} ps) at {endpoint}")
     if misses:

@@ -30,7 +30,7 @@ proc worst {endpoint check {through {}}} {
     if {![llength $target]} {
         error "eco timing: no pin or port $endpoint"
     }
-    set options [list -to $target -path_delay $check]
+    set options [list -to $target -path_delay $check -sort_by_slack]
     if {[llength $through]} {
         lappend options -through $through
     }
@@ -57,9 +57,17 @@ if {[info exists env(TIMING_NETS)]} {
     }
     puts $out "check\tendpoint\tslack\tendpoint_slack\tnet\tstartpoint"
     foreach check {max min} {
-        # Read every path before timing the endpoints again, since a new search frees the paths found
+        # Read every path before the endpoints are timed again, since a new search frees the paths
+        # found, and take each endpoint once, at its worst path over every path group
         set rows {}
-        foreach path [find_timing_paths -through $nets -path_delay $check -group_path_count 100000 -endpoint_path_count 1] {
+        set seen [dict create]
+        foreach path [find_timing_paths -through $nets -path_delay $check -group_path_count 100000 -endpoint_path_count 1 \
+                -sort_by_slack] {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            if {[dict exists $seen $endpoint]} {
+                continue
+            }
+            dict set seen $endpoint 1
             set net -
             foreach point [get_property $path points] {
                 set pin [get_full_name [get_property $point pin]]
@@ -68,7 +76,7 @@ if {[info exists env(TIMING_NETS)]} {
                     break
                 }
             }
-            lappend rows [list [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]] \
+            lappend rows [list $endpoint [format %.1f [get_property $path slack]] \
                 $net [get_full_name [get_property $path startpoint]]]
         }
         foreach row $rows {

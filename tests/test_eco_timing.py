@@ -18,7 +18,7 @@ def test_paths_that_meet_pass(tmp_path):
     result = table(CASES, tmp_path / "eco_timing.rpt")
     assert result.returncode == 0, result.stdout
     report = (tmp_path / "eco_timing.rpt").read_text()
-    assert "ff     func  hold          1      +1.2      +4.0  u_regs.data_error$_DFF_P_/D (eco_n0)" in report
+    assert "ff     func  hold          1      +1.2      +1.2      +4.0  u_regs.data_error$_DFF_P_/D (eco_n0)" in report
     assert "misses 0" in report
 
 
