@@ -820,6 +820,83 @@ the leaf level, and the gate and the subtree below it count within the tree's
 250 ps. Skew is at most 60 ps. Clock cells are LVT and RVT buffers and inverters.
 The ``hclk`` tree is small and lies in the south.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries spare cells, so that a late change of a few register
+fields of the control logic can go in on the metal and via masks alone. The
+change that the spares are planned for is one such field change: a 16-bit
+compare or saturation (four NAND4 and a NOR4), an enable gated by it (an
+inverter and an AOI or OAI), an address decode (NAND2, NAND3, NOR2, NOR3), a
+parity or toggle bit (XOR2, XNOR2), a buffer for a long wire, a hold delay cell,
+a tie cell of each level and two flip-flops.
+
+.. list-table:: Spare cells of one planned change
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - ``INVx1``
+     - 2
+   * - ``NAND2xp5``, ``NAND3x1``, ``NOR2xp67``, ``NOR3x1``, ``NOR4xp25``
+     - 1 each
+   * - ``NAND4xp25``
+     - 4
+   * - ``AOI21xp5``, ``AOI22xp5``, ``OAI21xp5``, ``OAI22xp5``
+     - 1 each
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 1 each
+   * - ``BUFx4f`` (long wire), ``HB1xp67`` (hold)
+     - 1 each
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+   * - ``SDFHx1`` on each clock of the region
+     - 2
+
+All cells are RVT. A cluster holds two planned changes, 46 cells, and four more
+flip-flops on ``hclk`` in the south. Clusters are placed so that every register
+of a region lies within 40 um (Manhattan) of a cluster centre, and the ECO
+mapping takes a spare within 45 um of the pins it connects, which leaves 5 um
+for the cluster's own spread. A 45 um wire on M2 to M4 costs about 10 ps at SS
+behind a minimum gate, within the control paths' margins. The regions are
+found from the units' own registers and macros:
+
+.. list-table:: Spare regions
+   :header-rows: 1
+
+   * - region
+     - units
+     - clusters
+   * - core
+     - lane-to-bank crossbar, bank slices and adder lanes, bank-to-lane crossbar
+     - 24
+   * - west
+     - ingress and its fragment queue
+     - 6
+   * - east
+     - drain
+     - 2
+   * - south
+     - AHB registers, crossings and resets
+     - 2
+
+This gives 1,572 spare cells, 144 of them flip-flops, and their inputs are tied
+low through 172 ``TIELOx1`` cells with at most 24 pins each. Outputs are left
+open, and every spare, tie cell and tie net is ``dont_touch``. The spares add
+about 2% to the instance count, within the limit of 85,000.
+
+Spare flip-flops are clocked from a leaf net of their domain's tree, with D,
+scan input and scan enable tied low. They are not on a scan chain, because the
+chains are stitched and balanced at placement and a spare with a tied input
+tests nothing. A spare flip-flop that an ECO uses is therefore not scan-tested,
+and the ECO's record must say so.
+
+One planned change touches at most 21 spare outputs (new nets), 54 spare
+inputs (one existing or new net each), 21 existing nets that lose the pin the
+change moves, and 6 tie nets, so at most 102 nets change. The router may free
+one held neighbouring net for each spare that it cannot reach otherwise, which
+adds at most 21, so an ECO of one planned change reroutes at most 123 nets.
+
 What the models leave out
 -------------------------
 

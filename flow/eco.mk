@@ -72,6 +72,10 @@ $(REVISION_EDIT_ODB): $(REVISION_SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_BASE_ODB) $(EC
 
 eco-edit: $(REVISION_EDIT_ODB)
 
+# Files that the edit writes beside its database
+$(REVISION_EDIT_DEF) $(REVISION_EDIT_NETLIST) $(REVISION_CHANGED_NETS): $(REVISION_EDIT_ODB)
+	@test -f $@ || { echo "eco: FAIL: the edit wrote no $@"; exit 1; }
+
 # Proof of the edited netlist against the revised RTL
 eco-equivalence: $(REVISION_EDIT_ODB)
 	$(MAKE) --no-print-directory equivalence NETLIST=$(REVISION_EDIT_NETLIST) DESIGN_JSON=$(REVISION_DESIGN) \

@@ -35,3 +35,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# One planned change of the spare plan reroutes at most 123 nets (specification, Spare cells)
+[[goal]]
+figure = "nets_rerouted"
+max = 123
