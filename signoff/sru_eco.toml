@@ -36,7 +36,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# One planned change of the spare plan reroutes at most 123 nets (specification, Spare cells)
+# Two planned changes of the spare plan reroute at most 270 nets (specification, Spare cells)
 [[goal]]
 figure = "nets_rerouted"
-max = 123
+max = 270
