@@ -1162,6 +1162,157 @@ margin m in flow/recover.tcl so that the expected entrants stay within that
 number, and check that the last line, the ECO stage's 200 worst, spans about
 what the route stage's does.
 
+Routing of a metal-only ECO
+---------------------------
+
+A metal-only ECO leaves every cell, the fill and the supply grid of the base
+as they are and changes only connections, so that only the metal and via
+masks of the changed wires are made again. ``make eco-route`` routes the nets
+whose pins the edit changed and holds every other wire exactly as the base
+has it. It reads three files of the edit in ``build/flow/8_revision``
+(``edited.def``, the base with the new connections and its old wires,
+``edited.odb`` and ``changed_nets.tsv``) and the base's final DEF
+(``ECO_BASE_DIR``, by default ``7_eco``), and runs these steps:
+
+#. flow/eco_route.tcl reads the edited DEF in a session of its own and turns
+   every net that the list does not name into a special net, its wire into
+   special wire. The router moves the wires of routed nets to make way, and
+   special wire is what it leaves in place.
+#. It puts each lost pin back on its old net, and then moves it again inside
+   an incremental global route. The router then takes off only the wire that
+   served a lost pin, and the detailed route goes on from the rest, so that a
+   net that gained or lost a pin keeps the rest of its old wire.
+#. Each changed net is held to M2 to M4 (``ECO_ROUTE_LAYERS``), or up to
+   the top layer of its old wire where that is higher, because the router
+   routes anew a net whose wire lies outside its layers. Antenna violations
+   are cured with metal bridges alone, never with a diode.
+#. Where a violation is left, the signal nets of the cells under it are freed
+   and routed too, in a window 0.3 um wider each round, for at most three
+   rounds. Held nets can leave a changed net no way into a pin between theirs.
+#. flow/eco_splice.py puts the routed nets into the edited DEF in place of
+   their old entries. flow/eco_route_check.tcl reads the result, sets the
+   edited database's ``dont_touch`` marks again, checks it for opens by
+   metal, with the router's checker, the antenna rules and the fan-out limit,
+   and saves it as the stage ``8_revision``.
+#. scripts/check_eco_route.py compares the revision's DEF with the base's. All
+   but the nets must be the same byte for byte (cells, fill, pins, supply
+   nets), every net that was not rerouted must be the base's entry byte for
+   byte, and the list must name exactly the nets whose pins differ between
+   the base and the edit.
+#. The stage is extracted and timed as ``7_eco`` is.
+
+The target fails on any fault of these checks. ``ECO_ROUTE_WHOLE=1`` takes
+every changed net's old wire off before the route, for a change whose
+neighbours cannot be freed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - writes into ``8_revision``
+   * - ``make eco-route``
+     - ``sru.odb``, ``sru.def``, ``sru.v``, ``sru.spef``, the stage's timing
+       and check reports, and ``eco_route.rpt``: every rerouted net with its
+       change, its layers before and after and the share of its old wire
+       that it kept. The session's files are in ``route/``.
+   * - ``make eco-gds``, ``make eco-masks``
+     - ``sru.gds``, merged as the base's, and ``masks.rpt``: each GDS layer
+       and datatype changed or identical against the base's GDS. The target
+       fails when M8, M9, V7 or V8 changed.
+   * - ``make eco-timing``
+     - ``eco_timing.rpt``: setup and hold of every path through a changed or
+       freed net at SS, TT and FF in both modes, each corner and mode in an
+       OpenROAD session of its own on the revision's extraction, beside the
+       worst slack of the same endpoint on the base's extraction. It fails
+       on any negative slack.
+   * - ``make eco-views``
+     - the hand-off views in ``views/``, built and checked as ``make views``
+       builds and checks the base's
+   * - ``make eco-route-trial``
+     - a synthetic edit of the base (input pins moved and swapped between
+       nearby nets, long and wide nets among them, two nets renamed) in
+       ``8_trial``, routed by ``eco-route``
+
+scripts/mask_diff.py compares the top cell's shapes and placements of both
+GDS files, flattens both only where they differ, and counts a mask as changed
+where the merged metal differs. A via placed again where the metal was
+already drawn changes no mask.
+
+On the edit eco-r17-a1 of the spares base r17-a1 (39 changed nets, 4
+threads) the route took 9 s and ended with no violation in its first round,
+so no neighbour was freed. With the splice, checks, comparison, extraction
+and timing, ``make eco-route`` took 63 s. All 85,060 held nets equal the
+base's, and the revision has no open, router or antenna violation. The
+extracted timing read +52.0 ps of setup and +1.5 ps of hold, the base's
+figures. The masks came out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - masks changed
+     - identical
+   * - incremental (the default)
+     - M2, V1, V2, M3, V3, M4, V4, M5 (M4 5.76 um2, M5 0.46 um2)
+     - M1, V5, M6, V6, M7, V7, M8, V8, M9 and every other layer
+   * - ``ECO_ROUTE_WHOLE=1``
+     - M2 to M6 and V1 to V5 (M4 11.08 um2, M6 0.77 um2)
+     - M1, V6, M7, V7, M8, V8, M9 and every other layer
+
+M5 changes only by the new branch of ``net8008``, a net that already ran on
+M5 and M6 and may use them. It reaches its new spare input 19 um away on
+M5. On the trial edit of
+release 1.6's layout (trial-rel16, 72 changed nets, many of them long) the
+incremental route changed M6 by 0.02 um2 and M7 by 0.004 um2, where
+``ECO_ROUTE_WHOLE=1`` changed them by 17.1 and 10.5 um2, and it kept most of
+the old wire of each net that lost a pin (101 of 104 statements of
+``_005447_``, against 7). Both freed 8 neighbours around two cells where
+two changed nets met on adjacent pins.
+
+eco-r17-a1's changed paths all meet (``make eco-timing``, 7 min at 4
+threads). The worst are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup through a changed net, base (ps)
+     - hold through a changed net, base (ps)
+   * - SS, func
+     - +74.8, +145.1 (``dropped_count[15]``)
+     - +32.2, +25.2 (``data_write``)
+   * - TT, func
+     - +346.5, +389.5
+     - +19.4, +10.7
+   * - FF, func
+     - +483.0, +486.2
+     - +10.3, +5.2
+   * - SS, shift
+     - +5541.9, +5604.1
+     - +32.2, +25.2
+
+The count's setup at SS lost 70 ps on the path from ``dropped_count[0]``,
+because ``_052083_`` on that path had 1.3 um of wire and now has 17.7 um, to
+an input of ``spare_south_0_10``. Note that the route's session has no
+constraints, so it routes without timing. Paths through a changed net are
+timed only after the route.
+
+``make eco-views`` passed on eco-r17-a1 in 6 min 44 s. The views read the
+layout's setup and hold WNS at SS and FF in both modes to the digit (func hold
+at FF +0.651 ps on both). On trial-rel16 the route, with its second round,
+took 35 s and the whole ``make eco-route-trial`` 1 min 44 s.
+
+The route has limits that you should know:
+
+- A freed neighbour is rerouted too, so it counts among the nets rerouted
+  against the ``nets_rerouted`` bound, and its masks may change.
+- A pin that the router cannot reach at all (the help's ``DRT-1231``) was not
+  met on either edit. Such a route stops with the router's message, and
+  ``ECO_ROUTE_WHOLE=1`` or a wider ``ECO_ROUTE_LAYERS`` is what is left to try.
+- The revision's database is read from the spliced DEF. Only the
+  ``dont_touch`` marks of the edited database are carried over, so data that
+  a DEF does not hold, such as saved global routes, is not.
+
 Commands
 --------
 
@@ -1195,6 +1346,13 @@ Commands
        Liberty views, collected into build/flow/views and checked as a set
      - release-1.2: passes, setup and hold WNS of the views equal to the
        layout's at SS and FF in both modes
+   * - ``make eco-route``, ``make eco-masks``, ``make eco-timing``,
+       ``make eco-views``
+     - the routing of a metal-only ECO's changed nets with every other wire
+       held, and the revision's masks changed, changed paths and views
+       (Routing of a metal-only ECO)
+     - eco-r17-a1: 39 nets rerouted, 63 s, 8 masks changed, every changed
+       path met, views pass
    * - ``make picture``
      - a picture of ``PICTURE_STAGE`` (default ``7_eco``), with wires from the
        route stage on
