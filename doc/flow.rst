@@ -1306,8 +1306,8 @@ The route has limits that you should know:
 
 - A freed neighbour is rerouted too, so it counts among the nets rerouted
   against the ``nets_rerouted`` bound, and its masks may change.
-- A pin that the router cannot reach at all (the help's ``DRT-1231``) was not
-  met on either edit. Such a route stops with the router's message, and
+- A pin without any access point for the router (``DRT-1231`` in
+  OpenROAD's router) was not met on either edit. Such a route stops with the router's message, and
   ``ECO_ROUTE_WHOLE=1`` or a wider ``ECO_ROUTE_LAYERS`` is what is left to try.
 - The revision's database is read from the spliced DEF. Only the
   ``dont_touch`` marks of the edited database are carried over, so data that
