@@ -31,7 +31,7 @@ ECO_HELD = scan_en=0 test_mode=0
 
 REVISION_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVISION_DESIGN) 2>/dev/null)
 REVISION_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(REVISION_DESIGN) 2>/dev/null)
-ECO_SCRIPTS = flow/fanout.tcl scripts/netlist_sim.py scripts/eco_diff.py scripts/eco_assign.py flow/eco_query.tcl flow/eco_edit.tcl tools/eco_map.tcl
+METAL_ECO_SCRIPTS = flow/fanout.tcl scripts/netlist_sim.py scripts/eco_diff.py scripts/eco_assign.py flow/eco_query.tcl flow/eco_edit.tcl tools/eco_map.tcl
 
 .PHONY: eco eco-synth eco-edit eco-equivalence eco-report
 
@@ -50,7 +50,7 @@ $(REVISION_SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/revision_synth.sha
 eco-synth: $(REVISION_SYNTH_DIR)/$(DESIGN_TOP).v
 
 # Changed logic, its mapping onto free spares and the edits of the base's database
-$(REVISION_EDIT_ODB): $(REVISION_SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_BASE_ODB) $(ECO_SCRIPTS)
+$(REVISION_EDIT_ODB): $(REVISION_SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_BASE_ODB) $(METAL_ECO_SCRIPTS)
 	@test -n "$(ECO_SPARE_DISTANCE)" || { echo "eco: FAIL: no spare distance; flow/spares.tcl sets none, give ECO_SPARE_DISTANCE"; exit 1; }
 	rm -rf $(REVISION_CHANGES) $(REVISION_EDIT_ODB) && mkdir -p $(REVISION_CHANGES)
 	python3 scripts/eco_diff.py --base $(ECO_BASE_NETLIST) --revision $(REVISION_SYNTH_DIR)/$(DESIGN_TOP).v --setup $(SETUP_DIR)/setup.tcl \
