@@ -485,3 +485,93 @@ found D19.
        bits are named alike on both sides.
      - Sign-off ``rtl`` in the release-1.6 run; ``make equivalence-frozen``;
        ``make gating-lockstep``
+
+Review of the spare plan and the ECO revision
+---------------------------------------------
+
+The spare plan and the ECO revision of release 1.7 were reviewed by one
+reviewer who had only the requirements, the plan and the revision (its three
+patches, the interface text it changes and the specification's sections on the
+revision and on spare cells). The findings are E1 to E14. The column "covered
+by" gives the state after the review; findings marked open are listed under
+the README's open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 45 27 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - none
+     - A saturated ``DROPPED`` across the status crossing. The drop that takes ``dropped_count`` from 0xFFFE to 0xFFFF lands at clock edge n. The gate's latch then sees ``&dropped_count`` high during the low phase after n, so no later edge reaches the register and it holds 0xFFFF. The status word is a held bus qualified by request and acknowledge, so the fabric reads one whole sample of the count, up to about 20 ``hclk`` cycles old. The count only rises and never wraps. So 0xFFFF cannot be read before the 65,535th drop, and 0 is read after it only in the reset cases E2 and E3. Note that 0xFFFF means 65,535 drops or more. The model (``min(dropped + 1, 0xFFFF)``) and the testbench's expected value agree.
+     - none
+     - ``+test=beat_errors``, check ``dropped_saturates``; model test ``test_dropped_count_holds_at_0xffff``
+   * - E2
+     - low
+     - ``hresetn`` alone with ``DROPPED`` at 0xFFFF. The core count is untouched. The fabric status registers return to reset values, so ``DROPPED`` reads 0 from ``hresetn`` until the first status word after release, then 0xFFFF. The documents state this. Software that polls ``DROPPED`` alone in that window sees 0 after saturation. The window can be recognized because ``STATUS`` reads its reset value (``CORE_RESET`` = 1) until the same word arrives. The new check reads only ``DROPPED`` and accepts up to 40 reads of 0.
+     - In the interface, tell the reader that the counters are valid only when ``STATUS.CORE_RESET`` reads 0. In ``dropped_fabric_reset``, read ``STATUS`` along with each 0 and require ``CORE_RESET`` = 1.
+     - ``+test=beat_errors``, check ``dropped_fabric_reset`` (``STATUS`` part not yet covered)
+   * - E3
+     - none
+     - ``rst_n`` alone with ``DROPPED`` at 0xFFFF. The ``!rst_n`` term stays outside the saturation term, so the gate opens during reset and the synchronous reset clears the count. The fabric reads 0 while the core is in reset and counts again from 0 after it. The check kills the mutants that drop the reset term or move it inside the AND, because either would still read 0xFFFF after 37 new drops. Note that this check fails on the base only at its first read, before the reset, and that read repeats ``dropped_saturates``. The reset part passes on both.
+     - none
+     - ``+test=beat_errors``, check ``dropped_core_reset``
+   * - E4
+     - medium
+     - The enable of ``u_dropped_gate`` (``drop && !(&dropped_count)``) differs from the frozen load condition of ``dropped_count`` (``drop``). The saturation therefore exists only in the clock gate, and the register's own RTL still says that it loads on every drop. Three things are unproved. First, the gate rule of the clock-gate section (the gated register loads exactly when an enable register would) no longer holds for this gate. Second, any tool that takes the register's load condition from its RTL, for example power analysis of the gate's duty, sees the base behaviour. Third, nothing formally shows that the patched RTL differs from the frozen RTL only in ``dropped_count`` and ``data_error``, because the revision's netlist is proved only against the patched RTL.
+     - In ``rtl.patch``, also write the saturation into the register's load condition (load on ``drop && !(&dropped_count)``), so that the enable equals the load condition again and the gate rule holds. The netlist change stays the same, because the gate already replaces the hold path. Run equivalence of the frozen RTL against the patched RTL, and require exactly the 16 ``dropped_count`` points and ``data_error`` to differ.
+     - open: make eco compares the base and the revised netlists endpoint by endpoint and finds exactly two changed endpoints, the gate enable and ``data_error`` (random simulation, not a proof); the revision netlist is proved against the patched RTL; no proof of the frozen RTL against the patched RTL
+   * - E5
+     - none
+     - A held ``CTRL``, ``ERROR`` or ``ABORT`` write followed by a read-only write. Cycle 0: the command write's address is sampled. From cycle 1: its data phase is held with ``ahb_hreadyout`` low while the crossing is busy. The read-only address waits on the bus, and ``data_error`` keeps the held write's 0 because it loads only when ``ahb_hready`` is high. Cycle k: the held write ends with OKAY, its command is sent, and the read-only address is sampled with ``data_error`` set. Cycle k+1: ``ahb_hreadyout`` is low and ``ahb_hresp`` high. Cycle k+2: both are high. The read-only write takes no wait state for the handshake and sets no ``SYNC_BUSY``.
+     - none
+     - ``+test=ahb_regs``, check ``read_only_write_held``; model test ``test_read_only_write_behind_a_held_write_gets_its_own_error_response``
+   * - E6
+     - none
+     - A read-only write followed by a held write. The command write's address is sampled in the second ERROR cycle, when ``ahb_hreadyout`` is high. It is then held only if the previous command is still in the crossing, because the read-only write sends nothing. The test's sequence (``CTRL`` 1, ``CTRL`` 3, ``DROPPED``, ``CTRL`` 2, ``STATUS``, read ``CTRL``) has this case at its fourth transfer and checks that ``CTRL`` reads 2. A manager that drives IDLE during the ERROR response cancels the next transfer. That is the base's logic for a bad size and is not exercised by the new tests.
+     - none
+     - ``+test=ahb_regs``, check ``read_only_write_held``; cancellation: none in the patch
+   * - E7
+     - medium
+     - A read-only write in the first cycle after ``hresetn`` rises. The model patch now holds ``ahb_hreadyout`` low with ``ahb_hresp`` low while the fabric side is in reset, and then gives the two-cycle ERROR. This also changes the model for a bad size or offset, which the base model answered during the reset wait. The RTL patch does not touch the response logic. So either the base model disagreed with the base RTL, or the revision RTL does not do what the model and interface say. ``expect_read_only_error`` with waits allowed accepts one wait state as well as any larger number, and it checks the response only at the end. It would therefore pass either behaviour, and also an ``ahb_hresp`` that is high during the reset wait states.
+     - Decide which behaviour the base RTL has, using a bad-size write in the first cycle after ``hresetn`` on the base. State any base model fix as such in the ECO section. In the check, require at least two wait states, ``ahb_hresp`` low in every cycle but the last two, and the two-cycle ERROR at the end.
+     - open: not changed in this release
+   * - E8
+     - low
+     - A reset of either domain during an ERROR response or a held write. ``rst_n`` alone has no effect, because the response is decided in the address phase on the fabric side. A held command write completes because the core half acknowledges in reset. If ``hresetn`` falls during the first ERROR cycle, ``ahb_hreadyout`` goes high at once (stated), but ``ahb_hresp`` during ``hresetn`` is not stated, and it can read high with ``ahb_hreadyout`` high until the next edge. The base has the same case for a bad size, but the revision makes ERROR responses routine. Not tested: a read-only write during ``rst_n``, or one behind a command write that is held in the first cycles after either reset (``SYNC_BUSY`` is set then).
+     - State ``ahb_hresp`` while ``hresetn`` is low in the interface. Add the two missing sequences to ``core_reset`` and ``fabric_reset``.
+     - open: not changed in this release
+   * - E9
+     - low
+     - Mutants that the new named checks do not kill directly. (a) ``ahb_hwrite`` dropped from the decode: reads of the five read-only registers get ERROR. The patch adds no check that such a read gets OKAY, so the mutant dies only if ``reg_read`` fails on ERROR, which the patch does not show. (b) ``CTRL``, ``ERROR`` or ``ABORT`` decoded as read-only: this dies only through unnamed checks (``fail`` in the held sequence, the ``ERROR`` compare after a clear, the abort runs). Every compare-width mutant of the saturation term holds below 0xFFFF and is killed by ``dropped_saturates``.
+     - Add a named check: an OKAY response on a read of each read-only register and on a write to ``CTRL``, ``ERROR`` and ``ABORT``, made with the revision's decode.
+     - open: no named OKAY check; the drawn mutants of the revision were all caught (30 of 30, 20 of 20)
+   * - E10
+     - low
+     - ``DRAINED`` keeps its wrap. The patch does not touch ``sru_drain``, and the revision netlist is proved against the patched RTL, so the wrap is kept by construction. No simulation reaches it, because 65,536 tiles take at least 16,777,216 cycles. A mutant of the counter's width survives in the base and the revision alike. The model patch removes the only wrap test that it shows (``DROPPED``'s), and no ``DRAINED`` wrap test is visible.
+     - Add a model test that ``DRAINED`` goes from 0xFFFF to 0. Keep the RTL wrap to the equivalence proof.
+     - open: revision equivalence only
+   * - E11
+     - medium
+     - Metal-only feasibility of the saturation with the planned types. The scan flip-flop has only QN, as the interface and the spare plan both say. If the netlist stores ``dropped_count`` true, the register gives ``!count``. A NAND4 and NOR4 tree on QN then detects 0x0000, not 0xFFFF. An all-ones compare then needs a NOR tree first (four NOR4 and a NAND4), but a cluster has two NOR4, two NOR3 and two NOR2 in all. One mapping that fits one cluster is NOR4 x2, NOR3 x2, NOR2, NAND3, OAI21 and NAND2 x2 (the last NAND2 rebuilds the enable with ``rst_n``). It spends both changes' NOR gates and NAND2s in that cluster and runs four levels instead of the plan's three. If the bits are stored inverted, the planned set maps in seven gates (NAND4 x4, NOR4, INV, OAI21). The read-only decode maps in four gates of the south cluster: ``NAND2(a3, a4)``, ``NAND2(a2, that)``, ``AOI21(hwrite, that, address_error)`` and INV. Nothing else in the revision needs a flip-flop or a non-metal change.
+     - Read the stored polarity of ``dropped_count`` from the base netlist before mapping. In the plan, state the polarity that the compare set assumes, and list the NOR-first set for QN-only registers, or give each cluster enough NOR4 and INV for it.
+     - make eco maps the logic from the base netlist as stored, polarity included (two NOR4, four NAND2, INV, AOI21, OAI21, OAI22 on release 1.7's base trial), and the mapping is checked against the new logic on every input value
+   * - E12
+     - low
+     - Timing of the new enable. The plan's 300 ps figure is for three NAND2xp5-like levels that end at a flip-flop. This path can be four to five levels, starting with NOR4xp25 with four series p-devices driving a wire of up to R. It ends at a clock-gate enable, which is checked earlier than a flip-flop by the gated subtree's delay. The new compare also loads the 16 QN nets of the incrementer. ``drop`` gains an OAI21 and a wire to the cluster, and ``drop`` comes from the issue logic, which was the tight region in the earlier review.
+     - Time the revision at SS with extracted parasitics on the ECO database. Put ``drop`` on the gate nearest the clock-gate enable.
+     - the changed-path timing (``make eco-timing``) and the revision's sign-off timing at SS, TT and FF
+   * - E13
+     - medium
+     - A spare that the mapping needs but that the region lacks within R. The plan forbids a spare farther than R, but it says neither what the mapping does then (substitute an equivalent from the same cluster, or stop), nor which check measures the distance of the spares taken. It also says that ``BUFx4f`` drives a longer wire, which reads as a way round R. As written, a farther spare that still meets timing passes without notice, and a missing type fails in whatever way the mapping tool fails. E11 is such a case if a second change has already taken the NOR gates of the cluster nearest ``dropped_count``. Also, the spares are ``dont_touch`` and each routed stage stops if one has changed, so the revision's own route would stop unless the spares that it takes are exempted.
+     - The mapping stops with a message that names the cell, its type, its place and the nearest spare when no free spare of the type lies within 45 um, and the ECO record lists each spare taken with its distance. Spares are dont_touch in the base only, so the revision's route does not stop on them.
+     - ``tests/test_eco_map.py`` (a case with no spare in reach fails); the ECO record's spare table
+   * - E14
+     - medium
+     - The plan's premise is "one change of a few register fields", but its counts cover one 16-bit compare a change, two changes a cluster, and a net bound (114) that moves the inputs of one field. A change of three 16-bit fields needs 12 NAND4 and 3 NOR4, against 8 and 2 in a cluster. The coverage rule puts only one cluster within R of a register, so no second cluster is sure to be in reach. A change that moves the inputs of three fields also passes the bound, which allows 16 moved inputs. This revision fits: by the mappings in E11 it takes one cluster on ``clk`` and one in the south, and about 60 rerouted nets against 228.
+     - Restate the premise as one field a change, or size clusters and the net bound for the number of fields meant. Derive ``nets_rerouted`` for the revision from its actual mapping.
+     - the revision's sign-off ``nets_rerouted`` goal of 270; cluster counts for several fields per change: open
