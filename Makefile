@@ -12,7 +12,7 @@ SIGNOFF_THREADS ?= 8
 
 .DEFAULT_GOAL := ci
 
-.PHONY: ci ci-revision model-tests bench mutants coverage picture scan-flush
+.PHONY: ci ci-revision model-tests bench mutants coverage picture eco-picture scan-flush
 
 # Run every check that a landing must pass
 ci: model-tests bench mutants coverage reset-x ci-flow
@@ -56,6 +56,14 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN_TOP).odb
 	FLOW_SETUP_DIR=$(SETUP_DIR) PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN_TOP).def PICTURE_PNG=$(FLOW_DIR)/$(PICTURE_STAGE)/layout.png \
 		PICTURE_RESOLUTION=0.23 PICTURE_WIRES=$(if $(filter 5_route 6_droute 7_eco,$(PICTURE_STAGE)),1,0) \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/$(PICTURE_STAGE)/picture.log 2>&1
+
+# Draw the ECO revision with only the nets whose pins the ECO changed
+eco-picture:
+	@test -f $(REVISION_DIR)/$(DESIGN_TOP).def || { echo "eco-picture: FAIL: no $(REVISION_DIR)/$(DESIGN_TOP).def; run make eco"; exit 1; }
+	python3 scripts/def_nets.py --def $(REVISION_DIR)/$(DESIGN_TOP).def --nets $(REVISION_CHANGED_NETS) --out $(REVISION_DIR)/changed_nets.def
+	FLOW_SETUP_DIR=$(SETUP_DIR) PICTURE_DEF=$(REVISION_DIR)/changed_nets.def PICTURE_PNG=$(REVISION_DIR)/layout.png \
+		PICTURE_RESOLUTION=0.23 PICTURE_WIRES=1 PICTURE_SIGNALS=1 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(REVISION_DIR)/picture.log 2>&1
 
 # Shift a pattern through every scan chain of a netlist, the placed one unless SCAN_NETLIST names another
 SCAN_NETLIST ?= $(PLACE_DIR)/$(DESIGN_TOP).v

@@ -21,8 +21,13 @@ set wire_layers {}
 if {$::env(PICTURE_WIRES)} {
     set wire_layers {M4 V4 M5 V5 M6 V6 M7}
 }
+# A DEF that holds only an ECO's changed nets is drawn with its signal wiring on every layer
+set signals [expr {[info exists ::env(PICTURE_SIGNALS)] && $::env(PICTURE_SIGNALS)}]
+if {$signals} {
+    set wire_layers {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7}
+}
 foreach nets {Signal Power Ground Reset Scan Analog} {
-    lappend options -display_option [list Nets/$nets false]
+    lappend options -display_option [list Nets/$nets [expr {$signals && $nets eq "Signal"}]]
 }
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ni {ROUTING CUT}} continue
