@@ -70,7 +70,7 @@ repair_fanout "the clock tree stage's repair"
 detailed_placement
 
 # Put the spare cells on free sites among each region's registers once the tree is built and
-# repaired, and hang the spare flops on its leaf nets. Made during placement, the spares moved
+# repaired, and clock the spare flops from the tree near them. Made during placement, the spares moved
 # their neighbours, and their flops made the tree builder cluster every sink anew: spares-1 ended
 # with 3,504 hold cells and spares-2 with 3,766, 1,991 of them from this stage, against 2,119
 # and 1,077 on the same netlist without spares.

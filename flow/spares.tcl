@@ -41,6 +41,9 @@ set spare_distance 45.0
 set spare_cover 40.0
 set spare_bin 4.0
 
+# Clock buffer in front of the spare flops
+set spare_clock_buffer BUFx4_ASAP7_75t_R
+
 # Keep the macros' placement halo free, as the floorplan does
 set spare_halo 1.08
 
@@ -419,7 +422,7 @@ proc place_spare_cells {report} {
 
     # Join the new cells to the supplies and the flops to their clocks, then keep them all
     global_connect
-    attach_spare_flops $flops
+    clock_spare_flops $flops free
     foreach inst $kept {
         $inst setDoNotTouch 1
     }
@@ -489,17 +492,39 @@ proc spare_clock_root {iterm} {
     return ""
 }
 
-# Hang each spare flop on the nearest leaf net of its clock: a net that a tree buffer drives and
-# whose registers the clock reaches through buffers alone, without a gate
-proc attach_spare_flops {flops} {
-    set leaves {}
-    foreach net [[ord::get_db_block] getNets] {
+# Clock each cluster's spare flops from the tree near it, at the median clock arrival of the
+# registers. Most clusters have no ungated leaf net within reach (the queue's, 38 to 59 um), and a
+# flop hung on one 53 um away arrived 36 ps after the latest register. So the flops take the
+# ungated tree net nearby whose arrival is closest below the median, and clock buffers are put in
+# front of them one at a time while that brings their arrival closer to it.
+proc clock_spare_flops {flops free_name} {
+    upvar $free_name free
+    global spare_clock_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Group the flops by cluster and clock
+    set groups [dict create]
+    foreach entry $flops {
+        lassign $entry inst clock
+        regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> cluster
+        dict lappend groups [list $cluster $clock] $inst
+    }
+
+    # Find the ungated tree nets of each clock, with their driver's place and arrival
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
         set driver ""
         set sink ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm D] ne "NULL"} {
+            } else {
                 set sink $iterm
             }
         }
@@ -507,27 +532,84 @@ proc attach_spare_flops {flops} {
             continue
         }
         set root [spare_clock_root $sink]
-        if {$root ne ""} {
-            lappend leaves [list $root {*}[[$driver getInst] getLocation] $net]
+        if {$root eq "" || [catch {get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"} pin]} {
+            continue
         }
+        dict lappend nets $root [list $net {*}[[$driver getInst] getLocation] [get_property $pin arrival_max_rise]]
     }
-    foreach entry $flops {
-        lassign $entry inst clock
-        lassign [$inst getLocation] x y
-        set best ""
-        set best_distance 1e30
-        foreach leaf $leaves {
-            lassign $leaf root lx ly net
-            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$root eq $clock && $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+
+    # Take the median arrival at the clock pins of each clock's flip-flops
+    set medians [dict create]
+    foreach clock [dict keys $nets] {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                lappend arrivals $arrival
             }
         }
-        if {$best eq ""} {
-            error "spares: no leaf net of $clock for [$inst getName]"
-        }
-        [$inst findITerm CLK] connect $best
+        set arrivals [lsort -real $arrivals]
+        dict set medians $clock [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     }
-    puts "flow: [llength $flops] spare flops hung on the nearest leaf nets of their clocks"
+
+    set buffers 0
+    dict for {key members} $groups {
+        lassign $key cluster clock
+        if {![dict exists $nets $clock]} {
+            error "spares: no ungated tree net of $clock"
+        }
+        set target [dict get $medians $clock]
+        set x 0
+        set y 0
+        foreach inst $members {
+            lassign [$inst getLocation] ix iy
+            set x [expr {$x + $ix / double([llength $members])}]
+            set y [expr {$y + $iy / double([llength $members])}]
+        }
+
+        # Choose the net: each ps short of the median counts as a um of distance, each ps past it as three
+        set best ""
+        foreach candidate [dict get $nets $clock] {
+            lassign $candidate net nx ny arrival
+            set short [expr {$target - $arrival}]
+            set cost [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu) + ($short >= 0 ? $short : -3 * $short)}]
+            if {$best eq "" || $cost < [lindex $best 1]} {
+                set best [list $net $cost]
+            }
+        }
+        set pins {}
+        foreach inst $members {
+            [$inst findITerm CLK] connect [lindex $best 0]
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+        estimate_parasitics -placement
+        set arrival [get_property [lindex $pins 0] arrival_max_rise]
+
+        # Put buffers in front while each brings the arrival closer to the median
+        for {set count 0} {$count < 6 && $arrival < $target} {incr count} {
+            set name spare_clock_[string range $cluster 6 end]_${clock}_$count
+            set buffer [insert_buffer -buffer_cell $spare_clock_buffer -load_pins $pins -buffer_name $name -net_name $name \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]
+            set inst [$block findInst [get_full_name $buffer]]
+            spare_place_near $inst $x $y free
+            estimate_parasitics -placement
+            set after [get_property [lindex $pins 0] arrival_max_rise]
+            if {abs($after - $target) >= abs($arrival - $target)} {
+                set input [[$inst findITerm A] getNet]
+                set output [[$inst findITerm Y] getNet]
+                foreach member $members {
+                    [$member findITerm CLK] connect $input
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                estimate_parasitics -placement
+                break
+            }
+            $inst setDoNotTouch 1
+            set arrival $after
+            incr buffers
+        }
+        puts [format "spares: %s flops on %s at %.1f ps, the median being %.1f ps" $cluster $clock $arrival $target]
+    }
+    puts "flow: [llength $flops] spare flops clocked from the tree near their clusters, with $buffers clock buffers"
 }

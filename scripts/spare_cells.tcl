@@ -61,7 +61,7 @@ set registers 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
-    if {[string match spare_* $name] && ![string match spare_tie_* $name]} {
+    if {[string match spare_* $name] && ![string match spare_tie_* $name] && ![string match spare_clock_* $name]} {
         set free 1
         set clock -
         foreach iterm [$inst getITerms] {
