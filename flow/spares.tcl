@@ -389,7 +389,7 @@ proc place_spare_cells {report} {
                 set name spare_tie_${region}_${cluster}_$tie_index
                 set tie [spare_instance $name $spare_tie]
                 spare_place_near $tie $cx $cy free
-                set net [odb::dbNet_create $block $name]
+                set net [odb::dbNet_create $block ${name}_low]
                 foreach iterm [$tie getITerms] {
                     if {[$iterm isOutputSignal]} {
                         $iterm connect $net
@@ -519,16 +519,22 @@ proc clock_spare_flops {flops free_name} {
         if {[$net getNonDefaultRule] ne "NULL"} {
             continue
         }
+        # Leave out the macros' clock nets, whose pins lie along the macro edge, since a spare flop
+        # hung on one of bank 6's on rel17-a2 took its clock slew at TT to 61.5 ps
         set driver ""
         set sink ""
+        set macro 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } else {
                 set sink $iterm
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set macro 1
+                }
             }
         }
-        if {$driver eq "" || $sink eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+        if {$macro || $driver eq "" || $sink eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
             continue
         }
         set root [spare_clock_root $sink]
