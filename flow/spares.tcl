@@ -492,14 +492,64 @@ proc spare_clock_root {iterm} {
     return ""
 }
 
-# Clock each cluster's spare flops from the tree near it, at the median clock arrival of the
-# registers. Most clusters have no ungated leaf net within reach (the queue's, 38 to 59 um), and a
-# flop hung on one 53 um away arrived 36 ps after the latest register. So the flops take the
-# ungated tree net nearby whose arrival is closest below the median, and clock buffers are put in
-# front of them one at a time while that brings their arrival closer to it.
-proc clock_spare_flops {flops free_name} {
+# Hang a cluster's flops on a net and put clock buffers in front of them while each brings their
+# arrival closer to the target, and return the arrival with the buffers made
+proc spare_clock_build {members net target name free_name} {
     upvar $free_name free
     global spare_clock_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+        [$inst findITerm CLK] connect $net
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix / double([llength $members])}]
+        set y [expr {$y + $iy / double([llength $members])}]
+    }
+    set pins [lmap inst $members {get_pins [$inst getName]/CLK}]
+    estimate_parasitics -placement
+    set arrival [get_property [lindex $pins 0] arrival_max_rise]
+    set buffers {}
+    while {[llength $buffers] < 4 && $arrival < $target} {
+        set buffer [insert_buffer -buffer_cell $spare_clock_buffer -load_pins $pins \
+            -buffer_name ${name}_[llength $buffers] -net_name ${name}_[llength $buffers] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]
+        set inst [$block findInst [get_full_name $buffer]]
+        spare_place_near $inst $x $y free
+        estimate_parasitics -placement
+        set after [get_property [lindex $pins 0] arrival_max_rise]
+        if {abs($after - $target) >= abs($arrival - $target)} {
+            spare_clock_undo $members [list $inst]
+            estimate_parasitics -placement
+            break
+        }
+        lappend buffers $inst
+        set arrival $after
+    }
+    return [list $arrival $buffers]
+}
+
+# Take clock buffers out from the flops' side, the flops joining the net ahead of the first
+proc spare_clock_undo {members buffers} {
+    foreach inst [lreverse $buffers] {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach member $members {
+            [$member findITerm CLK] connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
+# Clock each cluster's spare flops from the tree near it, at the median clock arrival of the
+# registers. Most clusters in the west have no ungated leaf net within reach (38 to 59 um), and a
+# flop hung on one 53 um away arrived 36 ps after the latest register (spares-4). So the flops
+# are timed on each of the ten nearest ungated tree nets, with clock buffers in front where those
+# bring them closer to the median, and the closest is kept.
+proc clock_spare_flops {flops free_name} {
+    upvar $free_name free
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -507,11 +557,11 @@ proc clock_spare_flops {flops free_name} {
     set groups [dict create]
     foreach entry $flops {
         lassign $entry inst clock
-        regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> cluster
+        regexp {^spare_([a-z]+_\d+)_} [$inst getName] -> cluster
         dict lappend groups [list $cluster $clock] $inst
     }
 
-    # Find the ungated tree nets of each clock, with their driver's place and arrival
+    # Find the ungated tree nets of each clock, with their driver's place
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set nets [dict create]
@@ -532,10 +582,9 @@ proc clock_spare_flops {flops free_name} {
             continue
         }
         set root [spare_clock_root $sink]
-        if {$root eq "" || [catch {get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"} pin]} {
-            continue
+        if {$root ne ""} {
+            dict lappend nets $root [list $net {*}[[$driver getInst] getLocation]]
         }
-        dict lappend nets $root [list $net {*}[[$driver getInst] getLocation] [get_property $pin arrival_max_rise]]
     }
 
     # Take the median arrival at the clock pins of each clock's flip-flops
@@ -552,64 +601,40 @@ proc clock_spare_flops {flops free_name} {
         dict set medians $clock [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     }
 
-    set buffers 0
+    set count 0
     dict for {key members} $groups {
         lassign $key cluster clock
         if {![dict exists $nets $clock]} {
             error "spares: no ungated tree net of $clock"
         }
         set target [dict get $medians $clock]
-        set x 0
-        set y 0
-        foreach inst $members {
-            lassign [$inst getLocation] ix iy
-            set x [expr {$x + $ix / double([llength $members])}]
-            set y [expr {$y + $iy / double([llength $members])}]
-        }
+        lassign [[lindex $members 0] getLocation] x y
 
-        # Choose the net: each ps short of the median counts as a um of distance, each ps past it as three
-        set best ""
+        # Rank the nets by the distance of their driver
+        set ranked {}
         foreach candidate [dict get $nets $clock] {
-            lassign $candidate net nx ny arrival
-            set short [expr {$target - $arrival}]
-            set cost [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu) + ($short >= 0 ? $short : -3 * $short)}]
-            if {$best eq "" || $cost < [lindex $best 1]} {
-                set best [list $net $cost]
-            }
+            lassign $candidate net nx ny
+            lappend ranked [list $net [expr {abs($nx - $x) + abs($ny - $y)}]]
         }
-        set pins {}
-        foreach inst $members {
-            [$inst findITerm CLK] connect [lindex $best 0]
-            lappend pins [get_pins [$inst getName]/CLK]
-        }
-        estimate_parasitics -placement
-        set arrival [get_property [lindex $pins 0] arrival_max_rise]
 
-        # Put buffers in front while each brings the arrival closer to the median
-        for {set count 0} {$count < 6 && $arrival < $target} {incr count} {
-            set name spare_clock_[string range $cluster 6 end]_${clock}_$count
-            set buffer [insert_buffer -buffer_cell $spare_clock_buffer -load_pins $pins -buffer_name $name -net_name $name \
-                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]
-            set inst [$block findInst [get_full_name $buffer]]
-            spare_place_near $inst $x $y free
-            estimate_parasitics -placement
-            set after [get_property [lindex $pins 0] arrival_max_rise]
-            if {abs($after - $target) >= abs($arrival - $target)} {
-                set input [[$inst findITerm A] getNet]
-                set output [[$inst findITerm Y] getNet]
-                foreach member $members {
-                    [$member findITerm CLK] connect $input
-                }
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $output
-                estimate_parasitics -placement
-                break
+        # Time the flops on the ten nearest, on a copy of the free sites, then build the closest
+        set name spare_clock_${cluster}_$clock
+        set best ""
+        foreach candidate [lrange [lsort -real -index 1 $ranked] 0 9] {
+            set trial $free
+            lassign [spare_clock_build $members [lindex $candidate 0] $target $name trial] arrival buffers
+            spare_clock_undo $members $buffers
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+                set best [list [lindex $candidate 0] $arrival]
             }
-            $inst setDoNotTouch 1
-            set arrival $after
-            incr buffers
         }
-        puts [format "spares: %s flops on %s at %.1f ps, the median being %.1f ps" $cluster $clock $arrival $target]
+        lassign [spare_clock_build $members [lindex $best 0] $target $name free] arrival buffers
+        foreach inst $buffers {
+            $inst setDoNotTouch 1
+        }
+        incr count [llength $buffers]
+        puts [format "spares: %s flops on %s at %.1f ps behind %d buffers, the median being %.1f ps" \
+            $cluster $clock $arrival [llength $buffers] $target]
     }
-    puts "flow: [llength $flops] spare flops clocked from the tree near their clusters, with $buffers clock buffers"
+    puts "flow: [llength $flops] spare flops clocked from the tree near their clusters, with $count clock buffers"
 }
