@@ -49,8 +49,11 @@ set spare_halo 1.08
 
 # Keep cluster centres 10 um from every macro, out of the bank slices' logic columns, which are
 # 18 um wide and carry every macro pin. On spares-3 the power recovery's reroutes overflowed a
-# gcell at a bank macro's pin edge 6 um from a cluster in such a column.
-set spare_macro_clearance 10.0
+# gcell at a bank macro's pin edge 6 um from a cluster in such a column. Keep them as far inside
+# the core's edges, which carry the ports' buffers and wires: on spares-6 the west clusters lay
+# along the edge on the 112 um wire from in_data[95]'s buffer to its register, which ended 1.0 ps
+# short of hold.
+set spare_clearance 10.0
 
 # Inputs of the spares are tied low, at most 24 pins to a tie cell, as every data net is held
 set spare_tie TIELOx1_ASAP7_75t_R
@@ -99,9 +102,10 @@ proc spare_nearest {x y centres} {
 }
 
 # Choose cluster centres that bring every point within the cover radius. Points are gathered in
-# bins, each bin standing at the mean of its points, and the bin clear of the macros that covers
-# most of the points left is taken each time. A point that neither the bins' rounding nor the
-# clearance lets them reach gets a centre of its own.
+# bins, each bin standing at the mean of its points, and of the bins clear of the macros and the
+# core's edges the one that covers most of the points left is taken each time. A point that
+# neither the bins' rounding nor the clearance lets them reach gets a centre of its own, which
+# keeps the edges' clearance.
 proc spare_centres {points cover bin macros clearance {existing {}}} {
     set bins [dict create]
     foreach point $points {
@@ -166,18 +170,25 @@ proc spare_centres {points cover bin macros clearance {existing {}}} {
         }
     }
 
-    # Give each point that is still out of reach a centre of its own
+    # Give each point that is still out of reach a centre of its own, moved inside the core's edges
+    set core [[ord::get_db_block] getCoreArea]
     foreach point $points {
         lassign $point x y
         if {[spare_nearest $x $y [concat $existing $centres]] > $cover} {
-            lappend centres [list $x $y]
+            lappend centres [list [expr {min(max($x, [$core xMin] + $clearance), [$core xMax] - $clearance)}] \
+                [expr {min(max($y, [$core yMin] + $clearance), [$core yMax] - $clearance)}]]
         }
     }
     return $centres
 }
 
-# Check that a point lies a given distance clear of every macro
+# Check that a point lies a given distance clear of every macro and inside the core's edges
 proc spare_clear {x y macros clearance} {
+    set core [[ord::get_db_block] getCoreArea]
+    if {$x < [$core xMin] + $clearance || $x > [$core xMax] - $clearance
+            || $y < [$core yMin] + $clearance || $y > [$core yMax] - $clearance} {
+        return 0
+    }
     foreach box $macros {
         lassign $box x0 y0 x1 y1
         if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
@@ -300,7 +311,7 @@ proc spare_place_near {inst cx cy free_name} {
 # Make the spares of every region at their clusters, tie their inputs and leave their outputs open
 proc place_spare_cells {report} {
     global spare_change_cells spare_flop spare_flops_per_change spare_changes_per_cluster spare_regions \
-        spare_cover spare_bin spare_tie spare_tie_pins spare_halo spare_macro_clearance
+        spare_cover spare_bin spare_tie spare_tie_pins spare_halo spare_clearance
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set points [spare_region_points]
@@ -328,7 +339,7 @@ proc place_spare_cells {report} {
         set region_points [dict get $points $region]
         set shared [expr {$clocks eq "clk" ? $core_clock_centres : {}}]
         set centres [spare_centres $region_points [expr {$spare_cover * $dbu}] [expr {$spare_bin * $dbu}] \
-            $macros [expr {$spare_macro_clearance * $dbu}] $shared]
+            $macros [expr {$spare_clearance * $dbu}] $shared]
         if {$clocks eq "clk"} {
             lappend core_clock_centres {*}$centres
         }
