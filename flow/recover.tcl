@@ -19,11 +19,11 @@ puts "flow: $listed unannotated drivers, $unannotated of them outside the spare 
 # routed stage, and each change is timed on it, while the nets that are routed
 # again keep their old wires until the next extraction. The setup margin covers
 # their coupling to neighbours, which moved the worst paths of release 1.1 by up
-# to 5 ps. The hold margin keeps the 6 ps that the ECO repairs hold to, and 1 ps
+# to 5 ps. The hold margin keeps the 4 ps that the ECO repairs hold to, and 1 ps
 # more for the same reason. Where the worst slack before recovery is lower, that
 # slack is kept instead, and the ECO's repair that follows mends the rest.
 set recover_setup_margin 10.0
-set recover_hold_margin 7.0
+set recover_hold_margin 5.0
 set recover_setup_before [sta::worst_slack -max]
 set recover_hold_before [sta::worst_slack -min]
 set recover_hold_limit [expr {min($recover_hold_margin, $recover_hold_before)}]
