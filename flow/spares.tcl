@@ -400,7 +400,8 @@ proc place_spare_cells {report} {
                 set name spare_tie_${region}_${cluster}_$tie_index
                 set tie [spare_instance $name $spare_tie]
                 spare_place_near $tie $cx $cy free
-                set net [odb::dbNet_create $block $name]
+                # Name the net apart from its cell, since a netlist reader refuses a wire and a cell of one name
+                set net [odb::dbNet_create $block ${name}_net]
                 foreach iterm [$tie getITerms] {
                     if {[$iterm isOutputSignal]} {
                         $iterm connect $net
@@ -524,7 +525,7 @@ proc spare_clock_build {members net target name free_name} {
     set buffers {}
     while {[llength $buffers] < 4 && $arrival < $target} {
         set buffer [insert_buffer -buffer_cell $spare_clock_buffer -load_pins $pins \
-            -buffer_name ${name}_[llength $buffers] -net_name ${name}_[llength $buffers] \
+            -buffer_name ${name}_[llength $buffers] -net_name ${name}_net_[llength $buffers] \
             -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]
         set inst [$block findInst [get_full_name $buffer]]
         spare_place_near $inst $x $y free
