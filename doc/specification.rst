@@ -766,9 +766,10 @@ fill, decap and taps.
      - 76,000
      - 15,000
 
-With the 36 macros (9,925 um2) the core holds about 25,000 um2 of cells and
-macros. At 63% that is a core of about 39,700 um2, which at 1.2:1 is about
-218 x 182 um.
+The spare cells (Spare cells, below) come on top of this budget, 1,620
+instances and 171.8 um2 on spares-10. With the 36 macros (9,925 um2) the core
+holds about 25,000 um2 of cells and macros. At 63% that is a core of about
+39,700 um2, which at 1.2:1 is about 218 x 182 um.
 
 The RTL is frozen at the RTL of commit ``e2041af``. After freeze an RTL change
 needs a reason from a report, a review or a failing test, given in its commit
@@ -819,6 +820,160 @@ to. A gate that clocks more registers than one leaf buffer drives stands above
 the leaf level, and the gate and the subtree below it count within the tree's
 250 ps. Skew is at most 60 ps. Clock cells are LVT and RVT buffers and inverters.
 The ``hclk`` tree is small and lies in the south.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a late change to the control logic can
+be made on the metal and via masks alone. The spares stand in clusters among
+the registers that they serve. Every input of a spare is tied low and its
+output is left open. The spares, their tie cells and the tie nets are
+``dont_touch``, so that no repair, power recovery or ECO of the base changes
+them, and each routed stage stops if one has changed.
+
+The plan is built on one change of a few register fields, such as a 16-bit
+counter that saturates instead of wrapping, or a new response to a write of
+one register. A cluster holds the cells of two such changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - logic of the change
+     - cells
+     - input pins
+   * - 16-bit saturation or compare
+     - four ``NAND4xp25`` and a ``NOR4xp25``
+     - 20
+   * - enable gated by it
+     - two ``INVx1``, ``AOI21xp5``, ``AOI22xp5``, ``OAI21xp5``, ``OAI22xp5``
+     - 16
+   * - address decode
+     - ``NAND2xp5``, ``NAND3x1``, ``NOR2xp67``, ``NOR3x1``
+     - 10
+   * - parity or toggle
+     - ``XOR2xp5``, ``XNOR2xp5``
+     - 4
+   * - long wire
+     - ``BUFx4f``
+     - 1
+   * - hold
+     - ``HB1xp67``, the delay cell of hold repair
+     - 1
+   * - constants
+     - ``TIEHIx1``, ``TIELOx1``
+     - 0
+   * - state
+     - two ``SDFHx1``, the scan flip-flop of the design, on the region's clock
+     - 2 (D)
+
+All spares are RVT. The three-input gates and ``NOR2`` are taken at x1 and
+xp67 because their xp33 cells are on the don't-use list. A change uses 19 gates
+with 52 input pins, two tie cells and two flip-flops. A cluster of the south
+region has the flip-flops of both changes on each clock, ``hclk`` and ``clk``.
+
+Every register must have a free spare of each type within R = 45 um
+(Manhattan distance between the centres of register and spare), and the ECO
+mapping takes no spare farther away. The path of a change runs from the
+registers to the cluster and back, so it crosses at most two wires of length
+R. At the fitted signal capacitance of 0.153 fF/um such a wire is 6.9 fF, and
+a ``NAND2xp5`` at SS takes 9.6 ps more per fF (68.6 ps at 5.76 fF and 123.7 ps
+at 11.52 fF, with a 20 ps input slew), so each wire costs about 66 ps on an
+xp5 gate. Two such wires and three gate levels then take about 300 ps with the
+flip-flop's own delay and setup, a third of the 900.9 ps period, while a wire
+of twice the length would take 130 ps on its own. Where a change needs a
+longer wire, the ``BUFx4f`` drives it at 1.6 ps per fF. On the 208.8 x
+173.9 um die a cluster reaches a diamond of 2R² = 4,050 um2, a ninth of the
+core, so even evenly spread registers would need nine clusters.
+
+The clusters of each region are chosen from the places of its own registers
+and macros, which the flow finds by the names of the region's units. The
+counts below are those of spares-10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 45 14 14 16
+
+   * - region
+     - units
+     - flip-flops
+     - clusters
+     - spares
+   * - core
+     - ``u_xbar_l2b``, ``g_slice[*].u_bank`` with the bank macros,
+       ``g_slice[*].u_lane``, ``u_drain.u_xbar`` (bank-to-lane crossbar)
+     - ``clk``
+     - 21
+     - 966
+   * - west
+     - ``u_ingress`` with its queue and the queue macros
+     - ``clk``
+     - 5
+     - 230
+   * - east
+     - ``u_drain``
+     - ``clk``
+     - 3
+     - 138
+   * - south
+     - ``u_regs``, ``u_cdc``, ``u_resets``
+     - ``hclk`` and ``clk``
+     - 2
+     - 100
+
+The registers of a region are gathered in 4 um bins, and the bin that brings
+most of the registers left within 40 um of its mean place becomes the next
+cluster centre, until every register is within 40 um of a centre. The 5 um
+left to R hold the cluster's own spread. A centre must lie 10 um clear of
+every macro, so that no cluster stands in the 18 um logic column of a bank
+slice, which carries every pin of its two macros. A register that no such
+centre reaches gets a centre at its own place. The core is covered first, and
+the west and east regions then cover only those registers that no core
+cluster reaches, because every cluster on the core clock has every type. The
+south is covered on its own, since only its clusters have ``hclk``
+flip-flops. The count in each region follows from this rule and the placed
+registers, so each layout reports it (``4_cts/spares.rpt``).
+
+The spares are made at the end of the clock tree stage, after its repairs, on
+the free sites nearest each centre, so that no placed cell moves for them. A
+tie cell drives at most 24 input pins, the data nets' fan-out limit, and all
+pins of one spare are on one tie net. Each spare flip-flop has D, SI and SE
+tied low. The flip-flops of a cluster take their clock from an ungated net of
+the built tree near them, with up to four ``BUFx4`` clock buffers in front, so
+that it arrives at the median arrival of the registers of that clock. The
+clock buffers are named ``spare_clock_<region>_<cluster>_<clock>_<n>`` and are
+``dont_touch`` too. Spares made during placement moved their neighbours, and
+spare flip-flops given to the tree builder made it cluster every sink anew.
+Either way the layout missed the hold-cell limit. In the west band every leaf
+net lies behind a gate of the fragment queue, and a flip-flop hung on the
+nearest ungated leaf, 53 um away, arrived 36 ps after the latest register
+(runs/spare_cells.rst).
+
+The spare flip-flops are on no scan chain. The chains are threaded by place
+before the spares exist, and an unused spare holds no logic of the base, so
+the chains lose no coverage. A flip-flop that an ECO takes is therefore not
+scan-tested, and the ECO's record must say so.
+
+A change is bounded in the nets that it reroutes. A spare with k inputs that a
+change takes reroutes at most k + 2 nets: the k nets that its inputs join, the
+net of its output and the tie net that it leaves. A tie cell taken as a
+constant reroutes one net, and a flip-flop three (D, QN and its tie net),
+since its SI and SE stay tied. Every existing net that loses a pin to the
+change is rerouted too, and a change moves at most the 16 inputs of one
+register field. One planned change therefore reroutes at most
+52 + 2 x 19 + 2 + 2 x 3 + 16 = 114 nets, and a revision of n planned changes
+at most 114 n, 228 for two. The sign-off of an ECO revision holds
+``nets_rerouted`` to that bound.
+
+On spares-10 the 1,434 spares, their 157 tie cells and 29 clock buffers add
+1,620 instances and 171.8 um2 of cells, 0.48% of the core area. The outline's
+netlist fills 61.87% of the core, and 62.35% with the spares, within the 63.5%
+that the frozen outline allows. The routed block has 81,878 instances, 3,122
+under the limit of 85,000. With both clocks running the spares draw about
+0.26 mW at TT, 0.17 mW in the clock pins of the spare flip-flops and 0.09 mW
+in their clock buffers, and their inputs never switch. This is an estimate
+from the flow's own timing session, in which the wire that the flip-flops add
+to the tree nets they share is booked to the tree's buffers and not counted.
 
 What the models leave out
 -------------------------
