@@ -218,11 +218,11 @@ Stages
      - +109.3 ps
    * - ``cts``
      - ``4_cts``
-     - cts.tcl, macro_clock.tcl, scripts/clock_tree.tcl
+     - cts.tcl, macro_clock.tcl, spares.tcl, scripts/clock_tree.tcl
      - both trees (skew bound 50 ps), the macros' clock buffers moved up the
        tree to arrive 45 ps ahead of the latest register, trunk rule, repair
        to the clock-tree margin, hold repair of the ends that miss 0 ps
-       keeping that margin, tree measured at SS, TT and FF
+       keeping that margin, the spare cells, tree measured at SS, TT and FF
      - +60.2 ps, 48 trunk nets
    * - ``route``
      - ``5_route``
@@ -244,7 +244,7 @@ Stages
      - ``7_eco``
      - eco.tcl, recover.tcl
      - power recovery and then repair on the extracted timing (hold misses to
-       3 ps), delay cells, reroute of the changed nets, global routes of every
+       4 ps), delay cells, reroute of the changed nets, global routes of every
        net planned afresh for the stage's estimate, the same checks,
        extraction and timing
      - +9.2 / +2.3 ps; 1,346 hold cells before it and 1,869 after it
@@ -329,8 +329,8 @@ OCV already taken off.
      - +51.1 ps
    * - ECO, extracted
      - none
-     - the power recovery, keeping the setup floor (release 1.5) and 4 ps of
-       hold, then ``repair_timing -setup -setup_margin 0`` and hold to 3 ps
+     - the power recovery, keeping the setup floor (release 1.5) and 5 ps of
+       hold, then ``repair_timing -setup -setup_margin 0`` and hold to 4 ps
      - +9.2 ps (sign-off +9.2 ps)
 
 scripts/check_margin.py reads the ``worst slack max`` line of a stage's
@@ -338,8 +338,13 @@ scripts/check_margin.py reads the ``worst slack max`` line of a stage's
 runs it on ``3_place``, ``4_cts`` and ``7_eco``, so the route check is made on
 the extracted ECO stage. Every hold repair mends only the ends that miss its
 margin (Hold repair and the macro clocks, below). The 2 ps at the global route
-covers the estimate's error on short paths, and the ECO's 3 ps the rerouting
-of its own changes, since the ECO times sign-off's extraction. Release-1.2
+covers the estimate's error on short paths, and the ECO's 4 ps the rerouting
+of its own changes, since the ECO times sign-off's extraction. It was 3 ps up
+to release 1.6, which left hold misses of 1.0 and 0.2 ps after the final
+extraction on two layouts with spare cells (spares-6 and spares-7), on a port
+and a scan path whose clock or wire the reroutes had moved. With 4 ps the ECO
+of spares-9 added 621 cells and left +2.0 ps, and with 6 ps it added 1,656
+(spares-8), over the hold-cell limit. Release-1.2
 ended with +2.3 ps of hold in the flow and +2.2 ps at FF in sign-off
 (release-1.1: +9.2 and +7.0 ps on the router's extraction).
 
@@ -417,7 +422,7 @@ Hold repair and the macro clocks
 Hold repair mends only the ends that miss its margin. Left to itself the
 router also pads ends that meet it narrowly, which on release 1.1 made most of
 its 11,113 hold buffers (runs/recovery.rst). The margins are 0 ps at the tree,
-2 ps on the global routes and 3 ps in the ECO. The macro inputs get 7 ps more
+2 ps on the global routes and 4 ps in the ECO. The macro inputs get 7 ps more
 at every stage (Hold margin at the macros, below).
 
 The register-file macros want 50 ps of hold on every input. The tree builder
@@ -529,6 +534,8 @@ saw no need to repair ``u_ingress.input_data[273]`` into a queue macro, whose
 final extraction then read it 0.2 ps inside the margin. The same ECO with 2 ps
 more left that path as it was, and with 6 ps more it left every macro input
 5.4 ps clear of the margin at FF, for 33 more cells (runs/clock_gating.rst).
+From release 1.7 on the ECO's own margin is 4 ps (Stage margins), which the
+macro inputs get on top of theirs as well.
 
 Clock gates
 -----------
@@ -556,6 +563,50 @@ once more after the load delay step and its legalization, whose upsizing took
 the issue decision's path from ``head_pointer`` to ``head_repeat`` from
 97.2 ps to 76.7 ps on r16-a1, under the 90.1 ps margin. The second repair
 brought it to 102.1 ps.
+
+Spare cells
+-----------
+
+At the end of the clock tree stage, ``place_spare_cells`` (flow/spares.tcl)
+chooses the cluster centres of each region from its placed registers and
+macros, makes the cells of two planned changes at each centre on the nearest
+free sites, ties every input low through ``TIELOx1`` cells and sets the spares,
+their tie cells and tie nets ``dont_touch``. The rule, the cell types and the
+distance of 45 um are given in the specification (Floorplan, Spare cells).
+The flip-flops of each cluster are timed on the ten nearest tree nets of their
+clock that no clock gate feeds, each with up to four ``BUFx4`` clock buffers in
+front while a buffer brings them closer to the median clock arrival of the
+registers, and the closest is built. ``4_cts/spares.rpt`` lists each cluster
+with its centre and the registers that it reaches, and the stage's log gives
+each cluster's clock arrival.
+
+The spares are named ``spare_<region>_<cluster>_<n>``, their tie cells
+``spare_tie_<region>_<cluster>_<n>`` with the nets ``spare_tie_..._net``, and
+the clock buffers in front of the spare flip-flops ``spare_clock_...``, so that
+an ECO finds them by name. A netlist reader refuses a cell and a net of one
+name, as sign-off's equivalence check did on spares-9. A spare is free while
+every input sits on a ``spare_tie_`` net and its output drives nothing. The
+route, detailed route and ECO stages list every spare with its master and nets
+when they open the layout and stop with an error if any has changed, been
+removed or been added when they save it. The power recovery leaves
+``dont_touch`` cells alone, and it leaves the spares' open outputs out of its
+count of unannotated drivers.
+
+``make spare-cells`` reads the final DEF, or the one that ``SPARE_DEF`` names,
+and writes ``spare_cells.rpt`` beside it: the free and used spares by type and
+region, and for each unit the largest distance from one of its registers to
+the nearest free spare of each type. It fails when a distance is over 45 um or
+a region has no free spare of a planned type.
+
+The spares were first made after the timing-driven placement, before its
+repairs, and the legalizer moved their neighbours. The layout then took 3,504
+hold cells (spares-1). Made after the repairs on free sites, with their
+flip-flops on the port nets for the tree builder, they took 3,766 (spares-2),
+since the tree builder clustered every sink anew with 144 more. Made after the
+tree stage's repairs, the tree and its hold repair are those of the layout
+without spares. Hung on the nearest ungated leaf net, the flip-flops of the
+west band took the tree's skew at SS to 67.2 ps (spares-4), which the timed
+choice of net and buffers corrects (runs/spare_cells.rst).
 
 Power recovery
 --------------
@@ -1186,8 +1237,8 @@ Commands
        the trial tree and on the extracted ECO stage
      - release-1.2: all pass
    * - ``make signoff``
-     - the flow to GDS, the whole sign-off, ``layout-checks``, both
-       correlations, the idle power, the scan shift and four-state reset simulations of the
+     - the flow to GDS, the whole sign-off, ``layout-checks``,
+       ``spare-cells``, both correlations, the idle power, the scan shift and four-state reset simulations of the
        ECO netlist and ``views``, each running even after another fails
      - release-1.2: 45 min from a clean checkout, SIGNOFF PASS
    * - ``make views``
@@ -1195,6 +1246,11 @@ Commands
        Liberty views, collected into build/flow/views and checked as a set
      - release-1.2: passes, setup and hold WNS of the views equal to the
        layout's at SS and FF in both modes
+   * - ``make spare-cells``
+     - the spare cells of ``SPARE_DEF`` (default the ECO stage's DEF) by type
+       and region, and each unit's largest distance to a free spare of each
+       type, against 45 um
+     - spares-10: passes
    * - ``make picture``
      - a picture of ``PICTURE_STAGE`` (default ``7_eco``), with wires from the
        route stage on
