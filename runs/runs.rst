@@ -473,6 +473,116 @@ clock tree.
      - 79,892
      - 12,749 um2
      - signoff_release_1_6.txt, signoff_release_1_6_bars.txt, clock_gating.rst, correlation.rst, added_cells_release_1_6.txt, hold_cells_release_1_6.txt, worst_paths_release_1_6.txt
+   * - spares-1
+     - release 1.6 RTL; flow of ``94dc84e`` (spares before the placement repairs)
+     - ECO, hold cells counted (3,504, over 2,778)
+     - +52.0 ps flow SS
+     - 0
+     - +1.5 ps flow FF
+     - 0
+     - 0 router
+     - 83,315
+     - 13,006 um2 after the recovery
+     - spare_cells.rst
+   * - spares-2
+     - release 1.6 RTL; flow of ``2819bf3`` (spares after the placement repairs)
+     - ECO, hold cells counted (3,766)
+     - +46.4 ps flow SS
+     - 0
+     - -1.7 ps flow FF
+     - 0
+     - 0 router
+     - 83,306
+     - 12,985 um2 after the recovery
+     - spare_cells.rst
+   * - spares-3
+     - release 1.6 RTL; flow of ``71c0232`` (spares after the tree stage)
+     - ECO stopped: recovery reroutes overflowed 1 gcell edge
+     - +43.5 ps flow SS at detailed route
+     - 0
+     - -3.6 ps flow FF at detailed route
+     - 1 edge in the recovery
+     - not routed
+     - not counted
+     - not recorded
+     - spare_cells.rst
+   * - spares-4
+     - release 1.6 RTL; flow of ``2266d10`` (centres clear of the macros)
+     - ECO, hold cells counted (2,075); tree skew 67.2 ps at SS
+     - +43.0 ps flow SS
+     - 0
+     - +1.9 ps flow FF
+     - 0
+     - 0 router
+     - 81,597
+     - 12,914 um2 after the recovery
+     - spare_cells.rst
+   * - spares-5
+     - release 1.6 RTL; flow of ``1ccace6`` (spare flops timed onto the tree)
+     - ECO, hold cells counted (2,096)
+     - +41.1 ps flow SS
+     - 0
+     - +1.1 ps flow FF
+     - 0
+     - 0 router
+     - 81,603
+     - 12,914 um2 after the recovery
+     - spare_cells.rst
+   * - spares-6
+     - release 1.6 RTL; flow of ``be0845e``
+     - ECO, hold cells counted (2,113)
+     - +42.5 ps flow SS
+     - 0
+     - -1.0 ps flow FF
+     - 0
+     - 0 router
+     - 81,650
+     - 12,914 um2 after the recovery
+     - spare_cells.rst
+   * - spares-7
+     - release 1.6 RTL; flow of ``ea9ddef`` (centres inside the core edges)
+     - ECO
+     - +43.3 ps flow SS
+     - 0
+     - -0.2 ps flow FF
+     - 0
+     - 0 router
+     - 81,595
+     - 12,901 um2 after the recovery
+     - spare_cells.rst
+   * - spares-8
+     - release 1.6 RTL; flow of ``ccb9c63`` (ECO hold margin 6 ps)
+     - ECO, hold cells counted (3,587)
+     - +42.8 ps flow SS
+     - 0
+     - +4.4 ps flow FF
+     - 0
+     - 0 router
+     - 82,978
+     - 12,907 um2 after the recovery
+     - spare_cells.rst
+   * - spares-9
+     - release 1.6 RTL; flow of ``da6e798`` (ECO hold margin 4 ps)
+     - ECO, layout checks (pass), spare cells (pass), GDS, sign-off structure, equiv, rtl (refused the netlist), placement, routing (pass)
+     - +43.3 ps flow SS
+     - 0
+     - +2.0 ps flow FF
+     - 0
+     - 0 router
+     - 81,878
+     - 12,903 um2 after the recovery
+     - spare_cells.rst
+   * - spares-10
+     - release 1.6 RTL; flow of ``c56b90d``
+     - ECO, layout checks (pass), spare cells (pass), equivalence (pass), GDS, sign-off structure, equiv, rtl, placement, routing (pass)
+     - +43.3 ps flow SS
+     - 0
+     - +2.0 ps flow FF
+     - 0
+     - 0 router
+     - 81,878
+     - 12,903 um2 after the recovery
+     - spare_cells.rst
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
