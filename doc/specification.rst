@@ -766,10 +766,10 @@ fill, decap and taps.
      - 76,000
      - 15,000
 
-The spare cells (Spare cells, below) come on top of this budget, 1,744
-instances and 184.9 um2. With the 36 macros (9,925 um2) the core holds about
-25,000 um2 of cells and macros. At 63% that is a core of about 39,700 um2, which at 1.2:1 is about
-218 x 182 um.
+The spare cells (Spare cells, below) come on top of this budget, 1,620
+instances and 171.8 um2 on spares-10. With the 36 macros (9,925 um2) the core
+holds about 25,000 um2 of cells and macros. At 63% that is a core of about
+39,700 um2, which at 1.2:1 is about 218 x 182 um.
 
 The RTL is frozen at the RTL of commit ``e2041af``. After freeze an RTL change
 needs a reason from a report, a review or a failing test, given in its commit
@@ -888,7 +888,7 @@ core, so even evenly spread registers would need nine clusters.
 
 The clusters of each region are chosen from the places of its own registers
 and macros, which the flow finds by the names of the region's units. The
-counts below are those of spares-4.
+counts below are those of spares-10.
 
 .. list-table::
    :header-rows: 1
@@ -903,18 +903,18 @@ counts below are those of spares-4.
      - ``u_xbar_l2b``, ``g_slice[*].u_bank`` with the bank macros,
        ``g_slice[*].u_lane``, ``u_drain.u_xbar`` (bank-to-lane crossbar)
      - ``clk``
-     - 24
-     - 1,104
+     - 21
+     - 966
    * - west
      - ``u_ingress`` with its queue and the queue macros
      - ``clk``
-     - 6
-     - 276
+     - 5
+     - 230
    * - east
      - ``u_drain``
      - ``clk``
-     - 2
-     - 92
+     - 3
+     - 138
    * - south
      - ``u_regs``, ``u_cdc``, ``u_resets``
      - ``hclk`` and ``clk``
@@ -938,11 +938,16 @@ The spares are made at the end of the clock tree stage, after its repairs, on
 the free sites nearest each centre, so that no placed cell moves for them. A
 tie cell drives at most 24 input pins, the data nets' fan-out limit, and all
 pins of one spare are on one tie net. Each spare flip-flop has D, SI and SE
-tied low, and its clock pin joins the nearest leaf net of its clock, a net that
-a tree buffer drives to registers with no clock gate above them. Spares made
-during placement moved their neighbours, and spare flip-flops given to the
-tree builder made it cluster every sink anew. Either way the layout missed the
-hold-cell limit (runs/spare_cells.rst).
+tied low. The flip-flops of a cluster take their clock from an ungated net of
+the built tree near them, with up to four ``BUFx4`` clock buffers in front, so
+that it arrives at the median arrival of the registers of that clock. The
+clock buffers are named ``spare_clock_<region>_<cluster>_<clock>_<n>`` and are
+``dont_touch`` too. Spares made during placement moved their neighbours, and
+spare flip-flops given to the tree builder made it cluster every sink anew.
+Either way the layout missed the hold-cell limit. In the west band every leaf
+net lies behind a gate of the fragment queue, and a flip-flop hung on the
+nearest ungated leaf, 53 um away, arrived 36 ps after the latest register
+(runs/spare_cells.rst).
 
 The spare flip-flops are on no scan chain. The chains are threaded by place
 before the spares exist, and an unused spare holds no logic of the base, so
@@ -963,11 +968,15 @@ of n planned changes at most 135 n. The ECO revision of release 1.7 is two such
 changes, a saturating count and a write response, and its sign-off holds
 ``nets_rerouted`` to 270.
 
-The 1,572 spares and their 172 tie cells add 1,744 instances and 184.9 um2 of
-cells, 0.52% of the core area. The outline's netlist fills 61.87% of the core,
-and 62.39% with the spares, within the 63.5% that the frozen outline allows.
-The routed block of spares-4 has 81,597 instances, 3,403 under the limit of
-85,000.
+On spares-10 the 1,434 spares, their 157 tie cells and 29 clock buffers add
+1,620 instances and 171.8 um2 of cells, 0.48% of the core area. The outline's
+netlist fills 61.87% of the core, and 62.35% with the spares, within the 63.5%
+that the frozen outline allows. The routed block has 81,878 instances, 3,122
+under the limit of 85,000. With both clocks running the spares draw about
+0.26 mW at TT, 0.17 mW in the clock pins of the spare flip-flops and 0.09 mW
+in their clock buffers, and their inputs never switch. This is an estimate
+from the flow's own timing session, in which the wire that the flip-flops add
+to the tree nets they share is booked to the tree's buffers and not counted.
 
 What the models leave out
 -------------------------

@@ -49,8 +49,11 @@ set spare_halo 1.08
 
 # Keep cluster centres 10 um from every macro, out of the bank slices' logic columns, which are
 # 18 um wide and carry every macro pin. On spares-3 the power recovery's reroutes overflowed a
-# gcell at a bank macro's pin edge 6 um from a cluster in such a column.
-set spare_macro_clearance 10.0
+# gcell at a bank macro's pin edge 6 um from a cluster in such a column. Keep them as far inside
+# the core's edges, which carry the ports' buffers and wires: on spares-6 the west clusters lay
+# along the edge on the 112 um wire from in_data[95]'s buffer to its register, which ended 1.0 ps
+# short of hold.
+set spare_clearance 10.0
 
 # Inputs of the spares are tied low, at most 24 pins to a tie cell, as every data net is held
 set spare_tie TIELOx1_ASAP7_75t_R
@@ -99,9 +102,10 @@ proc spare_nearest {x y centres} {
 }
 
 # Choose cluster centres that bring every point within the cover radius. Points are gathered in
-# bins, each bin standing at the mean of its points, and the bin clear of the macros that covers
-# most of the points left is taken each time. A point that neither the bins' rounding nor the
-# clearance lets them reach gets a centre of its own.
+# bins, each bin standing at the mean of its points, and of the bins clear of the macros and the
+# core's edges the one that covers most of the points left is taken each time. A point that
+# neither the bins' rounding nor the clearance lets them reach gets a centre of its own, which
+# keeps the edges' clearance.
 proc spare_centres {points cover bin macros clearance {existing {}}} {
     set bins [dict create]
     foreach point $points {
@@ -166,18 +170,25 @@ proc spare_centres {points cover bin macros clearance {existing {}}} {
         }
     }
 
-    # Give each point that is still out of reach a centre of its own
+    # Give each point that is still out of reach a centre of its own, moved inside the core's edges
+    set core [[ord::get_db_block] getCoreArea]
     foreach point $points {
         lassign $point x y
         if {[spare_nearest $x $y [concat $existing $centres]] > $cover} {
-            lappend centres [list $x $y]
+            lappend centres [list [expr {min(max($x, [$core xMin] + $clearance), [$core xMax] - $clearance)}] \
+                [expr {min(max($y, [$core yMin] + $clearance), [$core yMax] - $clearance)}]]
         }
     }
     return $centres
 }
 
-# Check that a point lies a given distance clear of every macro
+# Check that a point lies a given distance clear of every macro and inside the core's edges
 proc spare_clear {x y macros clearance} {
+    set core [[ord::get_db_block] getCoreArea]
+    if {$x < [$core xMin] + $clearance || $x > [$core xMax] - $clearance
+            || $y < [$core yMin] + $clearance || $y > [$core yMax] - $clearance} {
+        return 0
+    }
     foreach box $macros {
         lassign $box x0 y0 x1 y1
         if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
@@ -300,7 +311,7 @@ proc spare_place_near {inst cx cy free_name} {
 # Make the spares of every region at their clusters, tie their inputs and leave their outputs open
 proc place_spare_cells {report} {
     global spare_change_cells spare_flop spare_flops_per_change spare_changes_per_cluster spare_regions \
-        spare_cover spare_bin spare_tie spare_tie_pins spare_halo spare_macro_clearance
+        spare_cover spare_bin spare_tie spare_tie_pins spare_halo spare_clearance
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set points [spare_region_points]
@@ -328,7 +339,7 @@ proc place_spare_cells {report} {
         set region_points [dict get $points $region]
         set shared [expr {$clocks eq "clk" ? $core_clock_centres : {}}]
         set centres [spare_centres $region_points [expr {$spare_cover * $dbu}] [expr {$spare_bin * $dbu}] \
-            $macros [expr {$spare_macro_clearance * $dbu}] $shared]
+            $macros [expr {$spare_clearance * $dbu}] $shared]
         if {$clocks eq "clk"} {
             lappend core_clock_centres {*}$centres
         }
@@ -389,7 +400,8 @@ proc place_spare_cells {report} {
                 set name spare_tie_${region}_${cluster}_$tie_index
                 set tie [spare_instance $name $spare_tie]
                 spare_place_near $tie $cx $cy free
-                set net [odb::dbNet_create $block ${name}_low]
+                # Name the net apart from its cell, since a netlist reader refuses a wire and a cell of one name
+                set net [odb::dbNet_create $block ${name}_net]
                 foreach iterm [$tie getITerms] {
                     if {[$iterm isOutputSignal]} {
                         $iterm connect $net
@@ -492,14 +504,64 @@ proc spare_clock_root {iterm} {
     return ""
 }
 
-# Clock each cluster's spare flops from the tree near it, at the median clock arrival of the
-# registers. Most clusters have no ungated leaf net within reach (the queue's, 38 to 59 um), and a
-# flop hung on one 53 um away arrived 36 ps after the latest register. So the flops take the
-# ungated tree net nearby whose arrival is closest below the median, and clock buffers are put in
-# front of them one at a time while that brings their arrival closer to it.
-proc clock_spare_flops {flops free_name} {
+# Hang a cluster's flops on a net and put clock buffers in front of them while each brings their
+# arrival closer to the target, and return the arrival with the buffers made
+proc spare_clock_build {members net target name free_name} {
     upvar $free_name free
     global spare_clock_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+        [$inst findITerm CLK] connect $net
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix / double([llength $members])}]
+        set y [expr {$y + $iy / double([llength $members])}]
+    }
+    set pins [lmap inst $members {get_pins [$inst getName]/CLK}]
+    estimate_parasitics -placement
+    set arrival [get_property [lindex $pins 0] arrival_max_rise]
+    set buffers {}
+    while {[llength $buffers] < 4 && $arrival < $target} {
+        set buffer [insert_buffer -buffer_cell $spare_clock_buffer -load_pins $pins \
+            -buffer_name ${name}_[llength $buffers] -net_name ${name}_net_[llength $buffers] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]
+        set inst [$block findInst [get_full_name $buffer]]
+        spare_place_near $inst $x $y free
+        estimate_parasitics -placement
+        set after [get_property [lindex $pins 0] arrival_max_rise]
+        if {abs($after - $target) >= abs($arrival - $target)} {
+            spare_clock_undo $members [list $inst]
+            estimate_parasitics -placement
+            break
+        }
+        lappend buffers $inst
+        set arrival $after
+    }
+    return [list $arrival $buffers]
+}
+
+# Take clock buffers out from the flops' side, the flops joining the net ahead of the first
+proc spare_clock_undo {members buffers} {
+    foreach inst [lreverse $buffers] {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach member $members {
+            [$member findITerm CLK] connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
+# Clock each cluster's spare flops from the tree near it, at the median clock arrival of the
+# registers. Most clusters in the west have no ungated leaf net within reach (38 to 59 um), and a
+# flop hung on one 53 um away arrived 36 ps after the latest register (spares-4). So the flops
+# are timed on each of the ten nearest ungated tree nets, with clock buffers in front where those
+# bring them closer to the median, and the closest is kept.
+proc clock_spare_flops {flops free_name} {
+    upvar $free_name free
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -507,11 +569,11 @@ proc clock_spare_flops {flops free_name} {
     set groups [dict create]
     foreach entry $flops {
         lassign $entry inst clock
-        regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> cluster
+        regexp {^spare_([a-z]+_\d+)_} [$inst getName] -> cluster
         dict lappend groups [list $cluster $clock] $inst
     }
 
-    # Find the ungated tree nets of each clock, with their driver's place and arrival
+    # Find the ungated tree nets of each clock, with their driver's place
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set nets [dict create]
@@ -519,29 +581,22 @@ proc clock_spare_flops {flops free_name} {
         if {[$net getNonDefaultRule] ne "NULL"} {
             continue
         }
-        # Leave out the macros' clock nets, whose pins lie along the macro edge, since a spare flop
-        # hung on one of bank 6's on rel17-a2 took its clock slew at TT to 61.5 ps
         set driver ""
         set sink ""
-        set macro 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } else {
                 set sink $iterm
-                if {[[[$iterm getInst] getMaster] isBlock]} {
-                    set macro 1
-                }
             }
         }
-        if {$macro || $driver eq "" || $sink eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "" || $sink eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
             continue
         }
         set root [spare_clock_root $sink]
-        if {$root eq "" || [catch {get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"} pin]} {
-            continue
+        if {$root ne ""} {
+            dict lappend nets $root [list $net {*}[[$driver getInst] getLocation]]
         }
-        dict lappend nets $root [list $net {*}[[$driver getInst] getLocation] [get_property $pin arrival_max_rise]]
     }
 
     # Take the median arrival at the clock pins of each clock's flip-flops
@@ -558,64 +613,40 @@ proc clock_spare_flops {flops free_name} {
         dict set medians $clock [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     }
 
-    set buffers 0
+    set count 0
     dict for {key members} $groups {
         lassign $key cluster clock
         if {![dict exists $nets $clock]} {
             error "spares: no ungated tree net of $clock"
         }
         set target [dict get $medians $clock]
-        set x 0
-        set y 0
-        foreach inst $members {
-            lassign [$inst getLocation] ix iy
-            set x [expr {$x + $ix / double([llength $members])}]
-            set y [expr {$y + $iy / double([llength $members])}]
-        }
+        lassign [[lindex $members 0] getLocation] x y
 
-        # Choose the net: each ps short of the median counts as a um of distance, each ps past it as three
-        set best ""
+        # Rank the nets by the distance of their driver
+        set ranked {}
         foreach candidate [dict get $nets $clock] {
-            lassign $candidate net nx ny arrival
-            set short [expr {$target - $arrival}]
-            set cost [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu) + ($short >= 0 ? $short : -3 * $short)}]
-            if {$best eq "" || $cost < [lindex $best 1]} {
-                set best [list $net $cost]
-            }
+            lassign $candidate net nx ny
+            lappend ranked [list $net [expr {abs($nx - $x) + abs($ny - $y)}]]
         }
-        set pins {}
-        foreach inst $members {
-            [$inst findITerm CLK] connect [lindex $best 0]
-            lappend pins [get_pins [$inst getName]/CLK]
-        }
-        estimate_parasitics -placement
-        set arrival [get_property [lindex $pins 0] arrival_max_rise]
 
-        # Put buffers in front while each brings the arrival closer to the median
-        for {set count 0} {$count < 6 && $arrival < $target} {incr count} {
-            set name spare_clock_[string range $cluster 6 end]_${clock}_$count
-            set buffer [insert_buffer -buffer_cell $spare_clock_buffer -load_pins $pins -buffer_name $name -net_name $name \
-                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]
-            set inst [$block findInst [get_full_name $buffer]]
-            spare_place_near $inst $x $y free
-            estimate_parasitics -placement
-            set after [get_property [lindex $pins 0] arrival_max_rise]
-            if {abs($after - $target) >= abs($arrival - $target)} {
-                set input [[$inst findITerm A] getNet]
-                set output [[$inst findITerm Y] getNet]
-                foreach member $members {
-                    [$member findITerm CLK] connect $input
-                }
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $output
-                estimate_parasitics -placement
-                break
+        # Time the flops on the ten nearest, on a copy of the free sites, then build the closest
+        set name spare_clock_${cluster}_$clock
+        set best ""
+        foreach candidate [lrange [lsort -real -index 1 $ranked] 0 9] {
+            set trial $free
+            lassign [spare_clock_build $members [lindex $candidate 0] $target $name trial] arrival buffers
+            spare_clock_undo $members $buffers
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+                set best [list [lindex $candidate 0] $arrival]
             }
-            $inst setDoNotTouch 1
-            set arrival $after
-            incr buffers
         }
-        puts [format "spares: %s flops on %s at %.1f ps, the median being %.1f ps" $cluster $clock $arrival $target]
+        lassign [spare_clock_build $members [lindex $best 0] $target $name free] arrival buffers
+        foreach inst $buffers {
+            $inst setDoNotTouch 1
+        }
+        incr count [llength $buffers]
+        puts [format "spares: %s flops on %s at %.1f ps behind %d buffers, the median being %.1f ps" \
+            $cluster $clock $arrival [llength $buffers] $target]
     }
-    puts "flow: [llength $flops] spare flops clocked from the tree near their clusters, with $buffers clock buffers"
+    puts "flow: [llength $flops] spare flops clocked from the tree near their clusters, with $count clock buffers"
 }
