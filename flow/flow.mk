@@ -6,7 +6,7 @@
 
 DESIGN_TOP ?= sru
 FLOW_DIR ?= build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 6
 
 # Kit of the installed flow. A recipe that reads it stops on the spot when FLOW_HOME is unset or
 # the folder is missing, because the set-up script would otherwise fail later on a missing library.
