@@ -113,9 +113,9 @@ The edit changes the pins of 38 nets: 10 new, 19 that gain a spare input, and
 9 that lose a pin (7 tie nets and the two old endpoint nets). The router freed
 no held neighbour, so 38 nets are rerouted against the plan's bound of 270 for
 two planned changes. The other 83,765 nets are identical to the base's net by
-net. Nets that only gained a pin keep most of their old wire: the clock-gate
-enable net ``net8008`` keeps 154 of its 155 wire segments, and the router adds
-the branch to the new spare. New nets run on M2 to M4.
+net. Nets that only gained a pin keep most of their old wire: ``net8008``,
+which drives the ingress's landed-count gate enables, keeps 154 of its 155
+wire segments, and the router adds the branch to the new spare. New nets run on M2 to M4.
 
 Masks
 -----
@@ -167,8 +167,7 @@ base's. No endpoint misses, so no repair was needed.
      - +14.9 / +9.3
 
 The worst setup path through a changed net ends at a landed-count gate enable
-of the ingress through ``net8008``, the drop signal, which now also drives the
-new OAI21. The worst hold path ends at ``u_regs.data_write``, whose address
+of the ingress through ``net8008``, which now also drives the new OAI21. The worst hold path ends at ``u_regs.data_write``, whose address
 phase input ``net21`` now also feeds the read-only decode; the extra load
 makes it slower, so its hold slack rises.
 
