@@ -71,6 +71,7 @@ def read_ports(text):
 
 # Cell instances: master, instance name and pin list
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+SPARE_FLOP = re.compile(r"^spare_[a-z]+_\d+_\d+$")
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
 
@@ -342,9 +343,12 @@ def main():
         extra = sorted(set(chains) - set(range(count)))
         fail(f"the report misses chains {absent} and has chains {extra} without ports")
     masters = cell_masters(text)
-    scan_flops = sum(1 for match in INSTANCE.finditer(text) if match.group(1).startswith("SDF"))
+    # Spare flip-flops stand on no chain by plan, so they are counted apart
+    flops = [match for match in INSTANCE.finditer(text) if match.group(1).startswith("SDF")]
+    spares = sum(1 for match in flops if SPARE_FLOP.match(match.group(2).lstrip("\\")))
+    scan_flops = len(flops) - spares
     listed = sum(chain["flops"] for chain in chains.values())
-    log(f"{top}: {scan_flops} scan flops in the netlist, {listed} on the chains of the report")
+    log(f"{top}: {scan_flops} scan flops in the netlist and {spares} spare flops, {listed} on the chains of the report")
     if scan_flops != listed:
         fail(f"{scan_flops - listed} scan flops are on no chain of the report")
 
