@@ -572,6 +572,39 @@ clock tree.
      - 81,878
      - 12,903 um2 after the recovery
      - spare_cells.rst
+   * - release-1.7, first record run
+     - release 1.6 RTL; flow of ``d233bcd`` (spares-4's)
+     - stopped during sign-off: the clock tree's estimated skew at SS was 67.2 ps, over 60 ps, with a spare flip-flop last
+     - +43.0 ps flow SS
+     - 0
+     - +1.9 ps flow FF
+     - 0
+     - 0 router
+     - 81,597
+     - not recorded
+     - eco_revision.rst
+   * - release-1.7, second record run
+     - release 1.6 RTL; flow of ``d35fd11`` (spare flip-flops clocked nearer the median)
+     - whole sign-off of the base: SIGNOFF FAIL, since each tie cell and its net shared a name, which stopped every check that reads the netlist, and a spare flip-flop hung on a bank macro's clock net had 61.5 ps of clock slew at TT; make eco passed (40 nets, proof equivalent), the revision's sign-off was stopped
+     - +47.2 ps sign-off SS (+41.1 ps flow)
+     - 0
+     - +1.1 ps sign-off FF (+1.1 ps flow)
+     - 0
+     - 0 router
+     - 81,567 placed
+     - not recorded
+     - eco_revision.rst
+   * - release-1.7
+     - release 1.6 RTL and the revision's patches; flow of ``57cbac2`` (spares-10's)
+     - base: SIGNOFF PASS, 28 checks; revision: see README
+     - +51.8 ps sign-off SS (+43.3 ps flow)
+     - 0
+     - +2.1 ps sign-off FF (+2.0 ps flow)
+     - 0
+     - 0 router
+     - 81,878
+     - 12,940.3 um2
+     - spare_cells.rst, eco_revision.rst
    * - spares-10
      - release 1.6 RTL; flow of ``c56b90d``
      - ECO, layout checks (pass), spare cells (pass), equivalence (pass), GDS, sign-off structure, equiv, rtl, placement, routing (pass)

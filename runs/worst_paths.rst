@@ -468,3 +468,22 @@ in ``timing/func/SS/setup.rpt``; the others are named from the excerpt only.
   register-file input is among the five.
 - **Setup at SS, ``shift``.** ``scan_en`` into the drain's output and slot
   registers at +3,062.0 ps.
+
+Release 1.7
+-----------
+
+worst_paths_release_1_7.txt lists the same paths for the release-1.7 run, the
+whole sign-off of the base layout of ``57cbac2``, in both modes, written by
+scripts/worst_paths.py. The paths are named from the excerpt only, and none was
+read in full in the timing reports.
+
+- **Setup at SS, ``func``.** Lane 15's align stage, ``u_add.s1_b[24]`` to
+  ``u_add.s2_small[0]``, is again the worst, at +51.8 ps (+50.5 ps in release
+  1.6), then lane 2's (+55.2 ps) and two crossbar entry registers from the
+  ingress head tag (``entry_element[76]`` and ``[364]``, +55.4 and +56.7 ps).
+- **Hold at FF, both modes.** +2.1 ps from the crossbar entry register
+  ``entry_element[338]`` into lane 8's ``read_word[4]``, then the input
+  register ``input_data[220]``, a queue hop and two drain slot hops (+2.3 to
+  +3.0 ps). No spare cell and no register-file input is among the five.
+- **Setup at SS, ``shift``.** ``scan_en`` into the drain's output and slot
+  registers at +3,053.9 ps.
