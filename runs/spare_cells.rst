@@ -5,7 +5,10 @@ This is the record of spares-10, the flow of ``c56b90d`` through the ECO stage
 (``make timing-eco``, 6 threads) on the RTL of release 1.6, with the spare cells
 of the specification (Floorplan, Spare cells). Its tables are copied from
 ``7_eco/spare_cells.rpt``, which ``make spare-cells`` wrote from the final DEF.
-The trials before it, spares-1 to spares-9, are listed under Trials.
+The trials before it, spares-1 to spares-9, are listed under Trials. The
+release-1.7 run (``make signoff`` of ``57cbac2``, 6 threads) built the same
+final DEF byte for byte, and its ``make spare-cells`` passed with the same
+distances (at most 42.6 um, for the adder lanes).
 
 Spares by type and region
 -------------------------
