@@ -291,8 +291,9 @@ be kept side by side, as route-3 is in build/flow-r3.
 Threads
 ~~~~~~~
 
-``FLOW_THREADS`` (default 8) sets the thread count of every flow session and
-of synthesis. ``SIGNOFF_JOBS`` (default 4) is passed to the whole sign-off,
+``FLOW_THREADS`` (default 6) sets the thread count of every flow session and
+of synthesis. The router's results repeat exactly only at a fixed thread
+count, and release 1.7's base was closed at 6 (releases up to 1.6 at 8). ``SIGNOFF_JOBS`` (default 4) is passed to the whole sign-off,
 ``SIGNOFF_THREADS`` (default 8) to the bench, mutant and coverage runs, and
 ``VERIFY_THREADS`` (default 4) to the equivalence proof. The scan shift
 simulation uses 4. Route-3 and CI ran the flow at 8 threads, and the
