@@ -596,7 +596,7 @@ clock tree.
      - eco_revision.rst
    * - release-1.7
      - release 1.6 RTL and the revision's patches; flow of ``57cbac2`` (spares-10's)
-     - base: SIGNOFF PASS, 28 checks; revision: see README
+     - base: SIGNOFF PASS, 28 checks; make eco (38 nets rerouted, 8 masks changed); revision: SIGNOFF PASS, 29 checks, frozen among them
      - +51.8 ps sign-off SS (+43.3 ps flow)
      - 0
      - +2.1 ps sign-off FF (+2.0 ps flow)
