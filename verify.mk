@@ -49,6 +49,10 @@ equivalence: $(VERIFY_SETUP)
 # on both sides. The packing changes no behaviour, and make gating-lockstep
 # compares the frozen RTL as it stands.
 FROZEN_COMMIT = e2041af
+
+# Repairs made to the RTL after the freeze, as patches on the frozen RTL,
+# applied in name order to every copy of it that a check reads
+FROZEN_PATCHES = $(sort $(wildcard freeze/*.patch))
 FROZEN_WORK = $(VERIFY_DIR)/frozen
 FROZEN_REFERENCE = $(FROZEN_WORK)/reference
 FROZEN_BUDGET_S ?= 300
@@ -76,6 +80,11 @@ equivalence-frozen: $(VERIFY_SETUP) $(FROZEN_SYNTH)/$(DESIGN_TOP).v
 		exit 1; }
 	git archive $(FROZEN_COMMIT) $$(cd $(FROZEN_REFERENCE) && $(DESIGN_LIST) . files) $$(cd $(FROZEN_REFERENCE) && $(DESIGN_LIST) . inc) \
 		| tar -x -C $(FROZEN_REFERENCE)
+	@for repair in $(FROZEN_PATCHES); do \
+		echo "equivalence-frozen: applying $$repair"; \
+		patch --quiet --forward --no-backup-if-mismatch -p1 -d $(FROZEN_REFERENCE) < $$repair \
+			|| { echo "equivalence-frozen: FAIL: $$repair does not apply to the frozen RTL"; exit 1; }; \
+	done
 	python3 scripts/frozen_declarations.py $(FROZEN_REFERENCE)
 	mkdir -p $(FROZEN_WORK)/proof/inputs
 	python3 scripts/equivalence_netlist.py --netlist $(FROZEN_SYNTH)/$(DESIGN_TOP).v --out $(FROZEN_WORK)/proof/inputs/netlist.v $(if $(BREAK),--break)
@@ -130,12 +139,20 @@ gating-lockstep:
 	rm -rf $(LOCKSTEP_WORK) && mkdir -p $(LOCKSTEP_WORK)/frozen
 	@echo "gating-lockstep: taking the frozen RTL from $(LOCKSTEP_FROZEN)"
 	@for file in $(RTL_FILES); do \
-		git show $(LOCKSTEP_FROZEN):$$file > $(LOCKSTEP_WORK)/frozen/$$(basename $$file) \
+		mkdir -p $(LOCKSTEP_WORK)/frozen/$$(dirname $$file); \
+		git show $(LOCKSTEP_FROZEN):$$file > $(LOCKSTEP_WORK)/frozen/$$file \
 			|| { echo "gating-lockstep: FAIL: no $$file in $(LOCKSTEP_FROZEN)"; exit 1; }; \
-		sed -i -E 's/\bsru(_[a-z0-9_]+)?\b/frozen_&/g' $(LOCKSTEP_WORK)/frozen/$$(basename $$file); \
+	done
+	@for repair in $(FROZEN_PATCHES); do \
+		echo "gating-lockstep: applying $$repair"; \
+		patch --quiet --forward --no-backup-if-mismatch -p1 -d $(LOCKSTEP_WORK)/frozen < $$repair \
+			|| { echo "gating-lockstep: FAIL: $$repair does not apply to the frozen RTL"; exit 1; }; \
+	done
+	@for file in $(RTL_FILES); do \
+		sed -i -E 's/\bsru(_[a-z0-9_]+)?\b/frozen_&/g' $(LOCKSTEP_WORK)/frozen/$$file; \
 	done
 	@printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(LOCKSTEP_RTL)) \
-		$(foreach file,$(RTL_FILES),$(abspath $(LOCKSTEP_WORK)/frozen/$(notdir $(file)))) \
+		$(foreach file,$(RTL_FILES),$(abspath $(LOCKSTEP_WORK)/frozen/$(file))) \
 		$(abspath sim/gating_lockstep_tb.sv) > $(LOCKSTEP_WORK)/files.f
 	@echo "gating-lockstep: simulating with seed $(LOCKSTEP_SEED)"
 	@started=$$(date +%s); \
