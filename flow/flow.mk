@@ -200,7 +200,7 @@ define correlate
 		--estimate $(FLOW_DIR)/$(2)/rc/estimate.spef --extraction $(FLOW_DIR)/$(2)/$(DESIGN_TOP).spef \
 		--rc $(SETUP_DIR)/rc.tcl --out $(FLOW_DIR)/$(2)/rc/terms.rpt > /dev/null
 	python3 scripts/correlation.py --nets $(FLOW_DIR)/$(2)/rc/nets.txt --spef $(FLOW_DIR)/$(2)/$(DESIGN_TOP).spef \
-		--dump $(FLOW_DIR)/$(2)/rc --out $(FLOW_DIR)/$(2)
+		--dump $(FLOW_DIR)/$(2)/rc --out $(FLOW_DIR)/$(2) --stage $(3)
 endef
 
 # Signal nets are fitted on their drawn wire. The clock tables are fitted on the lengths that the
@@ -227,7 +227,7 @@ rc-fit: droute
 		--out $(DROUTE_DIR)/rc_fit_trunk.tcl --report $(DROUTE_DIR)/rc_fit_trunk.rpt
 
 correlation-droute: droute
-	$(call correlate,5_route,6_droute)
+	$(call correlate,5_route,6_droute,route)
 
 # Stage split of the worst extracted paths, timed through the same pins on the estimate, at the
 # route stage (its estimate against the detailed routes) and at the ECO stage
@@ -244,7 +244,7 @@ correlation-paths: timing-eco
 	$(call path_split,7_eco,7_eco)
 
 correlation-eco: timing-eco
-	$(call correlate,7_eco,7_eco)
+	$(call correlate,7_eco,7_eco,eco)
 
 # The power recovery's setup floor: the worst endpoints' spread and the estimate's error by slack
 # band at the route stage, the final shift of the endpoints that the recovery brought near its

@@ -95,6 +95,20 @@ def layer_index(name):
     return int(name[1:]) if re.fullmatch(r"M\d+", name) else 99
 
 
+# The slack figure that the pending row waives at each stage, e.g.
+# "route stage at most 8 endpoints up to 15.5 ps"
+STAGE_NAMES = {"route": "route", "eco": "ECO"}
+
+
+def waived_slack(row, stage):
+    """Endpoint count and difference in ps that a pending row waives at one stage."""
+    found = re.search(rf"\b{STAGE_NAMES[stage]} stage at most (\d+) endpoints? up to (\d+(?:\.\d+)?) ps", row)
+    if not found:
+        fail_input(f"the pending row names no slack figure for the {STAGE_NAMES[stage]} stage"
+                   f" ('{STAGE_NAMES[stage]} stage at most N endpoints up to X ps')")
+    return int(found.group(1)), float(found.group(2))
+
+
 def percentile(values, share):
     ordered = sorted(values)
     return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
@@ -107,6 +121,7 @@ def main():
     parser.add_argument("--dump", required=True, type=Path, help="folder of caps.txt, endpoints.txt and paths.txt")
     parser.add_argument("--out", required=True, type=Path, help="folder for correlation.rpt")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", required=True, choices=sorted(STAGE_NAMES), help="stage whose slack figure a pending row waives")
     parser.add_argument("--endpoints", type=int, default=200, help="worst extracted endpoints to compare")
     parser.add_argument("--class-nets", type=int, default=20, help="a wire class with this many nets is judged on its own")
     parser.add_argument("--capacitance-limit", type=float, default=0.05, help="median ratio may be 1 +- this")
@@ -242,32 +257,44 @@ def main():
                      f" {statistics.median(abs(value) for value in values):8.1f} {max(abs(value) for value in values):8.1f}")
     lines.append("")
 
-    # Judge both figures
+    # Judge both figures. A pending row waives a slack miss up to the count and size that it
+    # names for this stage, and never a capacitance miss.
     failures = []
     if not low <= median_ratio <= high:
         failures.append(f"median capacitance ratio {median_ratio:.3f} is outside {low:.2f} to {high:.2f}")
     for kind, values in sorted(classes.items()):
         if len(values) >= args.class_nets and not low <= statistics.median(values) <= high:
             failures.append(f"median capacitance ratio of {kind} nets {statistics.median(values):.3f} is outside {low:.2f} to {high:.2f}")
-    if largest[0] > args.slack_limit:
-        over = sum(1 for item in differences if item[0] > args.slack_limit)
-        failures.append(f"{over} of {args.endpoints} endpoints differ by more than {args.slack_limit:g} ps,"
-                        f" up to {largest[0]:.1f} ps at {largest[2]}")
+    over = sum(1 for item in differences if item[0] > args.slack_limit)
+    slack_failure = None
+    if over:
+        slack_failure = (f"{over} of {args.endpoints} endpoints differ by more than {args.slack_limit:g} ps,"
+                         f" up to {largest[0]:.1f} ps at {largest[2]}")
     rows = pending_rows(args.pending)
-    status = 0
+    row = rows.get("correlation")
+    waived = waived_slack(row, args.stage) if row is not None else None
+    if row is not None and not any(waived_slack(row, stage)[0] for stage in STAGE_NAMES):
+        fail_input("the pending row waives no endpoint at either stage: remove it")
     for failure in failures:
         lines.append(f"FAIL {failure}")
-    if failures and "correlation" in rows:
-        lines.append(f"pending: {rows['correlation']}")
-    elif failures:
+    status = 1 if failures else 0
+    if slack_failure and waived and over <= waived[0] and largest[0] <= waived[1]:
+        lines.append(f"pending {slack_failure}, within the {waived[0]} endpoints up to {waived[1]:g} ps"
+                     f" that signoff/pending waives at the {STAGE_NAMES[args.stage]} stage")
+    elif slack_failure:
+        lines.append(f"FAIL {slack_failure}")
+        if waived:
+            lines.append(f"signoff/pending waives {waived[0]} endpoints up to {waived[1]:g} ps at the"
+                         f" {STAGE_NAMES[args.stage]} stage, fewer or smaller than this miss")
         status = 1
-    elif "correlation" in rows:
-        lines.append("signoff/pending still lists correlation, which passes: remove the row")
+    elif waived and waived[0] > 0:
+        lines.append(f"signoff/pending still waives {waived[0]} endpoints at the {STAGE_NAMES[args.stage]} stage,"
+                     " which passes: set that figure to 0, or remove the row once both stages pass")
         status = 1
     if status:
         lines.append("correlation: failed")
     else:
-        lines.append("correlation: pending" if failures else "correlation: passed")
+        lines.append("correlation: pending" if slack_failure else "correlation: passed")
     report = "\n".join(lines)
     print(report)
     args.out.mkdir(parents=True, exist_ok=True)

@@ -23,13 +23,16 @@ def verdict(key, failures, checked):
     rows = pending_rows()
     for item in checked:
         print(f"{key}: checked {item}")
+    # A row waives only the failures that it quotes, figures included
+    row = rows.get(key)
+    unlisted = [failure for failure in failures if row is None or failure not in row]
     for failure in failures:
-        print(f"{key}: FAIL {failure}")
-    if failures and key in rows:
-        print(f"{key}: pending, {rows[key]}")
+        print(f"{key}: {'FAIL' if failure in unlisted else 'pending'} {failure}")
+    if failures and not unlisted:
+        print(f"{key}: pending, {row}")
         return 0
     if failures:
-        print(f"{key}: {len(failures)} failed")
+        print(f"{key}: {len(unlisted)} failed{', which signoff/pending does not quote' if row is not None else ''}")
         return 1
     if key in rows:
         print(f"{key}: passes but signoff/pending still lists it; remove the row")

@@ -51,12 +51,38 @@ def fit(tmp_path, nets=RC / "nets.txt", spef=RC / "extracted.spef", *extra):
     return result, table
 
 
-def correlate(tmp_path, dump=CORRELATION, spef=RC / "extracted.spef", pending=None):
+def correlate(tmp_path, dump=CORRELATION, spef=RC / "extracted.spef", pending=None, stage="route"):
     if pending is None:
         pending = tmp_path / "pending"
         pending.write_text("")
     return run("correlation.py", "--nets", RC / "nets.txt", "--spef", spef, "--dump", dump,
-               "--out", tmp_path / "report", "--endpoints", "5", "--pending", pending, cwd=tmp_path)
+               "--out", tmp_path / "report", "--endpoints", "5", "--pending", pending, "--stage", stage, cwd=tmp_path)
+
+
+def scaled_capacitance(tmp_path):
+    """The hand-written case with every extracted capacitance raised by 20%."""
+    spef = tmp_path / "scaled.spef"
+    scale_spef(RC / "extracted.spef", spef, 1.2)
+    dump = copy_dump(tmp_path)
+    scale_column(dump / "caps.txt", 2, 1.2)
+    return dump, spef
+
+
+def slack_miss(tmp_path, endpoints):
+    """The hand-written case with the given endpoints' estimates raised, in ps."""
+    dump = copy_dump(tmp_path)
+    text = (dump / "endpoints.txt").read_text()
+    for old, new in endpoints.items():
+        assert old in text
+        text = text.replace(old, new)
+    (dump / "endpoints.txt").write_text(text)
+    return dump
+
+
+def listed(tmp_path, text):
+    pending = tmp_path / "listed"
+    pending.write_text(f"correlation  {text}\n")
+    return pending
 
 
 def copy_dump(tmp_path):
@@ -254,37 +280,77 @@ def test_correlation_passes_within_the_limits(tmp_path):
 
 
 def test_correlation_fails_on_an_extraction_with_capacitance_scaled_by_1_2(tmp_path):
-    spef = tmp_path / "scaled.spef"
-    scale_spef(RC / "extracted.spef", spef, 1.2)
-    dump = copy_dump(tmp_path)
-    scale_column(dump / "caps.txt", 2, 1.2)
+    dump, spef = scaled_capacitance(tmp_path)
     result = correlate(tmp_path, dump, spef)
     assert result.returncode == 1
     assert "FAIL median capacitance ratio 0.856 is outside 0.95 to 1.05" in result.stdout
 
 
+def test_correlation_capacitance_miss_fails_beside_the_project_pending_row(tmp_path):
+    dump, spef = scaled_capacitance(tmp_path)
+    for stage in ("route", "eco"):
+        result = correlate(tmp_path, dump, spef, pending=ROOT / "signoff" / "pending", stage=stage)
+        assert result.returncode == 1
+        assert "FAIL median capacitance ratio 0.856 is outside 0.95 to 1.05" in result.stdout
+        assert "correlation: failed" in result.stdout
+
+
 def test_correlation_fails_on_one_endpoint_over_the_slack_limit(tmp_path):
-    dump = copy_dump(tmp_path)
-    text = (dump / "endpoints.txt").read_text().replace("u17/D 70.5 71.0", "u17/D 82.0 71.0")
-    (dump / "endpoints.txt").write_text(text)
+    dump = slack_miss(tmp_path, {"u17/D 70.5 71.0": "u17/D 82.0 71.0"})
     result = correlate(tmp_path, dump)
     assert result.returncode == 1
     assert "FAIL 1 of 5 endpoints differ by more than 10 ps, up to 11.0 ps at u17/D" in result.stdout
 
 
-def test_correlation_miss_passes_only_when_pending(tmp_path):
-    dump = copy_dump(tmp_path)
-    scale_column(dump / "caps.txt", 1, 2.0)
-    pending = tmp_path / "listed"
-    pending.write_text("correlation  median capacitance ratio 2.05 on a hand-written case\n")
+def test_correlation_slack_miss_within_the_row_is_pending(tmp_path):
+    dump = slack_miss(tmp_path, {"u17/D 70.5 71.0": "u17/D 82.0 71.0"})
+    pending = listed(tmp_path, "route stage at most 1 endpoint up to 11.0 ps, ECO stage at most 0 endpoints up to 0 ps")
     result = correlate(tmp_path, dump, pending=pending)
     assert result.returncode == 0
-    assert "pending: median capacitance ratio 2.05" in result.stdout
+    assert "pending 1 of 5 endpoints differ by more than 10 ps, up to 11.0 ps at u17/D" in result.stdout
+    assert "correlation: pending" in result.stdout
 
-    # A row that no longer fails must be removed
-    result = correlate(tmp_path, CORRELATION, pending=pending)
+
+@pytest.mark.parametrize("row, stage", [
+    ("route stage at most 1 endpoint up to 12 ps, ECO stage at most 2 endpoints up to 12 ps", "route"),
+    ("route stage at most 2 endpoints up to 11.0 ps, ECO stage at most 2 endpoints up to 12 ps", "route"),
+    ("route stage at most 2 endpoints up to 12 ps, ECO stage at most 0 endpoints up to 0 ps", "eco"),
+])
+def test_correlation_slack_miss_beyond_the_row_fails(tmp_path, row, stage):
+    dump = slack_miss(tmp_path, {"u17/D 70.5 71.0": "u17/D 82.0 71.0", "u15/D 58.0 60.0": "u15/D 71.5 60.0"})
+    result = correlate(tmp_path, dump, pending=listed(tmp_path, row), stage=stage)
     assert result.returncode == 1
-    assert "remove the row" in result.stdout
+    assert "FAIL 2 of 5 endpoints differ by more than 10 ps, up to 11.5 ps at u15/D" in result.stdout
+    assert "fewer or smaller than this miss" in result.stdout
+
+
+def test_correlation_row_never_waives_capacitance(tmp_path):
+    dump, spef = scaled_capacitance(tmp_path)
+    pending = listed(tmp_path, "route stage at most 200 endpoints up to 1000 ps, ECO stage at most 200 endpoints up to 1000 ps")
+    result = correlate(tmp_path, dump, spef, pending=pending)
+    assert result.returncode == 1
+    assert "correlation: failed" in result.stdout
+
+
+def test_correlation_row_that_waives_a_passing_stage_fails(tmp_path):
+    pending = listed(tmp_path, "route stage at most 3 endpoints up to 15 ps, ECO stage at most 0 endpoints up to 0 ps")
+    result = correlate(tmp_path, pending=pending)
+    assert result.returncode == 1
+    assert "still waives 3 endpoints at the route stage" in result.stdout
+
+    # The other stage, which the row does not waive, passes beside it
+    result = correlate(tmp_path, pending=pending, stage="eco")
+    assert result.returncode == 0
+
+
+@pytest.mark.parametrize("row, message", [
+    ("the slack misses of release 1.7", "names no slack figure for the route stage"),
+    ("route stage at most 0 endpoints up to 0 ps, ECO stage at most 0 endpoints up to 0 ps", "waives no endpoint"),
+])
+def test_correlation_fails_on_a_row_without_figures(tmp_path, row, message):
+    result = correlate(tmp_path, pending=listed(tmp_path, row))
+    assert result.returncode == 1
+    assert message in result.stderr
 
 
 def test_correlation_fails_on_nets_timed_without_the_extraction(tmp_path):
@@ -345,7 +411,7 @@ def test_correlation_judges_each_wire_class_with_enough_nets(tmp_path):
     pending = tmp_path / "pending"
     pending.write_text("")
     arguments = ["--nets", RC / "nets.txt", "--spef", RC / "extracted.spef", "--dump", CORRELATION,
-                 "--out", tmp_path / "report", "--endpoints", "5", "--pending", pending]
+                 "--out", tmp_path / "report", "--endpoints", "5", "--pending", pending, "--stage", "route"]
 
     # The one clock net is 6.2% high while the overall median passes
     result = run("correlation.py", *arguments, "--class-nets", "1", cwd=tmp_path)
