@@ -15,13 +15,13 @@ SIGNOFF_THREADS ?= 8
 .PHONY: ci ci-revision model-tests bench mutants coverage picture eco-picture scan-flush
 
 # Run every check that a landing must pass
-ci: model-tests bench mutants coverage reset-x ci-flow
+ci: model-tests bench mutants coverage reset-x handshake-reset ci-flow
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	$(MAKE) --no-print-directory equivalence-frozen
 	$(MAKE) --no-print-directory gating-lockstep
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	$(MAKE) --no-print-directory ci-revision
-	@echo "ci: model tests, bench, mutants, coverage, reset, the flow through the ECO, its equivalence, the synthesis against the frozen RTL and the metal-only ECO revision passed"
+	@echo "ci: model tests, bench, mutants, coverage, reset, the handshakes across resets, the flow through the ECO, its equivalence, the synthesis against the frozen RTL and the metal-only ECO revision passed"
 
 # The ECO revision: its model and bench, its new tests against the base RTL, the metal-only ECO through
 # detailed routing with its proof against the revised RTL, and its lock, design, bench and frozen checks

@@ -123,6 +123,35 @@ reset-x:
 	echo "reset-x: simulation exit $$status after $$(( $$(date +%s) - started )) s, log $(RESET_X_WORK)/simulate.log"; \
 	test $$status -eq 0 && grep -q '^reset-x: PASS' $(RESET_X_WORK)/simulate.log
 
+# Resets of either domain across the status and command handshakes, four-state
+# Each hclk period is run with its own seed: the nominal 2.0 ns, just over the
+# lower limit of 1.4 clk periods, and a slow fabric clock.
+HANDSHAKE_WORK = $(VERIFY_DIR)/handshake-reset
+HANDSHAKE_HCLK_PS ?= 2000 1270 10000
+HANDSHAKE_RESETS ?= 400
+HANDSHAKE_SEED ?= 1
+HANDSHAKE_TIMEOUT_S ?= 600
+HANDSHAKE_SOURCES = rtl/sru_clock_gate.sv rtl/sru_sync.sv rtl/sru_reset_sync.sv rtl/sru_resets.sv rtl/sru_cdc.sv
+
+.PHONY: handshake-reset
+
+handshake-reset:
+	rm -rf $(HANDSHAKE_WORK) && mkdir -p $(HANDSHAKE_WORK)
+	@printf '%s\n' $(abspath $(CELL_MODELS) $(HANDSHAKE_SOURCES) tb/handshake_reset_tb.sv) > $(HANDSHAKE_WORK)/files.f
+	@failed=0; \
+	for period in $(HANDSHAKE_HCLK_PS); do \
+		log=$(HANDSHAKE_WORK)/hclk_$$period.log; \
+		echo "handshake-reset: simulating hclk at $$period ps with seed $(HANDSHAKE_SEED)"; \
+		started=$$(date +%s); \
+		timeout $(HANDSHAKE_TIMEOUT_S) $(call RUN_FOUR_STATE,$(HANDSHAKE_WORK)/files.f -GHCLK_PERIOD_PS=$$period -GRESETS=$(HANDSHAKE_RESETS),handshake_reset_tb,$(HANDSHAKE_SEED)) \
+			> $$log 2>&1; status=$$?; \
+		grep '^handshake-reset:' $$log; \
+		test $$status -eq 0 || tail -5 $$log; \
+		echo "handshake-reset: simulation exit $$status after $$(( $$(date +%s) - started )) s, log $$log"; \
+		test $$status -eq 0 && grep -q '^handshake-reset: PASS' $$log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 # Lockstep simulation of the RTL against the frozen RTL, four-state
 # The frozen copy's modules take a frozen_ prefix so that both designs share
 # one simulation. LOCKSTEP_RTL can name another copy of the RTL to compare.

@@ -61,6 +61,8 @@ module sru_cdc (
   logic                    capture_valid;
   logic                    capture_phase;
   logic                    command_apply;
+  logic [2:0]              command_flush_count;
+  logic                    command_flushed;
 
   logic [STATUS_BITS-1:0]  status_word;
   logic [STATUS_BITS-1:0]  status_hold;
@@ -70,15 +72,40 @@ module sru_cdc (
   logic                    status_ack_sync;
   logic                    status_sample;
   logic                    status_take;
+  logic                    fabric_edge_toggle;
+  logic                    fabric_edge_sync;
+  logic                    fabric_edge_seen;
+  logic [2:0]              status_flush_count;
+  logic                    status_flushed;
 
   // Commands, fabric half
+
+  // Wait after reset until earlier toggles have crossed both ways
+  // The reset returns command_request to 0 while earlier toggles, and the 0
+  // itself, are still on their way through the core half, which acknowledges
+  // them even in reset. The copy of rst_n arrives a few hclk edges late, so a
+  // toggle sent in those edges is acknowledged as well. The 0 passes
+  // u_command_request_sync and command_ack in four clk edges, which take less
+  // than three hclk periods while the hclk period is more than 1.4 times the
+  // clk period, and u_command_ack_sync in three hclk edges more. Six edges
+  // out of reset cover both, and until then command_ack_sync can still show
+  // the acknowledge of a toggle that is gone.
+  always_ff @(posedge hclk) begin
+    if (!fabric_link_rst_n) begin
+      command_flush_count <= 3'd0;
+    end else if (!command_flushed) begin
+      command_flush_count <= command_flush_count + 3'd1;
+    end
+  end
+
+  assign command_flushed = command_flush_count[2] & command_flush_count[1];
 
   // Load a command when the handshake is idle
   // Every command carries CTRL, so any write also serves as the resend of
   // CTRL that is owed after either reset. The abort and clear bits are 0 in a
   // cycle without a write to ABORT or ERROR. The top bit is the value that the
   // request toggle takes with this command.
-  assign command_ready = fabric_link_rst_n & (command_request == command_ack_sync);
+  assign command_ready = fabric_link_rst_n & command_flushed & (command_request == command_ack_sync);
   assign command_send = command_ready & (command_write | ctrl_resend);
 
   logic command_hold_clk;
@@ -205,8 +232,50 @@ module sru_cdc (
     .q   (status_ack_sync)
   );
 
+  // Toggle at every fabric clock edge out of reset
+  always_ff @(posedge hclk) begin
+    if (!fabric_link_rst_n) begin
+      fabric_edge_toggle <= 1'b0;
+    end else begin
+      fabric_edge_toggle <= ~fabric_edge_toggle;
+    end
+  end
+
+  sru_sync u_fabric_edge_sync (
+    .clk (clk),
+    .d   (fabric_edge_toggle),
+    .q   (fabric_edge_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    fabric_edge_seen <= fabric_edge_sync;
+  end
+
+  // Wait after reset until earlier toggles have crossed both ways
+  // The reset returns status_request to 0 while earlier toggles, and the 0
+  // itself, are still on their way through the fabric half, which
+  // acknowledges them even in reset. The copy of hresetn arrives two clk
+  // edges late, so a toggle made in those edges can become a short pulse that
+  // the fabric half still acknowledges and may copy. status_hold does not
+  // change meanwhile, so such a copy is whole. Each count is a fabric edge seen
+  // after this half's reset, and at most two of them can come before the
+  // reset took hold, because two clk periods are shorter than two hclk
+  // periods. The other four take the 0 through u_status_request_sync and
+  // status_ack, and the count sees the last of them two clk edges after
+  // u_status_ack_sync has taken the acknowledge that follows it. The
+  // acknowledge is therefore 0 and stays 0 when the count ends.
+  always_ff @(posedge clk) begin
+    if (!core_link_rst_n) begin
+      status_flush_count <= 3'd0;
+    end else if (!status_flushed && fabric_edge_sync != fabric_edge_seen) begin
+      status_flush_count <= status_flush_count + 3'd1;
+    end
+  end
+
+  assign status_flushed = status_flush_count[2] & status_flush_count[1];
+
   // Sample the status each time the previous word has been taken
-  assign status_sample = core_link_rst_n & (status_request == status_ack_sync);
+  assign status_sample = core_link_rst_n & status_flushed & (status_request == status_ack_sync);
 
   logic status_hold_clk;
 

@@ -75,11 +75,12 @@ what = "unread_input"
 names = ["ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the widest writable field is ERROR[3:0], and CTRL and ABORT take bits 1:0 only"
 
-# Toggles of the command and status handshakes
+# Toggles of the command and status handshakes, and the fabric edge toggle that
+# times the status half's wait after reset
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.command_request", "u_cdc.command_ack", "u_cdc.status_request", "u_cdc.status_ack"]
-to = ["u_cdc.u_command_request_sync.first_stage", "u_cdc.u_command_ack_sync.first_stage", "u_cdc.u_status_request_sync.first_stage", "u_cdc.u_status_ack_sync.first_stage"]
+from = ["u_cdc.command_request", "u_cdc.command_ack", "u_cdc.status_request", "u_cdc.status_ack", "u_cdc.fabric_edge_toggle"]
+to = ["u_cdc.u_command_request_sync.first_stage", "u_cdc.u_command_ack_sync.first_stage", "u_cdc.u_status_request_sync.first_stage", "u_cdc.u_status_ack_sync.first_stage", "u_cdc.u_fabric_edge_sync.first_stage"]
 reason = "each toggle enters a two-flop sru_sync of the receiving clock"
 
 # Words held across the handshakes
