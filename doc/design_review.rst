@@ -278,6 +278,24 @@ Found during design
        synthesis keeps.
      - sign-off crossings (passes on the trial tree's netlist);
        runs/reset_bypass.rst
+   * - D20
+     - high
+     - A reset of either domain a few periods long. The core half toggles
+       ``status_request`` in the two ``clk`` edges before its copy of
+       ``hresetn`` arrives, and the reset returns the toggle to 0 as a short
+       pulse that the fabric half still acknowledges. The core half leaves
+       reset with a stale acknowledge and toggles again while the
+       acknowledge of the pulse is on its way, and from then on two toggles
+       circulate. In the simulation the fabric copied ``status_hold`` 0.168 ns
+       after a load at an ``hclk`` period of 2.0 ns and 0.009 ns after one at
+       1.27 ns. The command handshake has the same fault after a short reset
+       of either domain.
+     - After its reset each sending half waits until every synchronizer
+       between the halves has passed the 0. The fabric half waits six
+       ``hclk`` edges, and the core half counts six ``hclk`` edges through a
+       toggle of the fabric clock.
+     - ``make handshake-reset``, which fails on the earlier RTL at all three
+       ``hclk`` periods; ``test_six_edges_let_every_acknowledge_through``
 
 Clock gating change after freeze
 --------------------------------

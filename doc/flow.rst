@@ -1567,6 +1567,12 @@ Commands
    * - ``make reset-x``
      - four-state simulation from X of the RTL, or of ``NETLIST``
      - CI: passes on the RTL and the ECO netlist
+   * - ``make handshake-reset``
+     - four-state simulation of ``sru_resets`` and ``sru_cdc`` alone, with a
+       status word that changes every ``clk`` cycle, a command every ``hclk``
+       cycle and 400 resets of either domain at ``hclk`` periods of 2.0, 1.27
+       and 10 ns, checking both handshakes at every edge
+     - CI: passes, 5 s
    * - ``make gating-lockstep``
      - four-state simulation of the RTL beside the frozen RTL of ``e2041af``
        under random traffic, back-pressure, bus transfers and resets of

@@ -444,7 +444,9 @@ An ingress beat offered in the first cycle after ``rst_n`` rises is taken as
 soon as ``in_ready`` is high; ``in_ready`` rises once the core has left reset
 and has the configuration. An AHB transfer whose address phase ends at the first
 ``hclk`` edge after ``hresetn`` rises is completed normally, with wait states
-until the fabric side has left reset. In the revision a read-only write there
+until the fabric side has left reset. A write to ``CTRL``, ``ERROR`` or
+``ABORT`` there waits six ``hclk`` cycles more, until the command handshake can
+start again. In the revision a read-only write there
 gets those wait states with ``ahb_hresp`` low, and then the two-cycle ``ERROR``
 response.
 

@@ -494,6 +494,44 @@ toggle moved by a reset applies nothing. After a reset of either domain the
 core half leaves reset before the first command of the fabric half reaches it,
 as long as the ``hclk`` period is more than 1.4 times the ``clk`` period.
 
+Each half sees the other domain's reset two or three edges late, so the
+sending half can still toggle its request in those edges, and the reset then
+returns the toggle to 0 as a short pulse. The receiving half may
+acknowledge that pulse, and the fabric half may copy the status word that it
+announced. That copy is whole, because the held word does not change again
+until the handshake restarts. The acknowledges of the pulse and of the return
+to 0 can still be on their way back when the sending half leaves reset, and
+a half that took one of them for the acknowledge of a new toggle would load
+its held word while the other half copies it. A sending half therefore starts
+no handshake after its reset until every synchronizer between the two halves
+has passed the 0.
+
+The fabric half waits six ``hclk`` edges after it leaves reset. The 0 passes
+``u_command_request_sync`` and ``command_ack`` in four ``clk`` edges, which
+last less than three ``hclk`` periods at the ratio above, and
+``u_command_ack_sync`` in three ``hclk`` edges more. The core half counts six
+``hclk`` edges after its reset, seen through a flip-flop that toggles at every
+``hclk`` edge and crosses by its own ``sru_sync``. At most two of the edges
+counted can come before its reset took hold, because two ``clk`` periods are
+shorter than two ``hclk`` periods. The other four take the 0 through
+``u_status_request_sync`` and ``status_ack``, and the count sees the last of
+them two ``clk`` edges after ``u_status_ack_sync`` has taken the acknowledge
+that follows it. When the count ends the acknowledge is 0 and stays 0. Each
+synchronizer is allowed one edge to resolve in these counts, and none of them
+depends on the length of the reset or on its phase. One toggle at most is then
+in flight in each handshake, and a held word does not change from its load
+until the other half has taken or dropped it. The waits delay the first command
+and the first status word after a reset by about six ``hclk`` cycles.
+
+``make handshake-reset`` checks this at every edge of a simulation of
+``sru_resets`` and ``sru_cdc`` with hundreds of resets of either domain, from a
+fifth of a period to 60 periods long, at ``hclk`` periods of 2.0, 1.27 and
+10 ns. That simulation has no metastability, so the reference model's timing
+of the synchronizers, in which each may take a change one edge late, checks
+the counts at every phase and at ratios from 1.4 to 11. The core half keeps two
+``clk`` periods of slack and the fabric half two ``hclk`` periods, and a wait of
+four edges on the core side or three on the fabric side fails.
+
 Scan replaces every flip-flop but the synchronizers' first stages (the
 register ``first_stage`` of each ``sru_sync``) and the reset synchronizers with ``SDFH`` cells after the floorplan, and stitches
 chains by location after global placement, one clock domain a chain: chains 0
