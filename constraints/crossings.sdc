@@ -1,7 +1,8 @@
 # Clock domain crossings
 
-# The request and acknowledge toggles of the two handshakes enter synchronizers of
-# the other clock. Bound each wire to a core period, so that the second stage keeps
+# The request and acknowledge toggles of the two handshakes, and the fabric edge
+# toggle that times the status half's wait after reset, enter synchronizers of the
+# other clock. Bound each wire to a core period, so that the second stage keeps
 # nearly a whole period to settle, and drop hold, which unrelated clocks do not define.
 set toggle_stages [get_cells {u_cdc.u_*_sync.first_stage*}]
 set_max_delay $clk_period -ignore_clock_latency -to $toggle_stages
