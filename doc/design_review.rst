@@ -562,7 +562,7 @@ the README's open items.
      - low
      - A reset of either domain during an ERROR response or a held write. ``rst_n`` alone has no effect, because the response is decided in the address phase on the fabric side. A held command write completes because the core half acknowledges in reset. If ``hresetn`` falls during the first ERROR cycle, ``ahb_hreadyout`` goes high at once (stated), but ``ahb_hresp`` during ``hresetn`` is not stated, and it can read high with ``ahb_hreadyout`` high until the next edge. The base has the same case for a bad size, but the revision makes ERROR responses routine. Not tested: a read-only write during ``rst_n``, or one behind a command write that is held in the first cycles after either reset (``SYNC_BUSY`` is set then).
      - State ``ahb_hresp`` while ``hresetn`` is low in the interface. Add the two missing sequences to ``core_reset`` and ``fabric_reset``.
-     - open: not changed in this release
+     - the interface states ``ahb_hresp`` low from the moment ``hresetn`` falls; open: the two sequences are not in the testbench
    * - E9
      - low
      - Mutants that the new named checks do not kill directly. (a) ``ahb_hwrite`` dropped from the decode: reads of the five read-only registers get ERROR. The patch adds no check that such a read gets OKAY, so the mutant dies only if ``reg_read`` fails on ERROR, which the patch does not show. (b) ``CTRL``, ``ERROR`` or ``ABORT`` decoded as read-only: this dies only through unnamed checks (``fail`` in the held sequence, the ``ERROR`` compare after a clear, the abort runs). Every compare-width mutant of the saturation term holds below 0xFFFF and is killed by ``dropped_saturates``.

@@ -363,15 +363,26 @@ register (RO in the table).
      - [15:0] beats dropped; modulo 2^16 in the base, held at 0xFFFF in the
        revision
 
+Bits that no field names read 0 and are ignored on write.
+
 ``A_FILL`` is 1 while buffer A has an open tile and ``A_DRAIN`` while it has a
-tile ready or being drained; ``B_FILL`` and ``B_DRAIN`` likewise.
+tile ready or being drained; ``B_FILL`` and ``B_DRAIN`` likewise. ``A_DRAIN``
+falls once the tile's last row group has been read, while up to seven of its
+beats can still wait on egress. ``DRAINED`` counts the tile when its last beat
+is sent.
 
 The core's status reaches the fabric side by a handshake, so ``STATUS``,
-``ERROR``, ``ERROR_TAG``, ``DRAINED`` and ``DROPPED`` are up to about 20
-``hclk`` cycles old when read. Writes to ``CTRL``, ``ERROR`` and ``ABORT`` reach
-the core in the same way, in order. A write is held with ``ahb_hreadyout`` low
-while the previous one has not been taken by the handshake. ``CTRL`` takes its
-new value at once on the fabric side.
+``ERROR``, ``ERROR_TAG``, ``DRAINED`` and ``DROPPED`` are at most 20 ``hclk``
+cycles old when read. Writes to ``CTRL``, ``ERROR`` and ``ABORT`` reach the core
+in the same way, in order. A write to ``CTRL``, ``ERROR`` or ``ABORT`` is held
+with ``ahb_hreadyout`` low while the previous such write has not been taken by
+the handshake. Other transfers take no wait state for the handshake. A held
+write takes at most 5 wait states, and a command reaches the core within 6
+``hclk`` plus 5 ``clk`` cycles of its write, counted from the start of its
+data phase. These bounds hold at every ``hclk`` period above 1.4 ``clk``
+periods, with each synchronizer taking a change one edge late, and apply
+outside the first cycles after a reset (Resets). ``CTRL`` takes its new value
+at once on the fabric side.
 
 ``SYNC_BUSY`` is set by a write to ``CTRL``, ``ERROR`` or ``ABORT`` and at the
 end of either reset, and it is cleared when the core has taken the command. It
@@ -438,11 +449,13 @@ While the core is in reset, and after either reset until the core's first
 status word has arrived, ``ERROR``, ``ERROR_TAG``, ``DRAINED`` and ``DROPPED``
 read their reset values, and so does ``STATUS`` apart from ``SYNC_BUSY``. A write to ``ERROR`` or ``ABORT`` that has
 completed but has not yet reached the core when either reset asserts may be
-lost. ``ahb_hreadyout`` is high from the moment ``hresetn`` falls.
+lost. ``ahb_hreadyout`` is high, and ``ahb_hresp`` low, from the moment
+``hresetn`` falls.
 
 An ingress beat offered in the first cycle after ``rst_n`` rises is taken as
 soon as ``in_ready`` is high; ``in_ready`` rises once the core has left reset
-and has the configuration. An AHB transfer whose address phase ends at the first
+and has the configuration, within 12 ``hclk`` plus 6 ``clk`` cycles of the
+release of ``rst_n``. An AHB transfer whose address phase ends at the first
 ``hclk`` edge after ``hresetn`` rises is completed normally, with wait states
 until the fabric side has left reset. A write to ``CTRL``, ``ERROR`` or
 ``ABORT`` there waits six ``hclk`` cycles more, until the command handshake can
