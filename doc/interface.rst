@@ -265,6 +265,11 @@ that tile and comes back afterwards. Beats of two tiles in different buffers
 may therefore interleave on egress at row-group boundaries; ``out_addr``
 names the tile and buffer of each beat.
 
+While ``out_ready`` is high, egress sends a beat every cycle as long as the
+next row group in this order has been written, also from one tile to the next
+in the same buffer. Spilled tiles streamed into one buffer thus leave at 16
+elements a cycle.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 

@@ -279,10 +279,13 @@ again, the ingress side takes it as 0.
 
 A drain context opens in the cycle after the first beat of a tile's last slice
 issues. If the buffer's context still holds the previous tile, because the
-drain has not finished it, the new context opens in the cycle after the old one
-closes, so ``drain_open`` is low for at least one cycle between two contexts.
-The beat that would close the new tile, the 256th of its last slice, waits at
-the queue head until its own tile holds the context. The row groups of a
+drain has not finished it, the new tile is held in the fill context and takes
+over the drain context at the edge that ends ``drain_done``, so ``drain_open``
+stays high between the two tiles. Meanwhile ``held_ready`` tells the drain that
+row group 0 of the held tile is ready: its last slice is a spill and the
+group's 64 writes have landed. The beat that would close the new tile, the
+256th of its last slice, waits at the queue head until its own tile holds the
+context. The row groups of a
 reduced tile become ready together, once the tile has closed and all four
 counts have reached 64. A row group stays ready from then until the drain has
 read it, even after the counts of the groups read before it return to 0, and
@@ -301,8 +304,10 @@ abort can land eight cycles on, so no row-group report of the discarded context
 is counted for the next tile.
 
 A beat for row group ``g`` of buffer ``b`` waits at the queue head while
-``b`` has a closed tile whose row group ``g`` the drain has not read. Only then
-are its tile id and beat index checked. A beat that is not waiting is checked
+``b`` has a closed tile whose row group ``g`` the drain has not read. In the
+cycle of ``drain_done`` the closed tile counts as read whole, although
+``drain_groups_read`` already reads 0. Only then are its tile id and beat index
+checked. A beat that is not waiting is checked
 as follows.
 
 .. list-table::
@@ -372,21 +377,26 @@ the queue and of the credit count, and the grant sees the count a cycle later.
 
 The next row group is chosen in the cycle in which the last read of the
 current one is granted, so row groups follow each other without a gap, within
-one buffer or across both. A row group counts as read in
+one buffer or across both. At the end of a tile the next row group of its
+buffer is row group 0 of the held tile, if ``held_ready`` is set. That tile has
+not closed, so it ranks as an open tile in the order above, and the drain takes
+its id and format from the fill context (``held_tile``, ``held_format``).
+Tiles spilled back to back into one buffer therefore leave egress at one beat a
+cycle. A row group counts as read in
 ``drain_groups_read`` from the edge at which its last read request is
 registered. At the fourth row group the drain pulses ``drain_done`` and sets
 ``drain_groups_read`` back to 0 at the same edge.
 
-After ``drain_done`` or ``drain_abort`` for a buffer, the drain ignores that
-buffer until it has seen its ``drain_open`` low, so a context that the ingress
-side has not closed yet is never taken for a new one. The ingress side must
-hold ``drain_open`` low for at least one cycle between two contexts of one
-buffer. An abort takes effect in the cycle in which the drain sees it: no read
-of that buffer is granted in that cycle or later, its row group count returns
-to 0, and a row group in progress is left unfinished. Reads granted before it
-are sent, and none of them carries ``last``. An abort that comes after the
-tile's last read was granted finds no context in the drain and changes
-nothing, so that tile is sent whole.
+The ingress side closes the context, or hands it to the held tile, at the edge
+that ends ``drain_done``. The drain never takes the old context's ready bits
+for the new one's: in the cycle of ``drain_done`` they show no row group below
+the old tile's last, and in the cycle after they are 0. An abort takes effect
+in the cycle in which the drain sees it: no read of that buffer is granted in
+that cycle or later, its row group count returns to 0, and a row group in
+progress is left unfinished. Reads granted before it are sent, and none of them
+carries ``last``. An abort that comes after the tile's last read was granted
+leaves that tile whole. Because the abort also discards the held tile, it stops
+that tile if the drain has already started its row group 0.
 
 While ``cfg_egress_enable`` is 0 the drain grants no read and starts no row
 group. Beats already granted are sent, and a row group in progress resumes
@@ -684,6 +694,14 @@ Ingress to drain (one set for each buffer ``b``, registered in
    * - ``drain_abort[b]``
      - 1
      - pulse: the context is discarded by an abort command
+   * - ``held_ready[b]``
+     - 1
+     - row group 0 of the fill context's tile is ready: its last slice is a
+       spill and the group's 64 writes have landed
+   * - ``held_tile[b]``, ``held_format[b]``
+     - 4, 1
+     - tile id and format of the fill context (registers of the fill context,
+       not copies)
 
 Drain to ingress, registered in ``sru_drain``:
 
@@ -700,7 +718,8 @@ Drain to ingress, registered in ``sru_drain``:
    * - ``drain_done[b]``
      - 1
      - pulse: the fourth row group is read; the ingress side closes the
-       context, and the drain sets ``drain_groups_read[b]`` back to 0
+       context or hands it to the held tile, and the drain sets
+       ``drain_groups_read[b]`` back to 0
 
 Drain to each bank ``n``, registered in ``sru_drain``: ``bank_read[n]`` (1),
 ``bank_read_buffer`` (1, common) and ``bank_read_word[n]`` (7). Each bank

@@ -172,12 +172,17 @@ class Ownership:
         context.groups_read += 1
         buffer.landed[group] = 0
         if context.groups_read == GROUPS:
-            buffer.drain = None
-            buffer.just_closed = True
+            # A held context takes over at once, so its ready row groups follow without a gap
+            if buffer.pending is not None:
+                buffer.drain = buffer.pending
+                buffer.pending = None
+            else:
+                buffer.drain = None
+                buffer.just_closed = True
             return True
         return False
 
-    # Open a waiting drain context once the old one has been closed a cycle
+    # Open a held drain context once the old one has been closed a cycle by an abort
     def advance(self):
         for buffer in self.buffers:
             if buffer.just_closed:

@@ -195,6 +195,9 @@ module sru #(
   logic [1:0]      drain_abort;
   logic [1:0][2:0] drain_groups_read;
   logic [1:0]      drain_done;
+  logic [1:0]      held_ready;
+  logic [1:0][3:0] held_tile;
+  logic [1:0]      held_format;
 
   sru_ingress u_ingress (
     .clk                (clk),
@@ -232,7 +235,10 @@ module sru #(
     .drain_ready        (drain_ready),
     .drain_abort        (drain_abort),
     .drain_groups_read  (drain_groups_read),
-    .drain_done         (drain_done)
+    .drain_done         (drain_done),
+    .held_ready         (held_ready),
+    .held_tile          (held_tile),
+    .held_format        (held_format)
   );
 
   // in_ready falls with rst_n, ahead of the synchronous clear
@@ -363,6 +369,10 @@ module sru #(
     .drain_groups_read_a (drain_groups_read[0]),
     .drain_groups_read_b (drain_groups_read[1]),
     .drain_done          (drain_done),
+    .held_ready          (held_ready),
+    .held_tile_a         (held_tile[0]),
+    .held_tile_b         (held_tile[1]),
+    .held_format         (held_format),
     .bank_read           (bank_read),
     .bank_read_buffer    (bank_read_buffer),
     .bank_read_word      (bank_read_word),

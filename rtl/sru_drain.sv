@@ -16,6 +16,10 @@ module sru_drain (
   output logic [2:0]    drain_groups_read_a,
   output logic [2:0]    drain_groups_read_b,
   output logic [1:0]    drain_done,
+  input  logic [1:0]    held_ready,
+  input  logic [3:0]    held_tile_a,
+  input  logic [3:0]    held_tile_b,
+  input  logic [1:0]    held_format,
   output logic [15:0]   bank_read,
   output logic          bank_read_buffer,
   output logic [111:0]  bank_read_word,
@@ -34,13 +38,16 @@ module sru_drain (
   localparam int SLOTS   = 6;
   localparam int CREDITS = SLOTS + 1;
 
-  logic [3:0] ready [2];
-  logic [3:0] tile  [2];
+  logic [3:0] ready     [2];
+  logic [3:0] tile      [2];
+  logic [3:0] held_tile [2];
 
-  assign ready[0] = drain_ready_a;
-  assign ready[1] = drain_ready_b;
-  assign tile[0]  = drain_tile_a;
-  assign tile[1]  = drain_tile_b;
+  assign ready[0]     = drain_ready_a;
+  assign ready[1]     = drain_ready_b;
+  assign tile[0]      = drain_tile_a;
+  assign tile[1]      = drain_tile_b;
+  assign held_tile[0] = held_tile_a;
+  assign held_tile[1] = held_tile_b;
 
   // sequencer state
   logic       active;
@@ -51,7 +58,6 @@ module sru_drain (
   logic [3:0] active_tile;
   logic [2:0] groups_read [2];
   logic [2:0] next_group  [2];
-  logic [1:0] finished;
   logic [2:0] credits_used;
   logic       credit_free;
 
@@ -69,13 +75,15 @@ module sru_drain (
   assign grant         = active && cfg_egress_enable && !abort_current && credit_free;
 
   // find the buffers whose next row group is ready
-  // A buffer stays out of the choice after its done or abort until its
-  // drain_open has been seen low, because the ingress side closes the old
-  // context a cycle later.
+  // After the last row group of a tile has started, the next one is row
+  // group 0 of the tile held behind it, which has not closed.
   logic [1:0] eligible;
+  logic [1:0] closed;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    assign eligible[b] = drain_open[b] && !finished[b] && !drain_abort[b] && !next_group[b][2] && ready[b][next_group[b][1:0]];
+    assign eligible[b] = drain_open[b] && !drain_abort[b]
+                         && (next_group[b][2] ? held_ready[b] : ready[b][next_group[b][1:0]]);
+    assign closed[b]   = drain_closed[b] && !next_group[b][2];
   end
 
   // choose at a row-group boundary
@@ -88,9 +96,9 @@ module sru_drain (
   always_comb begin
     choice_valid  = 1'b1;
     choice_buffer = buffer;
-    if (eligible[buffer] && drain_closed[buffer]) begin
+    if (eligible[buffer] && closed[buffer]) begin
       choice_buffer = buffer;
-    end else if (eligible[!buffer] && drain_closed[!buffer]) begin
+    end else if (eligible[!buffer] && closed[!buffer]) begin
       choice_buffer = !buffer;
     end else if (eligible[buffer]) begin
       choice_buffer = buffer;
@@ -112,7 +120,7 @@ module sru_drain (
       active  <= 1'b1;
       buffer  <= choice_buffer;
       segment <= 2'd0;
-      format  <= drain_format[choice_buffer];
+      format  <= next_group[choice_buffer][2] ? held_format[choice_buffer] : drain_format[choice_buffer];
     end else if (abort_current || (grant && last_in_group)) begin
       active  <= 1'b0;
     end else if (grant) begin
@@ -148,7 +156,7 @@ module sru_drain (
 
   always_ff @(posedge clk) begin
     if (choose && choice_valid) begin
-      active_tile <= tile[choice_buffer];
+      active_tile <= next_group[choice_buffer][2] ? held_tile[choice_buffer] : tile[choice_buffer];
     end
   end
 
@@ -162,13 +170,12 @@ module sru_drain (
     assign group_start[b]   = choose && choice_valid && (choice_buffer == 1'(b));
     assign group_done[b]    = grant && last_in_group && (buffer == 1'(b));
     assign tile_done[b]     = group_done[b] && last_in_tile;
-    assign context_clear[b] = tile_done[b] || (drain_abort[b] && !finished[b]);
+    assign context_clear[b] = tile_done[b] || drain_abort[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         groups_read[b] <= 3'd0;
         next_group[b]  <= 3'd0;
-        finished[b]    <= 1'b0;
         drain_done[b]  <= 1'b0;
       end else begin
         if (context_clear[b]) begin
@@ -176,12 +183,11 @@ module sru_drain (
         end else if (group_done[b]) begin
           groups_read[b] <= groups_read[b] + 3'd1;
         end
-        if (context_clear[b]) begin
+        if (group_start[b]) begin
+          next_group[b] <= {1'b0, next_group[b][1:0]} + 3'd1;
+        end else if (context_clear[b]) begin
           next_group[b] <= 3'd0;
-        end else if (group_start[b]) begin
-          next_group[b] <= next_group[b] + 3'd1;
         end
-        finished[b]   <= drain_open[b] && (finished[b] || tile_done[b] || drain_abort[b]);
         drain_done[b] <= tile_done[b];
       end
     end

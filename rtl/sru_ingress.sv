@@ -41,7 +41,10 @@ module sru_ingress (
   output logic [1:0][3:0]     drain_ready,
   output logic [1:0]          drain_abort,
   input  logic [1:0][2:0]     drain_groups_read,
-  input  logic [1:0]          drain_done
+  input  logic [1:0]          drain_done,
+  output logic [1:0]          held_ready,
+  output logic [1:0][3:0]     held_tile,
+  output logic [1:0]          held_format
 );
 
   // input register
@@ -179,7 +182,9 @@ module sru_ingress (
   logic       issue;
   logic       drop;
 
-  assign wait_drain   = drain_open[head_buffer] && drain_closed[head_buffer]
+  // A closed tile has been read whole once its done pulse arrives, although
+  // the drain's count of its row groups already reads 0.
+  assign wait_drain   = drain_open[head_buffer] && drain_closed[head_buffer] && !drain_done[head_buffer]
                         && {1'b0, head_group} >= groups_read[head_buffer];
   assign wait_abort   = abort_pending[head_buffer];
   assign error_empty  = !fill_open[head_buffer] && head_op;
@@ -237,7 +242,7 @@ module sru_ingress (
       slice_end[buffer]    = issue_here[buffer] && slice_count[buffer] == 8'd255;
       tile_close[buffer]   = slice_end[buffer] && slice_last[buffer];
       abort_fire[buffer]   = abort_pending[buffer] && in_flight[buffer] == 4'd0;
-      context_open[buffer] = !drain_open[buffer] && fill_open[buffer] && slice_last[buffer]
+      context_open[buffer] = (!drain_open[buffer] || drain_done[buffer]) && fill_open[buffer] && slice_last[buffer]
                              && slice_count[buffer] != 8'd0;
       landed_here[buffer]  = landed_valid && landed_buffer == 1'(buffer);
       for (int group = 0; group < 4; group++) begin
@@ -347,16 +352,19 @@ module sru_ingress (
   end
 
   // update the drain contexts
+  // A held context replaces the old one at the edge that ends drain_done.
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 2; buffer++) begin
-      if (!rst_n || abort_fire[buffer] || (drain_open[buffer] && drain_done[buffer])) begin
+      if (!rst_n || abort_fire[buffer] || (drain_open[buffer] && drain_done[buffer] && !context_open[buffer])) begin
         drain_open[buffer]     <= 1'b0;
         drain_closed[buffer]   <= 1'b0;
         drain_current[buffer]  <= 1'b0;
         drain_complete[buffer] <= 1'b0;
       end else if (context_open[buffer]) begin
-        drain_open[buffer]    <= 1'b1;
-        drain_current[buffer] <= 1'b1;
+        drain_open[buffer]     <= 1'b1;
+        drain_closed[buffer]   <= 1'b0;
+        drain_current[buffer]  <= 1'b1;
+        drain_complete[buffer] <= 1'b0;
       end else begin
         if (tile_close[buffer]) begin
           drain_closed[buffer]  <= 1'b1;
@@ -472,6 +480,7 @@ module sru_ingress (
   // row group of a buffer whose context is closed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      held_ready         <= '0;
       drain_ready        <= '0;
       drain_abort        <= '0;
       status_drain       <= '0;
@@ -481,8 +490,20 @@ module sru_ingress (
       drain_abort        <= abort_fire;
       status_queue_empty <= queue_empty && !input_valid;
       for (int buffer = 0; buffer < 2; buffer++) begin
+        held_ready[buffer]   <= fill_open[buffer] && slice_last[buffer] && !slice_op[buffer]
+                                && landed[buffer][0] == 7'd64;
         status_drain[buffer] <= drain_open[buffer] && (|ready_now[buffer] || groups_read[buffer] != 3'd0);
       end
+    end
+  end
+
+  // offer the drain row group 0 of the fill context's tile
+  // The drain takes it only at the end of the closed tile before it, so
+  // the fill context then holds the next tile of the buffer.
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      held_tile[buffer]   = fill_tile[buffer];
+      held_format[buffer] = fill_format[buffer];
     end
   end
 

@@ -581,6 +581,10 @@ module sru_tb;
   end
 
   int egress_handshakes = 0;
+  longint last_send_cycle = 0;
+  longint egress_idle = 0;
+  longint idle_at_tile_end = 0;
+  longint tile_gap = 0;
   logic stall_seen = 1'b0;
   logic [15:0] stall_addr;
   logic [511:0] stall_data;
@@ -614,6 +618,17 @@ module sru_tb;
     stall_seen = rst_n && out_valid === 1'b1 && !out_ready;
     stall_addr = out_addr;
     stall_data = out_data;
+
+    // count idle egress cycles with out_ready high, and the most between two tiles
+    if (rst_n && out_ready && out_valid !== 1'b1)
+      egress_idle++;
+    if (out_valid === 1'b1 && out_ready) begin
+      if (out_addr[15] && egress_idle - idle_at_tile_end > tile_gap)
+        tile_gap = egress_idle - idle_at_tile_end;
+      if (out_addr[14])
+        idle_at_tile_end = egress_idle;
+      last_send_cycle = cycle;
+    end
 
     // egress handshake
     if (out_valid === 1'b1 && out_ready) begin
@@ -2161,7 +2176,12 @@ module sru_tb;
   endtask
 
   task automatic run_back_to_back();
+    localparam int STREAM_TILES = 16;
     int kinds [6];
+    int first_tile, second_tile;
+    int sent_before, stream_beats;
+    longint stream_start;
+    real stream_rate;
     progress("back_to_back: six tiles in A, then four in B, with no gap between tiles");
     kinds = '{ORDER_ASCENDING, ORDER_DESCENDING, ORDER_RANDOM, ORDER_GROUP_SHUFFLE,
               ORDER_DESCENDING, ORDER_ASCENDING};
@@ -2178,7 +2198,7 @@ module sru_tb;
     // groups in order. Its first beat issues while the first tile still holds
     // the drain context, so its own context is held until that one closes.
     for (int held = 0; held < 2; held++) begin
-      int first_tile, second_tile, slot;
+      int slot;
       progress($sformatf("back_to_back: two single-slice spills in A, second context held, out_ready %s",
                          held ? "held low" : "high"));
       first_tile = new_tile_id();
@@ -2209,8 +2229,63 @@ module sru_tb;
       expect_trace("A0 A1 A2 A3 A0 A1 A2 A3 ", "held drain context");
       check_registers("held drain context");
     end
-    if (tiles_sent != 14)
-      fail($sformatf("back_to_back: %0d tiles sent, expected 14", tiles_sent));
+
+    // Queue two single-slice spills into A with egress off, and turn it on
+    // 400 cycles later. The second tile's row group 0 is complete long before
+    // the first tile's last beat, so its first beat must follow at once. In
+    // the second round a closed tile in B goes between them.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0)
+        progress("back_to_back: two spills in A queued with egress off, then egress on");
+      else
+        progress("back_to_back: spills in A, B and A queued with egress off, then egress on");
+      first_tile = new_tile_id();
+      second_tile = new_tile_id();
+      reg_write(REG_CTRL, 32'h1);
+      fill_values(1, 0);
+      fill_values(1, 1);
+      make_order(ORDER_ASCENDING);
+      egress_trace = "";
+      sent_before = egress_handshakes;
+      push_range(1'b0, first_tile, 1'b0, OP_SPILL, 1'b1, 0, 255, 0);
+      if (round == 1)
+        push_range(1'b1, new_tile_id(), 1'b1, OP_SPILL, 1'b1, 0, 255, 1);
+      push_range(1'b0, second_tile, 1'b0, OP_SPILL, 1'b1, 0, 255, 1);
+      repeat (400) @(posedge clk);
+      reg_write(REG_CTRL, 32'h3);
+      while (egress_handshakes == sent_before)
+        @(negedge clk);
+      tile_gap = 0;
+      wait_drained();
+      expect_trace(round ? "A0 A1 A2 A3 B0 B1 B2 B3 A0 A1 A2 A3 " : "A0 A1 A2 A3 A0 A1 A2 A3 ",
+                   "egress turned on");
+      progress($sformatf("back_to_back: at most %0d idle egress cycles between two tiles", tile_gap));
+      if (tile_gap != 0)
+        fail($sformatf("back_to_back: out_valid low for %0d cycles with out_ready high between two tiles",
+                       tile_gap));
+      check_registers("egress turned on");
+    end
+
+    // Stream spills into A at full rate. Egress must send one beat a cycle
+    // from the first tile's first beat to the last tile's last beat.
+    progress($sformatf("back_to_back: %0d single-slice spills in A back to back", STREAM_TILES));
+    sent_before = egress_handshakes;
+    for (int tile = 0; tile < STREAM_TILES; tile++)
+      push_tile(1'b0, new_tile_id(), 1'b0, 1, ORDER_ASCENDING, 0);
+    while (egress_handshakes == sent_before)
+      @(negedge clk);
+    stream_start = last_send_cycle;
+    wait_drained();
+    stream_beats = egress_handshakes - sent_before;
+    stream_rate = 16.0 * stream_beats / real'(last_send_cycle - stream_start + 1);
+    progress($sformatf("back_to_back: %0d beats sent in %0d cycles, %0.3f elements a cycle", stream_beats,
+                       last_send_cycle - stream_start + 1, stream_rate));
+    if (stream_beats != 256 * STREAM_TILES || last_send_cycle - stream_start + 1 != stream_beats)
+      fail($sformatf("back_to_back: egress of one buffer ran at %0.3f elements a cycle, expected 16.000",
+                     stream_rate));
+    check_registers("stream into one buffer");
+    if (tiles_sent != 19 + STREAM_TILES)
+      fail($sformatf("back_to_back: %0d tiles sent, expected %0d", tiles_sent, 19 + STREAM_TILES));
   endtask
 
   task automatic run_overlap();

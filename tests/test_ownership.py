@@ -178,22 +178,32 @@ def test_closing_beat_waits_for_its_own_drain_context():
     fill(own, tile=1)
     drain_groups(own, BUFFER_A, 3)
 
-    # Fill tile 2 up to its closing beat while tile 1 still holds the context
+    # Fill tile 2 up to its closing beat while tile 1 still holds the context.
+    # Its last row group waits for tile 1, so issue those beats unchecked.
     fill(own, tile=2, beats=range(192))
     assert own.buffers[BUFFER_A].pending is not None
     assert own.check(beat(tile=2, index=192)) == WAIT
-    drain_groups(own, BUFFER_A, 1)
-    fill(own, tile=2, beats=range(192, 255))
+    for index in range(192, 255):
+        own.issue(beat(tile=2, index=index))
     assert own.check(beat(tile=2, index=255)) == WAIT
 
-    # Keep the drain context closed for one cycle between two tiles
-    own.advance()
-    assert own.buffers[BUFFER_A].drain is None
-    assert own.check(beat(tile=2, index=255)) == WAIT
-    own.advance()
+
+def test_held_context_takes_over_as_the_old_one_closes():
+    own = Ownership()
+    fill(own, tile=1)
+    drain_groups(own, BUFFER_A, 3)
+    fill(own, tile=2, beats=range(192))
+    assert own.buffers[BUFFER_A].pending is not None
+
+    # Read tile 1's last row group: tile 2's context opens with its three ready row groups
+    drain_groups(own, BUFFER_A, 1)
+    print("tile 1 read whole; tile 2 holds the drain context at once")
+    assert own.buffers[BUFFER_A].pending is None
     assert own.buffers[BUFFER_A].drain.tile == 2
-    assert own.check(beat(tile=2, index=255)) == ISSUE
     assert own.ready(BUFFER_A) == 0b0111
+    assert own.choose(BUFFER_A) == BUFFER_A
+    fill(own, tile=2, beats=range(192, 256))
+    assert own.ready(BUFFER_A) == 0b1111
 
 
 def test_whole_buffer_release_waits_for_every_group():

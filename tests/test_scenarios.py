@@ -313,6 +313,17 @@ def test_egress_disable_holds_the_drain_and_then_the_ingress():
     assert drained_beats(tile_of(result, BUFFER_A, 2)) == expected_drain(second, BUFFER_A, 2)
 
 
+def test_second_tile_in_one_buffer_follows_without_a_gap():
+    rng = make_rng(16)
+    first, second = random_matrix(rng), random_matrix(rng)
+    beats = slice_beats(BUFFER_A, 1, first) + slice_beats(BUFFER_A, 2, second)
+    result = run(beats, commands={0: [("egress_enable", 0)], 400: [("egress_enable", 1)]})
+    cycles = [beat.cycle for beat in result.egress]
+    print(f"512 beats sent from cycle {cycles[0]} to {cycles[-1]}")
+    assert cycles == list(range(cycles[0], cycles[0] + 512))
+    assert drained_beats(tile_of(result, BUFFER_A, 2)) == expected_drain(second, BUFFER_A, 2)
+
+
 def test_ingress_disable_takes_no_beat():
     rng = make_rng(17)
     beats = slice_beats(BUFFER_A, 1, random_matrix(rng))
