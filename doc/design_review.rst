@@ -233,17 +233,19 @@ Found during design
        first beat issues as soon as the drain has read row group 0 of the
        first tile, and opens a second drain context while the first is still
        open. Found by the ownership model.
-     - The new context is held and opens a cycle after the old one closes.
-       Landed counts belong to the row group and restart at its release. The
-       beat that would close the new tile waits until the tile holds the
-       context.
-     - ``make model`` (fails with the held context or the closing-beat wait
-       taken out); ``back_to_back`` (two back-to-back spills, with
-       ``out_ready`` high and held, fail a copy that loses the held
-       context); ``test_closing_beat_waits_for_its_own_drain_context``. In
-       this RTL the closing beat can never reach the head while the old tile's
-       last row group is read, so a copy without that wait passes every run;
-       the wait is shown by the model alone
+     - The new context is held and takes over at the edge that ends
+       ``drain_done``, and the drain can start its row group 0 in the cycle
+       of the old tile's last grant. Landed counts belong to the row group
+       and restart at its release. The beat that would close the new tile
+       waits until the tile holds the context.
+     - ``make model`` (fails with the held context or its takeover taken
+       out); ``back_to_back`` (two back-to-back spills, with ``out_ready``
+       high and held, fail a copy that loses the held context, and egress
+       must show no idle cycle between two tiles of one buffer);
+       ``test_closing_beat_waits_for_its_own_drain_context``. Since the
+       takeover, the closing beat can never reach the head while the old
+       tile holds the context, in this RTL or in the model, so the wait is
+       shown by the reference model's test alone
    * - D7
      - high
      - The drain sees an abort a cycle late, reads on and reports a row group
@@ -251,8 +253,8 @@ Found during design
        buffer and release a row group that has not been read. Found by the
        ownership model.
      - From ``drain_done`` or an abort until ``drain_groups_read`` reads 0
-       again, the issue point takes it as 0. The drain ignores the buffer
-       until it has seen ``drain_open`` low.
+       again, the issue point takes it as 0. The drain leaves the buffer out
+       of its choice in the cycle of ``drain_abort``.
      - ``make model`` (fails with an unexpected release otherwise);
        ``abandon_abort`` (abort swept over twelve offsets around the end of
        row group 0). In this RTL the late report arrives while

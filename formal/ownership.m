@@ -64,9 +64,15 @@ type
     closed: boolean;
     ready: array [group_t] of boolean;
     read: 0..NGROUP;
+    early: boolean;
   end;
 
-  forward_kind_t: enum { OPEN, CLOSE, READY, ABORT };
+  held_report_t: record
+    ready: boolean;
+    tile: tile_t;
+  end;
+
+  forward_kind_t: enum { OPEN, CLOSE, READY, HELD, ABORT };
   forward_message: record
     kind: forward_kind_t;
     buffer: buffer_t;
@@ -122,6 +128,7 @@ var
 
   -- drain
   drain_context: array [buffer_t] of drain_context_t;
+  held_report: array [buffer_t] of held_report_t;
   current: buffer_t;
 
   -- tiles of each buffer in the order they were opened, not yet drained, and the
@@ -167,7 +174,7 @@ begin
   assert forward_count < FORWARD "forward link overflow";
   forward[forward_count].kind := kind;
   forward[forward_count].buffer := buffer;
-  if kind = OPEN then
+  if kind = OPEN | kind = HELD then
     forward[forward_count].tile := tile;
   endif;
   if kind = OPEN | kind = READY then
@@ -182,6 +189,14 @@ var
 begin
   undefine none;
   send_forward(kind, buffer, 0, none);
+end;
+
+procedure send_plain_tile(kind: forward_kind_t; buffer: buffer_t; tile: tile_t);
+var
+  none: array [group_t] of boolean;
+begin
+  undefine none;
+  send_forward(kind, buffer, tile, none);
 end;
 
 procedure send_ready(buffer: buffer_t; group: group_t);
@@ -457,6 +472,9 @@ begin
       assert held_context[buffer].tile = operation.tile
         "last-slice write into a released row group of another tile";
       held_context[buffer].landed[group] := held_context[buffer].landed[group] + 1;
+      if group = 0 & held_context[buffer].landed[group] = NROW then
+        send_plain_tile(HELD, buffer, operation.tile);
+      endif;
     else
       assert ingress_context[buffer].open & ingress_context[buffer].tile = operation.tile
         "last-slice write without its drain context";
@@ -506,8 +524,28 @@ end;
 
 -- Messages from the drain
 
+-- Open the held context in the step in which the previous one closes, with the row
+-- groups that are already complete.
+procedure open_held_context(buffer: buffer_t);
+var
+  groups: array [group_t] of boolean;
+begin
+  ingress_context[buffer].open := true;
+  ingress_context[buffer].tile := held_context[buffer].tile;
+  ingress_context[buffer].lastop := SPILL;
+  ingress_context[buffer].closed := false;
+  ingress_context[buffer].read := 0;
+  for g: group_t do
+    ingress_context[buffer].landed[g] := held_context[buffer].landed[g];
+    groups[g] := held_context[buffer].landed[g] = NROW;
+  endfor;
+  send_forward(OPEN, buffer, held_context[buffer].tile, groups);
+  undefine held_context[buffer];
+  held_context[buffer].open := false;
+end;
+
 rule "issue point takes a drain message"
-  backward_count > 0
+  backward_count > 0 & (forward_count < FORWARD | backward[0].kind != DONE)
 ==>
 var
   message: backward_message;
@@ -535,6 +573,9 @@ begin
     endif;
     undefine ingress_context[buffer];
     ingress_context[buffer].open := false;
+    if held_context[buffer].open then
+      open_held_context(buffer);
+    endif;
   endif;
 
   for i: 0..BACKWARD-2 do
@@ -544,30 +585,6 @@ begin
   endfor;
   backward_count := backward_count - 1;
   undefine backward[backward_count];
-end;
-
--- Open the held context a step after the previous one closed, with the row groups
--- that are already complete.
-ruleset buffer: buffer_t do
-  rule "held drain context opens"
-    held_context[buffer].open & !ingress_context[buffer].open & forward_count < FORWARD
-  ==>
-  var
-    groups: array [group_t] of boolean;
-  begin
-    ingress_context[buffer].open := true;
-    ingress_context[buffer].tile := held_context[buffer].tile;
-    ingress_context[buffer].lastop := SPILL;
-    ingress_context[buffer].closed := false;
-    ingress_context[buffer].read := 0;
-    for g: group_t do
-      ingress_context[buffer].landed[g] := held_context[buffer].landed[g];
-      groups[g] := held_context[buffer].landed[g] = NROW;
-    endfor;
-    send_forward(OPEN, buffer, held_context[buffer].tile, groups);
-    undefine held_context[buffer];
-    held_context[buffer].open := false;
-  end;
 end;
 
 -- Drain
@@ -584,13 +601,33 @@ begin
   switch message.kind
   case OPEN:
     if drain_context[buffer].open then
-      error "drain context opened twice";
+      -- a held tile that the drain started early gets the rest of its row groups
+      if !drain_context[buffer].early | drain_context[buffer].tile != message.tile then
+        error "drain context opened twice";
+      endif;
+      for g: group_t do
+        if g >= drain_context[buffer].read & message.groups[g] then
+          drain_context[buffer].ready[g] := true;
+        endif;
+      endfor;
+      drain_context[buffer].early := false;
+    else
+      drain_context[buffer].open := true;
+      drain_context[buffer].tile := message.tile;
+      drain_context[buffer].closed := false;
+      drain_context[buffer].ready := message.groups;
+      drain_context[buffer].read := 0;
+      drain_context[buffer].early := false;
     endif;
-    drain_context[buffer].open := true;
-    drain_context[buffer].tile := message.tile;
-    drain_context[buffer].closed := false;
-    drain_context[buffer].ready := message.groups;
-    drain_context[buffer].read := 0;
+  case HELD:
+    -- keep the report only while the tile before it is still being read
+    if drain_context[buffer].open & drain_context[buffer].closed then
+      if held_report[buffer].ready then
+        error "held row group reported twice";
+      endif;
+      held_report[buffer].ready := true;
+      held_report[buffer].tile := message.tile;
+    endif;
   case CLOSE:
     if !drain_context[buffer].open | drain_context[buffer].closed then
       error "unexpected tile close";
@@ -611,6 +648,8 @@ begin
   case ABORT:
     undefine drain_context[buffer];
     drain_context[buffer].open := false;
+    undefine held_report[buffer];
+    held_report[buffer].ready := false;
     send_backward(ABORTED, buffer, 0);
 
     -- forget the discarded tiles, whose elements now belong to no tile
@@ -695,6 +734,20 @@ begin
     send_backward(DONE, buffer, 0);
     undefine drain_context[buffer];
     drain_context[buffer].open := false;
+
+    -- start the held tile at once when its row group 0 has been reported ready
+    if held_report[buffer].ready then
+      drain_context[buffer].open := true;
+      drain_context[buffer].tile := held_report[buffer].tile;
+      drain_context[buffer].closed := false;
+      for g: group_t do
+        drain_context[buffer].ready[g] := g = 0;
+      endfor;
+      drain_context[buffer].read := 0;
+      drain_context[buffer].early := true;
+      undefine held_report[buffer];
+      held_report[buffer].ready := false;
+    endif;
     if opened_count[buffer] > 0 & opened[buffer][0] = tile then
       if opened_count[buffer] = 2 then
         opened[buffer][0] := opened[buffer][1];
@@ -847,6 +900,8 @@ begin
     abort_state[b] := IDLE;
     undefine drain_context[b];
     drain_context[b].open := false;
+    undefine held_report[b];
+    held_report[b].ready := false;
     undefine memory[b];
     undefine holder[b];
     undefine opened[b];
@@ -887,9 +942,10 @@ cover "a reduced tile drains"
     & tile_shape[drain_context[b].tile] = SPILL_REDUCE
   endexists;
 
-cover "the closing beat waits for its own drain context"
-  queue_count > 0 & held_context[queue[0].buffer].open & fill[queue[0].buffer].open
-  & fill[queue[0].buffer].count = NBEAT - 1 & decide(queue[0]) = 0;
+cover "the drain reads a held tile before its context has opened"
+  exists b: buffer_t do
+    drain_context[b].open & drain_context[b].early & drain_context[b].read > 0
+  endexists;
 
 cover "a beat issues before the drain has seen the abort of its buffer"
   exists b: buffer_t do
