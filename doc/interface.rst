@@ -259,9 +259,11 @@ A tile becomes ready to drain when its last slice has been written: a row
 group at a time if the last slice is a spill, all at once if it is a reduce.
 Tiles in one buffer are drained in the order in which they were opened. Between
 the two buffers the drain finishes a closed tile before it starts on the
-other buffer's open tile. If the tile that it is draining is open and has no
-ready row group, and the other buffer holds a closed tile, the drain turns to
-that tile and comes back afterwards. Beats of two tiles in different buffers
+other buffer's open tile, and of two closed tiles it first finishes the one in
+the buffer it is draining. While the drain is idle, the buffer it is draining
+is the one it drained last (A after reset). If the tile that it is draining is
+open and has no ready row group, and the other buffer holds a closed tile, the
+drain turns to that tile and comes back afterwards. Beats of two tiles in different buffers
 may therefore interleave on egress at row-group boundaries; ``out_addr``
 names the tile and buffer of each beat.
 

@@ -353,8 +353,9 @@ column segment order. At each row-group boundary it chooses, in this order: the
 buffer it is draining, if its tile has closed and its next row group is ready;
 the other buffer, if its tile has closed and its next row group is ready; the
 buffer it is draining, if its next row group is ready; the other buffer, if its
-next row group is ready. It therefore finishes a closed tile before it overlaps
-another, and when the tile it overlaps has no ready row group left it turns to
+next row group is ready. While the drain is idle, the buffer it is draining is
+the one it drained last (A after reset). It therefore finishes a closed tile
+before it overlaps another, and when the tile it overlaps has no ready row group left it turns to
 a closed tile in the other buffer and comes back afterwards. Without that turn
 a queue head that waits for the closed buffer would stop the beats that the
 overlapped tile still needs.
