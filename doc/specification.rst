@@ -831,7 +831,8 @@ holds about 25,000 um2 of cells and macros. At 63% that is a core of about
 
 The RTL is frozen at the RTL of commit ``e2041af``. After freeze an RTL change
 needs a reason from a report, a review or a failing test, given in its commit
-message. The outline was fixed at freeze from the frozen RTL's scan-inserted
+message. A change of function after freeze is also written as a patch on the
+frozen RTL in freeze/, which the checks against the frozen RTL apply. The outline was fixed at freeze from the frozen RTL's scan-inserted
 netlist: 12,225.0 um2 of cells (flops counted at the size of their scan
 twins), 9,925.0 um2 of macros and 232.9 um2 of taps (7,986, every 25 um of each
 row) fill a 1.2:1 core of 206.658 x 171.720 um (636 rows) to 63.07%. The die is
