@@ -334,6 +334,11 @@ OCV already taken off.
        hold, then ``repair_timing -setup -setup_margin 0`` and hold to 4 ps
      - +9.2 ps (sign-off +9.2 ps)
 
+The placement's repair may spend more area for each percent of period than
+the router's default, through a hook (tools/README.rst). Without it, the
+repair stopped short of the placement margin on the adder lanes' alignment
+paths of release 1.8's netlist.
+
 scripts/check_margin.py reads the ``worst slack max`` line of a stage's
 ``slack.rpt`` and fails when it is under the margin. ``make layout-checks``
 runs it on ``3_place``, ``4_cts`` and ``7_eco``, so the route check is made on
