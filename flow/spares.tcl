@@ -559,7 +559,9 @@ proc spare_clock_undo {members buffers} {
 # registers. Most clusters in the west have no ungated leaf net within reach (38 to 59 um), and a
 # flop hung on one 53 um away arrived 36 ps after the latest register (spares-4). So the flops
 # are timed on each of the ten nearest ungated tree nets, with clock buffers in front where those
-# bring them closer to the median, and the closest is kept.
+# bring them closer to the median, and the closest is kept. Nets that clock a macro are left out:
+# the macro's clock pins load them heavily, and four spare flops hung on the ingress queue's
+# macro leaf took 68.7 ps of clock slew at TT, over the 60 ps limit (release-1.8 run).
 proc clock_spare_flops {flops free_name} {
     upvar $free_name free
     set block [ord::get_db_block]
@@ -583,14 +585,18 @@ proc clock_spare_flops {flops free_name} {
         }
         set driver ""
         set sink ""
+        set clocks_macro 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } else {
                 set sink $iterm
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set clocks_macro 1
+                }
             }
         }
-        if {$driver eq "" || $sink eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "" || $sink eq "" || $clocks_macro || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
             continue
         }
         set root [spare_clock_root $sink]
@@ -645,8 +651,12 @@ proc clock_spare_flops {flops free_name} {
             $inst setDoNotTouch 1
         }
         incr count [llength $buffers]
-        puts [format "spares: %s flops on %s at %.1f ps behind %d buffers, the median being %.1f ps" \
-            $cluster $clock $arrival [llength $buffers] $target]
+        set slew 0.0
+        foreach inst $members {
+            set slew [expr {max($slew, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
+        }
+        puts [format "spares: %s flops on %s at %.1f ps behind %d buffers, the median being %.1f ps, clock slew %.1f ps" \
+            $cluster $clock $arrival [llength $buffers] $target $slew]
     }
     puts "flow: [llength $flops] spare flops clocked from the tree near their clusters, with $count clock buffers"
 }
