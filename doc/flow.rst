@@ -334,6 +334,13 @@ OCV already taken off.
        hold, then ``repair_timing -setup -setup_margin 0`` and hold to 4 ps
      - +9.2 ps (sign-off +9.2 ps)
 
+After the ECO stage has been extracted and timed, a touch-up
+(flow/hold_touchup.tcl) puts a delay cell in front of every hold endpoint that
+still misses on that extraction, where its setup slack is 60 ps or more, routes
+the cells' nets with every other wire held, and the stage is extracted and
+timed again. The ECO's estimate of the nets that it reroutes can be a few
+picoseconds off the extraction.
+
 The placement's repair may spend more area for each percent of period than
 the router's default, through a hook (tools/README.rst). Without it, the
 repair stopped short of the placement margin on the adder lanes' alignment

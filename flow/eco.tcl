@@ -68,7 +68,7 @@ set hold_cell [lindex $hold_cells 3]
 set added 0
 with_output_to_variable hold_ends {report_checks -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -format end}
 foreach line [split $hold_ends "\n"] {
-    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+(-[\d.]+)} $line -> pin slack]} {
+    if {![regexp {^\s*(\S+)\s+(?:\(\S+\)\s+)?\S+\s+\S+\s+(-[\d.]+)} $line -> pin slack]} {
         continue
     }
     insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] \

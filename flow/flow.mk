@@ -163,7 +163,7 @@ $(DROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/6_droute.sha
 droute: $(DROUTE_DIR)/$(DESIGN_TOP).odb
 
 # Repair of the last violations on the routed layout
-ECO_SCRIPTS = flow/eco.tcl flow/recover.tcl flow/spares.tcl $(ROUTED_SCRIPTS)
+ECO_SCRIPTS = flow/eco.tcl flow/recover.tcl flow/hold_touchup.tcl flow/spares.tcl $(ROUTED_SCRIPTS)
 
 $(STAMP_DIR)/7_eco.sha: FORCE | $(DROUTE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(ECO_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
@@ -172,6 +172,10 @@ $(ECO_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/7_eco.sha
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	$(RUN_LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep '^flow:' $(ECO_DIR)/eco.log
+	$(call extract_and_time,7_eco)
+	$(RUN_LAYOUT) flow/hold_touchup.tcl > $(ECO_DIR)/touchup.log 2>&1 || { tail -20 $(ECO_DIR)/touchup.log; exit 1; }
+	@grep '^flow:' $(ECO_DIR)/touchup.log
+	@grep -h '^flow: router violations' $(ECO_DIR)/eco.log $(ECO_DIR)/touchup.log | tail -1 > $(ECO_DIR)/route_check.log
 	$(call extract_and_time,7_eco)
 
 timing-eco: $(ECO_DIR)/$(DESIGN_TOP).odb
@@ -370,7 +374,7 @@ layout-checks: timing-eco
 	python3 scripts/check_margin.py --stage place --period $(CORE_PERIOD_PS) $(PLACE_DIR)/slack.rpt || status=1; \
 	python3 scripts/check_margin.py --stage cts --period $(CORE_PERIOD_PS) $(CTS_DIR)/slack.rpt || status=1; \
 	python3 scripts/check_margin.py --stage route --period $(CORE_PERIOD_PS) $(ECO_DIR)/slack.rpt || status=1; \
-	python3 scripts/check_route.py $(ECO_DIR)/eco.log $(ECO_DIR)/slack.rpt || status=1; \
+	python3 scripts/check_route.py $(ECO_DIR)/route_check.log $(ECO_DIR)/slack.rpt || status=1; \
 	python3 scripts/fanout_table.py --flow-dir $(FLOW_DIR) --out $(ECO_DIR)/fanout_table.rpt || status=1; \
 	python3 scripts/clock_tree.py $(CTS_DIR)/clock_tree.rpt || status=1; \
 	FLOW_CORNERS="ss tt ff" CLOCK_STAGE=7_eco $(RUN_LAYOUT) scripts/clock_tree.tcl > $(ECO_DIR)/clock_tree.log 2>&1 \
