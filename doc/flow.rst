@@ -448,8 +448,12 @@ to arrive no earlier than the target. A tree buffer whose only loads were
 moved away is then removed, and so is its driver if that is left without a
 load in turn (release 1.2 kept one, runs/unloaded_clock_buffer.rst). The
 clock tree check (scripts/clock_tree.py) fails on any clock buffer or
-inverter that drives no pin. The target is 45 ps ahead of the latest
-register clock at SS (``macro_lead`` in flow/cts.tcl). The write paths into the
+inverter that drives no pin. The target is 40 ps ahead of the latest
+register clock at SS (``macro_lead`` in flow/cts.tcl). The skew check takes
+the macros' early arrival, which the 5% OCV puts about 15 ps below the late
+arrival that the target is set on. Up to release 1.7 the lead was 45 ps, which
+on release 1.8's tree measured 60.4 ps of skew at SS on the extraction (run
+ci26) and 59.0 ps on the tree stage's estimate, where 40 ps gave 51.8 ps. The write paths into the
 macros lose that time and the read paths out of them gain it. On release 1.1
 the write paths had at least +127 ps of setup at SS and the read paths
 +386 ps. On release-1.2 the macros' clock pins arrive at 264.5 ps on average

@@ -19,7 +19,9 @@ set_cts_config -buf_list $clock_cells -apply_ndr half
 set skew_limit 50
 clock_tree_synthesis -buf_list $clock_cells -max_skew $skew_limit -apply_ndr half
 
-# Clock the bank macros 45 ps ahead of the latest register, inside the 60 ps skew limit
+# Clock the bank macros 40 ps ahead of the latest register, inside the 60 ps skew limit
+# The skew check takes the macros' early arrival, about 15 ps below the late arrival that the
+# lift aims at, and with 45 ps release 1.8's tree measured 60.4 ps extracted at SS (run ci26).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set macro_names [lmap cell [macro_cells] {get_full_name $cell}]
@@ -29,7 +31,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
         lappend arrivals [get_property $pin arrival_max_rise]
     }
 }
-set macro_lead 45
+set macro_lead 40
 lift_macro_clocks [expr {[tcl::mathfunc::max {*}$arrivals] - $macro_lead}] \
     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
