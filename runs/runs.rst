@@ -616,6 +616,61 @@ clock tree.
      - 81,878
      - 12,903 um2 after the recovery
      - spare_cells.rst
+   * - ci25
+     - release 1.8 RTL (``3dc94c2``); CI from a clean checkout
+     - ECO; layout checks FAIL: placement +78.7 ps, under the 90.1 ps margin, on the adder lanes' alignment paths; CI stopped there
+     - +78.7 ps placed, +34.8 ps route stage, +43.2 ps extracted
+     - 0
+     - +1.6 ps route stage, -2.5 ps extracted before the ECO
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+     - release_1_8.rst
+   * - t1
+     - release 1.8 RTL (``3dc94c2``) with the placement's repair pricing 1% of period at 10% of area
+     - global route
+     - +109.4 ps placed, +72.0 ps tree, +79.1 ps route stage
+     - 0
+     - +1.9 ps route stage
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - release_1_8.rst
+   * - release-1.8, first record run
+     - release 1.8 RTL; flow of ``20cf79e``
+     - whole sign-off of the base: SIGNOFF FAIL, clocks only (four spare flip-flops on the ingress queue macro's leaf net, 68.7 ps of clock slew at TT); stopped in the views step
+     - +80.4 ps flow SS
+     - 0
+     - flow FF not recorded
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+     - release_1_8.rst
+   * - release-1.8, second record run
+     - release 1.8 RTL; flow of ``bdd6f83`` (spare clocking off macro nets, hold touch-up)
+     - whole sign-off of the base: SIGNOFF PASS, 28 checks; own clock tree check FAIL (skew 60.4 ps at SS extracted); stopped before the revision
+     - +80.4 ps flow SS
+     - 0
+     - +1.9 ps flow FF after the touch-up (-0.2 ps before)
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+     - release_1_8.rst
+   * - ci26
+     - release 1.8 RTL; CI of ``bdd6f83``
+     - ECO; layout checks FAIL on the clock tree check (skew 60.4 ps at SS, 59.0 ps at the tree stage)
+     - +80.4 ps flow SS
+     - 0
+     - +1.9 ps flow FF
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+     - release_1_8.rst
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
