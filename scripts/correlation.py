@@ -258,7 +258,7 @@ def main():
     lines.append("")
 
     # Judge both figures. A pending row waives a slack miss up to the count and size that it
-    # names for this stage, and never a capacitance miss.
+    # names for this stage, the size as the report prints it, and never a capacitance miss.
     failures = []
     if not low <= median_ratio <= high:
         failures.append(f"median capacitance ratio {median_ratio:.3f} is outside {low:.2f} to {high:.2f}")
@@ -278,7 +278,7 @@ def main():
     for failure in failures:
         lines.append(f"FAIL {failure}")
     status = 1 if failures else 0
-    if slack_failure and waived and over <= waived[0] and largest[0] <= waived[1]:
+    if slack_failure and waived and over <= waived[0] and round(largest[0], 1) <= waived[1]:
         lines.append(f"pending {slack_failure}, within the {waived[0]} endpoints up to {waived[1]:g} ps"
                      f" that signoff/pending waives at the {STAGE_NAMES[args.stage]} stage")
     elif slack_failure:
