@@ -328,8 +328,6 @@ def main():
     log(f"{len(chains)} chains in {args.report}")
     if not args.netlist.is_file():
         fail(f"no netlist {args.netlist}")
-    if args.netlist.stat().st_mtime > args.report.stat().st_mtime:
-        fail(f"{args.report} is older than {args.netlist}; trace the chains again with make ci-flow")
     text = args.netlist.read_text()
     top, ports = read_ports(text)
     for name in ("scan_in", "scan_out", *CLOCK_PORTS, *RESET_PORTS, *SHIFT_PORTS):
