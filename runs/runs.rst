@@ -671,6 +671,28 @@ clock tree.
      - not recorded
      - not recorded
      - release_1_8.rst
+   * - release-1.8
+     - release 1.8 RTL and the revision's patches; flow of ``ff513c4`` (macro clock lead 40 ps)
+     - base: SIGNOFF PASS, 28 checks; make eco (39 nets rerouted, 8 masks changed); revision: SIGNOFF PASS, 29 checks, frozen among them; own checks pass but the correlation's slack figure (pending) and the revision's scan shift (date test, 17 of 17 with the next commit's script)
+     - +78.2 ps sign-off SS (+75.9 ps flow)
+     - 0
+     - +0.5 ps sign-off FF (+1.3 ps flow)
+     - 0
+     - 0 router
+     - 82,752
+     - 13,014.9 um2
+     - release_1_8.rst
+   * - ci27
+     - release 1.8 RTL; CI of ``ff513c4``, beside the release-1.8 run
+     - CI passed in 994 s
+     - +75.9 ps flow SS
+     - 0
+     - +1.3 ps flow FF
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+     - release_1_8.rst
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
