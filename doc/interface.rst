@@ -4,7 +4,7 @@ Bielefeld-SRU interface
 This is what you see at the ports and registers of ``sru``. It is written so
 that a testbench can be built from it alone.
 
-Release 1.7 comes as a base and as an ECO revision of it. The two differ in
+Release 1.8 comes as a base and as an ECO revision of it. The two differ in
 ``DROPPED``, which the revision holds at 0xFFFF, and in a write to a read-only
 register, which the revision refuses with the ``ERROR`` response. Both
 behaviours are given below where they differ, and everything else applies to
