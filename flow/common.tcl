@@ -36,6 +36,10 @@ proc flow_hook {name} {
 set hold_repair_options {}
 flow_hook hold_repair
 
+# Options of the base layout's detailed routes, which a tool's hook may add
+set detailed_route_options {}
+flow_hook detailed_route
+
 # Open the checkpoint of an earlier stage with its constraints and wire values. A routed stage's
 # extraction is read ahead of the constraints, as sign-off reads it, because the port budgets
 # take their reference register from the timing at hand when the constraints are read.

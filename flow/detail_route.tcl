@@ -18,7 +18,7 @@ check_placement -verbose
 
 # Route in detail; a run that stops converging ends at the time limit with its violations listed
 set route_limit 5400
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route_options \
     -droute_time_limit $route_limit \
     -output_drc [file join $report_dir route_drc.rpt] -verbose 1
 flow_hook droute

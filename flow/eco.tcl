@@ -106,7 +106,7 @@ if {[file exists [file join $report_dir congestion.rpt]] && [file size [file joi
     error "flow: the ECO's global routes overflow, see [file join $report_dir congestion.rpt]"
 }
 if {$touched > 0} {
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route_options \
         -output_drc [file join $report_dir route_drc.rpt] -verbose 1
 }
 flow_hook eco

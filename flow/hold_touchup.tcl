@@ -69,7 +69,7 @@ foreach net $touched_nets {
 }
 fill_rows
 global_route -end_incremental -congestion_report_file [file join $report_dir touchup_congestion.rpt]
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route_options \
     -output_drc [file join $report_dir touchup_drc.rpt] -verbose 1
 flow_hook eco
 puts "flow: $added delay cells added, [llength $touched_nets] nets routed again"

@@ -323,7 +323,7 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
     error "flow: the recovery's global routes overflow, see $congestion"
 }
 if {[dict size $reroute] > 0} {
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route_options \
         -output_drc [file join $report_dir recover_drc.rpt] -verbose 1
 }
 
