@@ -212,7 +212,8 @@ Stages
    * - ``place``
      - ``3_place``
      - place.tcl, scan_stitch.tcl
-     - global placement at density 0.62, chains stitched by location, ports
+     - global placement at density 0.62, chains stitched by location and
+       clock gate, ports
        buffered with ``BUFx2``, timing-driven placement, repair to the
        placement margin, load delay bound on the placement estimate
      - +109.3 ps
@@ -236,7 +237,8 @@ Stages
    * - ``droute``
      - ``6_droute``
      - detail_route.tcl, route_checks.tcl, extract.tcl, extracted_timing.tcl
-     - fill, detailed routing, router and antenna checks, then OpenROAD's
+     - fill, detailed routing without timing (router's hook), router and
+       antenna checks, then OpenROAD's
        extraction of the DEF as sign-off runs it, and timing on it at SS and
        FF in a session of its own
      - +53.5 ps extracted, 0 violations
@@ -344,7 +346,29 @@ picoseconds off the extraction.
 The placement's repair may spend more area for each percent of period than
 the router's default, through a hook (tools/README.rst). Without it, the
 repair stopped short of the placement margin on the adder lanes' alignment
-paths of release 1.8's netlist.
+paths of release 1.8's netlist. The same hook has the repair close every end
+within its reach while one end stays short: the input clock gate's enable,
+behind an input port, stays short of the margin on the router's view of the
+tree to come, and the repair otherwise took its later steps back and left
+the adder lanes at +88.8 ps (trial t2, runs/release_1_9.rst).
+
+Scan chains are stitched after the first global placement. The core flops are
+cut into 16 strips of equal count from west to east, and each chain runs from
+its scan input to the nearest flop left, where a flop behind another clock
+gate counts 10 um further away. A scan hop's hold check sees the skew between
+its two registers; under one gate that is the skew of the gate's subtree, and
+between two gates it is bounded only by the tree's limit. Stitched by place
+alone, 13,234 of release 1.8's 21,060 hops ran between two gates' registers,
+and hold repair padded 2,266 scan inputs; stitched this way 1,226 hops change
+gate (runs/hold_cells.rst). The scan report gives each chain's gate changes
+and the length of its hops as placed.
+
+Every detailed route of the base layout runs without timing (the router's
+hook ``detailed_route``), so that each net keeps the layers of its global
+route, on which the estimate before detailed routing prices it. Timed, the
+router moved long nets up to M6 and M7, and the correlation's worst endpoint
+read 19.4 ps pessimistic at the route stage (trial t5); untimed, 13.2 ps
+(trial t6, runs/correlation.rst).
 
 scripts/check_margin.py reads the ``worst slack max`` line of a stage's
 ``slack.rpt`` and fails when it is under the margin. ``make layout-checks``

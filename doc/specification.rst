@@ -545,8 +545,12 @@ four edges on the core side or three on the fabric side fails.
 
 Scan replaces every flip-flop but the synchronizers' first stages (the
 register ``first_stage`` of each ``sru_sync``) and the reset synchronizers with ``SDFH`` cells after the floorplan, and stitches
-chains by location after global placement, one clock domain a chain: chains 0
-to 15 on ``clk`` and chain 16 on ``hclk``. In ``shift`` mode ``test_mode`` and
+chains after global placement, one clock domain a chain: chains 0 to 15 on
+``clk``, each over a strip of equal count from west to east, and chain 16 on
+``hclk``. A chain runs from its scan input to the nearest flip-flop left,
+where one behind another clock gate counts 10 um further away, so that few
+scan hops run between two gates' subtrees, whose skew only the tree's limit
+bounds and whose hold checks then need delay cells. In ``shift`` mode ``test_mode`` and
 ``scan_en`` are 1, both clocks run at 10 ns, clock gates are held open and the
 reset synchronizers are bypassed. In ``func`` mode both are 0.
 
