@@ -2,6 +2,17 @@
 
 set core_chains 16
 
+# The instance pin that drives a net, or nothing
+proc net_driver {net} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver $candidate
+        }
+    }
+    return $driver
+}
+
 # Follow a clock pin back through clock gates and buffers to the clock port
 proc clock_port_of {iterm} {
     set net [$iterm getNet]
@@ -9,12 +20,7 @@ proc clock_port_of {iterm} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             break
         }
@@ -112,12 +118,7 @@ proc clock_group_of {iterm} {
         if {[llength [$net getBTerms]]} {
             return free
         }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             break
         }
