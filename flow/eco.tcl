@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] load_delay.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] row_ends.tcl]
 set stage 7_eco
 set report_dir [file join $flow_dir $stage]
 
@@ -76,9 +77,17 @@ foreach line [split $hold_ends "\n"] {
     incr added
 }
 puts "flow: $added delay cells put in front of hold endpoints"
+
+# Mend the slew and load limits once more: on trial t9 a delay cell of the hold repair drove three
+# of a bank macro's mask pins, 15 fF, at 344 ps of slew against the 320 ps limit
+repair_design
 repair_fanout "the ECO's repair"
 detailed_placement
 check_placement -verbose
+
+# The route stage moved the large drivers off the row ends that hang from one supply via; a move
+# here would change nets after their repair on the extraction, so the ECO's own are counted only
+puts "flow: [llength [drivers_on_row_ends]] large drivers stand beyond the outermost supply strap of their rows"
 
 # Remove the wires of every net whose pins or cells changed, so that they are routed anew
 set touched 0

@@ -126,7 +126,7 @@ cts: $(CTS_DIR)/$(DESIGN_TOP).odb
 
 # Global routing with repair on the routes
 $(STAMP_DIR)/5_route.sha: FORCE | $(CTS_DIR)/$(DESIGN_TOP).odb
-	$(call stamp,$(CTS_DIR)/$(DESIGN_TOP).odb flow/route.tcl flow/spares.tcl $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
+	$(call stamp,$(CTS_DIR)/$(DESIGN_TOP).odb flow/route.tcl flow/spares.tcl flow/row_ends.tcl $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))
 
 $(ROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/5_route.sha
 	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
@@ -163,7 +163,7 @@ $(DROUTE_DIR)/$(DESIGN_TOP).odb: $(STAMP_DIR)/6_droute.sha
 droute: $(DROUTE_DIR)/$(DESIGN_TOP).odb
 
 # Repair of the last violations on the routed layout
-ECO_SCRIPTS = flow/eco.tcl flow/recover.tcl flow/hold_touchup.tcl flow/spares.tcl $(ROUTED_SCRIPTS)
+ECO_SCRIPTS = flow/eco.tcl flow/recover.tcl flow/row_ends.tcl flow/hold_touchup.tcl flow/spares.tcl $(ROUTED_SCRIPTS)
 
 $(STAMP_DIR)/7_eco.sha: FORCE | $(DROUTE_DIR)/$(DESIGN_TOP).odb
 	$(call stamp,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(ECO_SCRIPTS) $(COMMON_SCRIPTS) $(SDC_FILES) $(SETUP_OUTPUTS))

@@ -1,4 +1,4 @@
-# Hold touch-up of the routed ECO stage
+# Hold and limit touch-up of the routed ECO stage
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] spares.tcl]
@@ -26,8 +26,13 @@ foreach line [split $hold_ends "\n"] {
         lappend misses [list $pin $slack]
     }
 }
-if {[llength $misses] == 0} {
-    puts "flow: no hold endpoint misses on the extraction, the ECO stage stands"
+# Count the pins over their slew or load limit on the extraction. The ECO mends these limits on
+# the estimate of the nets that it reroutes; on trial t9 a delay cell of the clock tree stage whose
+# two bank macro address pins the recovery had routed again read 322 ps against 320 ps.
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set limit_misses [regexp -all -line {\(VIOLATED\)} $limits]
+if {[llength $misses] == 0 && $limit_misses == 0} {
+    puts "flow: no hold endpoint or limit misses on the extraction, the ECO stage stands"
     exit
 }
 
@@ -53,10 +58,33 @@ foreach miss $misses {
     puts "flow: hold at $pin was $slack ps, delay cell touchup_hold_$added put in front"
     incr added
 }
-if {$added == 0} {
-    puts "flow: no delay cell could be placed, the ECO stage stands"
+
+# Mend the slew and load limits on the extraction, and route the nets of the new buffers again
+set repaired 0
+if {$limit_misses > 0} {
+    set cells_before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells_before [$inst getName] 1
+    }
+    repair_design
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $cells_before [$inst getName]]} {
+            continue
+        }
+        incr repaired
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                lappend touched_nets [$iterm getNet]
+            }
+        }
+    }
+    puts "flow: $limit_misses pins over their slew or load limit, $repaired buffers added"
+}
+if {$added == 0 && $repaired == 0} {
+    puts "flow: no delay cell or buffer could be placed, the ECO stage stands"
     exit
 }
+set touched_nets [lsort -unique $touched_nets]
 detailed_placement
 check_placement -verbose
 
@@ -72,7 +100,7 @@ global_route -end_incremental -congestion_report_file [file join $report_dir tou
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route_options \
     -output_drc [file join $report_dir touchup_drc.rpt] -verbose 1
 flow_hook eco
-puts "flow: $added delay cells added, [llength $touched_nets] nets routed again"
+puts "flow: $added delay cells and $repaired buffers added, [llength $touched_nets] nets routed again"
 
 # Check and save the touched layout
 check_spares $spares

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] load_delay.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] row_ends.tcl]
 set stage 5_route
 set report_dir [file join $flow_dir $stage]
 
@@ -13,6 +14,13 @@ open_stage 4_cts
 set spares [spare_inventory]
 set_propagated_clock [all_clocks]
 hold_fanout_limit
+
+# Move the large drivers of the placement and the tree off the row ends that hang from one
+# supply via, so that the routes and every repair from here on see them where they stay
+set row_end_moves [move_drivers_off_row_ends]
+detailed_placement
+set row_end_left [drivers_left_on_row_ends $row_end_moves]
+puts "flow: [llength $row_end_moves] large drivers moved inside the outermost supply strap of their rows, [llength $row_end_left] of them left beyond it by the legalizer"
 
 # Plan global routes with the layers and capacities that every later stage shares
 global_routing_setup
@@ -52,6 +60,10 @@ repair_load_delay [file join $report_dir load_delay.rpt] load_buffer_route
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_fanout "the route stage's repair"
+
+# The repairs' new drivers too, ahead of the routes' update
+set row_end_moves [move_drivers_off_row_ends]
+puts "flow: [llength $row_end_moves] large drivers of the repairs moved inside the outermost supply strap of their rows"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
