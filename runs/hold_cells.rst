@@ -271,3 +271,183 @@ of them came at the route stage, where the margin first applies. The clock
 tree stage added 455 fewer, most of them on scan inputs. That stage's
 constraints and scripts did not change for other pins, so the drop follows
 from a different placement and tree, and was not traced cell by cell.
+
+Release 1.8 to release 1.9
+==========================
+
+Release 1.8's layout (``make signoff`` of ``ff513c4``) held 3,501 hold cells
+against the target of 2,778; release 1.7's had held 2,487. Release 1.9 keeps
+the RTL and traces the rise to the order of the scan chains, which it changes.
+scripts/hold_cells.py gives both layouts (hold_cells_release_1_8.txt and
+hold_cells_release_1_9.txt); release 1.7's figures come from the same script
+on a CI build of release 1.7's design and flow, whose stage counts match
+runs/spare_cells.rst.
+
+Where they stood
+----------------
+
+.. list-table:: Hold cells of the ECO stage
+   :header-rows: 1
+
+   * - 
+     - release 1.7
+     - release 1.8
+     - release 1.9
+   * - added at placement (macro pins)
+     - 11
+     - 320
+     - 286
+   * - added by the clock tree stage (of them left)
+     - 1,077 (1,042)
+     - 1,362 (1,313)
+     - 986 (957)
+   * - added by the route stage (of them left)
+     - 885 (816)
+     - 993 (973)
+     - 331 (301)
+   * - added by the ECO stage
+     - 618
+     - 895
+     - 241
+   * - on register scan inputs (SI)
+     - 1,327
+     - 2,266
+     - 314
+   * - on register data inputs (D)
+     - 721
+     - 750
+     - 862
+   * - on macro pins
+     - 392
+     - 429
+     - 497
+   * - reaching several kinds of pin
+     - 47
+     - 56
+     - 112
+   * - in the ingress queue (``u_ingress.u_queue``)
+     - 447
+     - 1,338
+     - 158
+   * - all
+     - 2,487
+     - 3,501
+     - 1,785
+
+Of release 1.8's rise of 1,014 cells, 939 sat on scan inputs and 891 in the
+ingress queue, whose 16 entries each have a clock gate.
+
+Cause
+-----
+
+The rise did not come with the placement hook that lets the setup repair
+spend more area (SLVT 3.4% to 6.8%): CI's build of ``3dc94c2`` (run ci25),
+release 1.8's RTL before that hook, already held 3,391, 2,123 of them on scan
+inputs and 1,512 in the ingress queue. It came with the layout that release
+1.8's RTL repairs drew, and the layout could move it that far because of the
+chain order.
+
+The chains were threaded by place alone: each ran down the west half of its
+strip and up the east half. A hop's hold check, from one flip-flop's output to
+the next one's scan input with no logic between, sees the skew between the
+two registers' clocks. Under one clock tree leaf that skew is a few
+picoseconds; between the subtrees of two clock gates only the tree's skew
+limit of 50 ps bounds it. A script read every hop of each layout's clock tree
+stage, after its hold repair, with the hop's clock leaf net, the gate that the
+leaf sits behind and the delay cells on the hop:
+
+.. list-table:: Scan hops of the clock tree stage and the delay cells on them
+   :header-rows: 1
+
+   * - hops
+     - release 1.7
+     - release 1.8
+     - release 1.9
+   * - under one leaf net (cells)
+     - 6,776 (0)
+     - 6,459 (0)
+     - 17,731 (0)
+   * - under one gate, across leaves (cells)
+     - 1,081 (2)
+     - 1,367 (24)
+     - 2,103 (4)
+   * - between two gates (cells)
+     - 13,194 (358)
+     - 13,234 (628)
+     - 1,226 (72)
+   * - of those, capture clock over 20 ps after launch at SS
+     - 41
+     - 103
+     - 3
+
+Release 1.7 and 1.8 had nearly the same number of hops between two gates,
+but release 1.8's tree clocked more of them with the capture side late, and
+the route and ECO stages padded more scan inputs as well (871 and 774,
+against 518 and 450). As long as two thirds of all hops cross between gated subtrees, every
+new tree draws a new hold-cell count (runs/spare_cells.rst saw 2,075 to 3,766
+on one netlist).
+
+What changed
+------------
+
+flow/scan_stitch.tcl keeps each strip's flops but threads the chain from its
+scan input to the nearest flop left, counting a flop behind another clock gate
+10 um further away (``3394e58``). Before the change, on release 1.8's placed
+flops, a model of the orders gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - hops that change gate
+     - hop length
+     - hops whose capture clock is over 5 ps late at SS
+   * - down and up each strip (release 1.8)
+     - 13,234
+     - 44.2 mm
+     - 2,362
+   * - nearest flop, no gate term
+     - 13,059
+     - 25.2 mm
+     - 2,257
+   * - nearest flop, another gate 5 um further
+     - 2,605
+     - 43.6 mm
+     - 607
+   * - nearest flop, another gate 10 um further
+     - 1,337
+     - 51.5 mm
+     - 430
+   * - each gate's flops in one run
+     - 580
+     - 72.8 mm
+     - 350
+
+The 10 um term halves the 5 um term's late hops for 8 mm of scan wire. A scan
+flip-flop's output also drives its functional loads (the kit's scan flop has
+only ``QN``), so a hop's wire loads a functional net; the placement repairs
+see it.
+
+Trial t2 (this order on release 1.8's flow) ended with 1,470 hold cells, 244
+on scan inputs, but its placement stopped at +88.8 ps, under the 90.1 ps
+margin; trial t4, with a 5 um term, placed at +101.6 ps with 1,494 cells. The
+placement hook's closing of reachable ends (``a487ef2``) placed the 10 um
+order at +101.2 ps (trial t5). Release 1.9's run builds that flow with the
+detailed routes untimed (``a981ee3``) and the large drivers moved off the row
+ends at the route stage (``f1864fd``, runs/ir_drop.rst), which change only the
+route and ECO stages' cells: 1,714 on t5, 1,724 with the untimed routes (t6)
+and 1,785 in the run. The placement and the tree are those of t5, so the hop
+figures above hold for the run.
+
+What is left
+------------
+
+- 286 delay cells stand from the placement, 283 of them at macro inputs. laypnr's setup
+  repair at placement also repairs hold, on ideal clocks and with the macros'
+  15 ps hold margin, before the tree clocks the macros 40 ps ahead of the
+  latest register; release 1.7's placement took that repair back as a whole,
+  and the count of macro-pin cells at the end was 392, 429 and 497 in
+  releases 1.7, 1.8 and 1.9. It was not changed in this release.
+- The clock tree stage's 805 cells on register data inputs are mostly the
+  input-port registers' (``u_ingress``, 815 of all the stage's cells), whose
+  zero minimum input delay asks for them, as in every release.
