@@ -338,10 +338,23 @@ OCV already taken off.
 
 After the ECO stage has been extracted and timed, a touch-up
 (flow/hold_touchup.tcl) puts a delay cell in front of every hold endpoint that
-still misses on that extraction, where its setup slack is 60 ps or more, routes
-the cells' nets with every other wire held, and the stage is extracted and
-timed again. The ECO's estimate of the nets that it reroutes can be a few
-picoseconds off the extraction.
+still misses on that extraction, where its setup slack is 60 ps or more, mends
+every pin over its slew or load limit on that extraction (``repair_design``),
+routes the new cells' nets with every other wire held, and the stage is
+extracted and timed again. The ECO's estimate of the nets that it reroutes can
+be a few picoseconds off the extraction, and the ECO mends the limits once more
+after its hold repair, whose delay cells can drive macro pins of 5 fF each.
+
+The rails of a row reach the grid only through the vias under the M5 straps,
+5.4 um apart. Beside a macro's halo the last strap of a row can fall inside the
+halo, so the last 4.9 to 5.4 um of the row hang from one via, and the one or
+two largest cells there set the static drop (runs/ir_drop.rst). The route
+stage therefore moves every buffer and inverter from x6 up whose middle stands
+beyond the outermost strap of its row to the nearest free place inside it, in
+its row or two rows up or down, before its global routes and again after its
+repairs (flow/row_ends.tcl); the ECO stage counts those that its own repairs
+leave there. On release 1.9's first record run a ``BUFx12`` and a ``BUFx16f``
+on one such stretch read 2.00% and 2.10% of drop, over the 2% limit.
 
 The placement's repair may spend more area for each percent of period than
 the router's default, through a hook (tools/README.rst). Without it, the

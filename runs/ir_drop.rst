@@ -143,3 +143,53 @@ Only the static drop on the workload's average power was analysed, with ideal
 supplies at the M9 pins. The release-1.1 figures come from a rebuild of
 ``b1c52fb``, not from the folder of the recorded release run, although they
 agree with it.
+
+Release 1.9: a row end over the limit
+-------------------------------------
+
+Release 1.9's first record run (``make signoff`` of ``910c187``) failed
+sign-off's IR check alone: 2.002% (14.0 mV) on ``VDD`` at ``rebuffer3446``
+(51.03, 117.45) um and 2.098% (14.7 mV) on ``VSS`` at
+``g_slice[8].u_lane.u_slice_gate.u_icg`` (51.08, 117.72) um, against 2%.
+``scripts/ir_row_ends.py`` on that run's folder put both on one row end, the
+west end of the rows at 117.45 and 117.72 um beside slice 8's
+``u_buffer_a`` macro (x = 50.54 to 55.49 um, beyond the via at 55.49 um), as
+in releases 1.1 and 1.2:
+
+.. code-block:: text
+
+    rail_um  from_um    to_um  drop_mV  power_uW  cells above 5 uW
+    117.450   50.544   55.485    14.01      60.1  rebuffer3446 BUFx12_ASAP7_75t_R 27.0 (repair buffer), clkbuf_0__023463_ BUFx16f_ASAP7_75t_L 26.5 (clock buffer)
+     85.590   50.544   55.485    11.51      47.7  clkbuf_0__023451_ BUFx12_ASAP7_75t_L 22.7 (clock buffer), clkbuf_leaf_0_clk BUFx16f_ASAP7_75t_L 20.7 (clock buffer)
+     37.530   50.544   55.485    11.04      45.7  rebuffer8819 BUFx8_ASAP7_75t_R 22.6 (repair buffer), clkbuf_leaf_140_clk BUFx8_ASAP7_75t_L 16.9 (clock buffer)
+
+The new chain order had moved the placement, and two large drivers, a repair
+buffer and the first buffer of the slice gate's subtree, came to stand on the
+same stretch. No other row end read over 11.5 mV (1.64%).
+
+The fix follows the second of the two ways that this record named in release
+1.2: the route stage moves every buffer and inverter from x6 up whose middle
+stands beyond the outermost M5 strap of its row to the nearest free place
+inside it, in its row or two rows up or down, before its global routes and
+again after its repairs (flow/row_ends.tcl, ``f1864fd``). Cells of that size
+drew 16 to 40 uW at the worst row ends of the first record run, and
+``INVx4`` and ``INVx5`` 11 to 12 uW. The grid is unchanged. On trial t9 the
+route stage moved 329 cells and then 28 of its repairs', and the ECO stage
+left 21 beyond the straps, on row stretches that hold one strap only, where
+no place inside it was free. Sign-off's IR check on t9 then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - first record run
+     - trial t9
+   * - worst ``VDD`` drop
+     - 2.002% (14.0 mV), ``rebuffer3446``
+     - 1.38% (9.66 mV), ``rebuffer8873`` (``BUFx4f``, 14.0 uW), at a west row end
+   * - worst ``VSS`` drop
+     - 2.098% (14.7 mV), ``u_slice_gate.u_icg``
+     - 1.59% (11.1 mV), on a row stretch of 5.2 um with one strap at its west end
+   * - average drop, ``VDD`` and ``VSS``
+     - 3.06 and 3.18 mV
+     - 3.05 and 3.17 mV
