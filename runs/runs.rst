@@ -693,6 +693,116 @@ clock tree.
      - not recorded
      - not recorded
      - release_1_8.rst
+   * - t2
+     - release 1.8 RTL; release 1.8's flow with the chain order of ``3394e58``, 6 threads
+     - ECO; placement +88.8 ps, under the 90.1 ps margin
+     - +88.8 ps placed, +53.0 ps tree, +51.6 ps ECO
+     - 0
+     - +3.1 ps ECO
+     - 0
+     - 0 router
+     - 81,183
+     - 12,848 um2 after the recovery
+     - release_1_9.rst, hold_cells.rst
+   * - t3
+     - t2 with the placement repair aimed at 11% of the period
+     - stopped at the tree stage: placement +85.6 ps
+     - +85.6 ps placed
+     - 0
+     - not recorded
+     - not routed
+     - not routed
+     - not counted
+     - not recorded
+     - release_1_9.rst
+   * - t4
+     - t2 with a 5 um gate term in the chain order
+     - ECO
+     - +101.6 ps placed, +60.9 ps tree, +14.4 ps route stage, +46.4 ps ECO
+     - 0
+     - +3.1 ps ECO
+     - 0
+     - 0 router
+     - 81,097
+     - 12,846 um2 after the recovery
+     - release_1_9.rst
+   * - t5
+     - t2 with the placement repair closing every reachable end (``a487ef2``); rebuilt as t5b
+     - ECO, layout checks
+     - +101.2 ps placed, +76.3 ps tree, +72.6 ps ECO
+     - 0
+     - +3.5 ps ECO after the touch-up
+     - 0
+     - 0 router
+     - 80,843
+     - 12,857 um2 after the recovery
+     - release_1_9.rst, correlation.rst
+   * - t6
+     - t5 with detailed routes without timing (``a981ee3``), correlation attempt 1
+     - ECO, layout checks (pass), sign-off slack and electrical (pass, +62.8 and +3.6 ps)
+     - +101.2 ps placed, +76.3 ps tree, +62.7 ps ECO
+     - 0
+     - +3.6 ps ECO
+     - 0
+     - 0 router
+     - 80,854
+     - 12,853 um2 after the recovery
+     - release_1_9.rst, correlation.rst
+   * - t7
+     - t6 with the signal and clock tables refitted on t6's extraction, correlation attempt 2
+     - ECO
+     - +93.6 ps placed, +68.3 ps tree, +35.0 ps ECO
+     - 0
+     - +3.6 ps ECO
+     - 0
+     - 0 router
+     - 80,832
+     - 13,003 um2 after the recovery
+     - correlation.rst
+   * - t8
+     - t5 with each signal net held under the top layer of its global route, correlation attempt 3
+     - ECO
+     - +101.2 ps placed, +76.3 ps tree, +69.6 ps ECO
+     - 0
+     - +2.1 ps ECO
+     - 0
+     - 0 router
+     - 80,829
+     - 12,858 um2 after the recovery
+     - correlation.rst
+   * - release-1.9, first record run
+     - release 1.8 RTL; flow of ``910c187`` (t6's)
+     - whole sign-off of the base: SIGNOFF FAIL on IR alone (2.002% VDD, 2.098% VSS at one row end), 27 checks passed; stopped before the revision
+     - +62.8 ps sign-off SS (+62.7 ps flow)
+     - 0
+     - +3.6 ps sign-off FF (+3.6 ps flow)
+     - 0
+     - 0 router
+     - 80,854
+     - 12,866 um2
+     - release_1_9.rst, ir_drop.rst
+   * - ci29
+     - release 1.8 RTL; CI of ``910c187``, beside the first record run
+     - CI passed in 1,286 s
+     - +62.7 ps flow SS
+     - 0
+     - +3.6 ps flow FF
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+     - release_1_9.rst
+   * - t9
+     - t6 with large drivers moved off the row ends and the limits mended after the hold repairs (``f1864fd``)
+     - ECO, layout checks (pass), sign-off ir, slack, electrical and clocks (pass)
+     - +101.2 ps placed, +76.3 ps tree, +70.6 ps ECO
+     - 0
+     - +1.3 ps ECO
+     - 0
+     - 0 router
+     - 80,918
+     - 12,860 um2 after the recovery
+     - release_1_9.rst, ir_drop.rst
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
@@ -850,6 +960,70 @@ figures by layer are in correlation.rst.
      - 1.000
      - 13
      - 24.1 ps
+   * - release-1.8
+     - 1.010
+     - 0.999
+     - 1.006
+     - 0.997
+     - 1.001
+     - 16
+     - 25.2 ps
+   * - t2
+     - 1.012
+     - 0.993
+     - 1.005
+     - 0.993
+     - 0.996
+     - 4
+     - 14.3 ps
+   * - t4
+     - 1.008
+     - 0.996
+     - 1.005
+     - 0.992
+     - 0.998
+     - 17
+     - 26.2 ps
+   * - t5 (t5b)
+     - 1.008
+     - 0.995
+     - 1.007
+     - 0.995
+     - 0.997
+     - 21
+     - 19.4 ps
+   * - t6
+     - 1.012
+     - 0.991
+     - 1.000
+     - 0.988
+     - 0.993
+     - 31
+     - 13.2 ps
+   * - t7
+     - 1.018
+     - 0.991
+     - 1.016
+     - 1.007
+     - 0.997
+     - 45
+     - 17.0 ps
+   * - t8
+     - 1.009
+     - 0.986
+     - 1.000
+     - 0.996
+     - 0.990
+     - 25
+     - 17.0 ps
+   * - t9
+     - 1.005
+     - 0.992
+     - 1.002
+     - 0.980
+     - 0.994
+     - 19
+     - 13.2 ps
 
 trial_tree.png is the layout of trial-3 after the trial tree: the four queue
 macros in the west band, the sixteen bank slices in a 4 x 4 array with their
