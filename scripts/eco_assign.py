@@ -163,6 +163,12 @@ def main():
     for row in pins:
         net_pins.setdefault(row["net"], []).append((row["pin"], (float(row["x_um"]), float(row["y_um"]))))
     pin_place = {row["pin"]: (float(row["x_um"]), float(row["y_um"])) for row in pins}
+
+    # A net that reaches a block port may meet only the port's buffer, which sign-off's electrical
+    # check holds every port to, so a spare joins the buffered net beyond, which carries the same
+    # value, wherever one is among the candidates. On release 1.9's base the nearest pins of three
+    # address inputs were their ports', and the revision failed that check.
+    port_nets = {net for net, rows in net_pins.items() if any(pin.startswith("PIN/") for pin, _ in rows)}
     candidates = {item["port"]: item["base"] for item in changes["inputs"]}
     aliases = dict(mapped.assigns)
 
@@ -207,7 +213,8 @@ def main():
         # The nearest pin of any base net that carries the input, other than a pin that moves off it.
         # A net that one more pin would take past the fan-out limit is passed over.
         best = None
-        for net in candidates[port]:
+        inside = [net for net in candidates[port] if net not in port_nets]
+        for net in inside or candidates[port]:
             if pin_count.get(net, 0) + gained[net] + 1 > args.fanout + 1:
                 continue
             for pin, place in net_pins.get(net, []):

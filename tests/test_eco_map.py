@@ -138,3 +138,24 @@ def test_record_fails_without_a_bound_or_a_proof(tmp_path):
     result = record(tmp_path, 4, verdict="NOT EQUIVALENT")
     assert result.returncode == 1
     assert "FAIL: the proof says NOT EQUIVALENT" in result.stdout
+
+
+def test_port_net_is_passed_over_for_the_buffered_net(tmp_path):
+    # The first input is carried by a port's net, whose pins lie nearest the spare, and by the
+    # buffered net beyond the port buffer; the spare must join the buffered net
+    assert compare(tmp_path).returncode == 0
+    changes = json.loads((tmp_path / "changes.json").read_text())
+    changes["inputs"][0]["base"] = ["a_port", "n1"]
+    (tmp_path / "changes.json").write_text(json.dumps(changes))
+    pins = tmp_path / "pins.tsv"
+    shutil.copy(CASES / "pins.tsv", pins)
+    with pins.open("a") as handle:
+        handle.write("a_port\tPIN/a\t19.000\t12.000\na_port\tinput1/A\t20.000\t13.000\n")
+    result = run("eco_assign.py", "--changes", tmp_path / "changes.json", "--mapped", CASES / "mapped.v",
+                 "--liberty", LIBERTY, "--spares", CASES / "spares.tsv", "--pins", pins, "--distance", "45",
+                 "--fanout", 24, "--out", tmp_path)
+    assert result.returncode == 0
+    edits = (tmp_path / "edits.tsv").read_text().splitlines()
+    assert "connect\tspare_0\tA\tn1" in edits
+    assert not any(edit.endswith("\ta_port") for edit in edits)
+
