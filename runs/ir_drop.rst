@@ -175,8 +175,9 @@ again after its repairs (flow/row_ends.tcl, ``f1864fd``). Cells of that size
 drew 16 to 40 uW at the worst row ends of the first record run, and
 ``INVx4`` and ``INVx5`` 11 to 12 uW. The grid is unchanged. On trial t9 the
 route stage moved 329 cells and then 28 of its repairs', and the ECO stage
-left 21 beyond the straps, on row stretches that hold one strap only, where
-no place inside it was free. Sign-off's IR check on t9 then read:
+counted 21 still beyond the outermost strap of their rows, for which the
+route stage found no free place inside it or which the ECO's repairs made.
+Sign-off's IR check on t9 then read:
 
 .. list-table::
    :header-rows: 1

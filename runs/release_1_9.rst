@@ -152,3 +152,82 @@ slew limit, one from the ECO's hold repair driving three bank macro mask pins
 rerouted (322 ps); the ECO now mends the limits after its hold repair, and the
 touch-up mends those left on the final extraction. With that, the four checks
 passed on t9: IR 1.38% on ``VDD`` and 1.59% on ``VSS``.
+
+The record run
+--------------
+
+The second record run (``make signoff SIGNOFF_ARGS=--record`` of
+``45c11a2``, run release-1.9) reproduced t9's layout and gave SIGNOFF PASS on
+the base, with 28 checks passed. Every own check of the base passed or read
+pending: the layout checks, the spare cells, both correlation figures
+(pending under the row of signoff/pending), the recovery floor, the scan
+shift (17 of 17 chains), the reset simulation and the views. Excerpt:
+runs/signoff_release_1_9.txt. CI on the same commit (ci30) passed in 1,238 s
+beside it.
+
+The run's revision (``make eco`` on the new base) joined two spares to
+``ahb_haddr[2]``, ``ahb_haddr[3]`` and ``ahb_haddr[4]`` ahead of their port
+buffers, whose pins lay nearest, and the revision's sign-off failed its
+electrical check alone (3 ports meet logic with no buffer). The assignment
+now takes the buffered net wherever both carry the value (``b6964fc``), and
+``make eco-signoff SIGNOFF_ARGS=--record`` of ``b6964fc`` in the same build
+folder rebuilt the revision on the recorded base: ten spares (four NAND2, two
+NOR4, an inverter, an AOI21, an OAI21, an OAI22), the address inputs taken
+behind their port buffers, 40 nets rerouted against 270, eight masks changed
+(M2 to M5, V1 to V4), and **SIGNOFF PASS** with 29 checks, the frozen check
+among them. Every path through a changed net meets setup and hold at SS, TT
+and FF in both modes (worst hold +12.6 ps at FF). Excerpt:
+runs/signoff_release_1_9_eco.txt. The revision's views, scan shift and reset
+simulations had not finished when the release landed. CI on ``b6964fc``
+(ci31) passed in 1,343 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.8
+     - release 1.9
+   * - setup at SS, ``func``, sign-off
+     - +78.2 ps
+     - +74.2 ps
+   * - hold at FF, sign-off
+     - +0.5 ps
+     - +1.1 ps
+   * - placement and clock tree margins
+     - +109.4 and +66.8 ps
+     - +101.2 and +76.3 ps
+   * - skew and insertion at SS, extracted
+     - 58.5 and 322.4 ps
+     - 50.5 and 314.0 ps
+   * - SLVT share
+     - 6.8%
+     - 5.7%
+   * - routed instances
+     - 82,752
+     - 80,918
+   * - hold cells
+     - 3,501 (over the 2,778 target)
+     - 1,785
+   * - cells and clock on the workload at TT; idle
+     - 55.74 mW; 10.72 mW
+     - 54.68 mW; 10.08 mW
+   * - IR drop, VDD and VSS
+     - 1.83% and 1.61%
+     - 1.38% and 1.59%
+   * - correlation misses past 10 ps, route and ECO stages
+     - 16 (25.2 ps) and 30 (28.9 ps)
+     - 19 (13.2 ps) and 13 (12.8 ps)
+   * - the 200 worst endpoints' spread, route and ECO stages
+     - 76.2 to 157.7 and 75.9 to 154.2 ps
+     - 70.0 to 118.8 and 70.6 to 118.9 ps
+   * - flow against sign-off, setup and hold
+     - 2.3 and 0.8 ps
+     - 3.6 and 0.2 ps
+
+What failed or went unchecked:
+
+- The correlation's slack figure misses its limit; the row in
+  signoff/pending holds this run's figures.
+- The flow's final setup reads 3.6 ps under sign-off's, against a target of
+  2 ps; the paths were not split.
+- No release run (``signoff run --release``) was made.

@@ -803,6 +803,28 @@ clock tree.
      - 80,918
      - 12,860 um2 after the recovery
      - release_1_9.rst, ir_drop.rst
+   * - release-1.9
+     - release 1.8 RTL and the revision's patches; flow of ``45c11a2`` (t9's), the second record run of the release
+     - base: SIGNOFF PASS, 28 checks; make eco (40 nets rerouted, 8 masks changed); revision, rebuilt by make eco-signoff of ``b6964fc`` on this base: SIGNOFF PASS, 29 checks, frozen among them, after a first build whose spares met three address ports ahead of their buffers failed electrical; own checks pass but the correlation's slack figure (pending)
+     - +74.2 ps sign-off SS (+70.6 ps flow)
+     - 0
+     - +1.1 ps sign-off FF (+1.3 ps flow)
+     - 0
+     - 0 router
+     - 80,918
+     - 12,874.5 um2
+     - release_1_9.rst
+   * - ci30
+     - release 1.8 RTL; CI of ``45c11a2``, beside the release-1.9 run
+     - CI passed in 1,238 s
+     - +70.6 ps flow SS
+     - 0
+     - +1.3 ps flow FF
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+     - release_1_9.rst
 
 The correlation of the route stage's estimate with the detailed-routed
 extraction (``make correlation-droute``), for the runs that measured it:
@@ -1017,6 +1039,14 @@ figures by layer are in correlation.rst.
      - 25
      - 17.0 ps
    * - t9
+     - 1.005
+     - 0.992
+     - 1.002
+     - 0.980
+     - 0.994
+     - 19
+     - 13.2 ps
+   * - release-1.9
      - 1.005
      - 0.992
      - 1.002
